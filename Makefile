@@ -18,6 +18,8 @@ PART_BUILD ?= build/part
 PART_SOURCES ?= $(sort $(wildcard rtl/part/*.sv))
 COMMON_SOURCES := $(filter %_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PART_COMMON_SOURCES := $(addprefix rtl/common/,ecd_pkg.sv ecd_bist_march.sv ecd_clock_gate.sv \
+                         ecd_sram_256x32.sv ecd_sram_256x64.sv)
 PART_SDC := sdc/ecd_part_func.sdc sdc/ecd_part_common.sdc
 PART_FLOW_COMMON := $(filter-out flow/common/part_route.tcl flow/common/chip%,$(sort $(wildcard flow/common/*.tcl)))
 PART_ROUTE_COMMON := flow/common/part_route.tcl
@@ -33,9 +35,9 @@ $(PART_BUILD)/%.stamp: FORCE
 	@mkdir -p $(PART_BUILD)
 	@$(STAMP) $@ $(STAMP_WORDS)
 
-$(PART_BUILD)/1_synth.stamp: STAMP_WORDS = -t "$(THREADS)" $(COMMON_SOURCES) $(PART_SOURCES) $(PART_SDC) tools/synth.tcl
+$(PART_BUILD)/1_synth.stamp: STAMP_WORDS = -t "$(THREADS)" $(PART_COMMON_SOURCES) $(PART_SOURCES) $(PART_SDC) tools/synth.tcl
 $(PART_BUILD)/1_synth.v: $(PART_BUILD)/1_synth.stamp
-	printf '%s\n' $(COMMON_SOURCES) $(PART_SOURCES) > $(PART_BUILD)/1_synth.f
+	printf '%s\n' $(PART_COMMON_SOURCES) $(PART_SOURCES) > $(PART_BUILD)/1_synth.f
 	{ time $(SYNTH_RUN) ecd_part $@ $(PART_BUILD)/1_synth.f sdc/ecd_part_func.sdc; } 2>&1 | tee $(PART_BUILD)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Name each layout stage, its input checkpoint, its script and further settings
@@ -95,6 +97,7 @@ clean::
 include flow/checks.mk
 include flow/sim.mk
 include flow/own_checks.mk
+include flow/power.mk
 include tools/equivalence.mk
 
 # Small layout pictures for the documents

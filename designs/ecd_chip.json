@@ -6,6 +6,7 @@
     "rtl/common/ecd_clock_gate.sv",
     "rtl/common/ecd_clock_mux.sv",
     "rtl/common/ecd_reset_sync.sv",
+    "rtl/common/ecd_scan_gate.sv",
     "rtl/common/ecd_sram_256x32.sv",
     "rtl/common/ecd_sram_256x64.sv",
     "rtl/common/ecd_sram_64x64.sv",

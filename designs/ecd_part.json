@@ -4,12 +4,8 @@
     "rtl/common/ecd_pkg.sv",
     "rtl/common/ecd_bist_march.sv",
     "rtl/common/ecd_clock_gate.sv",
-    "rtl/common/ecd_clock_mux.sv",
-    "rtl/common/ecd_reset_sync.sv",
     "rtl/common/ecd_sram_256x32.sv",
     "rtl/common/ecd_sram_256x64.sv",
-    "rtl/common/ecd_sram_64x64.sv",
-    "rtl/common/ecd_sync2.sv",
     "rtl/part/ecd_canceller.sv",
     "rtl/part/ecd_demodulator.sv",
     "rtl/part/ecd_linearizer.sv",

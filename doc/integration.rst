@@ -56,7 +56,9 @@ core period to each side of the boundary.
 
 In ``test_mode`` every clock gate inside the partition is forced on. The two
 scan chains enter on ``scan_in[1:0]`` and leave on ``scan_out[1:0]``. At the
-top, chain k is a top segment followed by chain k%2 of partition k/2.
+top, chain k is a top segment followed by chain k%2 of partition k/2. The
+top holds each ``scan_in`` low while ``scan_en`` is low, so the partition sees
+constant scan inputs in function mode.
 
 Power
 -----

@@ -611,6 +611,8 @@ Eight scan chains run through the top and the partitions. Chain k enters on
 ``adc(k/2)_data[k%2]`` and leaves on ``out_data[k]`` while ``test_mode`` is
 high. It is a top segment followed by chain k%2 of partition k/2, balanced
 within 5%. Scan flops are swapped in after the floorplan and stitched by
-location. In scan shift every clock runs at 25 MHz. Hold ``rst_n`` high and
+location. Each partition scan input is driven by an AND gate with
+``scan_en``, so it stays low outside scan shift, and the top segment ends on
+that gate's other input. In scan shift every clock runs at 25 MHz. Hold ``rst_n`` high and
 ``spi_cs_n`` low while shifting, because ``spi_cs_n`` resets the SPI shift
 register, whose flops are on chains 5 to 7.

@@ -265,6 +265,13 @@ def trace_chain(graph, end_net, chains_below):
             if select[0] != "port" or select[1] != "test_mode":
                 raise ValueError(f"mux {name} on the chain is not selected by test_mode")
             net = graph.pin_net(name, "A0" if select_parity else "A1")
+        elif cell.startswith("sg13g2_and2_") and pin == "X":
+            # Either input may hold scan_en, since the repair can swap them
+            enables = [other for enable, other in (("A", "B"), ("B", "A"))
+                       if graph.source(graph.pin_net(name, enable)) == (("port", "scan_en", None), 0)]
+            if not enables:
+                raise ValueError(f"gate {name} on the chain is not enabled by scan_en")
+            net = graph.pin_net(name, enables[0])
         elif cell in chains_below and pin.startswith("scan_out["):
             bit = int(pin[len("scan_out["):-1])
             length, below_parity = chains_below[cell][bit]

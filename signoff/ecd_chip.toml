@@ -130,14 +130,6 @@ reason = "the top's scan segments are swapped in and stitched by the layout flow
 # Clock-domain crossings and asynchronous inputs, as the specification's
 # crossing table gives them
 
-# The last flop of a top scan segment feeds a partition's scan input, which
-# the partition reads only while scan_en is high.
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_adc_port*.capture_data", "u_core.u_adc_port*.u_fifo.storage"]
-to = ["u_core.u_part*.scan_in"]
-reason = "scan path between segments, read only in scan shift"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n", "pwm_sync"]
@@ -170,6 +162,14 @@ reason = "held response, updated only while spi_cs_n is high, when spi_sclk has 
 scheme = "other"
 from = ["adc*_data", "adc*_frame"]
 reason = "sampled on the forwarded ADC clock with its input delay"
+
+# The SPI logic takes rst_n with no synchronizer, because spi_sclk has no
+# edges while spi_cs_n is high, and spi_cs_n must be high while rst_n rises.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.shift_out", "u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_addr", "u_core.u_spi_slave.request_wdata"]
+reason = "SPI shift logic and held request, reset directly; the release meets no spi_sclk edge"
 
 [[crossing]]
 scheme = "reset"

@@ -50,11 +50,21 @@ proc swap_scan_flops {} {
   puts "scan: swapped $count flops"
 }
 
+# Find the AND gate that holds a partition's scan input low outside shift
+proc scan_gate {part bit} {
+  set driver [[[$part findITerm "scan_in\[$bit\]"] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_and2_* [[[$driver getInst] getMaster] getName]]} {
+    error "scan_in\[$bit\] of [$part getName] is not driven by its scan gate"
+  }
+  return [$driver getInst]
+}
+
 # Stitch the top's segments by location
 # The flops are taken in a serpentine from the north end of the spine to the south
 # end and cut into eight equal segments, so chain k, whose partition k/2 lies in
 # the north pair for k < 4, takes the segment nearest it. Segment k starts at the
-# pad of adc(k/2)_data[k%2] and ends at scan_in[k%2] of partition k/2.
+# pad of adc(k/2)_data[k%2] and ends at the scan gate in front of scan_in[k%2]
+# of partition k/2.
 proc stitch_scan_chains {partitions} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -87,10 +97,11 @@ proc stitch_scan_chains {partitions} {
       }
       set previous [$output getNet]
     }
-    set part_in [$part findITerm "scan_in\[$bit\]"]
-    $part_in disconnect
-    $part_in connect $previous
-    puts "scan: chain $chain has [expr {$last - $first + 1}] top flops into [$part getName]/scan_in\[$bit\]"
+    set gate [scan_gate $part $bit]
+    set gate_in [$gate findITerm B]
+    $gate_in disconnect
+    $gate_in connect $previous
+    puts "scan: chain $chain has [expr {$last - $first + 1}] top flops into [$gate getName] and [$part getName]/scan_in\[$bit\]"
     set first [expr {$last + 1}]
   }
 }

@@ -101,6 +101,7 @@ module ecd_core (
 
   // Scan
   logic [3:0][1:0]  scan_out;
+  logic [3:0][1:0]  part_scan_in;
 
   // SPI
   logic             request_toggle;
@@ -336,6 +337,12 @@ module ecd_core (
     .gated_clk   (part_clk[0])
   );
 
+  ecd_scan_gate u_scan_gate0 (
+    .scan_en (scan_en),
+    .scan_in (adc0_data[1:0]),
+    .gated   (part_scan_in[0])
+  );
+
   ecd_part u_part0 (
     .core_clk    (part_clk[0]),
     .rst_n       (part_rst_n[0]),
@@ -361,7 +368,7 @@ module ecd_core (
     .bist_fail   (part_bist_fail[3*0 +: 3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (adc0_data[1:0]),
+    .scan_in     (part_scan_in[0]),
     .scan_out    (scan_out[0])
   );
 
@@ -378,6 +385,12 @@ module ecd_core (
     .enable      (part_enable_q[1]),
     .test_enable (test_mode),
     .gated_clk   (part_clk[1])
+  );
+
+  ecd_scan_gate u_scan_gate1 (
+    .scan_en (scan_en),
+    .scan_in (adc1_data[1:0]),
+    .gated   (part_scan_in[1])
   );
 
   ecd_part u_part1 (
@@ -405,7 +418,7 @@ module ecd_core (
     .bist_fail   (part_bist_fail[3*1 +: 3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (adc1_data[1:0]),
+    .scan_in     (part_scan_in[1]),
     .scan_out    (scan_out[1])
   );
 
@@ -422,6 +435,12 @@ module ecd_core (
     .enable      (part_enable_q[2]),
     .test_enable (test_mode),
     .gated_clk   (part_clk[2])
+  );
+
+  ecd_scan_gate u_scan_gate2 (
+    .scan_en (scan_en),
+    .scan_in (adc2_data[1:0]),
+    .gated   (part_scan_in[2])
   );
 
   ecd_part u_part2 (
@@ -449,7 +468,7 @@ module ecd_core (
     .bist_fail   (part_bist_fail[3*2 +: 3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (adc2_data[1:0]),
+    .scan_in     (part_scan_in[2]),
     .scan_out    (scan_out[2])
   );
 
@@ -466,6 +485,12 @@ module ecd_core (
     .enable      (part_enable_q[3]),
     .test_enable (test_mode),
     .gated_clk   (part_clk[3])
+  );
+
+  ecd_scan_gate u_scan_gate3 (
+    .scan_en (scan_en),
+    .scan_in (adc3_data[1:0]),
+    .gated   (part_scan_in[3])
   );
 
   ecd_part u_part3 (
@@ -493,7 +518,7 @@ module ecd_core (
     .bist_fail   (part_bist_fail[3*3 +: 3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (adc3_data[1:0]),
+    .scan_in     (part_scan_in[3]),
     .scan_out    (scan_out[3])
   );
   // Open each partition's clock while it has work and for 64 cycles after

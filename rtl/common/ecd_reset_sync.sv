@@ -22,6 +22,13 @@ module ecd_reset_sync (
   end
 
   // Bypass in test mode so that scan controls the reset directly
-  assign rst_n = test_mode ? async_rst_n : released;
+  // The bypass is a kit mux, so that synthesis cannot fold the raw reset
+  // into the released output, and case analysis on test_mode cuts it.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (released),
+    .A1 (async_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

@@ -31,3 +31,14 @@ module sg13g2_mux2_2 (
   assign X = S ? A1 : A0;
 
 endmodule
+
+// Two-input AND
+module sg13g2_and2_1 (
+  output logic X,
+  input  logic A,
+  input  logic B
+);
+
+  assign X = A & B;
+
+endmodule
