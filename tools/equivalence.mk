@@ -33,7 +33,7 @@ endef
 # Synthesize each level again for its stages
 eq-part-stages:
 	rm -rf $(EQ_BUILD)/part/synth
-	$(call eq_stages,ecd_part,$(EQ_BUILD)/part/synth,$(COMMON_SOURCES) $(PART_SOURCES),sdc/ecd_part_func.sdc)
+	$(call eq_stages,ecd_part,$(EQ_BUILD)/part/synth,$(PART_COMMON_SOURCES) $(PART_SOURCES),sdc/ecd_part_func.sdc)
 	cmp -s $(EQ_BUILD)/part/synth/1_synth.v $(PART_BUILD)/1_synth.v \
 	  && echo "eq: stages come from the netlist that went into layout" \
 	  || echo "eq: synthesis now gives another netlist than $(PART_BUILD)/1_synth.v"
