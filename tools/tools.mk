@@ -24,3 +24,8 @@ SIM_KIT_RUN = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) +define
 
 # The same on a gate netlist, with the cells' specify blocks off
 SIM_GATE_RUN = $(SIM_KIT_RUN) -nospecify
+
+# Build a bench that writes SAIF, on the kit's SRAM models without timing:
+# sources, --top-module and -Mdir follow, and the bench runs as DIR/V<top>
+SIM_SAIF_BUILD = $(POPPY) verilate --binary --timing --trace-saif --trace-underscore +define+FUNCTIONAL \
+                 -j $(THREADS) --build-jobs $(THREADS)
