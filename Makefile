@@ -98,6 +98,7 @@ include flow/checks.mk
 include flow/sim.mk
 include flow/own_checks.mk
 include flow/power.mk
+include flow/flat_timing.mk
 include tools/equivalence.mk
 
 # Small layout pictures for the documents
@@ -126,5 +127,5 @@ signoff: handoff
 	signoff run signoff/ecd_part.toml -j $(THREADS)
 	signoff run signoff/ecd_chip.toml -j $(THREADS)
 	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck \
-	  check-tm2-spacing check-current-density
+	  check-tm2-spacing check-current-density check-idle-power check-flat-timing
 	bash scripts/latency_sim.sh

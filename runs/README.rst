@@ -118,3 +118,33 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - 0
      - 439,370
      - :doc:`chip-signoff-2`
+   * - part-signoff-3
+     - partition
+     - full sign-off on the trimmed file list, SIGNOFF PASS
+     - +0.278
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 421,450
+     - :doc:`part-signoff-3`
+   * - idle-power-1
+     - both
+     - idle and peak power of the routed netlists, 5.65%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`idle-power-1`
+   * - flat-timing-1
+     - both, flat
+     - flat timing of both routed netlists, every mode
+     - +0.037
+     - 0
+     - +0.092
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`flat-timing-1`
