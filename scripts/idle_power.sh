@@ -32,10 +32,7 @@ fi
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_lib=$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram_models="$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-             $sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-             $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-             $sram_dir/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+sram_models="$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/ecd_sram_models.sv"
 views="ecd_chip.v=$chip_build/6_final.v ecd_chip.spef=$chip_build/6_final.spef
        ecd_part.v=$part_build/6_final.v ecd_part.spef=$part_build/6_final.spef
        ecd_part.lef=$part_build/ecd_part.lef ecd_part_typ.lib=$part_build/ecd_part_typ.lib"

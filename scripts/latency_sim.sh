@@ -22,14 +22,13 @@ bench=$(python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip
 binary="$out/obj/Vecd_latency_tb"
 newer=""
 if [ -x "$binary" ]; then
-  newer=$(find $rtl $bench tests/latency/ecd_latency_tb.sv tb/models/kit_cells.sv -newer "$binary" | head -1)
+  newer=$(find $rtl $bench tests/latency/ecd_latency_tb.sv tb/models/kit_cells.sv tb/models/ecd_sram_models.sv -newer "$binary" | head -1)
 fi
 if [ ! -x "$binary" ] || [ -n "$newer" ]; then
 echo "building the latency bench"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   --top-module ecd_latency_tb -Mdir "$out/obj" -j 4 \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/models/ecd_sram_models.sv \
   "$pads" tb/models/kit_cells.sv $rtl $bench tests/latency/ecd_latency_tb.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "LATENCY FAIL build"; exit 1; }
 fi

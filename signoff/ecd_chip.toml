@@ -38,14 +38,19 @@ lef = "build/part/ecd_part.lef"
 gds = "build/part/6_final.gds"
 lib = { slow = "build/part/ecd_part_slow.lib", typical = "build/part/ecd_part_typ.lib", fast = "build/part/ecd_part_fast.lib" }
 
+# The SRAMs take the kit's core model behind an own wrapper, which can break
+# one word so that the bench sees BIST find it.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/ecd_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/ecd_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/ecd_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # Pad ring cells of the kit's I/O library, with the views the flow placed
 

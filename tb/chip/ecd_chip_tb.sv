@@ -1014,7 +1014,7 @@ module ecd_chip_tb;
   logic [31:0] status_base = 32'h0;
 
   // Zero every memory and check the result
-  task automatic run_bist();
+  task automatic run_bist(input logic [12:0] expected = '0);
     logic [31:0] status;
     bit          error;
     realtime     started;
@@ -1030,7 +1030,7 @@ module ecd_chip_tb;
     if (status[16]) begin
       fail("BIST busy and done together");
     end
-    spi_expect(REG_BIST_RESULT, 32'h0, 1'b0, "BIST_RESULT after BIST");
+    spi_expect(REG_BIST_RESULT, 32'(expected), 1'b0, "BIST_RESULT after BIST");
     for (int p = 0; p < 4; p++) begin
       model[p].bist();
       ideal[p].bist();
@@ -1043,6 +1043,32 @@ module ecd_chip_tb;
     control_history.push_back('{$realtime, control_value});
     status_base = 32'h0002_0000;
     $display("[%0t] BIST done in %0.1f us", $time, ($realtime - started) / 1000.0);
+  endtask
+
+  // Instance path part of the SRAM behind a BIST_RESULT bit
+  function automatic string sram_path(int index);
+    string tables [3] = '{"u_carrier_table", "u_segment_table", "u_temperature_table"};
+    if (index == 12) begin
+      return "u_transform.u_weight_sram.";
+    end
+    return $sformatf("u_part%0d.%s.", index / 3, tables[index % 3]);
+  endfunction
+
+  // Break one word of each SRAM whose BIST_RESULT bit is set; a zero mask mends them all
+  task automatic break_srams(input logic [12:0] mask);
+    ecd_sram_fault_pkg::broken.delete();
+    for (int i = 0; i < 13; i++) begin
+      if (mask[i]) begin
+        ecd_sram_fault_pkg::broken.push_back(sram_path(i));
+      end
+    end
+    ecd_sram_fault_pkg::placed = 0;
+    -> ecd_sram_fault_pkg::changed;
+    #(1.0);
+    if (ecd_sram_fault_pkg::placed != ecd_sram_fault_pkg::broken.size()) begin
+      fail($sformatf("%0d of %0d SRAM models found to break for mask 0x%04h",
+                     ecd_sram_fault_pkg::placed, ecd_sram_fault_pkg::broken.size(), mask));
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1964,12 +1990,22 @@ module ecd_chip_tb;
       stream(2500.0, "port back");
     end
 
-    // Each partition reset alone
+    // Each partition reset alone, with its registers and segment holding register away from reset
     for (int p = 0; p < 4; p++) begin
+      int moved [$];
       $display("[%0t] partition reset %0d", $time, p);
       check_mode[p] = MODE_IGNORE;
       feed_active[p] = 0;
       clear_partition_expectations(p);
+      moved = '{P_CONTROL, P_STATUS, P_STEP, P_PERIOD, P_WINDOW_END, P_LOOP_GAIN, P_LOCK_LIMIT,
+                P_TEMP_INDEX + p, P_PHASE + 7 - p, P_COEF + 16 * p + CANCEL_TAPS - 1};
+      part_write(p, P_STEP, 32'd3);
+      part_write(p, P_LOOP_GAIN, 32'd5);
+      part_write(p, P_LOCK_LIMIT, 32'h0000_1234);
+      part_write(p, P_TEMP_INDEX + p, 32'd9);
+      part_write(p, P_PHASE + 7 - p, 32'h0000_4321);
+      part_write(p, P_COEF + 16 * p + CANCEL_TAPS - 1, 32'h0000_0123);
+      part_write(p, P_SEGMENT + 2 * 255 + 1, 32'h5A5A_A5A5);
       control_value[8 + p] = 1'b1;
       control_write(control_value);
       spi_check(15'(part_base(p) + P_ID), DEAD, 1'b1);
@@ -1980,8 +2016,16 @@ module ecd_chip_tb;
       control_write(control_value);
       spi_check(15'(part_base(p) + P_ID), 32'hECD10000 + CANCEL_TAPS, 1'b0);
       spi_check(15'(part_base(p) + P_CARRIER), carrier_word(0), 1'b0);
-      spi_check(15'(part_base(p) + P_CONTROL), 32'h0, 1'b0);
-      spi_check(15'(part_base(p) + P_PERIOD), 32'd64, 1'b0);
+      model[p].reset();
+      ideal[p].reset();
+      foreach (moved[i]) begin
+        spi_check(15'(part_base(p) + moved[i]), model[p].read_reg(moved[i]), 1'b0);
+      end
+
+      // The holding register is cleared too, so a lower-half write commits a zero upper half
+      part_write(p, P_SEGMENT + 2 * 255, 32'h0000_7777);
+      spi_check(15'(part_base(p) + P_SEGMENT + 2 * 255 + 1), model[p].read_reg(P_SEGMENT + 2 * 255 + 1),
+                1'b0);
       status_clear(32'h0000_0400);
       spi_check(REG_STATUS, status_base | 32'h0, 1'b0);
       renew_partition(p, MODE_EXACT);
@@ -2238,6 +2282,16 @@ module ecd_chip_tb;
     end
     stop_all();
     check_axis_count();
+
+    // Break every other SRAM, then the rest; each BIST must name exactly the broken ones
+    for (int round = 0; round < 2; round++) begin
+      logic [12:0] broken;
+      broken = (round == 0) ? 13'h1555 : 13'h0AAA;
+      $display("[%0t] BIST with a word broken in SRAMs 0x%04h", $time, broken);
+      break_srams(broken);
+      run_bist(broken);
+    end
+    break_srams('0);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2592,3 +2646,4 @@ module ecd_chip_tb;
   end
 
 endmodule
+
