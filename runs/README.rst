@@ -148,3 +148,23 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`flat-timing-1`
+   * - chip-signoff-3
+     - chip
+     - full sign-off of commit abff220, SIGNOFF PASS
+     - +0.051
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 443,173
+     - :doc:`chip-signoff-3`
+   * - rtl-freeze
+     - both
+     - RTL frozen at commit a82350c
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`rtl-freeze`

@@ -1,0 +1,33 @@
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit a82350c. Every later change to
+``rtl/`` is an ECO: the frozen RTL and scripts stay as they are, so that make
+rebuilds the signed-off databases, and the change is a patch in ``eco/`` with
+its own sign-off configuration.
+
+The last changes before the freeze, with their reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 2989db4
+     - An ADC port holds its status toggle until the core has taken the last
+       event.
+     - While the core clock was stopped, a second toggle cancelled the
+       first, and the core lost the event.
+   * - a82350c
+     - Each partition scan input is driven by an AND gate with ``scan_en``,
+       and the layout stitches the top's scan segment to that gate.
+     - The layout rewired the partitions' scan inputs, so the final netlist
+       differed from the RTL at eight block inputs in function mode.
+   * - a82350c
+     - The reset synchronizer's test bypass is a kit mux.
+     - Synthesis folded the raw reset into the released output, so the raw
+       reset reached 3,196 reset pins beyond the synchronizer chains.
+
+After the freeze the chip testbench gained checks for surviving mutants. No
+RTL file changed with them.
