@@ -84,7 +84,8 @@ First review
      - MISO changes on the rising edge after the master samples, and the
        first bit is driven from the falling edge of ``spi_cs_n``.
      - ``ecd_chip_tb +test=spi``; sign-off slack at the chip in every mode
-       and corner, ``spi_miso`` included (run chip-timing-2)
+       and corner, ``spi_miso`` included, 72 of 72 items (run
+       chip-signoff-3)
    * - R10
      - The 5 pF board load is above the output pad's Liberty limit of 2.1 pF.
      - high
@@ -92,7 +93,7 @@ First review
        pad's outside pin is listed under the sign-off configuration's macro
        pins with that reason.
      - sign-off electrical check at the chip, 28 of 28 items (run
-       chip-signoff-1)
+       chip-signoff-3)
    * - R11
      - The 784 um wide weight SRAM does not fit across the spine.
      - medium
