@@ -98,6 +98,23 @@ for level in "$@"; do
       expect_fail chip_scan_cut "^trace: chain 5 .*chain cut" \
         env CHIP_NETLIST="$out/chip_cut.v" SIM_BUILD="$out" bash scripts/scan_shift_sim.sh chip
 
+      # Tie the enable of the gate in front of partition 0's scan_in[0] high
+      read -r gate pin < <(python3 - "$out/chip_good.v" "$PART_NETLIST" <<'PYTHON'
+import sys
+sys.path.insert(0, "scripts")
+import scan_trace
+modules = scan_trace.read_netlists(sys.argv[1:])
+graph = scan_trace.Graph(modules["ecd_chip"], modules)
+(kind, gate, _), _ = graph.source(graph.pin_net("u_core.u_part0", "scan_in[0]"))
+for pin in ("A", "B"):
+    if graph.source(graph.pin_net(gate, pin)) == (("port", "scan_en", None), 0):
+        print(("\\" + gate) if "." in gate else gate, pin)
+PYTHON
+)
+      rewire "$out/chip_good.v" "$out/chip_gate.v" "$gate" "$pin" "1'b1"
+      expect_fail chip_scan_gate "^trace: chain 0 .*not enabled by scan_en" \
+        env CHIP_NETLIST="$out/chip_gate.v" SIM_BUILD="$out" bash scripts/scan_shift_sim.sh chip
+
       # Corrupt the carrier SRAM of partition 3 where the check expects good SRAMs
       expect_fail chip_bist_corrupt "BIST_RESULT 0x00000200, error" \
         env SIM_BUILD="$out" bash scripts/bist_netlist_sim.sh chip 9
