@@ -126,6 +126,12 @@ handoff: part build/chip/6_final.gds
 signoff: handoff
 	signoff run signoff/ecd_part.toml -j $(THREADS)
 	signoff run signoff/ecd_chip.toml -j $(THREADS)
+	mkdir -p $(HANDOFF)/reports
+	for level in ecd_part ecd_chip; do \
+	  cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json && \
+	  mkdir -p $(HANDOFF)/reports/$$level.ir && cp build/signoff/$$level/ir/*.csv $(HANDOFF)/reports/$$level.ir/ || exit 1; \
+	done
 	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck \
-	  check-tm2-spacing check-current-density check-idle-power check-flat-timing
-	bash scripts/latency_sim.sh
+	  check-tm2-spacing check-current-density check-idle-power check-flat-timing 2>&1 \
+	  | tee $(HANDOFF)/reports/own_checks.log; test $${PIPESTATUS[0]} -eq 0
+	bash scripts/latency_sim.sh 2>&1 | tee $(HANDOFF)/reports/latency.log; test $${PIPESTATUS[0]} -eq 0
