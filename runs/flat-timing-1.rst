@@ -76,10 +76,12 @@ input's first flop) are bounded by the forwarded clock and by
 
 The flat figures agree with the layout flow's own top-level figures on the
 same layout and extraction, to 7 ps at most, and with the partition's own
-final figures for its internal paths. The sign-off command's figures come
-from its own extraction, and its last report read the chip DEF from before
-the latest rebuild of both levels, so the gaps to its figures point to no
-path that the top-level timing misses.
+final figures for its internal paths. The sign-off command's run
+chip-signoff-3 timed the same layout with its own extraction and the
+partition's views. Its func figures lie within 14 ps of the flat run's,
+and its worst setup path is the flat run's worst (``adc3_data[0]`` to the
+scan data pin of ``u_spi_access.response_rdata[3]``). The worst paths
+inside a partition have more slack than the worst path at the top.
 
 .. list-table::
    :header-rows: 1
@@ -87,23 +89,23 @@ path that the top-level timing misses.
    * - Figure
      - Flat
      - Chip flow, partition views
-     - Sign-off command, earlier layout
+     - Sign-off command, chip-signoff-3
    * - Setup, func slow
      - +0.037
      - +0.037
-     - +0.008
+     - +0.051
    * - Hold, func fast
      - +0.092
      - +0.092
-     - +0.082
+     - +0.084
    * - Hold, func slow
      - +0.240
      - +0.243
-     - +0.240
+     - +0.230
    * - Setup, shift slow
      - +15.292
      - +15.285
-     - +14.202
+     - +15.203
    * - Partition internal setup, slow
      - +0.190
      - +0.190 (partition flow)
@@ -254,12 +256,8 @@ Failing inputs
 Not checked
 -----------
 
-The typical corner was not run. The sign-off command was not rerun on the
-current layout, so the third column above belongs to the layout before the
-rebuild. Paths from one partition copy to another pass through top
-registers and are covered by the worst-slack figures, but they are not
-listed apart. Slew, capacitance and pulse-width checks were left to the
-sign-off command.
-
-The ``flat_timing`` row in the pending list still reads "not measured".
-Every slack is met, so the row can be removed.
+The typical corner was not run. Paths from one partition copy to another
+pass through top registers and are covered by the worst-slack figures, but
+they are not listed apart. Slew, capacitance and pulse-width checks were left
+to the sign-off command. The flat run reads the layout flow's extraction,
+not the sign-off command's.

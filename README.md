@@ -76,7 +76,7 @@ Verilator, the sign-off command `signoff`, and the four tools listed in
 | Command | Result |
 | --- | --- |
 | `make flow` | both levels from RTL through placement |
-| `make signoff` | both levels to GDS, then a full sign-off run of each and the project's own checks |
+| `make signoff` | both levels to GDS, then a full sign-off run of each and the project's own checks, with their reports in `build/handoff/reports` |
 | `bash .ci/run` | the test command: benches, mutants, the flow through detailed routing, early sign-off, the floorplan, flat timing and idle power checks, equivalence and the netlist simulations |
 
 Make `build/` a link to a folder with room for a few gigabytes before the
