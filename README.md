@@ -56,6 +56,23 @@ the same layouts as the two sign-off runs. Runs are recorded in
 | Cells | about 26,000 / 18,000 | 22,789 synthesized, 26,018 placed | 20,913 synthesized, 26,019 placed | |
 | Canceller taps | 2 to 10 | 2 | | 8 and 10 open (`make sim-taps`) |
 
+## Known weaknesses
+
+- Four of the chip's 30 drawn mutants survive, and none changes what the pins
+  show: two clock-gate enables stuck on, a carrier-table enable not reset, and
+  the temperature-write timeout, which the pipeline's few reads of that table
+  never let run out (runs/chip-signoff-3).
+- The BIST test breaks an SRAM word through an own wrapper of the kit's SRAM
+  core model, which picks its instance by path text.
+- The idle ratio is measured at the typical corner only, without glitch
+  power, and the partition's peak comes from the partition testbench's
+  workload (a carrier period of 64 samples against the chip's 16). The open
+  OpenROAD reads twice the layout tool's clock-pin power of the flip-flops,
+  which gives 6.51% in place of 5.65% (runs/idle-power-1).
+- Flat timing reads the layout flow's extraction, not the sign-off command's,
+  and the typical corner was not run (runs/flat-timing-1).
+- The chip's setup margin is +0.051 ns at the slow corner.
+
 ## Documents
 
 | Document | Contents |
@@ -76,6 +93,7 @@ Verilator, the sign-off command `signoff`, and the four tools listed in
 | Command | Result |
 | --- | --- |
 | `make flow` | both levels from RTL through placement |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels to GDS, then a full sign-off run of each and the project's own checks, with their reports in `build/handoff/reports` |
 | `bash .ci/run` | the test command: benches, mutants, the flow through detailed routing, early sign-off, the floorplan, flat timing and idle power checks, equivalence and the netlist simulations |
 
