@@ -119,3 +119,8 @@ load_ff = 5000.0
 [[goal]]
 figure = "bench_axis_rate_pct"
 min = 100.0
+
+# Outline: a square die, pad ring and seal included, under 7 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 7000000.0

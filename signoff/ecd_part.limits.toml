@@ -46,3 +46,10 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_result_rate_pct"
 min = 100.0
+
+# Outline at the specification's 62% utilization: the as-placed cells of two
+# canceller taps fill 62% of the rows of a partition about 912 x 1,004 um. The
+# bound allows for the cells that closure may still add.
+[[goal]]
+figure = "die_area_um2"
+max = 930000.0
