@@ -1,10 +1,15 @@
 # Flat timing of the chip with its partitions
 
 FLAT_TIMING ?= build/flat_timing
-FLAT_TIMING_CORNERS ?= slow fast
+FLAT_TIMING_CORNERS ?= slow typ fast
 FLAT_TIMING_CHIP ?= $(CHIP_BUILD)
 FLAT_TIMING_PART ?= $(PART_BUILD)
 FLAT_TIMING_PENDING ?= signoff/pending
+
+# flow reads each level's own extraction, signoff the files of the last
+# sign-off runs in FLAT_TIMING_SIGNOFF
+FLAT_TIMING_EXTRACTION ?= flow
+FLAT_TIMING_SIGNOFF ?= build/signoff
 
 # Split the threads between the corners, which run side by side
 FLAT_TIMING_THREADS := $(shell echo $$(( $(THREADS) / $(words $(FLAT_TIMING_CORNERS)) > 0 ? $(THREADS) / $(words $(FLAT_TIMING_CORNERS)) : 1 )))
@@ -15,12 +20,13 @@ FLAT_TIMING_THREADS := $(shell echo $$(( $(THREADS) / $(words $(FLAT_TIMING_CORN
 check-flat-timing: override THREADS := $(FLAT_TIMING_THREADS)
 check-flat-timing:
 	@mkdir -p $(FLAT_TIMING)
-	@echo "flat timing: corners $(FLAT_TIMING_CORNERS), $(THREADS) threads each"
+	@echo "flat timing: corners $(FLAT_TIMING_CORNERS), $(FLAT_TIMING_EXTRACTION) extraction, $(THREADS) threads each"
 	set -o pipefail; status=0; pids=""; \
 	for corner in $(FLAT_TIMING_CORNERS); do \
 	  rm -f $(FLAT_TIMING)/$$corner/summary.rpt; \
 	  { time FLAT_CORNER=$$corner FLAT_CHIP=$(FLAT_TIMING_CHIP) FLAT_PART=$(FLAT_TIMING_PART) \
-	      FLAT_PENDING=$(FLAT_TIMING_PENDING) FLAT_OUT=$(FLAT_TIMING) $(PNR_RUN) scripts/flat_timing.tcl; } 2>&1 \
+	      FLAT_PENDING=$(FLAT_TIMING_PENDING) FLAT_OUT=$(FLAT_TIMING) FLAT_EXTRACTION=$(FLAT_TIMING_EXTRACTION) \
+	      FLAT_SIGNOFF=$(FLAT_TIMING_SIGNOFF) $(PNR_RUN) scripts/flat_timing.tcl; } 2>&1 \
 	    | tee $(FLAT_TIMING)/$$corner.log | grep --line-buffered -E '^(flat |pass: |FAIL: |Error|\[ERROR|real)' & \
 	  pids="$$pids $$!"; \
 	done; \

@@ -1,10 +1,13 @@
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit a82350c. Every later change to
-``rtl/`` is an ECO: the frozen RTL and scripts stay as they are, so that make
-rebuilds the signed-off databases, and the change is a patch in ``eco/`` with
-its own sign-off configuration.
+The RTL of both levels was frozen at commit a82350c. The freeze does not
+turn every later change into an ECO. A change to ``rtl/`` that a report, a
+review finding or a failing test calls for goes into the RTL itself, and its
+reason is entered in the table of changes after the freeze below. Only a
+change that is asked for as an ECO, after the release, is made as a patch in
+``eco/`` with its own sign-off configuration, so that the frozen RTL and
+scripts still rebuild the signed-off databases.
 
 The last changes before the freeze, with their reasons:
 

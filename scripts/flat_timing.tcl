@@ -49,13 +49,33 @@ set chip_dir [setting FLAT_CHIP build/chip]
 set part_dir [setting FLAT_PART build/part]
 set sdc_dir [setting FLAT_SDC sdc]
 set pending_file [setting FLAT_PENDING signoff/pending]
+set extraction [setting FLAT_EXTRACTION flow]
+set signoff_dir [setting FLAT_SIGNOFF build/signoff]
 set out [setting FLAT_OUT build/flat_timing]/$flat_corner
 file mkdir $out
 
-if {$flat_corner ni {slow fast}} {
-  stop "FLAT_CORNER is '$flat_corner', not slow or fast"
+if {$flat_corner ni {slow typ fast}} {
+  stop "FLAT_CORNER is '$flat_corner', not slow, typ or fast"
 }
-set inputs [list $chip_dir/6_final.v $chip_dir/6_final.spef $part_dir/6_final.v $part_dir/6_final.spef $pending_file]
+
+# Pick the extraction: the layout flow's, scaled to the corner, or the one
+# that the sign-off command wrote for each corner
+set corner_files {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+switch -- $extraction {
+  flow {
+    set chip_spef_source $chip_dir/6_final.spef
+    set part_spef_source $part_dir/6_final.spef
+  }
+  signoff {
+    set corner_file [dict get $corner_files $flat_corner].spef
+    set chip_spef_source $signoff_dir/ecd_chip/parasitics/$corner_file
+    set part_spef_source $signoff_dir/ecd_part/parasitics/$corner_file
+  }
+  default {
+    stop "FLAT_EXTRACTION is '$extraction', not flow or signoff"
+  }
+}
+set inputs [list $chip_dir/6_final.v $chip_spef_source $part_dir/6_final.v $part_spef_source $pending_file]
 foreach mode $modes {
   lappend inputs $sdc_dir/ecd_chip_$mode.sdc
 }
@@ -64,13 +84,13 @@ foreach input $inputs {
     stop "cannot read $input"
   }
 }
-note "chip from $chip_dir, partition from $part_dir, constraints from $sdc_dir"
+note "chip from $chip_dir, partition from $part_dir, constraints from $sdc_dir, $extraction extraction"
 
 # Read the kit's cells and SRAMs, then the pads, at this corner
 set kit_corner $flat_corner
 source flow/common/kit.tcl
 source flow/common/part_route.tcl
-set pad_corner_names {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C}
+set pad_corner_names {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
 read_lef $kit_platform/lef/sg13g2_io.lef
 read_liberty $kit_platform/lib/sg13g2_io_[dict get $pad_corner_names $flat_corner].lib
 note "read [llength [get_libs *]] Liberty libraries ([elapsed])"
@@ -148,22 +168,29 @@ proc scaled_spef {spef scale target} {
   close $handle
   return $target
 }
-set scale [dict get $part_capacitance_scale $flat_corner]
-set chip_spef [scaled_spef $chip_dir/6_final.spef $scale $out/ecd_chip.spef]
-set part_spef [scaled_spef $part_dir/6_final.spef $scale $out/ecd_part.spef]
+# The sign-off command's files are written for their corner already.
+if {$extraction eq "flow"} {
+  set scale [dict get $part_capacitance_scale $flat_corner]
+  set chip_spef [scaled_spef $chip_spef_source $scale $out/ecd_chip.spef]
+  set part_spef [scaled_spef $part_spef_source $scale $out/ecd_part.spef]
+} else {
+  set scale "as written"
+  set chip_spef $chip_spef_source
+  set part_spef $part_spef_source
+}
 
 # Read the chip's parasitics, then the partition's once for each copy
 if {[catch {tee -variable spef_text [list read_spef $chip_spef]} message]} {
-  stop "cannot read $chip_dir/6_final.spef: $message"
+  stop "cannot read $chip_spef_source: $message"
 }
 check_read "chip SPEF" $spef_text
 foreach copy $copies {
   if {[catch {tee -variable spef_text [list read_spef -path $copy $part_spef]} message]} {
-    stop "cannot read $part_dir/6_final.spef into $copy: $message"
+    stop "cannot read $part_spef_source into $copy: $message"
   }
   check_read "partition SPEF in $copy" $spef_text
 }
-note "read parasitics at $scale times the nominal capacitance ([elapsed])"
+note "read $extraction parasitics, capacitance scale $scale ([elapsed])"
 
 # Check that every driver with a load has its parasitics
 # Tie cells on nets without a load have no wire in the extraction, so a
@@ -174,6 +201,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   stop "cannot parse report_parasitic_annotation"
 }
 set section ""
+set pad_nets 0
 set missing {}
 set partial_pins {}
 foreach line [split $annotation "\n"] {
@@ -190,7 +218,25 @@ foreach line [split $annotation "\n"] {
     lappend partial_pins $name
     continue
   }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  set port [get_ports -quiet $pattern]
+
+  # Leave out the net between a port and the pad pin that it abuts, since
+  # the sign-off extraction writes no wire for it
+  set object [expr {$pin ne "" ? $pin : $port}]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+    if {$net ne ""} {
+      set net_pins [lmap net_pin [get_pins -quiet -of_objects $net] {get_full_name $net_pin}]
+      set pad_pins [lsearch -all -inline -glob $net_pins */pad]
+      if {[llength $net_pins] > 0 && [llength $pad_pins] == [llength $net_pins]
+          && [llength [get_ports -quiet -of_objects $net]] > 0} {
+        incr pad_nets
+        continue
+      }
+    }
+  }
   if {$pin eq ""} {
     lappend missing "$name (not found)"
     continue
@@ -206,7 +252,7 @@ if {[llength $missing]} {
 if {[llength $partial_pins]} {
   fault "[llength $partial_pins] drivers have partial parasitics, such as [lindex $partial_pins 0]"
 }
-note "parasitics on every loaded driver but [llength $missing], [expr {$unannotated - [llength $missing]}] drivers without a load left out"
+note "parasitics on every loaded driver but [llength $missing], $pad_nets drivers of a net from a port to its pad and [expr {$unannotated - [llength $missing] - $pad_nets}] drivers without a load left out"
 
 # Read each mode's constraints with propagated clocks
 foreach mode $modes {
@@ -418,7 +464,7 @@ tee -file $out/clock.rpt -append -quiet {report_clock_skew -clock core_clk -digi
 
 # Write the summary of this corner
 set handle [open $out/summary.rpt w]
-puts $handle "corner $flat_corner, capacitance scale $scale, pending flat_timing: $pending_text"
+puts $handle "corner $flat_corner, $extraction extraction, capacitance scale $scale, pending flat_timing: $pending_text"
 puts $handle ""
 puts $handle [format "%-6s %-6s %9s %10s %8s  %s" mode check "WNS (ns)" "TNS (ns)" failing "worst path"]
 foreach row $rows {

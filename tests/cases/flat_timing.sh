@@ -56,6 +56,13 @@ expect part_no_spef fail "^FAIL: flat slow: [0-9]+ drivers with loads have no pa
 expect part_cut_spef fail "^FAIL: flat slow: cannot read $out/part_cut_spef/6_final.spef into u_core.u_part0" \
   FLAT_PART="$out/part_cut_spef"
 
+# Ask for the sign-off extraction from a folder without it, and for an unknown one
+mkdir -p "$out/no_signoff"
+expect no_signoff_spef fail "^FAIL: flat slow: cannot read $out/no_signoff/ecd_chip/parasitics/slow_1p08V_125C.spef" \
+  FLAT_EXTRACTION=signoff FLAT_SIGNOFF="$out/no_signoff"
+expect unknown_extraction fail "^FAIL: flat slow: FLAT_EXTRACTION is 'spice', not flow or signoff" \
+  FLAT_EXTRACTION=spice
+
 # Force the core clock to 5.0 ns
 mkdir -p "$out/sdc_short"
 cp sdc/ecd_chip_*.sdc "$out/sdc_short/"
