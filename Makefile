@@ -110,17 +110,8 @@ images: $(PART_BUILD)/6_final.png build/chip/6_final.png
 # Hand-off views of both levels
 HANDOFF := build/handoff
 .PHONY: handoff signoff
-handoff: part build/chip/6_final.gds
-	mkdir -p $(HANDOFF)
-	cp $(PART_BUILD)/6_final.gds $(HANDOFF)/ecd_part.gds
-	cp $(PART_BUILD)/ecd_part.lef $(PART_VIEWS) $(HANDOFF)/
-	cp $(PART_BUILD)/6_final.v $(HANDOFF)/ecd_part.v
-	cp $(PART_BUILD)/6_final.spef $(HANDOFF)/ecd_part.spef
-	cp build/chip/6_final.gds $(HANDOFF)/ecd_chip.gds
-	cp build/chip/6_final.v $(HANDOFF)/ecd_chip.v
-	cp build/chip/6_final.spef $(HANDOFF)/ecd_chip.spef
-	cp sdc/ecd_part_*.sdc sdc/ecd_chip_*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+include flow/handoff.mk
+handoff: $(HANDOFF)/MANIFEST
 
 # Both levels to GDS, then the full sign-off of each and the project's own checks
 signoff: handoff

@@ -26,8 +26,9 @@ First review
      - high
      - Taps shifted by k/(2T), spanning half a period, and updates rounded
        symmetrically (``sym``).
-     - ``ecd_part_tb +test=canceller`` at two taps; ``make sim-taps`` at 8 and 10
-       taps misses its limit (listed as open)
+     - ``ecd_part_tb +test=canceller`` at two taps; ``make sim-taps`` at 8 and
+       10 taps, which misses its limit (``canceller_taps_8_10`` in
+       ``signoff/pending``)
    * - R2
      - A 10-bit phase with an integer step sweeps at most 1,024 core cycles,
        so a 20 kHz PWM period wraps seven times.
@@ -40,7 +41,8 @@ First review
        turn, so I steps by 8% every period.
      - medium
      - The carrier period is M frames of eight samples, M from 16 to 1024.
-     - ``ecd_part_tb +test=periods``, ``ecd_chip_tb +test=workload`` and ``+test=period``
+     - ``ecd_part_tb +test=periods``, ``ecd_chip_tb +test=workload`` and
+       ``ecd_chip_tb +test=period``
    * - R4
      - An SPI coefficient write landing between the pipeline's read and its
        write-back is overwritten in 4 of every 8 cycle slots.
@@ -62,7 +64,7 @@ First review
      - The shift logic is reset directly while ``rst_n`` is low or
        ``spi_cs_n`` is high. The request toggle and the held fields are reset
        by ``rst_n`` alone.
-     - ``ecd_chip_tb +test=spi``
+     - ``ecd_chip_tb +test=spi`` and ``ecd_chip_tb +test=sweep``
    * - R7
      - An access to a partition in reset never completes, and a carrier-table
        write at one sample per cycle waits forever.
@@ -92,27 +94,28 @@ First review
      - No change: the pad's delay tables reach beyond 5 pF, and each output
        pad's outside pin is listed under the sign-off configuration's macro
        pins with that reason.
-     - sign-off electrical check at the chip, 28 of 28 items (run
-       chip-signoff-3)
+     - sign-off check ``electrical`` at the chip, passed in runs
+       chip-signoff-1 and chip-signoff-3
    * - R11
      - The 784 um wide weight SRAM does not fit across the spine.
      - medium
      - It stands R90 in the spine, pins facing the transform, supply joined
        from TopMetal1.
-     - chip floorplan check (``make check-chip-floorplan``)
+     - ``make check-chip-floorplan`` (weight SRAM R90 in the spine's north)
    * - R12
      - The partition width sized from the trial netlist grows to 66 to 71%
        utilization with scan flops and SRAM hold buffers.
      - medium
      - W is derived from the as-placed area, and bit masks are tied high.
-     - partition floorplan check (``make check-part-floorplan``): 64.5%
-       as placed against 62%, open (see the specification's Sizes section)
+     - ``make check-part-floorplan``: 64.5% as placed against 62%, open
+       (``utilization_ecd_part`` in ``signoff/pending``)
    * - Die
      - The north side needs 27 pads, so the die is 2,800 um square
        (7.84 mm2) against the requirement of under 7 mm2.
      - open
      - None within the pad list. It stays an open item.
-     - chip floorplan check (die size reported)
+     - ``make check-chip-floorplan`` (die 2,800 um square); open as
+       ``ecd_chip:goals:die_area_um2`` in ``signoff/pending``
 
 Second review
 -------------
@@ -161,7 +164,9 @@ Second review
      - Still open. The specification states that the bound holds only with
        the ports enabled together and distinct window ends. A common period
        marker from the top would fix it.
-     - latency simulation (own script) with ports enabled together
+     - ``scripts/latency_sim.sh`` (run by ``make signoff``) with the ports
+       enabled together; lined-up window ends stay open
+       (``latency_unaligned_windows`` in ``signoff/pending``)
    * - S5
      - A phase or coefficient write is applied only at the channel's next
        write-back, which never comes with the port disabled, and a single

@@ -1,70 +1,503 @@
-Integration notes
+Integration guide
 =================
 
-The channel partition ``ecd_part`` is hardened once and placed four times in
-``ecd_chip``. This page tells you what the chip top must give each copy and
-what it gets back. The ports are listed in :doc:`interface`.
+Garpike-ECD is handed over as two levels. The channel partition ``ecd_part``
+is hardened once and placed four times in the chip ``ecd_chip``, which adds
+the pad ring, the clock-crossing FIFOs, the transform, the framer, the SPI
+registers and memory BIST. This guide gives what you need to place and time
+the partition, to take the chip as a block, and to bring it up on a tester.
+Ports and registers are specified in :doc:`interface`.
 
-Views
------
+Hand-off views
+--------------
 
-``make handoff`` builds the hand-off views of both levels and copies them to ``build/handoff``, with the partition's named ``ecd_part.*``.
+You build the views from the routed layouts with ``make handoff``. It redoes
+a layout stage only when the stage's inputs have changed, so the views belong
+to the layouts in ``build/part`` and ``build/chip``. ``make handoff HANDOFF_THREADS=2`` writes the views on
+fewer threads than the build used, without redoing its stages. Every file
+lands in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - Abstract
-     - ``ecd_part.lef``
-   * - Timing, one file per corner
-     - ``ecd_part_slow.lib``, ``ecd_part_typ.lib``, ``ecd_part_fast.lib``
+     - Partition
+     - Chip
    * - Layout
      - ``ecd_part.gds``
-   * - Netlist and parasitics
-     - ``ecd_part.v``, ``ecd_part.spef``
-   * - Constraints
-     - ``ecd_part_func.sdc``, ``ecd_part_bist.sdc``, ``ecd_part_shift.sdc``
-       (with ``ecd_part_common.sdc``)
+     - ``ecd_chip.gds`` (seal ring and fill included)
+   * - Abstract
+     - ``ecd_part.lef``
+     - ``ecd_chip.lef``
+   * - Timing model, one per corner
+     - ``ecd_part_slow.lib``, ``ecd_part_typ.lib``, ``ecd_part_fast.lib``
+     - ``ecd_chip_slow.lib``, ``ecd_chip_typ.lib``, ``ecd_chip_fast.lib``
+   * - Netlist
+     - ``ecd_part.v``
+     - ``ecd_chip.v`` (the partitions as instances of ``ecd_part``)
+   * - Parasitics, one per corner
+     - ``ecd_part_slow.spef``, ``ecd_part_typ.spef``, ``ecd_part_fast.spef``
+     - ``ecd_chip_slow.spef``, ``ecd_chip_typ.spef``, ``ecd_chip_fast.spef``
+   * - Constraints, one per mode
+     - ``ecd_part_func.sdc``, ``ecd_part_bist.sdc``, ``ecd_part_shift.sdc``,
+       which source ``ecd_part_common.sdc``
+     - ``ecd_chip_func.sdc``, ``ecd_chip_bist.sdc``, ``ecd_chip_shift.sdc``,
+       which source ``ecd_chip_mission.sdc`` and ``ecd_chip_board.sdc``
+   * - Tables
+     - ``ecd_part_pins.csv``, every pin and bus with its layer and box
+     - ``ecd_chip_pads.csv``, every pad with its side, order and centre
 
-Each timing view is written in a session with only its own corner loaded,
-from constraints without a driving cell on the clock port. With several
-corners loaded, the fast view would carry the slow clock-to-output and hide
-hold misses at the top.
+``MANIFEST`` lists each file with its size and SHA-256, the commit of the
+checkout and whether the tree was clean. Take a hand-off only from a clean
+tree, because a modified tree can hold scripts other than the commit's.
 
-Placement
----------
+Each corner is written in a session with only that corner loaded. With
+several corners loaded, a timing model takes the slow corner's
+clock-to-output, which hides hold misses at the level above. Each session
+extracts the layout itself. The kit's extraction rules are nominal, so each
+corner's SPEF carries the nominal extraction with its capacitance unit scaled
+as the layout flow and sign-off scale it.
 
-Every signal pin is on the east edge in the R0 orientation. Place the west
-pair as R0 and the east pair as MY, so that the pins face the spine. The pins
-run from south to north in this order: samples and the PWM phase, clock,
-reset and test, configuration, BIST, results. Samples enter at the south end,
-beside the canceller and the carrier table.
+.. list-table::
+   :header-rows: 1
 
-The partition routes Metal1 to Metal5. Its supply pins are TopMetal1 straps,
-which the top joins from its TopMetal2 straps with vias only. Keep top
-signal wires off the partition, since Metal1 to Metal5 are blocked over it.
+   * - Corner
+     - Cells and pads
+     - SRAMs
+     - Capacitance scale
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12
+   * - ``typ``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - 1.00
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88
 
-Clocks and resets
------------------
+The timing models of both levels are written from the functional mode. The
+partition's model comes from its constraints without driving cells, because
+a driving cell on ``core_clk`` would be counted into every arc and the chip
+times the ports with its own drivers.
+
+Partition abstract
+------------------
+
+The partition is W wide and 1.1 W tall, so that two of them and the 30 um
+channel fit the height of the chip core. The abstract of this build is
+885.60 x 974.16 um. ``ecd_part.lef`` is the reference for the size of any
+other build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the abstract
+   * - Metal1 to Metal5
+     - blocked over the whole outline, signal pins on Metal3
+   * - TopMetal1
+     - supply pins only, no blockage
+   * - TopMetal2
+     - free
+
+Place the west pair (NW, SW) as R0 and the east pair (NE, SE) as MY, so that
+the pins face the spine. Partition k takes ADC port k (NW port 0, NE port 1,
+SE port 2, SW port 3). Keep the channel between the two partitions of a
+column at 30 um or less. Top signals must stay off the partition, since
+every signal layer is blocked over it.
+
+Partition pins
+--------------
+
+Every signal pin is a 0.72 x 0.20 um Metal3 shape on the east edge in R0,
+3.36 um apart, with 16.8 um between groups. The groups run from south to
+north as below, and a bus runs from its lowest bit up. The figures come from
+``ecd_part_pins.csv`` of this build, which ``make handoff`` writes from the
+abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, south to north
+     - y (um)
+   * - Samples
+     - ``smp_valid``, ``smp_channel[2:0]``, ``smp_data[13:0]``, ``smp_gap``,
+       ``pwm_phase[9:0]``
+     - 195.62 to 289.90
+   * - Control
+     - ``part_id[1:0]``, ``rst_n``, ``core_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 306.50 to 336.94
+   * - Configuration
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``,
+       ``cfg_ready``, ``cfg_rdata[31:0]``, ``cfg_error``
+     - 353.54 to 619.18
+   * - BIST
+     - ``bist_start``, ``bist_done``, ``bist_fail[2:0]``
+     - 635.78 to 649.42
+   * - Results
+     - ``res_valid``, ``res_channel[2:0]``, ``res_data[23:0]``, ``res_good``
+     - 666.02 to 760.30
+
+The supply pins are TopMetal1 straps, 4 um wide, that run north to south
+over the whole height at a pitch of 75.6 um. Join them from the top's
+TopMetal2 straps with vias only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps in this build
+     - West edge of the straps (um)
+   * - ``VDD``
+     - TopMetal1
+     - 11
+     - 59.16 to 815.16
+   * - ``VSS``
+     - TopMetal1
+     - 12
+     - 21.36 to 852.96
+
+Partition timing
+----------------
+
+Every partition input and output is registered inside, apart from the test
+inputs ``test_mode``, ``scan_en`` and ``scan_in``. The port budgets give half
+the period to each side of the boundary. They count from the mean arrival of
+``core_clk`` at the partition's registers, so an input must reach its pin
+within half a period of that arrival, and an output leaves the pin at most
+half a period after it. The constraints take the reference pin for that
+arrival from the procedure ``at_mean_arrival`` of the sign-off command
+(``/opt/signoff/sdc.tcl``), which ``ecd_part_common.sdc`` sources, so you
+need that file to read the partition's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - Held by case analysis
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``func``
+     - 6.4 ns
+     - ``test_mode`` = 0
+     - 3.2 ns, 0
+     - 3.2 ns, 0
+   * - ``bist``
+     - 6.4 ns
+     - ``test_mode`` = 0
+     - 3.2 ns, 0
+     - 3.2 ns, 0
+   * - ``shift``
+     - 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - 20 ns, 0
+     - 20 ns, 0
+
+Every mode has a setup uncertainty of 0.2 ns and a hold uncertainty of
+0.05 ns, derates of 0.95 and 1.05 on cell and net delays, an
+``sg13g2_buf_4`` driving every input, 0.020 pF on every output and a fanout
+limit of 8.
 
 ``core_clk`` of each copy comes from its own root clock gate at the top,
-enabled while that partition has work. ``rst_n`` is asserted asynchronously
-and released on the core clock by the top's synchronizer. Every partition
-input and output is registered inside, and the port budgets give half the
-core period to each side of the boundary.
+enabled while that partition has work. The chip's clock tree balances the
+partitions' clock pins by the insertion delay that the timing models give.
+``part_id`` is tied at the top and sets the partition's default window end.
 
-In ``test_mode`` every clock gate inside the partition is forced on. The two
-scan chains enter on ``scan_in[1:0]`` and leave on ``scan_out[1:0]``. At the
-top, chain k is a top segment followed by chain k%2 of partition k/2. The
-top holds each ``scan_in`` low while ``scan_en`` is low, so the partition sees
-constant scan inputs in function mode.
+Chip pads
+---------
+
+The die of this build is 2,800 um square with 98 pads, whose cells are
+80 um wide.
+Each row runs from its lower corner, west to east on the north and south
+sides and south to north on the east and west sides. The list below follows
+``ecd_chip_pads.csv``, which ``make handoff`` writes from the routed layout
+and which also gives each pad's cell, instance and centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Centres (um)
+     - Order from the lower corner
+   * - North
+     - 27
+     - 360 to 2,440
+     - ``out_data[7:4]``, ``adc0_data[0:7]``, VDD, VSS, ``adc0_clk``,
+       ``adc0_frame``, ``adc0_data[8:13]``, ``out_clk``, ``out_data[3:0]``
+   * - East
+     - 20
+     - 500 to 2,300
+     - IOVSS, ``adc1_data[0:7]``, VDD, VSS, ``adc1_clk``, ``adc1_frame``,
+       ``adc1_data[8:13]``, IOVDD
+   * - South
+     - 27
+     - 360 to 2,440
+     - ``scan_en``, ``test_mode``, VSS, VDD, ``adc2_data[0:7]``, VDD, VSS,
+       ``adc2_clk``, ``adc2_frame``, ``adc2_data[8:13]``, ``core_clk``,
+       ``rst_n``, ``pwm_sync``, IOVSS, IOVDD
+   * - West
+     - 24
+     - 400 to 2,320
+     - ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``,
+       ``adc3_data[0:7]``, VDD, VSS, ``adc3_clk``, ``adc3_frame``,
+       ``adc3_data[8:13]``, IOVSS, IOVDD
+
+Outputs use ``sg13g2_IOPadOut16mA`` and inputs ``sg13g2_IOPadIn``. Each bond
+pad is a 70 um square of TopMetal2 centred on its pad cell, 7 um beyond the
+cell's outer edge and joined to it by TopMetal2. In ``ecd_chip.lef`` and in
+the chip's SPEF, each signal pin is that bond pad with its joining metal, a
+box that reaches 77 um out from the cell. The routed DEF keeps the signal
+pins on the pad cells' Metal5 pins instead, as sign-off reads it. Supply pins
+are on TopMetal2 in both.
+
+Chip clocks and modes
+---------------------
+
+The chip has three modes. ``func`` and ``bist`` share the mission
+constraints, and ``shift`` runs every domain on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` and ``bist``
+     - ``shift``
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - 6.4 ns
+     - 40 ns
+     - 0.2 ns, 0.05 ns
+   * - ``adc0_clk`` to ``adc3_clk``
+     - 10 ns
+     - not defined, the pins reach no register
+     - 0.3 ns, 0.05 ns
+   * - ``spi_sclk``
+     - 40 ns
+     - not defined, the pin reaches no register
+     - 0.2 ns, 0.05 ns
+   * - ``out_clk``
+     - ``core_clk`` divided by 2, at its pin
+     - ``core_clk`` divided by 2, at its pin
+     - 0.2 ns, 0.05 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 0
+     - 0
+   * - ``bist``
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+
+Every output drives 5 pF, every input has a 1 ns transition, and cell and net
+delays take derates of 0.95 and 1.05. The port budgets of ``func`` and
+``bist`` follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Against
+     - Max
+     - Min
+   * - ``adcN_data[13:0]``, ``adcN_frame`` (input)
+     - ``adcN_clk``
+     - 4.5 ns
+     - 1.0 ns
+   * - ``out_data[7:0]`` (output)
+     - ``out_clk``
+     - 5.5 ns
+     - 0
+   * - ``spi_mosi``, ``spi_cs_n`` (input)
+     - ``spi_sclk``
+     - 16 ns
+     - 0
+   * - ``spi_miso`` (output)
+     - ``spi_sclk``
+     - 16 ns
+     - 0
+
+The exceptions of the mission constraints each carry their reason in
+``ecd_chip_mission.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exception
+   * - ``core_clk`` to ``out_data``
+     - setup over two core cycles, hold on the launching edge, because the
+       framer loads the bus only on the core edge on which ``out_clk`` rises
+   * - between ``core_clk`` and each ADC clock or ``spi_sclk``
+     - 6.4 ns without clock latency, no hold check
+   * - ``spi_cs_n`` to ``core_clk``
+     - 22.4 ns without clock latency
+   * - ``core_clk`` to ``spi_miso``
+     - 40 ns without clock latency
+   * - ``adcN_data[0]``, ``adcN_data[1]`` to the scan data pins
+     - 10 ns without clock latency
+   * - ``rst_n``, ``pwm_sync``
+     - 6.4 ns without clock latency, no hold check
+
+In ``shift`` every input is budgeted 10 ns max and 0 min on ``core_clk``, and
+so are ``out_data`` and ``spi_miso``. ``pwm_sync`` is bounded at 50 ns without
+a hold check. ``rst_n`` keeps its removal check, since test mode bypasses the
+reset synchronizers.
+
+Reset
+-----
+
+Hold ``rst_n`` low for at least 8 periods of the slowest running clock
+(320 ns with SPI at 25 MHz), and keep ``spi_cs_n`` high while ``rst_n``
+rises. The reset is asserted asynchronously and released on each domain's
+clock through its own synchronizer. Each partition's ``rst_n`` comes from the
+top's synchronizer.
+
+Software can also hold one ADC port (``CONTROL`` bits 7:4, at least 4
+``adcN_clk`` periods and 4 core cycles) or one partition (``CONTROL`` bits
+11:8, at least 4 core cycles) in reset. An access to a partition in reset
+completes at once with the error bit. After any reset, load the tables, set
+the tables-loaded bits (``P_CONTROL`` bit 2 of each partition, ``CONTROL``
+bit 12 for the weights) and then enable the ports (``CONTROL`` bits 3:0).
+
+Scan
+----
+
+The chip has eight scan chains. Chain k is a top segment followed by chain
+k%2 of partition k/2. Each partition scan input is driven by an AND gate
+with ``scan_en``, so the partitions see constant scan inputs in function
+mode. The chain lengths below come from the scan trace of this build's
+netlists (``make sim-scan`` prints them). No chain inverts its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops (top, partition)
+   * - 0, 4
+     - ``adc0_data[0]``, ``adc2_data[0]``
+     - ``out_data[0]``, ``out_data[4]``
+     - 2,079 (463, 1,616)
+   * - 1, 5
+     - ``adc0_data[1]``, ``adc2_data[1]``
+     - ``out_data[1]``, ``out_data[5]``
+     - 2,080 (464, 1,616)
+   * - 2, 6
+     - ``adc1_data[0]``, ``adc3_data[0]``
+     - ``out_data[2]``, ``out_data[6]``
+     - 2,080 (464, 1,616)
+   * - 3, 7
+     - ``adc1_data[1]``, ``adc3_data[1]``
+     - ``out_data[3]``, ``out_data[7]``
+     - 2,080 (464, 1,616)
+
+To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` high and
+``spi_cs_n`` low, and run ``core_clk`` at 25 MHz. ``spi_cs_n`` resets the SPI
+shift register directly in every mode, and that register lies on chains 5 to
+7. Drive the unused ADC and SPI inputs low. Each bit leaves its chain's
+``out_data`` pin after as many ``core_clk`` edges as the chain has flops.
+
+To capture, keep ``test_mode`` high and pulse ``core_clk`` with ``scan_en``
+low. In ``test_mode`` every domain runs on ``core_clk`` through its test
+clock mux, every clock gate is forced on, the reset synchronizers are
+bypassed, and the port and partition resets of ``CONTROL`` are blocked.
+
+The partition alone has two chains of 1,616 flops from ``scan_in[1:0]`` to
+``scan_out[1:0]``. ``test_mode`` forces its clock gates on and ``scan_en``
+selects the scan inputs.
+
+BIST over SPI
+-------------
+
+Memory BIST runs March C- on all 13 SRAMs at the core clock. You drive it
+over SPI in mode 0 with 48-bit frames, most significant bit first: bit 47 is
+1 for a write, bits 46:32 the address, bits 31:0 the data. The response to a
+frame comes in the next frame, with bit 47 done, bit 46 error and bits 31:0
+the read data. While done is clear, repeat the frame.
+
+1. Disable every ADC port (``CONTROL`` bits 3:0 = 0) and release every
+   partition reset (``CONTROL`` bits 11:8 = 0). Wait at least 64 core cycles
+   after the last sample, so that no result is in flight.
+2. Write 1 to bit 0 of ``BIST_START`` (0x005).
+3. Poll ``STATUS`` (0x002) until bit 17 (done) is set. Bit 16 is set while
+   BIST runs. Bit 9 set means the start was refused and nothing ran. Write 1
+   to bit 9 to clear it.
+4. Read ``BIST_RESULT`` (0x006). Bit 3j+s is set when SRAM s of partition j
+   failed (s = 0 carrier, 1 segment, 2 temperature), and bit 12 when the
+   weight memory failed. A value of 0 means every SRAM passed.
+5. BIST leaves every memory holding zeros and clears the tables-loaded bits.
+   Load the tables and set the tables-loaded bits again before you enable the
+   ports.
+
+A partition reset during BIST ends that partition's BIST with its three fail
+bits set. At the partition's pins, ``bist_start`` is a one-cycle pulse,
+``bist_done`` stays high until the next start or reset, and ``bist_fail[2:0]``
+is valid with it. A ``cfg_*`` access during BIST completes at once with
+``cfg_error``.
 
 Power
 -----
 
 The drop limit of 2% at 1.25 times peak power is 1.6% at peak power, since
-static drop scales with current. It is shared: 1.0% for the top and 0.6% for
-the partition, each measured at peak power, the partition's from its own
-supply pins. Feed each partition's TopMetal1 pins from TopMetal2 straps at
-the pitch of the top's grid.
+static drop scales with current. The top takes 1.0% and the partition 0.6%,
+each measured at peak power, the partition's from its own supply pins. Feed
+each partition's TopMetal1 pins from TopMetal2 straps at the pitch of the
+top's grid. Core supply enters through five VDD and five VSS pads.
+
+Known limits
+------------
+
+The release is not signed off as a whole. Both levels give ``SIGNOFF PASS``,
+but four targets that the project measures itself are missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - Die area under 7 mm2
+     - 7.84 mm2, because the north side needs 27 pads (ADC port 0, the output
+       bus and a supply pair)
+   * - Partition utilization 62%
+     - 64.5% as placed, about 67% with the clock tree and hold cells, since
+       W is set so that the top's rows hold 64% in the fixed die
+   * - Latency of at most 33 cycles
+     - holds only while the partitions' window ends stay apart. A lone
+       partition reset or separate port enables can line them up, and eight
+       queued planes then take 34 or 35 cycles. Enable the ports together.
+   * - Canceller at 8 and 10 taps
+     - leaves 0.208 and 0.235 of the ripple against 0.2. The built design has
+       2 taps and leaves 0.25 against 0.3.
+
+Note also these limits of the release and its views:
+
+* The chip's setup margin is +0.051 ns at the slow corner.
+* Four of the chip's 30 mutants survive, and none changes what the pins
+  show.
+* The idle power ratio (5.65%) is measured at the typical corner only,
+  without glitch power.
+* Flat timing across both levels reads the layout flow's extraction, and
+  the typical corner was not run.
+* The chip's timing models leave out path exceptions given with
+  ``-through`` or ``-to``, among them the two-cycle setup of ``out_data`` and the bounds on
+  the ADC scan inputs, so the chip's model can be tighter than its layout.
+* Each corner's SPEF scales only the capacitance. Resistance stays nominal.
+* The chip's SPEF counts the bond pad and its joining metal on each signal
+  net, about 2 fF more than the layout flow's own extraction.
