@@ -114,9 +114,11 @@ include flow/handoff.mk
 handoff: $(HANDOFF)/MANIFEST
 
 # Both levels to GDS, then the full sign-off of each and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run
+SIGNOFF_FLAGS ?=
 signoff: handoff
-	signoff run signoff/ecd_part.toml -j $(THREADS)
-	signoff run signoff/ecd_chip.toml -j $(THREADS)
+	signoff run signoff/ecd_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ecd_chip.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	mkdir -p $(HANDOFF)/reports
 	for level in ecd_part ecd_chip; do \
 	  cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json && \
