@@ -108,11 +108,186 @@ c, with the PWM phase that arrived with it:
 
    e     = rnd(sum over k of w(c,k) * r(k), 11)
    y     = sat16(x - e)
-   w'    = sat16s(w(c,k) + sign(y) * sym(r(k), mu))     when adapting
-   w'    = w(c,k)                                       when not adapting
+   w'    = sat16s(w(c,k) + sign(y) * sym(g * r(k), mu + 4))    when adapting
+   w'    = w(c,k)                                              when not adapting
 
 ``sign(y)`` is +1, 0 or -1. ``mu`` is the step shift (0 to 15). y is the
 cancelled sample, and it is also the error that the update uses.
+
+g is the step gain of the tap count, ``g = floor((64 + T) / (2T))``, which is
+32/T rounded to the nearest integer. Its values are listed in the table below.
+Two taps have g = 16, so their step is exactly ``sym(r(k), mu)``. The gain is
+fixed when the design is built. The hardware takes its power-of-two factor off
+the shift and multiplies by the odd rest (at most 11), so no divider is
+needed.
+
+One update moves the estimate e by about
+
+.. code-block:: text
+
+   delta = T * g * mean(r^2) / (16 * 2048 * 2^mu) = 85 * (T * g / 32) / 2^mu
+
+in sample units, with ``mean(r^2) = 87,381``. Because T * g / 32 lies between
+0.94 and 1.13, delta is about the same at every tap count (2.7 LSB at
+mu = 5). Without the gain it would be T/2 times the two-tap value, since
+every tap adds its own step to the estimate.
+
+Residual
+~~~~~~~~
+
+The residual is the rms of y without the probe signal, as a fraction of the
+rms of the ripple. You can estimate it from three terms: the fit that the
+references allow, the harmonics that the update has not yet learned, and the
+jitter that the step leaves.
+
+A triangle holds only odd harmonics, and harmonic h has an amplitude in
+proportion to 1/h^2, so its power falls as 1/h^4. The fundamental holds
+96/pi^4 (98.55%) of the power, and the harmonics together hold 1.45%, which
+is 0.120 of the ripple rms. The T references and their negatives are 2T
+copies of one triangle, 1/(2T) of a period apart to within one phase step. Their span therefore
+contains a triangle ripple delayed by any multiple of 1/(2T) exactly. For a
+delay d between these points, harmonics whose orders agree modulo 2T, or add
+up to a multiple of 2T, share one gain and phase in the span, so only one of
+them can be placed right. When the probe signal is much larger than the
+residual, the sign-error update settles near the least-squares fit, which
+follows the fundamental.
+
+With two taps the references are in phase and in quadrature. A harmonic of
+order 4m - 1 or 4m + 1 then gets the phase of the fundamental, or its
+opposite, instead of its own, which is wrong by 2|sin(4 pi m d)| of its
+amplitude. At d = 1/8 the third and fifth harmonics come out with the wrong
+sign, and so do the 11th and 13th, while the 7th and 9th are right. The error
+power is
+4 (3^-4 + 5^-4 + 11^-4 + 13^-4 + ...) / (pi^4 / 96) = 0.055 of the ripple,
+so two taps leave 0.235 of the ripple rms at best (0.234 by least squares,
+which gives up a little of the fundamental). At delays of 0 and 1/4 the two
+references form the ripple exactly, and the harmonics are learned together
+with the fundamental.
+
+From three taps on, the span can follow the harmonics separately, and at the
+delays between its points the harmonics that it misses are small. The error
+at the worst delay of the test falls to 0.143 at three taps and to 0.065 or
+less from five taps, and it is zero at four and eight taps. Those separate
+directions, however, carry only the harmonics' power, and the third harmonic
+has 1/81 of the fundamental's, so the update learns them about 80 times more
+slowly than the fundamental. Within the test's run they are mostly not
+learned, and up to 0.120 of the ripple stays.
+
+The jitter comes from the step. In the test the probe signal is larger than
+the residual, so sign(y) follows the probe's sign for about half a carrier
+period at a time, and the estimate walks in one direction for many updates
+before it is pulled back. The walk is a number of steps, so it is in
+proportion to delta. With two taps and delays of 0 and 1/4, where the fit is
+exact, the test leaves 54 to 85 LSB rms (0.066 to 0.077 of the ripple). That
+is 20 to 32 delta, and 30 delta is taken for the estimate.
+
+The canceller test of the partition testbench sets mu = 5 and M = 64, and
+places triangle ripple of 2,000 LSB (channel 0) down to 1,300 LSB (channel 7)
+at delays of 0, 1/8, 1/4 and 3/8 of a PWM period under a 600 LSB probe
+signal. Its smallest ripple is 750 LSB rms, which gives the largest jitter
+term. The estimate combines the larger of the fit error and the unlearned
+harmonics with the jitter, as a root sum of squares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - g
+     - delta at mu = 5 (LSB)
+     - Fit error at the worst delay
+     - Unlearned harmonics
+     - Jitter, 30 delta at 750 LSB rms
+     - Estimate
+     - Test result
+     - Bound
+   * - 2
+     - 16
+     - 2.67
+     - 0.234
+     - none
+     - 0.107
+     - 0.257
+     - 0.259
+     - 0.3
+   * - 3
+     - 11
+     - 2.75
+     - 0.143
+     - 0.120
+     - 0.110
+     - 0.180
+     - 0.160
+     - 0.3
+   * - 4
+     - 8
+     - 2.67
+     - 0
+     - 0.120
+     - 0.107
+     - 0.161
+     - 0.148
+     - 0.2
+   * - 5
+     - 6
+     - 2.50
+     - 0.065
+     - 0.120
+     - 0.100
+     - 0.156
+     - 0.150
+     - 0.2
+   * - 6
+     - 5
+     - 2.50
+     - 0.049
+     - 0.120
+     - 0.100
+     - 0.156
+     - 0.148
+     - 0.2
+   * - 7
+     - 5
+     - 2.92
+     - 0.039
+     - 0.120
+     - 0.117
+     - 0.168
+     - 0.142
+     - 0.2
+   * - 8
+     - 4
+     - 2.67
+     - 0
+     - 0.120
+     - 0.107
+     - 0.161
+     - 0.143
+     - 0.2
+   * - 9
+     - 4
+     - 3.00
+     - 0.027
+     - 0.120
+     - 0.120
+     - 0.170
+     - 0.143
+     - 0.2
+   * - 10
+     - 3
+     - 2.50
+     - 0.023
+     - 0.120
+     - 0.100
+     - 0.156
+     - 0.147
+     - 0.2
+
+Two taps get the looser bound because their fit error alone is larger than
+0.2. Three taps keep it because their fit error and jitter leave little
+margin under 0.2. The jitter term grows with delta, so if you raise the step
+(a smaller mu) you raise the residual at every tap count. Without the gain,
+delta at eight taps would be 10.7 LSB, four times as large, and the jitter
+term alone would exceed the bound.
 
 Demodulator
 -----------

@@ -77,6 +77,11 @@ package ecd_model_pkg;
     return 1535 - 2 * p;
   endfunction
 
+  // Canceller step gain g = round(32 / T), in sixteenths
+  function automatic int cancel_gain(int taps);
+    return (64 + taps) / (2 * taps);
+  endfunction
+
   // Carrier phase step and remainder for M frames per period
   function automatic void carrier_step(int period, output int q, output int rm);
     q = 65536 / period;
@@ -417,7 +422,7 @@ package ecd_model_pkg;
       y = sat(x - e, 16);
       if (control[0]) begin
         for (int k = 0; k < taps; k++) begin
-          coef[channel][k] = sat16s(coef[channel][k] + sign_of(y) * sym(r[k], mu));
+          coef[channel][k] = sat16s(coef[channel][k] + sign_of(y) * sym(r[k] * cancel_gain(taps), mu + 4));
         end
       end
       last_y[channel] = y;

@@ -3,47 +3,79 @@
 
 set -u -o pipefail
 
-taps_list=${TAPS:-"8 10"}
+taps_list=${TAPS:-"2 3 4 5 6 7 8 9 10"}
+threads=${THREADS:-4}
 build=${SIM_BUILD:-build/sim}/taps
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-failed=0
 
 # Read the design and bench files from the partition's description
-files=$(python3 -c "import json; d = json.load(open('designs/ecd_part.json')); print(' '.join(d['files'][1:] + d['bench']['files']))")
+files=$(python3 -c "import json; d = json.load(open('designs/ecd_part.json')); print(' '.join(d['files'][1:] + d['bench']['files']))") || {
+  echo "canceller taps: FAIL, cannot read designs/ecd_part.json"
+  exit 1
+}
 
-for taps in $taps_list; do
-  folder=$build/$taps
+# Share the threads between counts that run side by side
+count=$(echo $taps_list | wc -w)
+if [ "$count" -eq 0 ]; then
+  echo "canceller taps: FAIL, no tap count given"
+  exit 1
+fi
+parallel=$(( count < threads ? count : threads ))
+build_jobs=$(( threads / parallel ))
+
+run_count() {
+  local taps=$1
+  local folder=$build/$taps
+  rm -rf "$folder"
   mkdir -p "$folder"
   echo "taps $taps: building in $folder"
 
   # Copy the package with the tap count changed, since the bench never overrides it
   sed -E "s/(localparam int CANCEL_TAPS = )[0-9]+;/\1$taps;/" rtl/common/ecd_pkg.sv > "$folder/ecd_pkg.sv"
   if ! grep -q "CANCEL_TAPS = $taps;" "$folder/ecd_pkg.sv"; then
-    echo "taps $taps: FAIL, the package copy does not set the tap count"
-    failed=1
-    continue
+    echo "taps $taps: FAIL, the package copy does not set the tap count" | tee "$folder/result"
+    return
   fi
 
   # Build the partition bench with that package
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-      --top-module ecd_part_tb -Mdir "$folder/obj" -j "${THREADS:-4}" \
+      --top-module ecd_part_tb -Mdir "$folder/obj" -j "$build_jobs" \
       "$kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
       "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/models/kit_cells.sv \
       "$folder/ecd_pkg.sv" $files > "$folder/build.log" 2>&1; then
-    echo "taps $taps: FAIL, the bench did not build (see $folder/build.log)"
-    failed=1
-    continue
+    echo "taps $taps: FAIL, the bench did not build (see $folder/build.log)" | tee "$folder/result"
+    return
   fi
 
   # Run the canceller test and read the tap count back from the design
   "$folder/obj/Vecd_part_tb" +test=canceller +period_ns=6.4 > "$folder/canceller.log" 2>&1
-  status=$?
-  last=$(tail -n 1 "$folder/canceller.log")
-  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || ! grep -q "CANCEL_TAPS $taps\b" "$folder/canceller.log"; then
-    echo "taps $taps: FAIL ($last; see $folder/canceller.log)"
-    failed=1
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$folder/canceller.log" | tail -n 1)
+  local worst
+  worst=$(sed -n -E 's/.*residual .* \(([0-9.]+)\)$/\1/p' "$folder/canceller.log" | sort -g | tail -n 1)
+  if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -z "$worst" ] \
+      || ! grep -q "CANCEL_TAPS $taps\b" "$folder/canceller.log"; then
+    echo "taps $taps: FAIL (${verdict:-no verdict}, worst residual ${worst:-none}; see $folder/canceller.log)" | tee "$folder/result"
   else
-    echo "taps $taps: PASS"
+    echo "taps $taps: PASS, worst residual $worst" | tee "$folder/result"
+  fi
+}
+
+echo "canceller taps: $taps_list, $parallel at a time with $build_jobs build jobs each"
+for taps in $taps_list; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+    wait -n
+  done
+  run_count "$taps" &
+done
+wait
+
+# Collect the results, so a count that left none fails
+failed=0
+for taps in $taps_list; do
+  if ! grep -q "^taps $taps: PASS" "$build/$taps/result" 2>/dev/null; then
+    failed=1
   fi
 done
 

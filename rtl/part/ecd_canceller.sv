@@ -33,6 +33,18 @@ module ecd_canceller #(
   localparam int LOW_BITS = 5;
   localparam int SUM_BITS = 29;
 
+  // Scale the step by g/16, g = round(32 / TAPS), so that one update moves the estimate by about
+  // the same amount at every tap count. The power-of-two part of g comes off the shift, so two
+  // taps keep a plain shift by mu.
+  localparam int STEP_GAIN = (64 + TAPS) / (2 * TAPS);
+  localparam int STEP_TRIM = (STEP_GAIN % 16 == 0) ? 4
+                           : (STEP_GAIN % 8 == 0) ? 3
+                           : (STEP_GAIN % 4 == 0) ? 2
+                           : (STEP_GAIN % 2 == 0) ? 1 : 0;
+  localparam int STEP_SCALE = STEP_GAIN >> STEP_TRIM;
+  localparam int STEP_EXTRA = 4 - STEP_TRIM;
+  localparam int ROUND_BITS = 16 + STEP_EXTRA;
+
   logic unit_clk;
   logic unit_enable;
 
@@ -72,6 +84,8 @@ module ecd_canceller #(
   logic signed [SUM_BITS-12:0]     estimate_s3;
   logic signed [SUM_BITS-11:0]     difference;
   logic signed [15:0]              cancelled;
+
+  logic [4:0] step_total;
 
   logic error_positive;
   logic error_negative;
@@ -196,22 +210,26 @@ module ecd_canceller #(
     end
   end
 
-  // Recompute the references for the update steps sym(r, mu)
+  // Recompute the references for the update steps sym(g * r, mu + 4)
+  assign step_total = 5'(step_shift) + 5'(STEP_EXTRA);
+
   for (genvar k = 0; k < TAPS; k++) begin : g_step
     localparam logic [9:0] SHIFT = 10'((k * 512) / TAPS);
-    logic [9:0]         tap_phase;
-    logic signed [9:0]  tap_reference;
-    logic signed [15:0] rounded;
-    logic signed [15:0] half;
+    logic [9:0]                   tap_phase;
+    logic signed [9:0]            tap_reference;
+    logic signed [ROUND_BITS-1:0] scaled;
+    logic signed [ROUND_BITS-1:0] rounded;
+    logic signed [ROUND_BITS-1:0] half;
 
     assign tap_phase = cancel_phase_s3 + SHIFT;
     assign tap_reference = $signed({~tap_phase[8] ^ tap_phase[9], tap_phase[7:0] ^ {8{tap_phase[9]}}, 1'b1});
+    assign scaled = ROUND_BITS'(tap_reference) * ROUND_BITS'(STEP_SCALE);
 
-    // Round the magnitude: (r + 2^(mu-1) - [r < 0]) >>> mu for mu > 0
+    // Round the magnitude: (v + 2^(s-1) - [v < 0]) >>> s for s > 0
     always_comb begin
-      half = (step_shift == 4'd0) ? 16'sd0 : $signed(16'd1 << (step_shift - 4'd1));
-      rounded = 16'(tap_reference) + half - 16'(tap_reference[9] && (step_shift != 4'd0));
-      step_s3[k] = 10'(rounded >>> step_shift);
+      half = (step_total == 5'd0) ? '0 : $signed(ROUND_BITS'(1) << (step_total - 5'd1));
+      rounded = scaled + half - ROUND_BITS'(tap_reference[9] && (step_total != 5'd0));
+      step_s3[k] = 10'(rounded >>> step_total);
     end
   end
 
