@@ -34,3 +34,21 @@ The last changes before the freeze, with their reasons:
 
 After the freeze the chip testbench gained checks for surviving mutants. No
 RTL file changed with them.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - fa12c5a
+     - The canceller's update step is scaled by a gain of about 32 over the
+       tap count, fixed when the design is built.
+     - The canceller test failed at 6 to 10 taps (0.208 and 0.235 of the
+       ripple at 8 and 10 taps against 0.2), because every tap added its own
+       step to the estimate. At the built count of 2 taps the gain is 16 and
+       the canceller is unchanged, which an equivalence proof of the old and
+       new canceller showed.
