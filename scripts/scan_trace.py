@@ -9,6 +9,7 @@ OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT", "p2c"}
 TRANSPARENT = re.compile(r"^sg13g2_(buf|dlygate|dlymux|inv)")
 INVERTING = re.compile(r"^sg13g2_inv")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+LOCKUP_LATCH = re.compile(r"^sg13g2_dllrq_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -257,9 +258,14 @@ def trace_chain(graph, end_net, chains_below):
             raise ValueError(f"chain loops at {name}")
         seen.add(name)
         cell = graph.cell(name)
-        if SCAN_FLOP.match(cell) and pin == "Q":
+        if SCAN_FLOP.match(cell) and pin in ("Q", "Q_N"):
             elements.append(("flop", name))
+            parity ^= pin == "Q_N"
             net = graph.pin_net(name, "SCD")
+        elif LOCKUP_LATCH.match(cell) and pin == "Q":
+            check_lockup(graph, name, elements)
+            elements.append(("latch", name))
+            net = graph.pin_net(name, "D")
         elif cell == "sg13g2_mux2_1" or cell == "sg13g2_mux2_2":
             select, select_parity = graph.source(graph.pin_net(name, "S"))
             if select[0] != "port" or select[1] != "test_mode":
@@ -280,6 +286,22 @@ def trace_chain(graph, end_net, chains_below):
             net = graph.pin_net(name, f"scan_in[{bit}]")
         else:
             raise ValueError(f"chain broken at {cell} {name}/{pin}")
+
+
+def check_lockup(graph, name, elements):
+    """A lockup latch must be held out of reset and open while its clock is low"""
+    reset, reset_parity = graph.source(graph.pin_net(name, "RESET_B"))
+    if reset[0] != "cell" or graph.cell(reset[1]) != ("sg13g2_tiehi", "sg13g2_tielo")[reset_parity]:
+        raise ValueError(f"lockup latch {name} is not held out of reset")
+    driver, _ = graph.source(graph.pin_net(name, "D"))
+    if driver[0] != "cell" or not SCAN_FLOP.match(graph.cell(driver[1])):
+        raise ValueError(f"lockup latch {name} does not follow a scan flop")
+    latch_clock, latch_parity = graph.source(graph.pin_net(name, "GATE_N"))
+    flop_clock, flop_parity = graph.source(graph.pin_net(driver[1], "CLK"))
+    if (latch_clock, latch_parity) != (flop_clock, flop_parity):
+        raise ValueError(f"lockup latch {name} is not clocked by {driver[1]}, which drives it")
+    if elements and elements[-1][0] == "latch":
+        raise ValueError(f"lockup latches {elements[-1][1]} and {name} follow each other")
 
 
 def tied_value(graph, name, pin):
@@ -338,8 +360,9 @@ def main():
             if start != f"scan_in[{bit}]":
                 print(f"trace: {arguments.block} chain {bit} starts at {start}")
                 failures += 1
-            chains_below[arguments.block][bit] = (len(elements), parity)
-            print(f"trace: {arguments.block} chain {bit}: {len(elements)} flops, parity {parity}")
+            length = sum(entry[0] == "flop" for entry in elements)
+            chains_below[arguments.block][bit] = (length, parity)
+            print(f"trace: {arguments.block} chain {bit}: {length} flops, parity {parity}")
             bit += 1
 
     # Trace each chain of the top back from its output
@@ -358,13 +381,14 @@ def main():
             lengths.append((0, 0))
             continue
         elements.reverse()
-        length = sum(1 if entry[0] == "flop" else entry[3] for entry in elements)
+        length = sum({"flop": 1, "latch": 0}.get(entry[0], entry[-1]) for entry in elements)
         flops = [entry[1] for entry in elements if entry[0] == "flop"]
+        latches = [entry[1] for entry in elements if entry[0] == "latch"]
         blocks = [entry for entry in elements if entry[0] == "block"]
         on_chain.update(flops)
         listing.append(f"chain {index}")
         listing.extend(f"  {' '.join(str(item) for item in entry[1:])}" for entry in elements)
-        path = f"{len(flops)} flops"
+        path = f"{len(flops)} flops, {len(latches)} lockup latches"
         for _, name, bit, size in blocks:
             path += f", then {name} chain {bit} ({size} flops)"
         print(f"trace: chain {index} from {start} to {expected_out}: {length} flops ({path}), parity {parity}")
