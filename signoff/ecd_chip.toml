@@ -132,6 +132,13 @@ ports = []
 stage = "layout"
 reason = "the top's scan segments are swapped in and stitched by the layout flow"
 
+# Each lockup latch is open while the clock of the flop before it is low, so a
+# scan bit crosses between clock branches half a period after its launch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock branches of the top's scan segments"
+
 # Clock-domain crossings and asynchronous inputs, as the specification's
 # crossing table gives them
 
