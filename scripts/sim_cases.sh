@@ -115,6 +115,17 @@ PYTHON
       expect_fail chip_scan_gate "^trace: chain 0 .*not enabled by scan_en" \
         env CHIP_NETLIST="$out/chip_gate.v" SIM_BUILD="$out" bash scripts/scan_shift_sim.sh chip
 
+      # Hold the first lockup latch of the top in reset
+      latch=$(grep -m 1 -oE "sg13g2_dllrq_1 +[^ ]+" "$out/chip_good.v" | awk '{ print $2 }')
+      if [ -z "$latch" ]; then
+        echo "FAIL: no lockup latch in $CHIP_NETLIST"
+        failed=$((failed + 1))
+      else
+        rewire "$out/chip_good.v" "$out/chip_latch.v" "$latch" RESET_B "1'b0"
+        expect_fail chip_scan_latch "^trace: chain [0-7] .*lockup latch .* is not held out of reset" \
+          env CHIP_NETLIST="$out/chip_latch.v" SIM_BUILD="$out" bash scripts/scan_shift_sim.sh chip
+      fi
+
       # Corrupt the carrier SRAM of partition 3 where the check expects good SRAMs
       expect_fail chip_bist_corrupt "BIST_RESULT 0x00000200, error" \
         env SIM_BUILD="$out" bash scripts/bist_netlist_sim.sh chip 9
