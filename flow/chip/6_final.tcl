@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source flow/common/chip_route.tcl
 set reports $results/6_final
 
-read_db $results/6_2_route.odb
+read_db $results/6_3_eco.odb
 chip_define_scenes $chip_corners
 chip_read_sdc_after_tree
 

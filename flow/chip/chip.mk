@@ -46,7 +46,8 @@ $(eval $(call chip_stage,4_scan,3_pdn.odb))
 $(eval $(call chip_stage,5_place,4_scan.odb))
 $(eval $(call chip_stage,6_1_cts,5_place.odb,$(CHIP_ROUTE_FLOW)))
 $(eval $(call chip_stage,6_2_route,6_1_cts.odb,$(CHIP_ROUTE_FLOW)))
-$(eval $(call chip_stage,6_final,6_2_route.odb,$(CHIP_ROUTE_FLOW)))
+$(eval $(call chip_stage,6_3_eco,6_2_route.odb,$(CHIP_ROUTE_FLOW)))
+$(eval $(call chip_stage,6_final,6_3_eco.odb,$(CHIP_ROUTE_FLOW)))
 
 # Stream the final layout with the kit's layouts and the partition's, then
 # add the seal ring and fill

@@ -45,6 +45,10 @@ set chip_dont_use {
 set chip_setup_margin 0.0
 set chip_hold_margin 0.1
 
+# The ECO on the routed layout repairs the extracted wires to these margins.
+set chip_eco_setup_margin 0.1
+set chip_eco_hold_margin 0.05
+
 # Antenna protection of the partitions
 set chip_antenna_cell sg13g2_antennanp
 set chip_antenna_margin 30
