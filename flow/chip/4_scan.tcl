@@ -192,11 +192,36 @@ proc stitch_scan_chains {partitions} {
     set turn [expr {!$turn}]
   }
 
+  # Turn each segment so that it starts at the end nearer its scan input pad
+  # The scan input's path in function mode is bounded by the ADC port budget,
+  # and it carries the shift hold cells of the segment's first flop.
+  set total [llength $flops]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set first [expr {$chain * $total / 8}]
+    set last [expr {($chain + 1) * $total / 8 - 1}]
+    set pad_net [pad_input_net "adc[expr {$chain / 2}]_data\[[expr {$chain % 2}]\]"]
+    foreach iterm [$pad_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "p2c"} {
+        set pad_box [[$iterm getInst] getBBox]
+      }
+    }
+    set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    set distances {}
+    foreach end [list $first $last] {
+      lassign [[lindex $flops $end 3] getLocation] x y
+      lappend distances [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    }
+    if {[lindex $distances 1] < [lindex $distances 0]} {
+      set flops [lreplace $flops $first $last {*}[lreverse [lrange $flops $first $last]]]
+      puts "scan: segment $chain turned to start next to its scan input pad"
+    }
+  }
+
   # Keep synchronizer first stages off the latches
   # Where a segment ends or changes branch after such a flop, it changes
   # places with the nearest flop before it on the same branch that may drive
   # the latch.
-  set total [llength $flops]
   for {set chain 0} {$chain < 8} {incr chain} {
     set first [expr {$chain * $total / 8}]
     set last [expr {($chain + 1) * $total / 8 - 1}]
