@@ -11,8 +11,11 @@ SRAM_LEF_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 DENSITY_PART_LEFS ?= $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 DENSITY_CHIP_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
                      build/part/ecd_part.lef
+IR_PART_RUN ?= $(DENSITY_PART_RUN)
+IR_CHIP_RUN ?= $(DENSITY_CHIP_RUN)
+IR_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef build/part/ecd_part.lef
 
-.PHONY: check-tm2-spacing check-current-density check-own-cases
+.PHONY: check-tm2-spacing check-current-density report-ir ir-images check-own-cases
 
 # Hold wide TopMetal2 lines 5 um apart on both levels
 # The partition has no TopMetal2, so an empty layer passes there.
@@ -37,6 +40,28 @@ check-current-density:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
-# See both checks fail on their bad inputs
+# Add both levels' static drop at 1.25 times peak, and draw each level's drop
+report-ir:
+	@mkdir -p $(OWN_CHECKS)
+	status=0; \
+	python3 scripts/ir_report.py --level $(IR_PART_RUN) signoff/ecd_part.limits.toml \
+	  --level $(IR_CHIP_RUN) signoff/ecd_chip.limits.toml $(addprefix --macro-lef ,$(IR_LEFS)) \
+	  2>&1 | tee $(OWN_CHECKS)/ir_report.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/ir_image.py $(IR_PART_RUN) $(OWN_CHECKS)/ecd_part_ir.png --bins 110 \
+	  2>&1 | tee $(OWN_CHECKS)/ir_image_part.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/ir_image.py $(IR_CHIP_RUN) $(OWN_CHECKS)/ecd_chip_ir.png --block ecd_part \
+	  $(addprefix --macro-lef ,$(IR_LEFS)) 2>&1 | tee $(OWN_CHECKS)/ir_image_chip.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
+
+# Copy the drop maps into the documents
+ir-images: report-ir
+	cp $(OWN_CHECKS)/ecd_part_ir.png doc/images/ecd_part_ir.png
+	cp $(OWN_CHECKS)/ecd_chip_ir.png doc/images/ecd_chip_ir.png
+
+# See the checks fail on their bad inputs
 check-own-cases:
-	KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' DENSITY_PART_RUN='$(DENSITY_PART_RUN)' bash tests/cases/own_checks.sh
+	KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' DENSITY_PART_RUN='$(DENSITY_PART_RUN)' DENSITY_CHIP_RUN='$(DENSITY_CHIP_RUN)' \
+	  IR_LEFS='$(IR_LEFS)' bash tests/cases/own_checks.sh

@@ -7,13 +7,15 @@ import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 SCALE = 1.25
 BUDGET = 0.70
 NETS = ("VDD", "VSS")
 COLUMNS = ("Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current")
+STRUCTURES = {"RING": "ring", "STRIPE": "straps", "FOLLOWPIN": "rails", "DRCFILL": "fill", "PIN": "supply pins",
+              "NONE": "wires"}
 BIN_UM = 20.0
 TOLERANCE_UM = 0.002
 # The solver moves via nodes onto wire nodes up to 10 um away, so vias are matched within that reach.
@@ -140,6 +142,8 @@ def read_macro_lef(path):
         if keyword == "MACRO":
             macro = words[1]
             macros[macro] = {"size": (0.0, 0.0), "pins": defaultdict(list)}
+        elif macro and pin is None and keyword == "CLASS":
+            macros[macro]["class"] = " ".join(words[1:])
         elif macro and keyword == "SIZE":
             macros[macro]["size"] = (float(words[1]), float(words[3]))
         elif macro and keyword == "PIN":
@@ -185,6 +189,45 @@ def def_macro_pins(statements, macros, connections, dbu):
     return shapes
 
 
+def pad_outlines(sections, macros, dbu):
+    """Give each pad cell's outline, by its macro LEF's CLASS PAD, spacers and corners left out."""
+    pads = []
+    for words in sections.get("COMPONENTS", []):
+        if words[0] != "-" or len(words) < 3 or words[2] not in macros:
+            continue
+        macro = macros[words[2]]
+        if not macro.get("class", "").startswith("PAD") or macro["class"] == "PAD SPACER":
+            continue
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                origin = (float(words[at + 2]) / dbu, float(words[at + 3]) / dbu)
+                pads.append((words[1], place_rect((0.0, 0.0) + macro["size"], origin, words[at + 5], macro["size"])))
+                break
+    return pads
+
+
+def side_of(rect, die):
+    """Name the die edge nearest to a rectangle."""
+    centre = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+    gaps = {"west": centre[0] - die[0], "east": die[2] - centre[0],
+            "south": centre[1] - die[1], "north": die[3] - centre[1]}
+    return min(gaps, key=gaps.get)
+
+
+def feeds_of(ports, pads, die):
+    """Name each supply pin shape after the pad whose outline lies nearest its centre, or as a block pin."""
+    feeds = []
+    for layer, rect in ports:
+        centre = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+        if pads:
+            name, outline = min(pads, key=lambda pad: distance_to(pad[1], centre))
+            feeds.append({"name": name, "side": side_of(outline, die), "layer": layer, "rect": rect})
+        else:
+            feeds.append({"name": "pin", "side": side_of(rect, die), "layer": layer, "rect": rect})
+    return feeds
+
+
 def def_connections(statements, nets):
     """List the instance pins each supply net names, with * for every instance."""
     connections = {net: set() for net in nets}
@@ -212,6 +255,10 @@ def def_sections(path):
                 sections[name] = []
             elif words[0] == "UNITS":
                 sections["UNITS"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
+                xs, ys = numbers[0::2], numbers[1::2]
+                sections["DIEAREA"] = (min(xs), min(ys), max(xs), max(ys))
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == name:
             name = None
@@ -303,25 +350,28 @@ def def_pins(statements, dbu, nets):
 
 
 def def_special_wires(statements, dbu, nets, vias):
-    """Collect the supply nets' special wires and placed vias, in um."""
+    """Collect the supply nets' special wires and placed vias, in um, with the SHAPE of each wire."""
     wires = defaultdict(lambda: defaultdict(list))
+    kinds = defaultdict(lambda: defaultdict(list))
     placed = defaultdict(list)
     for words in statements:
         if words[0] != "-" or words[1] not in nets:
             continue
         net = words[1]
-        layer, width, last = None, 0.0, None
+        layer, width, last, shape = None, 0.0, None, "NONE"
         index = 2
         while index < len(words):
             word = words[index]
             if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                layer, width, last = words[index + 1], float(words[index + 2]) / dbu, None
+                layer, width, last, shape = words[index + 1], float(words[index + 2]) / dbu, None, "NONE"
                 index += 3
                 continue
             if word == "SHIELD":
                 layer, width, last = words[index + 2], float(words[index + 3]) / dbu, None
                 index += 4
                 continue
+            if word == "+" and index + 2 < len(words) and words[index + 1] == "SHAPE":
+                shape = words[index + 2]
             if word == "+" and index + 1 < len(words) and words[index + 1] in ("SHAPE", "STYLE", "MASK", "USE",
                                                                                 "SOURCE", "WEIGHT", "ORIGINAL"):
                 index += 3
@@ -330,6 +380,7 @@ def def_special_wires(statements, dbu, nets, vias):
                 numbers = [float(value) / dbu for value in words[index + 2:index + 10] if value not in ("(", ")")][:4]
                 wires[net][words[index + 1]].append((min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
                                                      max(numbers[0], numbers[2]), max(numbers[1], numbers[3])))
+                kinds[net][words[index + 1]].append(shape)
                 index += 10
                 continue
             if word == "(" and layer is not None:
@@ -343,8 +394,10 @@ def def_special_wires(statements, dbu, nets, vias):
                     y0, y1 = sorted((last[1], y))
                     if y0 == y1:
                         wires[net][layer].append((x0 - half, y0 - half, x1 + half, y0 + half))
+                        kinds[net][layer].append(shape)
                     elif x0 == x1:
                         wires[net][layer].append((x0 - half, y0 - half, x0 + half, y1 + half))
+                        kinds[net][layer].append(shape)
                 last = (x, y)
                 index = close + 1
                 continue
@@ -364,7 +417,7 @@ def def_special_wires(statements, dbu, nets, vias):
                                             "rect": (x + rect[0], y + rect[1], x + rect[2], y + rect[3]),
                                             "current": 0.0, "rows": 0})
             index += 1
-    return wires, placed
+    return wires, kinds, placed
 
 
 def clip(segment, rect):
@@ -399,18 +452,19 @@ def covered_width(segment, shapes):
             width = min(rect[2] - rect[0], rect[3] - rect[1])
         stretches.append((part[0], part[1], width, source))
     if not stretches:
-        return None, None
+        return None, None, None
     cuts = sorted({0.0, 1.0} | {value for stretch in stretches for value in stretch[:2] if 0.0 < value < 1.0})
-    narrowest, sources = math.inf, set()
+    narrowest, sources, limiting = math.inf, set(), None
     for low, high in zip(cuts, cuts[1:]):
         middle = (low + high) / 2
         here = [(width, source) for start, end, width, source in stretches if start <= middle <= end]
         if not here:
-            return None, None
+            return None, None, None
         width, source = max(here)
-        narrowest = min(narrowest, width)
+        if width < narrowest:
+            narrowest, limiting = width, source
         sources.add(source)
-    return narrowest, sources
+    return narrowest, sources, limiting
 
 
 def distance_to(rect, point):
@@ -438,14 +492,23 @@ def read_currents(path):
                 raise CheckError(f"{path} line {number} cannot be read: {','.join(row)}")
 
 
-def check_net(net, run, tech, wires, pins, placed, limit_scale):
+def structure_of(source, pad_ring):
+    """Name what a wire item belongs to, from the shape that limits it."""
+    order, name = source
+    if order == 1:
+        return "pad ring" if name in pad_ring else f"{name} pins"
+    return STRUCTURES.get(name, name.lower())
+
+
+def check_net(net, run, tech, wires, wire_shapes, pins, placed, limit_scale, pad_ring=()):
     limits, cut_between = tech[2], tech[4]
+    # Sort a macro pin above a wire, so that it carries a segment that both cover at equal width
     grids = defaultdict(Grid)
     for layer, rects in wires.items():
-        for rect in rects:
-            grids[layer].add(rect, "")
+        for rect, shape in zip(rects, wire_shapes[layer]):
+            grids[layer].add(rect, (0, shape))
     for layer, rect, macro in pins:
-        grids[layer].add(rect, macro)
+        grids[layer].add(rect, (1, macro))
     via_grids = defaultdict(Grid)
     for via in placed:
         rect = via["rect"]
@@ -461,14 +524,16 @@ def check_net(net, run, tech, wires, pins, placed, limit_scale):
             if (x0, y0) == (x1, y1):
                 outside[(layer0, "terminal")][0] += 1
                 continue
-            width, sources = covered_width(((x0, y0), (x1, y1)), grids[layer0]) if layer0 in grids else (None, None)
+            width, sources, limiting = (covered_width(((x0, y0), (x1, y1)), grids[layer0]) if layer0 in grids
+                                        else (None, None, None))
             if width is None:
                 entry = outside[(layer0, "pin")]
                 entry[0] += 1
                 entry[1] = max(entry[1], milliamps)
                 continue
-            owners = " ".join(sorted(source for source in sources if source))
-            items.append({"layer": layer0, "kind": "wire", "size": width, "milliamps": milliamps,
+            owners = " ".join(sorted(name for order, name in sources if order == 1))
+            items.append({"layer": layer0, "kind": "wire", "structure": structure_of(limiting, pad_ring),
+                          "size": width, "milliamps": milliamps,
                           "place": ((x0 + x1) / 2, (y0 + y1) / 2),
                           "where": f"({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f})" + (f" on {owners} pin" if owners else "")})
             continue
@@ -494,7 +559,8 @@ def check_net(net, run, tech, wires, pins, placed, limit_scale):
             continue
         rect = via["rect"]
         place = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
-        items.append({"layer": via["cut"], "kind": "via", "size": via["cuts"], "milliamps": via["current"],
+        items.append({"layer": via["cut"], "kind": "via", "structure": "vias", "size": via["cuts"],
+                      "milliamps": via["current"],
                       "place": place, "where": f"({place[0]:.2f}, {place[1]:.2f}) {via['name']}"})
 
     # Hold each item to its layer's limit
@@ -541,7 +607,7 @@ def main():
             raise CheckError(f"{def_file} has no UNITS or SPECIALNETS")
         cut_layers = {layer for layer in layers if kinds.get(layer) == "CUT"}
         vias = def_vias(sections.get("VIAS", []), dbu, tech[3], cut_layers)
-        wires, placed = def_special_wires(sections["SPECIALNETS"], dbu, NETS, vias)
+        wires, wire_shapes, placed = def_special_wires(sections["SPECIALNETS"], dbu, NETS, vias)
         ports = def_pins(sections.get("PINS", []), dbu, NETS)
         macros = {}
         for path in args.macro_lef:
@@ -550,18 +616,33 @@ def main():
         connections = def_connections(sections["SPECIALNETS"], NETS)
         pins = def_macro_pins(sections.get("COMPONENTS", []), macros, connections, dbu)
 
+        # Name the pad under each supply pin
+        pad_ring = {name for name, macro in macros.items() if macro.get("class", "").startswith("PAD")}
+        pads = pad_outlines(sections, macros, dbu)
+        if args.pad_reach > 0:
+            if not pads or "DIEAREA" not in sections:
+                raise CheckError(f"{def_file} has no pad of a --macro-lef with CLASS PAD, or no DIEAREA, "
+                                 f"so the supply pins cannot be named")
+            die = tuple(value / dbu for value in sections["DIEAREA"])
+            feeds = {net: feeds_of(ports[net], pads, die) for net in NETS}
+            named = Counter(feed["name"] for net in NETS for feed in feeds[net])
+            doubled = sorted(name for name, count in named.items() if count > 1)
+            if doubled:
+                raise CheckError(f"more than one supply pin lies nearest to {', '.join(doubled)}")
+
         # Judge each net
         results = {}
         for net in NETS:
             for layer, rect in ports[net]:
                 wires[net][layer].append(rect)
+                wire_shapes[net][layer].append("PIN")
             shape_count = sum(len(rects) for rects in wires[net].values())
             if shape_count == 0:
                 raise CheckError(f"{def_file} has no special wiring on {net}")
             print(f"{net}: {shape_count} wire shapes, {len(placed[net])} vias, {len(ports[net])} pin shapes, "
                   f"{len(pins[net])} macro pin shapes; reading {net}.current.csv", flush=True)
-            rows, items, outside = check_net(net, args.run, tech, wires[net], pins[net], placed[net],
-                                             args.limit_scale)
+            rows, items, outside = check_net(net, args.run, tech, wires[net], wire_shapes[net], pins[net],
+                                             placed[net], args.limit_scale, pad_ring)
             print(f"{net}: {rows} rows, {sum(1 for item in items if item['kind'] == 'wire')} wire segments and "
                   f"{sum(1 for item in items if item['kind'] == 'via')} vias judged", flush=True)
             results[net] = (items, outside)
@@ -603,21 +684,42 @@ def main():
             figure = f", largest {milliamps:.4f} mA" if kind == "pin" else ""
             print(f"{net:<4} {layer:<10} {count:>7} {kind} rows{figure}")
 
+    # Report the worst item per structure and layer against the budget
+    print()
+    print(f"Worst per structure and layer, at {SCALE:g} x the sign-off currents, as a share of {BUDGET:.0%} "
+          f"of the DC limit, worst first")
+    groups = defaultdict(list)
+    for net in NETS:
+        for item in results[net][0]:
+            groups[(item["structure"], item["layer"])].append((net, item))
+    column = max([len("structure")] + [len(structure) for structure, _ in groups])
+    print(f"{'structure':<{column}} {'layer':<10} {'net':<4} {'items':>7} {'width um / cuts':>16} {'mA':>9} "
+          f"{'density':>10} {'budget':>7} {'share':>7}  place")
+    rows = [(max(entries, key=lambda entry: entry[1]["ratio"]), len(entries)) for entries in groups.values()]
+    for (net, item), count in sorted(rows, key=lambda row: -row[0][1]["ratio"]):
+        size = f"{item['size']:.3f}" if item["kind"] == "wire" else f"{item['size']} cuts"
+        print(f"{item['structure']:<{column}} {item['layer']:<10} {net:<4} {count:>7} {size:>16} {item['milliamps']:>9.4f} "
+              f"{item['density']:>10.4f} {limits[item['layer']] * args.limit_scale * BUDGET:>7.4g} "
+              f"{item['ratio'] / BUDGET:>7.1%}  {item['where']}")
+
     # Report the worst item near each pad
     if args.pad_reach > 0:
         print()
-        print(f"Worst within {args.pad_reach:g} um of each supply pin")
+        print(f"Worst within {args.pad_reach:g} um of each supply pin, with its pad")
         for net in NETS:
             items, _ = results[net]
-            for layer, rect in sorted(ports[net], key=lambda entry: entry[1]):
+            for feed in sorted(feeds[net], key=lambda entry: (entry["side"], entry["rect"])):
+                layer, rect = feed["layer"], feed["rect"]
                 near = [item for item in items if distance_to(rect, item["place"]) <= args.pad_reach]
                 centre = f"({(rect[0] + rect[2]) / 2:.1f}, {(rect[1] + rect[3]) / 2:.1f})"
+                label = f"{net:<4} {feed['name']:<18} {feed['side']:<5} pin {layer} {centre}"
                 if not near:
-                    print(f"{net:<4} pin {layer} {centre}: no judged item within reach")
+                    print(f"{label}: no judged item within reach")
                     continue
                 item = max(near, key=lambda entry: entry["ratio"])
-                print(f"{net:<4} pin {layer} {centre}: {item['ratio']:.1%} on {item['layer']} {item['where']}, "
-                      f"{item['milliamps']:.3f} mA, {len(near)} items")
+                print(f"{label}: {item['ratio']:.1%} of the limit, {item['ratio'] / BUDGET:.1%} of {BUDGET:.0%}, "
+                      f"on {item['structure']} {item['layer']} {item['where']}, {item['milliamps']:.3f} mA, "
+                      f"{len(near)} items")
 
     # Sum up
     print()

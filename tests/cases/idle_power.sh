@@ -32,7 +32,7 @@ expect() {
 
 # Hold idle power to 1% of peak
 full=$out/bound_one_percent
-expect bound_one_percent fail "^FAIL: idle standard-cell power is [0-9.]+% of peak, above 1%" \
+expect bound_one_percent fail "^FAIL: idle standard-cell power is above 1% of peak: [0-9.]+% at the typ corner and [0-9.]+% at the slow corner" \
   env POWER_BUILD="$full" IDLE_POWER_BOUND=1 bash scripts/idle_power.sh
 
 # Give a bound that is not a number
@@ -43,6 +43,18 @@ expect bound_not_number fail "^FAIL: bound 'fifteen' is not a percentage" \
 mkdir -p "$out/no_chip"
 expect missing_netlist fail "^FAIL: cannot read $out/no_chip/6_final.v" \
   env POWER_BUILD="$out/missing_netlist" CHIP_BUILD="$out/no_chip" bash scripts/idle_power.sh
+
+# Ask for a corner that has no views
+expect unknown_corner fail "^FAIL: corner 'hot' is not one of" \
+  env POWER_BUILD="$out/unknown_corner" POWER_CORNERS="typ hot" bash scripts/idle_power.sh
+
+# Point the chip build at a folder without the slow corner's SPEF
+mkdir -p "$out/no_slow_spef"
+for file in "${CHIP_BUILD:-build/chip}"/6_final.v "${CHIP_BUILD:-build/chip}"/6_final.spef; do
+  ln -sf "$(realpath "$file")" "$out/no_slow_spef/"
+done
+expect missing_slow_spef fail "^FAIL: cannot read $out/no_slow_spef/6_final.slow.spef" \
+  env POWER_BUILD="$out/missing_slow_spef" CHIP_BUILD="$out/no_slow_spef" bash scripts/idle_power.sh
 
 # Leave out the simulator command
 expect no_simulator fail "^FAIL: SIM_SAIF_BUILD is not set" \

@@ -7,11 +7,14 @@ import sys
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("netlist", help="chip netlist that instantiates the partitions")
-parser.add_argument("saif", help="SAIF file cut to the chip's scope")
-parser.add_argument("scope", help="instance path of the chip, such as ecd_chip_tb/dut")
+parser.add_argument("saif", nargs="?", help="SAIF file cut to the chip's scope")
+parser.add_argument("scope", nargs="?", help="instance path of the chip, such as ecd_chip_tb/dut")
 parser.add_argument("--block", default="ecd_part")
 parser.add_argument("--clock", default="core_clk")
+parser.add_argument("--list", action="store_true", help="only print the partition instances")
 args = parser.parse_args()
+if not args.list and (args.saif is None or args.scope is None):
+    parser.error("give the SAIF file and the scope, or --list")
 
 
 def fail(text):
@@ -35,6 +38,9 @@ for match in re.finditer(rf"^\s*{args.block}\s+(\\\S+\s|\S+)\s*\((.*?)\);", text
     pins[plain(match.group(1))] = set(re.findall(r"\.(\w+)\s*\(", match.group(2))) - {args.clock}
 if not clocks:
     fail(f"no {args.block} instance in {args.netlist}")
+if args.list:
+    print("\n".join(sorted(clocks)))
+    sys.exit(0)
 
 # Read the toggles of the chip's own nets and of the partitions' ports
 scope = args.scope.split("/")
