@@ -168,3 +168,13 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`rtl-freeze`
+   * - chip-scan-1
+     - chip
+     - detailed route, segments by clock branch with lockup latches
+     - +0.089
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - not read
+     - :doc:`chip-scan-1`
