@@ -640,15 +640,49 @@ equal window ends the transform still works, but the bound is not guaranteed.
 Die and floorplan
 -----------------
 
-A side holds at most (die - 640) / 80 pads, from a 70 um seal allowance and a
-70 um bond pad on each side, two 180 um corners and 80 um pad cells. The north
-side needs 27 pads (ADC port 0 with 16, the output bus with 9 and a supply
-pair), so the die is 2,800 um square (7.84 mm2), and the core box inside the
-ring is 2,160 um square. This misses the requirement of under 7 mm2, which
-allows 25 pads a side. It stays an open item with this cause. In the layout
-each bond pad stands 7 um further out than this count assumes, joined to its
-pad cell by 7 um of TopMetal2 exit metal, and its opening stays 28.7 um from
-the seal ring.
+The die is 2,792.6 um square (7.80 mm2). It is set by the north side, which
+needs 27 pads (ADC port 0 with 16, the output bus with 9 and a supply pair).
+The 27 pad cells of 80 um fill the 2,160 um between the two 180 um corners,
+and outside each pad cell lie its bond pad and the seal ring. From the die
+edge inward, a side is built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Source
+   * - Seal ring, to the inner edge of its Activ and metals
+     - 36.4
+     - Kit seal ring cell (25 um edge box, Passiv ring at 25.0 to 29.2 um,
+       Activ and metals at 32.2 to 36.4 um)
+   * - Bond pad opening to the seal ring's Activ
+     - 25.0
+     - Pad.dR, recommended for wire bonding (Pad.d requires 7.5)
+   * - Opening inside the bond pad's edge
+     - -2.1
+     - Kit bond pad cell
+   * - Bond pad
+     - 70.0
+     -
+   * - TopMetal2 exit between bond pad and pad cell
+     - 7.0
+     - Pad.fR, so that the pad cell's lower metals need no exit
+   * - Pad cell
+     - 180.0
+     - sg13g2_io
+   * - Side of the pad ring
+     - 316.3
+     -
+
+The die is therefore 2 x 316.3 + 27 x 80 = 2,792.6 um. With Pad.d in place
+of Pad.dR it would be 2,757.6 um (7.60 mm2), and with no seal ring and no
+exit 2,660 um (7.08 mm2). A die under 7 mm2 is under 2,645.7 um on a side and
+holds at most 25 pads a side, so the requirement of under 7 mm2 cannot be
+met with 27 pads on the north side. It stays an open item with this cause.
+Note that the core does not depend on the seal allowance, because it lies
+inside the 2,160 um pad row. The seal ring cell takes the die width, and the
+bond pad openings stand 25.0 um from the seal ring.
 
 .. list-table::
    :header-rows: 1
@@ -677,14 +711,17 @@ the seal ring.
      - VDD, VSS, IOVDD, IOVSS
      - 24
 
-The partitions sit in two columns, NW and SW west of the spine, NE and SE east
-of it, with the east pair mirrored (MY). Partition k takes ADC port k (NW port
-0, NE port 1, SE port 2, SW port 3). The channel between the two partitions of
-a column is at most 30 um. The spine holds the partition interface registers,
-the FIFO read sides, the transform and the SPI registers. The weight SRAM
-stands R90 in the north part of the spine with its pins facing the transform,
-and the framer lies at the spine's north end. The clock root, the reset
-synchronizers and the PWM phase lie at the south end.
+The core runs to 5 um from the pad cells, under the supply ring (see Power),
+which uses TopMetal1 and TopMetal2 only and leaves Metal1 to Metal5 to the
+cells. The partitions sit in two columns, NW and SW west of the spine, NE and
+SE east of it, with the east pair mirrored (MY). Each column is flush with
+its edge of the core. Partition k takes ADC port k (NW port 0, NE port 1, SE
+port 2, SW port 3). The channel between the two partitions of a column is at
+most 30 um. The spine holds the partition interface registers, the FIFO read
+sides, the transform and the SPI registers. The weight SRAM stands R90 in
+the north part of the spine with its pins facing the transform, and the
+framer lies at the spine's north end. The clock root, the reset synchronizers
+and the PWM phase lie at the south end.
 
 In a partition, the segment SRAM lies along the north edge (R0) and the two
 256x32 SRAMs along the south edge (MX), so every SRAM's pins face the logic
@@ -697,11 +734,32 @@ SRAM pair with its halos, and 2.2 W + 30 um must fit the core height.
 Sizes
 ~~~~~
 
-The core box inside the pad ring is 2,160 um square, and the power ring takes
-40 um on each side, so the core is about 2,080 um square. Two partitions and
-the spine share its width, so every micrometre taken from W gives the spine
-two. The top's rows lie in the spine and in two strips, north and south of
-the partition columns, and are cut to hold the top's logic at 64%.
+Utilization is the routed standard-cell area over the area of the rows. The
+cells are every placed cell except fillers (the LEF's spacer cells, filler
+and decap), so the clock tree, hold and repair buffers and antenna diodes
+count. You should read it from the routed layout of each level. The
+partition's rows must hold 62% and the top's 64%.
+
+The core is 2,149.44 x 2,147.04 um as snapped to the sites and rows (x from
+321.60 to 2,471.04 um, y from 321.30 to 2,468.34 um). Two partitions and the
+spine share its width, so every micrometre taken from W gives the spine two.
+
+W follows from the partition's own routed cells. At W = 885.60 um the
+routed partition took 421,447 um2 of cells, so 62% needs 679,753 um2 of
+rows. A partition W wide has rows W - 6.72 um long in a height of
+1.1 W - 6.72 um, less about 219,400 um2 under the three SRAMs and their
+halos. W = 911.04 um (1,898 sites) gives 679,614 um2. The partition is then
+911.04 x 1,002.145 um, and a column with its 30 um channel is 2,034.29 um
+tall. Strips of 46.38 um of rows remain north and south of the columns,
+outside the partitions' 10 um halos. The spine is 327.36 um wide, and its
+rows keep the same 10 um from the partitions.
+
+The top's rows lie in the spine and in the two strips, and are cut about the
+spine's middle to hold the top's estimated routed cells at 64%. The estimate
+adds to the synthesized logic its scan flops, the scan-enable tree, hold
+cells at the SRAM inputs, a clock tree of fanout 8 and 7.6% of the logic for
+repair, which is what repair, antenna diodes and hold buffers took in an
+earlier routed top on this floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -711,70 +769,70 @@ the partition columns, and are cut to hold the top's logic at 64%.
      - Top
    * - Logic as synthesized
      - 341,165 um2
-     - 338,112 um2
-   * - As placed, with scan flops, scan-enable tree, SRAM hold cells, clock
-       tree and 5% for repair
+     - 340,234 um2
+   * - Cells, floorplan estimate
      - 427,350 um2
-     - 430,431 um2
-   * - Rows needed at the target
-     - 689,275 um2 at 62%
-     - 672,548 um2 at 64%
+     - 441,684 um2
+   * - Rows at the target
+     - 679,614 um2 (62%)
+     - 690,187 um2 (64%)
+   * - Routed cells
+     - 421,057 um2
+     - 448,959 um2
+   * - Routed utilization
+     - 62.0%
+     - 65.0%
 
-W follows from the top's rows. At W = 885.60 um (a multiple of the site
-width) the partition is 885.60 x 974.16 um, a column with its 30 um channel
-is 1,978.32 um tall, the spine is 308.64 um wide, and the strips are 38.45 um
-tall. The top's rows then hold its logic at 64.0%, and the partition's rows
-at about 67%, 5 points above its target.
+The partition's rows are set by W, which the floorplan takes as given, so its
+utilization moves only with its cells. The top's rows are cut before its
+cells exist, and its utilization moves with the estimate's error, which has
+been up to 2.9% of the routed cells. The floorplan checks therefore hold the
+routed partition within 1 point of 62% and the routed top within 2 points of
+64%.
 
 .. list-table::
    :header-rows: 1
 
-   * - W (um)
-     - Partition rows (um2)
-     - Partition
-     - Spine (um)
-     - Top rows (um2)
-     - Top
-   * - 912.48
-     - 681,046
-     - 62.8%
-     - 254.88
-     - 455,091
-     - 94.6%
-   * - 900.00
-     - 658,509
-     - 64.9%
-     - 279.84
-     - 547,793
-     - 78.6%
-   * - 890.40
-     - 639,053
-     - 66.9%
-     - 299.04
-     - 627,757
-     - 68.6%
-   * - 885.60
-     - 627,746
-     - 68.1%
-     - 308.64
-     - 672,587
-     - 64.0%
-
-Both targets cannot be met in this die. Each micrometre taken from W gives
-the top about 8,000 um2 of rows and costs the partition about 0.2 points, so
-W is set where the top meets its target, and the partition's utilization
-stays an open item.
+   * - Dimension
+     - Size (um)
+   * - Die
+     - 2,792.6
+   * - Pad cells, inner edge from the die edge
+     - 316.3
+   * - Core
+     - 2,149.44 x 2,147.04
+   * - Partition
+     - 911.04 x 1,002.145
+   * - Column with its channel
+     - 2,034.29
+   * - Spine
+     - 327.36
+   * - Strips, north and south
+     - 46.38
 
 Power
 -----
 
 Core supply enters through five VDD and five VSS pads into a TopMetal1 and
-TopMetal2 core ring. TopMetal2 straps run east-west and TopMetal1 straps
-north-south over the whole core, partitions included. A partition has Metal1
-rails, Metal5 straps that also cross the SRAMs' Metal4 supply pins, and
-TopMetal1 straps that are its supply pins, joined from the top's TopMetal2.
-TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
-for over 50 um.
+TopMetal2 core ring. The ring is two lines of 10 um, 5 um apart, and its
+outer line (VDD) starts 10 um inside the pad cells, so it lies over the
+core's outer 30 um. Its TopMetal2 sides run east-west over the strips' rows
+and meet only TopMetal1, so they put no via down to the cells. Its TopMetal1
+sides run north-south over the outer 30 um of each partition. The pad cells
+join the ring through TopMetal2 strips, which on the east and west sides
+cross the outer line to reach the inner one.
+
+A partition's first TopMetal1 strap (VSS) lies 41.36 to 45.36 um from its
+outer edge, clear of the ring. The ring is cut wherever a partition strap
+lies under it, and a cut line leaves the side pads of its net without a
+path into the ring, so keep the first 40 um of a partition free of
+TopMetal1 if you move its straps.
+
+TopMetal2 straps run east-west and TopMetal1 straps north-south over the
+whole core, partitions included. A partition has Metal1 rails, Metal5 straps
+that also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that are
+its supply pins, joined from the top's TopMetal2. TopMetal2 lines wider than
+5 um keep 5 um apart where they run side by side for over 50 um.
 
 The drop budget is 2% at 1.25 times peak power, which is 1.6% at peak. The top
 takes 1.0% and the partition 0.6%, since their drops add.

@@ -28,11 +28,11 @@ proc box_of {inst} {
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
-check "die 2800 um square" [expr {$die_width == 2800.0 && $die_height == 2800.0}] \
+check "die 2792.6 um square" [expr {abs($die_width - 2792.6) < 0.001 && abs($die_height - 2792.6) < 0.001}] \
   "${die_width} x ${die_height} um"
 
 # Pads by side
-set ring_depth 320.0
+set ring_depth 316.3
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_IOPad* $master] && ![string match sg13g2_Filler* $master] && $master ne "sg13g2_Corner"} continue
@@ -128,6 +128,22 @@ foreach side {north east south west} {
     if {$plus_label ni {filler corner} || $minus_label eq "Vdd"} { lappend bad "$plus_label|IOVdd|$minus_label" }
   }
   check "$side IOVDD spacing" [expr {![llength $bad]}] [expr {[llength $bad] ? $bad : "filler or corner on its +x edge"}]
+}
+
+# Supply ring
+# A partition strap under the ring makes pdngen cut it, which leaves the side
+# pads of that net without a path into the ring.
+foreach net_name {VDD VSS} {
+  set sides 0
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [$shape getWireShapeType] eq "RING"} { incr sides }
+      }
+    }
+  }
+  check "$net_name ring unbroken" [expr {$sides == 4}] "$sides ring segments, 4 wanted"
 }
 
 # Partitions
@@ -234,30 +250,69 @@ check "rows in the spine and the strips" [expr {![llength $stray] && $row_area >
   [format "%d rows astray%s, %.0f um2 of rows, %.0f um2 of them in the strips" [llength $stray] \
     [expr {[llength $stray] ? ", such as [lindex $stray 0]" : ""}] $row_area $strip_area]
 
-# Utilization of the rows
+# Utilization of the routed rows
+# Cells are every placed standard cell but the LEF's spacers (filler and decap
+# cells). The rows are cut at the floorplan from an estimate of the routed
+# area, which has missed the routed top by up to 2.9%, about 1.9 points, so
+# the routed top may stray 2 points from 64%.
+set routed_def [expr {[info exists ::env(CHECK_ROUTED_DEF)] ? $::env(CHECK_ROUTED_DEF) : [file join [file dirname $::env(CHECK_DB)] 6_final.def]}]
+set target 64.0
+set tolerance 2.0
+if {![file exists $routed_def]} {
+  check "routed rows at 64% +- 2" 0 "no routed layout $routed_def"
+} else {
+  puts "info  reading $routed_def"
+  set handle [open $routed_def]
+  set routed_dbu 0
+  set routed_rows 0.0
+  set routed_cells 0.0
+  set unknown {}
+  set routed_die ""
+  set in_components 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> routed_dbu]} continue
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set routed_die [list [expr {($x1 - $x0) / double($routed_dbu)}] [expr {($y1 - $y0) / double($routed_dbu)}]]
+      continue
+    }
+    if {[regexp {^ROW \S+ (\S+) \S+ \S+ \S+ DO (\d+) BY (\d+) STEP (\d+)} $line -> site_name count_x count_y step_x]} {
+      set site "NULL"
+      foreach lib [[ord::get_db] getLibs] {
+        if {$site eq "NULL"} { set site [$lib findSite $site_name] }
+      }
+      if {$site eq "NULL"} { lappend unknown $site_name; continue }
+      set routed_rows [expr {$routed_rows + $count_x * $count_y * $step_x / double($routed_dbu) * [$site getHeight] / $dbu}]
+      continue
+    }
+    if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+    if {[string match "END COMPONENTS*" $line]} { set in_components 0; continue }
+    if {!$in_components || ![regexp {^\s*- \S+ (\S+)} $line -> master_name]} continue
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { lappend unknown $master_name; continue }
+    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} continue
+    set routed_cells [expr {$routed_cells + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  close $handle
+  set same_die [expr {[llength $routed_die] == 2 && abs([lindex $routed_die 0] - $die_width) < 0.001 \
+    && abs([lindex $routed_die 1] - $die_height) < 0.001}]
+  set current [expr {[file mtime $routed_def] >= [file mtime $::env(CHECK_DB)]}]
+  set utilization [expr {$routed_rows > 0 ? 100.0 * $routed_cells / $routed_rows : 100.0}]
+  check "routed rows at 64% +- 2" \
+    [expr {$same_die && $current && ![llength $unknown] && abs($utilization - $target) <= $tolerance}] \
+    [format "%.1f%% (%.0f of %.0f um2)%s%s%s" $utilization $routed_cells $routed_rows \
+      [expr {$same_die ? "" : ", die differs from the placed layout"}] \
+      [expr {$current ? "" : ", routed layout older than the placed one"}] \
+      [expr {[llength $unknown] ? ", unknown [lindex $unknown 0]" : ""}]]
+}
+
+# Placed cells over the rows, for comparison
 set cell_area 0.0
-set sinks 0
-set clock_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} { incr sinks }
-  if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]] \
-      || [string match sg13g2_decap* [$master getName]]} continue
+  if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-  if {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_df* [$master getName]]} { incr sinks }
-  if {[string match clkbuf* [$inst getName]] || [string match *cts* [$inst getName]]} { incr clock_buffers }
 }
-set utilization [expr {100.0 * $cell_area / $row_area}]
-check "top rows near 64% utilization" [expr {abs($utilization - 64.0) <= 6.0}] \
-  [format "%.1f%% as placed (%.0f of %.0f um2)" $utilization $cell_area $row_area]
-
-# Without a clock tree yet, add one of fanout 8 at sinks/7 buffers
-if {$clock_buffers == 0} {
-  set buffer [[ord::get_db] findMaster sg13g2_buf_8]
-  set tree_area [expr {ceil($sinks / 7.0) * [$buffer getWidth] * double([$buffer getHeight]) / ($dbu * $dbu)}]
-  puts [format "info  %-34s %.1f%% with %.0f um2 for a clock tree of %d sinks" "top rows with a clock tree" \
-    [expr {100.0 * ($cell_area + $tree_area) / $row_area}] $tree_area $sinks]
-}
+puts [format "info  %-34s %.1f%% (%.0f of %.0f um2)" "top rows as placed" [expr {100.0 * $cell_area / $row_area}] $cell_area $row_area]
 
 # Routing layers
 set place_script [file join $::env(CHECK_FLOW) 5_place.tcl]

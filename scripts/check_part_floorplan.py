@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition floorplan and scan check on a placed DEF."""
+"""Partition floorplan and scan check on a placed DEF and the routed one beside it."""
 
 import argparse
 import glob
@@ -12,6 +12,10 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+# The routed cells may stray one point from the target before W moves. A point
+# is about 6,800 um2, 1.6% of the cells, near what the hold cells alone take,
+# so a change of repair or hold cells stays inside it.
+ROUTED_TOLERANCE = 0.01
 
 
 def read_settings(path):
@@ -37,13 +41,14 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "spacer": False, "pins": {}}
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "CLASS" and pin is None:
                     masters[name]["class"] = words[1]
+                    masters[name]["spacer"] = len(words) > 2 and words[2] == "SPACER"
                 elif name and words[0] == "PIN":
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
@@ -153,6 +158,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--routed", help="routed DEF; default 6_final.def beside def_file")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -216,16 +222,37 @@ def main():
                  "%d cells inside%s" % (len(intruders), ", such as " + intruders[0] if intruders else ""))
 
     # Utilization
-    core_area = sum(n * m * step / design["dbu"] * row_height for x, y, n, m, step in rows)
-    cell_area = 0.0
-    for cell in cells.values():
-        master = masters.get(cell["master"])
-        if master and master["class"] == "CORE":
-            cell_area += master["size"][0] * master["size"][1]
-    utilization = cell_area / core_area if core_area else 1.0
+    # Cells are every placed standard cell but the LEF's spacers (filler and
+    # decap cells), over the area of the rows.
+    def cell_utilization(layout):
+        row_area = sum(n * m * step / layout["dbu"] * row_height for x, y, n, m, step in layout["rows"])
+        area = 0.0
+        for cell in layout["components"].values():
+            master = masters.get(cell["master"])
+            if cell["location"] is not None and master and master["class"] == "CORE" and not master["spacer"]:
+                area += master["size"][0] * master["size"][1]
+        return (area / row_area if row_area else 1.0), row_area, area
+
     target = float(settings["part_utilization"])
-    report.check("utilization of the rows at most %.0f%% + 3" % (target * 100), utilization <= target + 0.03,
-                 "%.1f%% of %.0f um2 of rows, %.0f um2 of cells" % (utilization * 100, core_area, cell_area))
+    utilization, core_area, cell_area = cell_utilization(design)
+    print("info: placed utilization %.1f%% (%.0f um2 of cells in %.0f um2 of rows)"
+          % (utilization * 100, cell_area, core_area))
+    routed_file = args.routed or os.path.join(os.path.dirname(args.def_file), "6_final.def")
+    if os.path.isfile(routed_file):
+        print("check: reading %s" % routed_file)
+        routed = read_def(routed_file)
+        routed_utilization, routed_rows, routed_cells = cell_utilization(routed)
+        same_outline = routed["die"] == design["die"]
+        current = os.path.getmtime(routed_file) >= os.path.getmtime(args.def_file)
+        report.check("routed utilization %.0f%% +- %.0f" % (target * 100, ROUTED_TOLERANCE * 100),
+                     same_outline and current and abs(routed_utilization - target) <= ROUTED_TOLERANCE + 1e-9,
+                     "%.1f%% of %.0f um2 of rows, %.0f um2 of cells%s%s"
+                     % (routed_utilization * 100, routed_rows, routed_cells,
+                        "" if same_outline else ", outline differs from the placed layout",
+                        "" if current else ", routed layout older than the placed one"))
+    else:
+        report.check("routed utilization %.0f%% +- %.0f" % (target * 100, ROUTED_TOLERANCE * 100), False,
+                     "no routed layout %s" % routed_file)
 
     # Before the clock tree, add one of sinks/7 buffers and a hold cell at each SRAM input
     clock_buffers = [n for n, c in cells.items() if c["master"] == "sg13g2_buf_8" and ("clkbuf" in n or "cts" in n)]

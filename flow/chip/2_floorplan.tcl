@@ -12,15 +12,30 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 
 # Die and core
-# The pad ring takes 320 um a side (70 um seal, 70 um bond pad, 180 um pad), and
-# the supply ring takes 40 um more inside it.
-set die 2800.0
-set pad_edge 320.0
-set ring_margin 40.0
-set core_low [expr {$pad_edge + $ring_margin}]
+# Each side holds 27 pads between two corners. Outside a pad cell lie its 7 um
+# TopMetal2 exit and 70 um bond pad, whose opening is 2.1 um in from the pad's
+# edge. The opening keeps 25 um (Pad.dR, for wire bonds) from the seal ring,
+# whose Activ ends 36.4 um in from the die edge.
+set pads_per_side 27
+set pad_width 80.0
+set pad_length 180.0
+set bond_exit 7.0
+set bond_pad 70.0
+set opening_inset 2.1
+set opening_to_seal 25.0
+set seal_width 36.4
+set pad_offset [expr {$seal_width + $opening_to_seal - $opening_inset + $bond_pad + $bond_exit}]
+set pad_edge [expr {$pad_offset + $pad_length}]
+set die [expr {round((2 * $pad_edge + $pads_per_side * $pad_width) / 0.005) * 0.005}]
+
+# Rows run up to 5 um from the pad cells, under the supply ring, which is on
+# TopMetal1 and TopMetal2 only and so leaves Metal1 to Metal5 to the cells.
+set pad_clearance 5.0
+set core_low [expr {$pad_edge + $pad_clearance}]
 set core_high [expr {$die - $core_low}]
 initialize_floorplan -die_area [list 0 0 $die $die] \
   -core_area [list $core_low $core_low $core_high $core_high] -site CoreSite
+puts [format "floorplan: die %.2f um square, pad cells from %.2f um, core from %.2f um" $die $pad_edge $core_low]
 
 # Take the core as the rows snapped it
 set core [$block getCoreArea]
@@ -110,9 +125,12 @@ $sram setLocation [um $sram_x] [um $sram_y]
 $sram setPlacementStatus FIRM
 puts [format "weight SRAM %s at (%.2f, %.2f) R90" [$sram getName] $sram_x $sram_y]
 
-# Estimate the top's cell area as placed
-# Same allowances as the partition outline: scan flops, scan enable tree,
-# hold cells at the SRAM inputs, a clock tree of fanout 8 and 5% for repair.
+# Estimate the top's cell area as routed
+# Utilization counts every placed cell but fillers over the rows' area. The
+# allowances are the partition outline's (scan flops, scan enable tree, hold
+# cells at the SRAM inputs, a clock tree of fanout 8) with 7.6% of the logic
+# for repair. Repair, antenna diodes and hold buffers took that much in the
+# routed top on this floorplan (441,616 um2 of cells).
 proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
 }
@@ -151,10 +169,11 @@ set scan_enable_area [expr {ceil($flops / 8.0) * [master_area [$db findMaster sg
 set hold_area [expr {$sram_inputs * [master_area [$db findMaster sg13g2_dlygate4sd3_1]]}]
 set clock_buffers [expr {int(ceil($clock_sinks / 7.0))}]
 set clock_area [expr {$clock_buffers * [master_area [$db findMaster sg13g2_buf_8]]}]
-set repair_area [expr {0.05 * $logic_area}]
-set placed_area [expr {$logic_area + $scan_delta + $scan_enable_area + $hold_area + $clock_area + $repair_area}]
+set repair_share 0.076
+set repair_area [expr {$repair_share * $logic_area}]
+set routed_area [expr {$logic_area + $scan_delta + $scan_enable_area + $hold_area + $clock_area + $repair_area}]
 set utilization 0.64
-set need [expr {$placed_area / $utilization}]
+set need [expr {$routed_area / $utilization}]
 
 # Sort the rows into the strips and the rest
 set site [[lindex [$block getRows] 0] getSite]
@@ -190,10 +209,13 @@ proc site_span {width {outward 0}} {
 }
 
 # Cut a row's span around the SRAM and its halo
-set sram_rows [list [expr {$sram_y - $halo}] [expr {$sram_y + $sram_height + $halo}]]
+# The halo is 15 um, since global routing overflowed at the SRAM's south-east
+# corner, where the transform's nets meet its pins, with 10 um.
+set sram_halo 15.0
+set sram_rows [list [expr {$sram_y - $sram_halo}] [expr {$sram_y + $sram_height + $sram_halo}]]
 set sram_sites [list \
-  [expr {$core_x0 + floor(($sram_x - $halo - $core_x0) / $site_width) * $site_width}] \
-  [expr {$core_x0 + ceil(($sram_x + $sram_width + $halo - $core_x0) / $site_width) * $site_width}]]
+  [expr {$core_x0 + floor(($sram_x - $sram_halo - $core_x0) / $site_width) * $site_width}] \
+  [expr {$core_x0 + ceil(($sram_x + $sram_width + $sram_halo - $core_x0) / $site_width) * $site_width}]]
 proc row_pieces {y span} {
   global row_height sram_rows sram_sites
   lassign $span x0 x1
@@ -245,7 +267,7 @@ if {[rows_area $band_max $band_max] >= $need} {
   set band $band_max
   set strip $core_width
   puts [format "floorplan: warning, the spine and the full strips give only %.0f um2 of rows, %.1f%% for %.0f um2 of cells" \
-    [rows_area $band $strip] [expr {100 * $placed_area / [rows_area $band $strip]}] $placed_area]
+    [rows_area $band $strip] [expr {100 * $routed_area / [rows_area $band $strip]}] $routed_area]
 }
 set band_span [site_span $band]
 set strip_span [site_span $strip 1]
@@ -286,13 +308,13 @@ puts [format "  %-44s %10.0f um2 (%d flops)" "scan flop swap" $scan_delta $flops
 puts [format "  %-44s %10.0f um2" "scan enable buffer tree" $scan_enable_area]
 puts [format "  %-44s %10.0f um2 (%d pins)" "hold cells at SRAM inputs" $hold_area $sram_inputs]
 puts [format "  %-44s %10.0f um2 (%d buffers, %d sinks)" "clock tree" $clock_area $clock_buffers $clock_sinks]
-puts [format "  %-44s %10.0f um2" "timing repair, 5% of logic" $repair_area]
-puts [format "  %-44s %10.0f um2" "as-placed cell area" $placed_area]
+puts [format "  %-44s %10.0f um2" "repair, [format %.1f [expr {$repair_share * 100}]]% of logic" $repair_area]
+puts [format "  %-44s %10.0f um2" "routed cell area, estimated" $routed_area]
 puts [format "  %-44s %10.0f um2" "rows needed at [expr {round($utilization * 100)}]%" $need]
 puts [format "  %-44s %10.2f to %.2f um" "rows in the spine" {*}$band_span]
 puts [format "  %-44s %10.2f to %.2f um" "rows in the strips" {*}$strip_span]
 puts [format "  %-44s %10.0f um2 in %d rows" "rows after the SRAM halo" $row_area [llength [$block getRows]]]
-puts [format "  %-44s %10.1f%%" "utilization as placed" [expr {100 * $placed_area / $row_area}]]
+puts [format "  %-44s %10.1f%%" "utilization, estimated as routed" [expr {100 * $routed_area / $row_area}]]
 
 # Supplies of the cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

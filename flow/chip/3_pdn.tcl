@@ -9,9 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 lines over 5 um wide keep 5 um apart where they run side by side,
 # so the ring pair and each strap pair are spaced 5 um and 10 um. TopMetal1 straps
 # come every 50 um, so that each rail of the narrow spine is crossed.
+# The ring is set from the pad cells and lies over the core's outer 30 um.
+# Its TopMetal2 sides cross the strips' rows and meet only TopMetal1, so they
+# put no via down to the cells. Its TopMetal1 sides cross the partitions,
+# whose own TopMetal1 straps start clear of them: a strap under the ring
+# would cut it there and leave the side pads unjoined.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
-  -core_offsets 5.0 -connect_to_pads
+  -pad_offsets 10.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 5.0 -pitch 50.0 -offset 20.0 \
   -extend_to_core_ring

@@ -7,9 +7,6 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
 # Rows of the ring
-# The bond pads and the seal allowance take 140 um outside the pad cells.
-set pad_length 180.0
-set pad_offset [expr {$pad_edge - $pad_length}]
 make_fake_io_site -name IOLibSite -width 1 -height $pad_length
 make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
@@ -72,7 +69,6 @@ set order(IO_WEST) [concat \
   [bus adc3_data 8 13] 40 {IOVSS} 40 {IOVDD} 120]
 
 # Place the pads
-set pad_width 80.0
 foreach {row side} {IO_NORTH north IO_SOUTH south IO_EAST east IO_WEST west} {
   set location $pad_edge
   foreach entry $order($row) {

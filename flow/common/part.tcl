@@ -9,14 +9,15 @@ set part_utilization 0.62
 set part_aspect 1.1
 set part_core_margin 3.36
 set part_halo 10.0
-set part_chip_core_height 2160.0
+set part_chip_core_height 2147.04
 set part_column_channel 30.0
 
 # Width
-# Held below the 912 um that 62% alone would give, so that the spine and the
-# strips north and south of the columns still hold the top's rows at 64%.
+# Set from the routed partition at 885.60 um, whose cells took 421,447 um2
+# (fillers aside), so that they fill 62% of the rows. The floorplan's own
+# estimate of the width is only printed beside it.
 if {![info exists ::env(PART_WIDTH)]} {
-  set ::env(PART_WIDTH) 885.60
+  set ::env(PART_WIDTH) 911.04
 }
 
 # Macros, found by master and instance path
@@ -39,7 +40,10 @@ set part_rail_width 0.44
 set part_strap_layer TopMetal1
 set part_strap_width 4.0
 set part_strap_pitch 75.6
-set part_strap_offset 20.0
+# The chip's ring crosses the outer 30 um of each partition on TopMetal1, and
+# pdngen cuts the ring wherever a partition strap lies under it, so the first
+# strap keeps 10 um clear of that band.
+set part_strap_offset 40.0
 set part_macro_strap_layer Metal5
 set part_macro_strap_width 2.0
 set part_macro_strap_pitch 15.0

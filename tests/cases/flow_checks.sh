@@ -33,7 +33,8 @@ expect() {
   fi
 }
 
-for input in build/part/5_place.def build/part/5_place.odb build/chip/5_place.odb; do
+for input in build/part/5_place.def build/part/5_place.odb build/part/6_final.def build/chip/5_place.odb \
+    build/chip/6_final.def; do
   if [ ! -f "$input" ]; then
     echo "FAIL: $input is missing; run make flow first"
     echo "0 passed, 1 failed"
@@ -44,7 +45,21 @@ done
 # Turn the carrier table upright
 sed -E '/^ *- u_carrier_table\.u_macro /s/ FS ;/ N ;/' build/part/5_place.def > "$out/part_upright_table.def"
 expect part_upright_table fail "^FAIL: table SRAM on the south edge, MX \(u_carrier_table" \
-  python3 scripts/check_part_floorplan.py "$out/part_upright_table.def"
+  python3 scripts/check_part_floorplan.py --routed build/part/6_final.def "$out/part_upright_table.def"
+
+# Stretch the partition to 1.2 times its width
+awk '/^DIEAREA / { $8 = int($7 * 1.2) } { print }' build/part/5_place.def > "$out/part_tall.def"
+expect part_tall fail "^FAIL: outline ratio \(.*ratio 1\.2000" \
+  python3 scripts/check_part_floorplan.py --routed build/part/6_final.def "$out/part_tall.def"
+
+# Drop every tenth row of the routed partition, which lifts it out of 62% +- 1
+awk '/^ROW / && ++rows % 10 == 0 { next } { print }' build/part/6_final.def > "$out/part_short_rows.def"
+expect part_short_rows fail "^FAIL: routed utilization 62% \+- 1 \((6[4-9]|[7-9][0-9])\.[0-9]%" \
+  python3 scripts/check_part_floorplan.py --routed "$out/part_short_rows.def" build/part/5_place.def
+
+# Leave the routed partition out
+expect part_no_routed fail "^FAIL: routed utilization 62% \+- 1 \(no routed layout" \
+  python3 scripts/check_part_floorplan.py --routed "$out/no_such_level/6_final.def" build/part/5_place.def
 
 # Drop the south-west partition 20 um, widening its channel to 50 um
 cat > "$out/chip_wide_channel.tcl" <<'EOF'
@@ -63,8 +78,52 @@ foreach inst [$block getInsts] {
 write_db build/flow_cases/chip_wide_channel.odb
 EOF
 $PNR_RUN "$out/chip_wide_channel.tcl" > "$out/chip_wide_channel.make.log" 2>&1
-expect chip_wide_channel fail "^FAIL +west channel at most 30 um +50.00 um" \
+CHECK_ROUTED_DEF=build/chip/6_final.def \
+  expect chip_wide_channel fail "^FAIL +west channel at most 30 um +50.00 um" \
   make --no-print-directory check-chip-floorplan CHECK_CHIP_DB="$out/chip_wide_channel.odb"
+
+# Grow the die back to 2,800 um
+cat > "$out/chip_old_die.tcl" <<'EOF'
+read_db build/chip/5_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+$block setDieArea [odb::Rect 0 0 [expr {2800 * $dbu}] [expr {2800 * $dbu}]]
+write_db build/flow_cases/chip_old_die.odb
+EOF
+$PNR_RUN "$out/chip_old_die.tcl" > "$out/chip_old_die.make.log" 2>&1
+CHECK_ROUTED_DEF=build/chip/6_final.def \
+  expect chip_old_die fail "^FAIL +die 2792.6 um square +2800.0 x 2800.0 um" \
+  make --no-print-directory check-chip-floorplan CHECK_CHIP_DB="$out/chip_old_die.odb"
+
+# Cut the VSS ring, as a partition strap under it would
+cat > "$out/chip_cut_ring.tcl" <<'EOF'
+read_db build/chip/5_place.odb
+set block [ord::get_db_block]
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getWireShapeType] eq "RING"} {
+      odb::dbSBox_destroy $box
+      break
+    }
+  }
+}
+write_db build/flow_cases/chip_cut_ring.odb
+EOF
+$PNR_RUN "$out/chip_cut_ring.tcl" > "$out/chip_cut_ring.make.log" 2>&1
+CHECK_ROUTED_DEF=build/chip/6_final.def \
+  expect chip_cut_ring fail "^FAIL +VSS ring unbroken +3 ring segments" \
+  make --no-print-directory check-chip-floorplan CHECK_CHIP_DB="$out/chip_cut_ring.odb"
+
+# Drop every fifth row of the routed top, which lifts it out of 64% +- 2
+awk '/^ROW / && ++rows % 5 == 0 { next } { print }' build/chip/6_final.def > "$out/chip_short_rows.def"
+CHECK_ROUTED_DEF="$out/chip_short_rows.def" \
+  expect chip_short_rows fail "^FAIL +routed rows at 64% \+- 2 +(6[7-9]|[7-9][0-9])\.[0-9]%" \
+  make --no-print-directory check-chip-floorplan
+
+# Leave the routed top out
+CHECK_ROUTED_DEF="$out/no_such_level/6_final.def" \
+  expect chip_no_routed fail "^FAIL +routed rows at 64% \+- 2 +no routed layout" \
+  make --no-print-directory check-chip-floorplan
 
 # Read a bad SDC, overlap two SRAMs and open a supply pin
 cat > "$out/part_bad.sdc" <<'EOF'
