@@ -66,8 +66,10 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_po
 # Scan inputs
 # adcN_data[0] and adcN_data[1] also feed the first scan flop of chains 2N and 2N+1,
 # whose scan data pin counts only while scan_en is high. In this mode that path
-# carries nothing, so it keeps one ADC period in place of the crossing's bound.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {adc*_data[0] adc*_data[1]}] \
+# carries nothing, so it keeps the shift period of 40 ns that the shift mode
+# times it in. One ADC period here left the shift hold cells on that path less
+# than 1 ns of the core period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {adc*_data[0] adc*_data[1]}] \
   -to [get_pins -hierarchical */SCD]
 
 # Asynchronous inputs
