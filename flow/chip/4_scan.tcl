@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_pdn
 set block [ord::get_db_block]
-set die 2800.0
+set die [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
 set_routing_layers -signal Metal1-Metal5
 
 # Core-side net of an input pad
@@ -292,6 +292,22 @@ proc stitch_scan_chains {partitions} {
     set gate_in [$gate findITerm B]
     $gate_in disconnect
     $gate_in connect $previous
+
+    # Put the scan gate beside its partition pin
+    # The gate is kept as the RTL gives it, so repair never buffers its
+    # output, and a gate left where the first placement put it drove the pin
+    # across the spine at 2.8 ns.
+    set pin_box [[$part findITerm "scan_in\[$bit\]"] getBBox]
+    set part_box [$part getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {round(12.0 * $dbu)}]
+    if {[$pin_box xMax] >= [$part_box xMax]} {
+      set gate_x [expr {[$part_box xMax] + $gap}]
+    } else {
+      set gate_x [expr {[$part_box xMin] - $gap - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
     puts "scan: chain $chain has [expr {$last - $first + 1}] top flops and $index lockup latches into [$gate getName] and [$part getName]/scan_in\[$bit\]"
     incr latches $index
     set first [expr {$last + 1}]

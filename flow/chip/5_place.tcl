@@ -11,8 +11,13 @@ set_routing_layers -signal Metal1-Metal5
 global_placement -timing_driven -density 0.80
 
 # Repair slew, load and fanout
+# Case analysis holds the mode pins' nets constant, and the timer then skips
+# their slew, so they are repaired with it lifted. One inverter drove the
+# partitions' scan_en across the core at 2.8 ns.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
 # Repair setup at the slow corner
