@@ -37,11 +37,16 @@ proc cell_states {} {
 # Repair in place only what misses its margin on the extracted wires
 # Detailed routing moved the slow corner's setup by up to 0.2 ns from the
 # global routes' estimate in either direction, so the last repair is made on
-# the extracted routes.
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+# the extracted routes. A second round of rerouting lost more than it gained
+# (from +0.026 to -0.061 ns in one run), so chip_eco_rounds stays at one.
 set block [ord::get_db_block]
-if {$setup < $chip_eco_setup_margin || $hold < $chip_eco_hold_margin} {
+for {set round 1} {$round <= $chip_eco_rounds} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  if {$setup >= $chip_eco_setup_margin && $hold >= $chip_eco_hold_margin} {
+    puts "eco: every scene meets its margin after [expr {$round - 1}] rounds"
+    break
+  }
   set before [cell_states]
   global_route -start_incremental
   repair_timing -setup -setup_margin $chip_eco_setup_margin
@@ -75,28 +80,32 @@ if {$setup < $chip_eco_setup_margin || $hold < $chip_eco_hold_margin} {
       incr unrouted
     }
   }
-  puts "eco: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, $unrouted nets unrouted"
+  puts "eco: round $round, [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, $unrouted nets unrouted"
   global_route -end_incremental
 
   # Route the touched nets again, and repair antennas on them
   detailed_route -output_drc $reports.drc.rpt -verbose 1
-  for {set round 1} {$round <= $chip_antenna_rounds} {incr round} {
+  for {set antenna_round 1} {$antenna_round <= $chip_antenna_rounds} {incr antenna_round} {
     set antennas [check_antennas -report_file $reports.antenna.rpt]
     if {$antennas == 0} {
       break
     }
-    puts "eco: round $round repairs $antennas antenna violations"
+    puts "eco: antenna round $antenna_round repairs $antennas antenna violations"
     repair_antennas $chip_antenna_cell -ratio_margin $chip_antenna_margin
     detailed_route -output_drc $reports.drc.rpt -verbose 1
   }
   set violations [chip_count_violations $reports.drc.rpt]
   set antennas [check_antennas -report_file $reports.antenna.rpt]
-  puts "eco: $violations router violations, $antennas antenna violations"
+  puts "eco: round $round, $violations router violations, $antennas antenna violations"
   if {$violations > 0 || $antennas > 0} {
     error "eco: routing left $violations violations and $antennas antenna violations"
   }
-} else {
-  puts "eco: every scene meets its margin, nothing to repair"
+
+  # Time the new wires
+  extract_parasitics -ext_model_file $chip_rcx_rules
+  write_spef $reports.round$round.spef
+  chip_read_spef $reports.round$round.spef $chip_scenes
+  chip_report_slack "eco round $round" $chip_scenes
 }
 
 # Write the routes before extraction, which drops the router's patches

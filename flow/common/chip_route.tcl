@@ -48,6 +48,7 @@ set chip_hold_margin 0.1
 # The ECO on the routed layout repairs the extracted wires to these margins.
 set chip_eco_setup_margin 0.1
 set chip_eco_hold_margin 0.05
+set chip_eco_rounds 1
 
 # Antenna protection of the partitions
 set chip_antenna_cell sg13g2_antennanp
