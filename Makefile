@@ -74,7 +74,7 @@ endef
 $(eval $(call part_view,lef,ecd_part.lef))
 $(foreach corner,slow typ fast,$(eval $(call part_view,$(corner),ecd_part_$(corner).lib)))
 
-check_part: $(PART_BUILD)/5_place.odb
+check_part: $(PART_BUILD)/6_final.odb
 	python3 scripts/check_part_floorplan.py $(PART_BUILD)/5_place.def 2>&1 | tee $(PART_BUILD)/check_part_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # Draw a stage's DEF

@@ -16,8 +16,8 @@ CHIP_ENV = CHIP_RESULTS=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_BUILD)/1_synth.v CHIP_
 CHIP_ROUTE_FLOW := flow/common/chip_route.tcl $(CHIP_SHIFT_SDC) $(PART_FAST_LIB)
 
 .PHONY: chip check_chip
-chip: $(CHIP_BUILD)/5_place.odb $(CHIP_BUILD)/5_place.png check_chip \
-      $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/6_final.png
+chip: $(CHIP_BUILD)/5_place.odb $(CHIP_BUILD)/5_place.png $(CHIP_BUILD)/6_final.gds \
+      $(CHIP_BUILD)/6_final.png check_chip
 
 $(CHIP_BUILD)/%.stamp: FORCE
 	@mkdir -p $(CHIP_BUILD)
@@ -56,7 +56,9 @@ $(eval $(call chip_stage,6_final,6_3_eco.odb,$(CHIP_ROUTE_FLOW)))
 # below TopMetal1, in tiles over THREADS.
 CHIP_KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
-CHIP_DIE := 2800.0
+# The seal ring takes the die that flow/chip/2_floorplan.tcl sets, which the
+# floorplan check holds.
+CHIP_DIE := 2792.6
 $(CHIP_BUILD)/gds.stamp: STAMP_WORDS = -t "$(CHIP_DIE) $(THREADS)" $(CHIP_BUILD)/6_final.def $(PART_LEF) $(PART_GDS) flow/chip/gds.py flow/chip/fill.py
 $(CHIP_BUILD)/gds.stamp: $(CHIP_BUILD)/6_final.odb $(PART_GDS)
 $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/gds.stamp
@@ -79,7 +81,7 @@ check_chip_density: $(CHIP_BUILD)/6_final.gds
 	  --run_dir=$(CHIP_BUILD)/density 2>&1 | tee $(CHIP_BUILD)/density.log; test $${PIPESTATUS[0]} -eq 0
 
 # Floorplan targets of the placed chip
-check_chip: $(CHIP_BUILD)/5_place.odb scripts/check_chip_floorplan.tcl
+check_chip: $(CHIP_BUILD)/6_final.odb scripts/check_chip_floorplan.tcl
 	CHECK_DB=$(CHIP_BUILD)/5_place.odb CHECK_FLOW=flow/chip CHECK_LIMITS=signoff/ecd_chip.limits.toml \
 	  PART_LEF=$(PART_LEF) $(PNR_RUN) scripts/check_chip_floorplan.tcl 2>&1 | tee $(CHIP_BUILD)/check_chip_floorplan.log; \
 	  test $${PIPESTATUS[0]} -eq 0
