@@ -8,7 +8,7 @@ SIM_ENV = SIM_BUILD=$(SIM_BUILD) PART_NETLIST=$(SIM_PART_NETLIST) CHIP_NETLIST=$
           SIM_GATE_RUN='$(SIM_GATE_RUN)' SIM_KIT_RUN='$(SIM_KIT_RUN)'
 
 .PHONY: sim-scan sim-scan-part sim-scan-chip sim-bist sim-bist-part sim-bist-chip \
-        sim-xcheck sim-xcheck-part sim-xcheck-chip sim-cases sim-taps
+        sim-xcheck sim-xcheck-part sim-xcheck-chip sim-cases sim-taps sim-scan-timed
 
 # Shift patterns through every scan chain of the final netlists
 sim-scan: sim-scan-part sim-scan-chip
@@ -32,3 +32,11 @@ sim-cases:
 # Run the canceller test at tap counts other than the built one
 sim-taps:
 	SIM_BUILD=$(SIM_BUILD) bash scripts/canceller_taps_sim.sh
+
+# Shift the same patterns with the routed delays of the slow and the fast
+# corner, which run side by side on half the threads each
+sim-scan-timed: override THREADS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+sim-scan-timed:
+	for level in part chip; do \
+	  $(SIM_ENV) PNR_RUN='$(PNR_RUN)' bash scripts/scan_timed_sim.sh $$level || exit 1; \
+	done
