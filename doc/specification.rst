@@ -783,6 +783,17 @@ earlier routed top on this floorplan.
      - 62.0%
      - 65.0%
 
+The requirements estimate 26,000 cells for the partition and 18,000 for the
+top. The partition holds about 23,000 cells as synthesized and 26,000 as
+routed, as planned. The top holds 20,913 as synthesized and about 25,600 as
+routed (run chip-scan-1), because of the transform. It takes 13,043 cells at
+synthesis (1,668 flops and 11,373 gates for the four products and the sum of
+each axis), against 3,434 for the ADC ports and FIFOs, 2,284 for the framer,
+1,198 for SPI and 954 for the rest. Routing adds repair buffers (3,756), the
+clock tree (758), antenna diodes at the partition pins (652) and hold cells
+(584). You should therefore plan the top at 21,000 cells as synthesized and
+26,000 as routed.
+
 The partition's rows are set by W, which the floorplan takes as given, so its
 utilization moves only with its cells. The top's rows are cut before its
 cells exist, and its utilization moves with the estimate's error, which has
