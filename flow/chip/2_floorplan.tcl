@@ -128,9 +128,10 @@ puts [format "weight SRAM %s at (%.2f, %.2f) R90" [$sram getName] $sram_x $sram_
 # Estimate the top's cell area as routed
 # Utilization counts every placed cell but fillers over the rows' area. The
 # allowances are the partition outline's (scan flops, scan enable tree, hold
-# cells at the SRAM inputs, a clock tree of fanout 8) with 7.6% of the logic
-# for repair. Repair, antenna diodes and hold buffers took that much in the
-# routed top on this floorplan (441,616 um2 of cells).
+# cells at the SRAM inputs, a clock tree of fanout 8) with 14% of the logic
+# for repair. Repair, antenna diodes, hold buffers and the ECO took that much
+# in the routed top on this floorplan with the period reference and the
+# SRAM's pin band (469,436 um2 of cells against 445,745 estimated at 7.6%).
 proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
 }
@@ -169,7 +170,7 @@ set scan_enable_area [expr {ceil($flops / 8.0) * [master_area [$db findMaster sg
 set hold_area [expr {$sram_inputs * [master_area [$db findMaster sg13g2_dlygate4sd3_1]]}]
 set clock_buffers [expr {int(ceil($clock_sinks / 7.0))}]
 set clock_area [expr {$clock_buffers * [master_area [$db findMaster sg13g2_buf_8]]}]
-set repair_share 0.076
+set repair_share 0.14
 set repair_area [expr {$repair_share * $logic_area}]
 set routed_area [expr {$logic_area + $scan_delta + $scan_enable_area + $hold_area + $clock_area + $repair_area}]
 set utilization 0.64
@@ -323,5 +324,16 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
+
+# Thin the cells out beside the SRAM's pins
+# The transform's nets meet the SRAM's 200 pins on its east edge, and global
+# routing overflowed there with the rows packed up to the halo, so the band
+# next to the halo takes cells at half density.
+set pin_band 20.0
+set pin_band_x0 [expr {$sram_x + $sram_width + $sram_halo}]
+set blockage [odb::dbBlockage_create $block [um $pin_band_x0] [um [expr {$sram_y - $sram_halo}]] \
+  [um [expr {$pin_band_x0 + $pin_band}]] [um [expr {$sram_y + $sram_height + $sram_halo}]]]
+$blockage setMaxDensity 50.0
+puts [format "weight SRAM pin band from x %.2f to %.2f at half density" $pin_band_x0 [expr {$pin_band_x0 + $pin_band}]]
 
 save_stage 2_floorplan

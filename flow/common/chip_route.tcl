@@ -164,8 +164,9 @@ proc chip_count_violations {report} {
 # gets a diode of its own beside it. A pin counts as protected while a diode
 # on its net lies within chip_antenna_reach; with add 0 the missing ones are
 # only counted. The reach is wide because the pins of partition 0 face the
-# weight SRAM, and their nearest rows lie across it, 85 to 105 um away.
-set chip_antenna_reach 110.0
+# weight SRAM, and their nearest rows lie across it and its pin band, up to
+# 150 um away.
+set chip_antenna_reach 160.0
 proc chip_protect_partitions {{add 1}} {
   global chip_antenna_cell chip_antenna_reach
   set block [ord::get_db_block]
