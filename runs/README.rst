@@ -178,3 +178,13 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - 0
      - not read
      - :doc:`chip-scan-1`
+   * - floorplan-2
+     - both
+     - detailed route, rows under the core ring, W 911.04 um, die 2,792.6 um
+     - +0.096
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 463,184 (top)
+     - :doc:`floorplan-2`
