@@ -324,6 +324,33 @@ registered inside the partition, the test inputs aside.
    * - ``pwm_phase[9:0]``
      - in
      - top bits of the PWM phase
+   * - ``period_valid``
+     - out
+     - the frame count runs: out of reset, not in BIST and not waiting for
+       alignment
+   * - ``period_zero``
+     - out
+     - the frame count runs and is 0
+   * - ``period_last``
+     - out
+     - the frame count runs and is M-1
+   * - ``period_late``
+     - out
+     - the frame count runs and the last sample received was of channel 4
+       to 7
+   * - ``ref_valid``
+     - in
+     - a period reference is running (``period_valid`` of the reference
+       partition)
+   * - ``ref_zero``
+     - in
+     - ``period_zero`` of the reference partition
+   * - ``ref_last``
+     - in
+     - ``period_last`` of the reference partition
+   * - ``ref_late``
+     - in
+     - ``period_late`` of the reference partition
    * - ``cfg_valid``
      - in
      - an access is requested; held with its fields until ``cfg_ready``
@@ -384,6 +411,13 @@ A ``cfg_*`` access completes within 300 cycles. The master holds
 ``cfg_valid`` and the fields until ``cfg_ready``, and drops ``cfg_valid`` in
 the cycle after it. The partition takes a new request only after it has seen
 ``cfg_valid`` low.
+
+The ``period_*`` outputs show the effect of a sample on the frame count three
+cycles after the sample is at the ports. A sample of channel 0 that finds the
+count waiting is aligned with the ``ref_*`` inputs of the same cycle, as the
+specification's period reference section gives. The top drives ``ref_*`` from
+registers, with the bits of the lowest-numbered partition whose
+``period_valid`` is high and whose ADC port is enabled and out of reset.
 
 Between results, ``res_channel``, ``res_data`` and ``res_good`` hold the last
 result, and ``cfg_rdata`` and ``cfg_error`` hold the last response. Every
@@ -473,8 +507,8 @@ Partition registers
      - temperature table word a
 
 Addresses not listed read 0 and ignore writes. A write of ``P_PERIOD`` or
-``P_WINDOW_END`` restarts the frame count at 0 and marks every channel's
-window broken. A write of ``P_PERIOD`` completes after the partition has
+``P_WINDOW_END`` stops the frame count at 0 until it is aligned again to the
+period reference, and marks every channel's window broken. A write of ``P_PERIOD`` completes after the partition has
 derived q and rm, about 20 cycles. ``P_WINDOW_END`` reads back as written, and
 a value of M or more acts as M-1. A read of ``P_SEGMENT_HI`` returns the upper
 half of the stored word, not the holding register, and one holding register

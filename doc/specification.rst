@@ -139,9 +139,12 @@ For a cancelled sample y of channel c in frame f, with the channel phase
    Q(c) += rnd(y * sin, 15)
 
 A frame starts with the sample of channel 0, and the frame count advances
-after the sample of channel 7. After reset, or after a write of M or E, the
-count restarts at 0 with the next sample of channel 0. I and Q are not
-cleared then, and the window in progress is marked broken.
+after the sample of channel 7. After reset, BIST, a write of M or E, or a
+sample gap (see `Sample gaps`_), the count stops at 0 and waits. I and Q are
+not cleared then, and the window in progress is marked broken. While the
+count waits, samples are still integrated, but no channel is dumped. The
+count starts again at a later sample of channel 0, aligned to the period
+reference as given below.
 
 I and Q are 27-bit accumulators that wrap. The window of every channel ends in the frame
 ``f = E``, where E is the window-end register (taken as M-1 when it is M or
@@ -168,6 +171,89 @@ tables-loaded bit is set, the window had no sample gap (``smp_gap``), the
 window was not broken by a reset or a write of M or E, ``In >= 0`` and
 ``|Qn| < 256 * L``, where L is the lock limit register. The first window of
 every channel after reset is therefore never good.
+
+Period reference
+~~~~~~~~~~~~~~~~
+
+The four partitions align their frame counts to one common period reference,
+so that partitions with the same M have equal counts and their window ends
+stay as far apart as their E values. Every partition shows its count on four
+outputs, and the top sends the same four bits of one partition, the
+reference, back to all four on the ``ref_*`` inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - High when
+   * - ``period_valid``
+     - the count runs (out of reset, not in BIST, not waiting)
+   * - ``period_zero``
+     - the count runs and is 0
+   * - ``period_last``
+     - the count runs and is M-1
+   * - ``period_late``
+     - the count runs and the last sample received was of channel 2 to 7
+
+The top registers these outputs at the boundary. The reference is the
+lowest-numbered partition whose ``period_valid`` is high and whose ADC port
+is enabled and out of reset. Its four bits are registered once more and
+drive ``ref_valid``, ``ref_zero``, ``ref_last`` and ``ref_late`` of every
+partition. All four are low when no partition qualifies. A partition whose
+port is disabled or in reset is passed over, because its count stands still
+with ``period_valid`` high, and a partition that aligns to it could wait for
+ever.
+
+At each sample of channel 0 while its count waits, a partition decides from
+its ``ref_*`` inputs which frame the sample starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ref_*`` inputs
+     - Frame started
+     - Phase, remainder
+   * - ``ref_valid`` low
+     - 0
+     - 0, 0
+   * - ``ref_zero`` high, ``ref_late`` low
+     - 0
+     - 0, 0
+   * - ``ref_last`` high, ``ref_late`` high
+     - 0
+     - 0, 0
+   * - ``ref_zero`` high, ``ref_late`` high
+     - 1
+     - q, rm
+   * - anything else
+     - none, the count waits for the next sample of channel 0
+     - held at 0, 0
+
+A sample with ``smp_gap`` that is of channel 0 is decided in the same way at
+once. The ``ref_*`` inputs are taken with the sample that is at the ports in
+the same cycle, and the ``period_*`` outputs show a sample's effect on the
+count three cycles after the sample is at the ports. Together with the top's
+two registers, a partition therefore compares its sample of channel 0 with the
+reference's count as it was five cycles earlier, about three ADC samples.
+``period_late`` starts at channel 2 to make up for these three samples, so
+it tells whether the reference is now past the middle of its frame, and so
+which of the reference's frame starts lies nearer.
+
+The reference passes through frames M-1 and 0 once per carrier period, so the
+wait lasts at most one carrier period. A waiting partition dumps nothing and
+never serves as the reference. Every ADC port runs on the shared ADC clock,
+so the offset between two partitions' frame starts stays the same, and each
+alignment to the same reference gives the same count.
+
+A partition takes the reference's nearest frame start, so alignments of two
+partitions to each other undo each other, and the counts do not move however
+often they realign. Only where two ports' frame markers lie about half a
+frame apart can the decision go either way, since the clock-domain crossing
+moves each sample by up to one core cycle. The aligned count can then differ
+from the reference's by one frame, and each realignment of such a pair can
+move it by one more frame against the others. Partitions with different M
+align to the reference's period start too, but their window ends then drift
+against each other, and only partitions with the same M keep their spacing.
 
 Linearizer
 ----------
@@ -414,8 +500,12 @@ Sample gaps
 An ADC port marks the first sample that it sends after any discontinuity with
 ``smp_gap``: after it is enabled, after a frame error and after a FIFO
 overflow. A partition that receives ``smp_gap`` marks the current window of
-every channel as broken, so each channel's next result is not good. The frame
-count runs on, so the windows keep M samples each from the next window on.
+every channel as broken, so each channel's next result is not good. Samples
+were lost, so the frame count stops and waits for alignment to the period
+reference (see `Period reference`_), which puts it back in step with the
+other partitions. A gap on a sample of channel 0 is aligned on that sample.
+The broken windows end at the first window end after alignment, and the
+windows keep M samples each from the next window on.
 
 BIST
 ----
@@ -459,8 +549,14 @@ Multipliers take two stages, with the following add in the second. The
 carrier-table read runs beside the canceller. The 6 spare cycles cover the
 queueing of a second plane behind another at the weight memory. The four
 partitions end their windows at different frames (by default p quarter
-periods apart), so their planes do not queue for the weight memory. With
-equal window ends the transform still works, but the bound is not guaranteed.
+periods apart), so their planes do not queue for the weight memory. This
+spacing survives a reset, a restart and a sample gap of any partition,
+because every partition realigns its frame count to the period reference
+(see `Period reference`_). The bound holds when all four partitions run with
+the same M and their E values differ by at least two frames, since an
+aligned count can be one frame off the reference's. A partition that waits
+for alignment sends no results, for up to one carrier period, and the bound
+applies to its results from the first window end after alignment.
 
 Die and floorplan
 -----------------

@@ -55,7 +55,9 @@ set part_seed 1
 # Ports on the spine edge, south to north, grouped by interface; a bus
 # name stands for its bits, lowest first
 set part_pin_groups {
-  samples {smp_valid smp_channel smp_data smp_gap pwm_phase}
+  samples {smp_valid smp_channel smp_data smp_gap pwm_phase
+           period_valid period_zero period_last period_late
+           ref_valid ref_zero ref_last ref_late}
   control {part_id rst_n core_clk test_mode scan_en scan_in scan_out}
   config  {cfg_valid cfg_write cfg_addr cfg_wdata cfg_ready cfg_rdata cfg_error}
   bist    {bist_start bist_done bist_fail}

@@ -67,6 +67,25 @@ module ecd_core (
   logic [9:0]       pwm_phase_top;
   logic [3:0][9:0]  part_pwm_phase;
 
+  // Period reference
+  logic [3:0]       period_valid;
+  logic [3:0]       period_zero;
+  logic [3:0]       period_last;
+  logic [3:0]       period_late;
+  logic [3:0]       boundary_period_valid;
+  logic [3:0]       boundary_period_zero;
+  logic [3:0]       boundary_period_last;
+  logic [3:0]       boundary_period_late;
+  logic [3:0]       period_running;
+  logic             ref_valid_next;
+  logic             ref_zero_next;
+  logic             ref_last_next;
+  logic             ref_late_next;
+  logic             ref_valid;
+  logic             ref_zero;
+  logic             ref_last;
+  logic             ref_late;
+
   // Configuration
   logic [3:0]       cfg_busy;
   logic [3:0]       cfg_valid;
@@ -352,6 +371,14 @@ module ecd_core (
     .smp_data    (smp_data[0]),
     .smp_gap     (smp_gap[0]),
     .pwm_phase   (part_pwm_phase[0]),
+    .period_valid (period_valid[0]),
+    .period_zero (period_zero[0]),
+    .period_last (period_last[0]),
+    .period_late (period_late[0]),
+    .ref_valid   (ref_valid),
+    .ref_zero    (ref_zero),
+    .ref_last    (ref_last),
+    .ref_late    (ref_late),
     .cfg_valid   (cfg_valid[0]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -402,6 +429,14 @@ module ecd_core (
     .smp_data    (smp_data[1]),
     .smp_gap     (smp_gap[1]),
     .pwm_phase   (part_pwm_phase[1]),
+    .period_valid (period_valid[1]),
+    .period_zero (period_zero[1]),
+    .period_last (period_last[1]),
+    .period_late (period_late[1]),
+    .ref_valid   (ref_valid),
+    .ref_zero    (ref_zero),
+    .ref_last    (ref_last),
+    .ref_late    (ref_late),
     .cfg_valid   (cfg_valid[1]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -452,6 +487,14 @@ module ecd_core (
     .smp_data    (smp_data[2]),
     .smp_gap     (smp_gap[2]),
     .pwm_phase   (part_pwm_phase[2]),
+    .period_valid (period_valid[2]),
+    .period_zero (period_zero[2]),
+    .period_last (period_last[2]),
+    .period_late (period_late[2]),
+    .ref_valid   (ref_valid),
+    .ref_zero    (ref_zero),
+    .ref_last    (ref_last),
+    .ref_late    (ref_late),
     .cfg_valid   (cfg_valid[2]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -502,6 +545,14 @@ module ecd_core (
     .smp_data    (smp_data[3]),
     .smp_gap     (smp_gap[3]),
     .pwm_phase   (part_pwm_phase[3]),
+    .period_valid (period_valid[3]),
+    .period_zero (period_zero[3]),
+    .period_last (period_last[3]),
+    .period_late (period_late[3]),
+    .ref_valid   (ref_valid),
+    .ref_zero    (ref_zero),
+    .ref_last    (ref_last),
+    .ref_late    (ref_late),
     .cfg_valid   (cfg_valid[3]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -570,6 +621,56 @@ module ecd_core (
       part_pwm_phase[3] <= '0;
     end else begin
       part_pwm_phase[3] <= pwm_phase_top;
+    end
+  end
+
+  // Register the period bits at the boundary
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      boundary_period_valid <= '0;
+      boundary_period_zero <= '0;
+      boundary_period_last <= '0;
+      boundary_period_late <= '0;
+    end else begin
+      boundary_period_valid <= period_valid;
+      boundary_period_zero <= period_zero;
+      boundary_period_last <= period_last;
+      boundary_period_late <= period_late;
+    end
+  end
+
+  // Take only partitions whose port runs. A stopped port leaves its
+  // partition's count standing with period_valid high, and a partition
+  // waiting on that count would never align.
+  assign period_running = boundary_period_valid & port_enable & ~port_in_reset;
+
+  // Pick the lowest-numbered running partition as the reference
+  always_comb begin
+    ref_valid_next = 1'b0;
+    ref_zero_next = 1'b0;
+    ref_last_next = 1'b0;
+    ref_late_next = 1'b0;
+    for (int p = 3; p >= 0; p--) begin
+      if (period_running[p]) begin
+        ref_valid_next = 1'b1;
+        ref_zero_next = boundary_period_zero[p];
+        ref_last_next = boundary_period_last[p];
+        ref_late_next = boundary_period_late[p];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ref_valid <= 1'b0;
+      ref_zero <= 1'b0;
+      ref_last <= 1'b0;
+      ref_late <= 1'b0;
+    end else begin
+      ref_valid <= ref_valid_next;
+      ref_zero <= ref_zero_next;
+      ref_last <= ref_last_next;
+      ref_late <= ref_late_next;
     end
   end
 

@@ -29,6 +29,16 @@ module ecd_demodulator (
   input  logic               track,
   input  logic               restart,
 
+  // Period reference
+  input  logic               ref_valid,
+  input  logic               ref_zero,
+  input  logic               ref_last,
+  input  logic               ref_late,
+  output logic               count_valid,
+  output logic               count_zero,
+  output logic               count_last,
+  output logic               count_late,
+
   // Phase and result access
   input  logic               phase_write,
   input  logic [2:0]         phase_channel,
@@ -62,9 +72,13 @@ module ecd_demodulator (
   logic [15:0] frame_phase;
   logic [9:0]  frame_remainder;
   logic        frame_waiting;
+  logic        frame_late;
   logic [10:0] remainder_sum;
   logic        remainder_carry;
   logic        frame_start;
+  logic        frame_break;
+  logic        align_zero;
+  logic        align_one;
 
   // Per-channel state
   logic        [15:0] channel_phase [CHANNELS];
@@ -162,6 +176,11 @@ module ecd_demodulator (
   assign remainder_sum = 11'(frame_remainder) + 11'(remainder_step);
   assign remainder_carry = (remainder_sum >= period);
   assign frame_start = in_valid && (in_channel == 3'd0);
+  assign frame_break = in_valid && in_gap && (in_channel != 3'd0);
+
+  // Align to the nearest period start of the reference, or start at once without one
+  assign align_zero = !ref_valid || (ref_zero && !ref_late) || (ref_last && ref_late);
+  assign align_one = ref_zero && ref_late;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,14 +188,29 @@ module ecd_demodulator (
       frame_phase <= '0;
       frame_remainder <= '0;
       frame_waiting <= 1'b1;
-    end else if (restart) begin
+    end else if (restart || frame_break) begin
       frame_count <= '0;
       frame_phase <= '0;
       frame_remainder <= '0;
       frame_waiting <= 1'b1;
     end else if (frame_start) begin
-      if (frame_waiting) begin
-        frame_waiting <= 1'b0;
+      if (frame_waiting || in_gap) begin
+        if (align_zero) begin
+          frame_count <= '0;
+          frame_phase <= '0;
+          frame_remainder <= '0;
+          frame_waiting <= 1'b0;
+        end else if (align_one) begin
+          frame_count <= 10'd1;
+          frame_phase <= 16'(phase_step);
+          frame_remainder <= remainder_step;
+          frame_waiting <= 1'b0;
+        end else begin
+          frame_count <= '0;
+          frame_phase <= '0;
+          frame_remainder <= '0;
+          frame_waiting <= 1'b1;
+        end
       end else if (frame_count == period_last) begin
         frame_count <= '0;
         frame_phase <= '0;
@@ -188,6 +222,23 @@ module ecd_demodulator (
       end
     end
   end
+
+  // Note whether the last sample was past the frame's first quarter
+  // The reference reaches a waiting partition about three ADC samples late,
+  // so late starts at channel 2 and the split falls near half a frame.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_late <= 1'b0;
+    end else if (in_valid) begin
+      frame_late <= (in_channel >= 3'd2);
+    end
+  end
+
+  // Show the count only while it runs
+  assign count_valid = !frame_waiting;
+  assign count_zero = !frame_waiting && (frame_count == 10'd0);
+  assign count_last = !frame_waiting && (frame_count == period_last);
+  assign count_late = !frame_waiting && frame_late;
 
   // Stage 1: carrier address from the frame and channel phases
   assign demod_dump_s1 = !frame_waiting && (frame_count == window_end);

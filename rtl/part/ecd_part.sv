@@ -11,6 +11,14 @@ module ecd_part #(
   input  logic [13:0] smp_data,
   input  logic        smp_gap,
   input  logic [9:0]  pwm_phase,
+  output logic        period_valid,
+  output logic        period_zero,
+  output logic        period_last,
+  output logic        period_late,
+  input  logic        ref_valid,
+  input  logic        ref_zero,
+  input  logic        ref_last,
+  input  logic        ref_late,
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [11:0] cfg_addr,
@@ -43,6 +51,10 @@ module ecd_part #(
   logic signed [13:0] smp_data_r;
   logic               smp_gap_r;
   logic [9:0]         pwm_phase_r;
+  logic               ref_valid_r;
+  logic               ref_zero_r;
+  logic               ref_last_r;
+  logic               ref_late_r;
   logic               cfg_valid_r;
   logic               cfg_write_r;
   logic [11:0]        cfg_addr_r;
@@ -55,7 +67,7 @@ module ecd_part #(
   logic        tables_loaded;
   logic [3:0]  step_shift;
   logic [10:0] period;
-  logic [9:0]  period_last;
+  logic [9:0]  last_frame;
   logic [12:0] phase_step;
   logic [9:0]  remainder_step;
   logic [9:0]  window_end;
@@ -64,6 +76,13 @@ module ecd_part #(
   logic [15:0] lock_limit;
   logic [CHANNELS-1:0][4:0] temp_index;
   logic        restart;
+  logic        count_restart;
+
+  // Period reference
+  logic        count_valid;
+  logic        count_zero;
+  logic        count_last;
+  logic        count_late;
 
   // Configuration response
   logic        resp_valid;
@@ -155,6 +174,10 @@ module ecd_part #(
       smp_data_r <= '0;
       smp_gap_r <= 1'b0;
       pwm_phase_r <= '0;
+      ref_valid_r <= 1'b0;
+      ref_zero_r <= 1'b0;
+      ref_last_r <= 1'b0;
+      ref_late_r <= 1'b0;
       cfg_valid_r <= 1'b0;
       cfg_write_r <= 1'b0;
       cfg_addr_r <= '0;
@@ -167,6 +190,10 @@ module ecd_part #(
       smp_data_r <= smp_data;
       smp_gap_r <= smp_gap;
       pwm_phase_r <= pwm_phase;
+      ref_valid_r <= ref_valid;
+      ref_zero_r <= ref_zero;
+      ref_last_r <= ref_last;
+      ref_late_r <= ref_late;
       cfg_valid_r <= cfg_valid;
       cfg_write_r <= cfg_write;
       cfg_addr_r <= cfg_addr;
@@ -196,7 +223,7 @@ module ecd_part #(
     .tables_loaded         (tables_loaded),
     .step_shift            (step_shift),
     .period                (period),
-    .period_last           (period_last),
+    .period_last           (last_frame),
     .phase_step            (phase_step),
     .remainder_step        (remainder_step),
     .window_end            (window_end),
@@ -262,6 +289,10 @@ module ecd_part #(
     .cancel_data_s4    (cancel_data_s4)
   );
 
+  // Hold the frame count unaligned through BIST, so that a partition in BIST
+  // never serves as the period reference
+  assign count_restart = restart || bist_active;
+
   ecd_demodulator u_demodulator (
     .clk               (core_clk),
     .rst_n             (rst_n),
@@ -274,14 +305,22 @@ module ecd_part #(
     .carrier_addr      (carrier_read_addr),
     .carrier_rdata     (carrier_rdata),
     .period            (period),
-    .period_last       (period_last),
+    .period_last       (last_frame),
     .phase_step        (phase_step),
     .remainder_step    (remainder_step),
     .window_end        (window_end),
     .scale_shift       (scale_shift),
     .loop_gain         (loop_gain),
     .track             (track),
-    .restart           (restart),
+    .restart           (count_restart),
+    .ref_valid         (ref_valid_r),
+    .ref_zero          (ref_zero_r),
+    .ref_last          (ref_last_r),
+    .ref_late          (ref_late_r),
+    .count_valid       (count_valid),
+    .count_zero        (count_zero),
+    .count_last        (count_last),
+    .count_late        (count_late),
     .phase_write       (phase_write),
     .phase_channel     (phase_channel),
     .phase_wdata       (phase_wdata),
@@ -411,6 +450,10 @@ module ecd_part #(
       res_channel <= '0;
       res_data <= '0;
       res_good <= 1'b0;
+      period_valid <= 1'b0;
+      period_zero <= 1'b0;
+      period_last <= 1'b0;
+      period_late <= 1'b0;
       cfg_ready <= 1'b0;
       cfg_rdata <= '0;
       cfg_error <= 1'b0;
@@ -423,6 +466,10 @@ module ecd_part #(
         res_data <= lin_data_s10;
         res_good <= lin_good_s10;
       end
+      period_valid <= count_valid;
+      period_zero <= count_zero;
+      period_last <= count_last;
+      period_late <= count_late;
       cfg_ready <= resp_valid;
       if (resp_valid) begin
         cfg_rdata <= resp_data;
