@@ -330,27 +330,27 @@ registered inside the partition, the test inputs aside.
        alignment
    * - ``period_zero``
      - out
-     - the frame count runs and is 0
+     - the frame count runs and the last sample received was of frame 0
    * - ``period_last``
      - out
-     - the frame count runs and is M-1
+     - the frame count runs and the last sample received was of frame M-1
    * - ``period_late``
      - out
      - the frame count runs and the last sample received was of channel 4
        to 7
    * - ``ref_valid``
      - in
-     - a period reference is running (``period_valid`` of the reference
-       partition)
+     - a period reference is running (``period_valid`` of this partition's
+       reference)
    * - ``ref_zero``
      - in
-     - ``period_zero`` of the reference partition
+     - ``period_zero`` of this partition's reference
    * - ``ref_last``
      - in
-     - ``period_last`` of the reference partition
+     - ``period_last`` of this partition's reference
    * - ``ref_late``
      - in
-     - ``period_late`` of the reference partition
+     - ``period_late`` of this partition's reference
    * - ``cfg_valid``
      - in
      - an access is requested; held with its fields until ``cfg_ready``
@@ -414,10 +414,13 @@ the cycle after it. The partition takes a new request only after it has seen
 
 The ``period_*`` outputs show the effect of a sample on the frame count three
 cycles after the sample is at the ports. A sample of channel 0 that finds the
-count waiting is aligned with the ``ref_*`` inputs of the same cycle, as the
-specification's period reference section gives. The top drives ``ref_*`` from
-registers, with the bits of the lowest-numbered partition whose
-``period_valid`` is high and whose ADC port is enabled and out of reset.
+count waiting, or that carries ``smp_gap``, is aligned with the ``ref_*``
+inputs at the ports 5 cycles after the sample, as the specification's period
+reference section gives. The top drives each partition's ``ref_*`` from
+registers, with the bits of the lowest-numbered other partition that is
+eligible as a reference. The 5 cycles count the registers on both sides of
+the ports, so the top must pass the bits through exactly its boundary and
+reference registers.
 
 Between results, ``res_channel``, ``res_data`` and ``res_good`` hold the last
 result, and ``cfg_rdata`` and ``cfg_error`` hold the last response. Every
@@ -459,7 +462,8 @@ Partition registers
    * - 0x005
      - ``P_WINDOW_END``
      - RW
-     - 9:0 E, the frame in which windows end; reset 16 ``part_id`` + 15
+     - 9:0 E, the frame in which windows end; reset 16 ``part_id`` + 15, set
+       to (``part_id`` + 1) * floor(M / 4) - 1 by a write of ``P_PERIOD``
    * - 0x006
      - ``P_LOOP_GAIN``
      - RW
@@ -508,9 +512,12 @@ Partition registers
 
 Addresses not listed read 0 and ignore writes. A write of ``P_PERIOD`` or
 ``P_WINDOW_END`` stops the frame count at 0 until it is aligned again to the
-period reference, and marks every channel's window broken. A write of ``P_PERIOD`` completes after the partition has
-derived q and rm, about 20 cycles. ``P_WINDOW_END`` reads back as written, and
-a value of M or more acts as M-1. A read of ``P_SEGMENT_HI`` returns the upper
+period reference, and marks every channel's window broken. A write of
+``P_PERIOD`` completes after the partition has derived q and rm, about 20
+cycles, and the count waits at least that long. It also loads
+``P_WINDOW_END`` with its default for the new M, and a later write of
+``P_WINDOW_END`` overrides it. ``P_WINDOW_END`` reads back the value loaded,
+and a value of M or more acts as M-1. A read of ``P_SEGMENT_HI`` returns the upper
 half of the stored word, not the holding register, and one holding register
 serves every segment address. A table read that times out returns 0 with
 ``cfg_error``. A BIST start drops a pending table write without setting the

@@ -138,13 +138,16 @@ For a cancelled sample y of channel c in frame f, with the channel phase
    I(c) += rnd(y * cos, 15)
    Q(c) += rnd(y * sin, 15)
 
-A frame starts with the sample of channel 0, and the frame count advances
-after the sample of channel 7. After reset, BIST, a write of M or E, or a
-sample gap (see `Sample gaps`_), the count stops at 0 and waits. I and Q are
-not cleared then, and the window in progress is marked broken. While the
-count waits, samples are still integrated, but no channel is dumped. The
-count starts again at a later sample of channel 0, aligned to the period
-reference as given below.
+A frame starts with the sample of channel 0, and every sample belongs to
+the frame that the count holds once the sample is taken. The count therefore
+steps at each sample of channel 0 and holds through channels 1 to 7. After
+reset, BIST, a write of M or E, or a sample gap (see `Sample gaps`_), the
+count stops at 0 and waits. I and Q are not cleared then, and the window in
+progress is marked broken. While the count waits, samples are still
+integrated, but no channel is dumped. The count starts again at a later
+sample of channel 0, aligned to the period reference as given below. After a
+write of M, the count waits at least until q and rm of the new M are in
+place.
 
 I and Q are 27-bit accumulators that wrap. The window of every channel ends in the frame
 ``f = E``, where E is the window-end register (taken as M-1 when it is M or
@@ -156,15 +159,18 @@ added, and then the channel is dumped:
    s       = 10 - floor(log2 M)                          0 for M = 1024, 6 for M = 16 to 31
    In      = sat27(I(c) << s)
    Qn      = sat27(Q(c) << s)
-   th(c)  -= sym(Qn, g)              wraps at 16 bits; when tracking
-   th(c)  += 32768                   when tracking and In < 0
+   th(c)  -= sym(Qn, g)              wraps at 16 bits; when tracking, whole windows only
+   th(c)  += 32768                   when tracking, whole windows only, and In < 0
    I(c) = Q(c) = 0
 
 g is the loop gain shift (0 to 31). The shift s scales I for the period
 length, so a probe signal gives about the same In at every M, and all 32
 segments of the linearizer are usable at every M. ``In`` goes to the
 linearizer. The half-turn step returns a loop that has locked on the wrong
-sign of the carrier to positive I.
+sign of the carrier to positive I. A window is whole when it was not broken
+by a reset, a write of M or E, or a sample gap. The dump of a broken window
+leaves th(c) as it is, because such a window can hold up to about three
+carrier periods of samples and its I and Q can wrap.
 
 A dumped channel is *good* when all of these hold: the partition's
 tables-loaded bit is set, the window had no sample gap (``smp_gap``), the
@@ -175,11 +181,12 @@ every channel after reset is therefore never good.
 Period reference
 ~~~~~~~~~~~~~~~~
 
-The four partitions align their frame counts to one common period reference,
-so that partitions with the same M have equal counts and their window ends
-stay as far apart as their E values. Every partition shows its count on four
-outputs, and the top sends the same four bits of one partition, the
-reference, back to all four on the ``ref_*`` inputs.
+You align the frame counts of the four partitions to each other through the
+period reference, so that partitions with the same M have equal counts and
+their window ends stay as far apart as their E values. Every partition shows
+the frame of the last sample it received on four outputs. The top sends each
+partition the same four bits of one other partition, its reference, on the
+``ref_*`` inputs.
 
 .. list-table::
    :header-rows: 1
@@ -189,29 +196,44 @@ reference, back to all four on the ``ref_*`` inputs.
    * - ``period_valid``
      - the count runs (out of reset, not in BIST, not waiting)
    * - ``period_zero``
-     - the count runs and is 0
+     - the count runs and the last sample received was of frame 0
    * - ``period_last``
-     - the count runs and is M-1
+     - the count runs and the last sample received was of frame M-1
    * - ``period_late``
-     - the count runs and the last sample received was of channel 2 to 7
+     - the count runs and the last sample received was of channel 4 to 7
 
-The top registers these outputs at the boundary. The reference is the
-lowest-numbered partition whose ``period_valid`` is high and whose ADC port
-is enabled and out of reset. Its four bits are registered once more and
-drive ``ref_valid``, ``ref_zero``, ``ref_last`` and ``ref_late`` of every
-partition. All four are low when no partition qualifies. A partition whose
-port is disabled or in reset is passed over, because its count stands still
-with ``period_valid`` high, and a partition that aligns to it could wait for
-ever.
+The top registers these outputs at the boundary. A partition is eligible as
+a reference while all of these hold:
 
-At each sample of channel 0 while its count waits, a partition decides from
-its ``ref_*`` inputs which frame the sample starts:
+* its boundary ``period_valid`` is high,
+* its eligibility flag is set,
+* the top has sent it a sample in the last 8 core cycles, so a stalled ADC
+  drops out (at the ADC rate samples come at most about 2 cycles apart).
+
+The flag is cleared while the partition's ADC port is disabled or in reset,
+while the partition is in reset or in BIST, and when the top sends it a
+sample with ``smp_gap``. It is set again once the boundary ``period_valid``
+has been seen low after the clear and then high. A count that stands still
+with ``period_valid`` high therefore never serves as a reference. Each
+partition gets the bits of the lowest-numbered eligible partition other than
+itself, registered once more. All four ``ref_*`` bits are low when no other
+partition is eligible.
+
+A waiting partition notes its next sample of channel 0. A sample with
+``smp_gap`` that is of channel 0 is noted in the same way, even if the count
+runs. The partition decides 5 cycles after the noted sample is at its ports,
+which is as long as its ``ref_*`` inputs trail the reference's samples at the
+reference's ports (the partition input register, the count, the partition
+output register, the top's boundary register and the reference register).
+Its own sample of channel 0 and the reference's bits are then of the same
+age. The decision applies to the frame in progress, which started with the
+noted sample:
 
 .. list-table::
    :header-rows: 1
 
    * - ``ref_*`` inputs
-     - Frame started
+     - Frame in progress
      - Phase, remainder
    * - ``ref_valid`` low
      - 0
@@ -229,31 +251,23 @@ its ``ref_*`` inputs which frame the sample starts:
      - none, the count waits for the next sample of channel 0
      - held at 0, 0
 
-A sample with ``smp_gap`` that is of channel 0 is decided in the same way at
-once. The ``ref_*`` inputs are taken with the sample that is at the ports in
-the same cycle, and the ``period_*`` outputs show a sample's effect on the
-count three cycles after the sample is at the ports. Together with the top's
-two registers, a partition therefore compares its sample of channel 0 with the
-reference's count as it was five cycles earlier, about three ADC samples.
-``period_late`` starts at channel 2 to make up for these three samples, so
-it tells whether the reference is now past the middle of its frame, and so
-which of the reference's frame starts lies nearer.
+The partition thus takes the reference's nearest frame start. Samples that
+arrive between the noted sample and the decision belong to the broken
+window. The reference passes through frames M-1 and 0 once per carrier
+period, so the wait lasts at most one carrier period. A waiting partition
+dumps nothing and is never a reference. Every ADC port runs on the shared
+ADC clock, so the offset between two partitions' frame starts stays the
+same, and realignments of two partitions to each other undo each other.
 
-The reference passes through frames M-1 and 0 once per carrier period, so the
-wait lasts at most one carrier period. A waiting partition dumps nothing and
-never serves as the reference. Every ADC port runs on the shared ADC clock,
-so the offset between two partitions' frame starts stays the same, and each
-alignment to the same reference gives the same count.
+The rule has two known limits:
 
-A partition takes the reference's nearest frame start, so alignments of two
-partitions to each other undo each other, and the counts do not move however
-often they realign. Only where two ports' frame markers lie about half a
-frame apart can the decision go either way, since the clock-domain crossing
-moves each sample by up to one core cycle. The aligned count can then differ
-from the reference's by one frame, and each realignment of such a pair can
-move it by one more frame against the others. Partitions with different M
-align to the reference's period start too, but their window ends then drift
-against each other, and only partitions with the same M keep their spacing.
+* Only where two ports' frame markers lie about half a frame apart can the
+  decision go either way, because the clock-domain crossing moves each
+  sample by up to one core cycle. Alternating realignments of such a pair
+  can then move it by one frame each against the other partitions.
+* Partitions with different M align to the reference's period start too, but
+  their window ends drift against each other. The spacing of the window ends
+  and the latency bound need every running partition at one M.
 
 Linearizer
 ----------
@@ -500,12 +514,13 @@ Sample gaps
 An ADC port marks the first sample that it sends after any discontinuity with
 ``smp_gap``: after it is enabled, after a frame error and after a FIFO
 overflow. A partition that receives ``smp_gap`` marks the current window of
-every channel as broken, so each channel's next result is not good. Samples
-were lost, so the frame count stops and waits for alignment to the period
-reference (see `Period reference`_), which puts it back in step with the
-other partitions. A gap on a sample of channel 0 is aligned on that sample.
-The broken windows end at the first window end after alignment, and the
-windows keep M samples each from the next window on.
+every channel as broken, so each channel's next result is not good, and the
+dump of a broken window does not move the channel phase. Samples were lost,
+so the frame count stops and waits for alignment to the period reference
+(see `Period reference`_), which puts it back in step with the other
+partitions. A gap on a sample of channel 0 is aligned on that sample. The
+broken windows end at the first window end after alignment, and the windows
+keep M samples each from the next window on.
 
 BIST
 ----
@@ -548,15 +563,18 @@ input register to its axis word at the framer input.
 Multipliers take two stages, with the following add in the second. The
 carrier-table read runs beside the canceller. The 6 spare cycles cover the
 queueing of a second plane behind another at the weight memory. The four
-partitions end their windows at different frames (by default p quarter
-periods apart), so their planes do not queue for the weight memory. This
-spacing survives a reset, a restart and a sample gap of any partition,
-because every partition realigns its frame count to the period reference
-(see `Period reference`_). The bound holds when all four partitions run with
-the same M and their E values differ by at least two frames, since an
-aligned count can be one frame off the reference's. A partition that waits
-for alignment sends no results, for up to one carrier period, and the bound
-applies to its results from the first window end after alignment.
+partitions end their windows at different frames, so their planes do not
+queue for the weight memory. A write of M sets E to
+``(p + 1) * floor(M / 4) - 1`` for partition p, which puts the window ends a
+quarter period apart (the reset values M = 64 and E = 16p + 15 follow the
+same rule), and a later write of E overrides it. The spacing survives a
+reset, a restart and a sample gap of any partition, because the partition
+realigns its frame count to the period reference (see `Period reference`_).
+The bound holds when every running partition has the same M and the E
+values stay at least two frames apart modulo M, since an aligned count can
+be one frame off its reference's. A partition that waits for alignment sends
+no results, for up to one carrier period, and the bound applies to its
+results from the first window end after alignment.
 
 Die and floorplan
 -----------------

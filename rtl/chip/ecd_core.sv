@@ -76,15 +76,20 @@ module ecd_core (
   logic [3:0]       boundary_period_zero;
   logic [3:0]       boundary_period_last;
   logic [3:0]       boundary_period_late;
-  logic [3:0]       period_running;
-  logic             ref_valid_next;
-  logic             ref_zero_next;
-  logic             ref_last_next;
-  logic             ref_late_next;
-  logic             ref_valid;
-  logic             ref_zero;
-  logic             ref_last;
-  logic             ref_late;
+  logic [3:0]       eligible_clear;
+  logic [3:0]       eligible_seen_low;
+  logic [3:0]       eligible;
+  logic [3:0][2:0]  sample_timer;
+  logic [3:0]       sample_recent;
+  logic [3:0]       period_eligible;
+  logic [3:0]       ref_valid_next;
+  logic [3:0]       ref_zero_next;
+  logic [3:0]       ref_last_next;
+  logic [3:0]       ref_late_next;
+  logic [3:0]       ref_valid;
+  logic [3:0]       ref_zero;
+  logic [3:0]       ref_last;
+  logic [3:0]       ref_late;
 
   // Configuration
   logic [3:0]       cfg_busy;
@@ -375,10 +380,10 @@ module ecd_core (
     .period_zero (period_zero[0]),
     .period_last (period_last[0]),
     .period_late (period_late[0]),
-    .ref_valid   (ref_valid),
-    .ref_zero    (ref_zero),
-    .ref_last    (ref_last),
-    .ref_late    (ref_late),
+    .ref_valid   (ref_valid[0]),
+    .ref_zero    (ref_zero[0]),
+    .ref_last    (ref_last[0]),
+    .ref_late    (ref_late[0]),
     .cfg_valid   (cfg_valid[0]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -433,10 +438,10 @@ module ecd_core (
     .period_zero (period_zero[1]),
     .period_last (period_last[1]),
     .period_late (period_late[1]),
-    .ref_valid   (ref_valid),
-    .ref_zero    (ref_zero),
-    .ref_last    (ref_last),
-    .ref_late    (ref_late),
+    .ref_valid   (ref_valid[1]),
+    .ref_zero    (ref_zero[1]),
+    .ref_last    (ref_last[1]),
+    .ref_late    (ref_late[1]),
     .cfg_valid   (cfg_valid[1]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -491,10 +496,10 @@ module ecd_core (
     .period_zero (period_zero[2]),
     .period_last (period_last[2]),
     .period_late (period_late[2]),
-    .ref_valid   (ref_valid),
-    .ref_zero    (ref_zero),
-    .ref_last    (ref_last),
-    .ref_late    (ref_late),
+    .ref_valid   (ref_valid[2]),
+    .ref_zero    (ref_zero[2]),
+    .ref_last    (ref_last[2]),
+    .ref_late    (ref_late[2]),
     .cfg_valid   (cfg_valid[2]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -549,10 +554,10 @@ module ecd_core (
     .period_zero (period_zero[3]),
     .period_last (period_last[3]),
     .period_late (period_late[3]),
-    .ref_valid   (ref_valid),
-    .ref_zero    (ref_zero),
-    .ref_last    (ref_last),
-    .ref_late    (ref_late),
+    .ref_valid   (ref_valid[3]),
+    .ref_zero    (ref_zero[3]),
+    .ref_last    (ref_last[3]),
+    .ref_late    (ref_late[3]),
     .cfg_valid   (cfg_valid[3]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -639,33 +644,76 @@ module ecd_core (
     end
   end
 
-  // Take only partitions whose port runs. A stopped port leaves its
-  // partition's count standing with period_valid high, and a partition
-  // waiting on that count would never align.
-  assign period_running = boundary_period_valid & port_enable & ~port_in_reset;
+  // Clear a partition's eligibility while its samples cannot be trusted
+  assign eligible_clear = ~port_enable | port_in_reset | part_in_reset | part_bist_running
+                        | (smp_valid & smp_gap);
 
-  // Pick the lowest-numbered running partition as the reference
+  // Make it eligible again once its count has been seen stopped and then running
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      eligible_seen_low <= '0;
+      eligible <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (eligible_clear[p]) begin
+          eligible_seen_low[p] <= 1'b0;
+          eligible[p] <= 1'b0;
+        end else if (!boundary_period_valid[p]) begin
+          eligible_seen_low[p] <= 1'b1;
+        end else if (eligible_seen_low[p]) begin
+          eligible[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Note a sample sent in the last 8 cycles, so that a stalled ADC drops out
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_timer <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (smp_valid[p]) begin
+          sample_timer[p] <= 3'd7;
+        end else if (sample_timer[p] != 3'd0) begin
+          sample_timer[p] <= sample_timer[p] - 3'd1;
+        end
+      end
+    end
+  end
+
   always_comb begin
-    ref_valid_next = 1'b0;
-    ref_zero_next = 1'b0;
-    ref_last_next = 1'b0;
-    ref_late_next = 1'b0;
-    for (int p = 3; p >= 0; p--) begin
-      if (period_running[p]) begin
-        ref_valid_next = 1'b1;
-        ref_zero_next = boundary_period_zero[p];
-        ref_last_next = boundary_period_last[p];
-        ref_late_next = boundary_period_late[p];
+    for (int p = 0; p < 4; p++) begin
+      sample_recent[p] = smp_valid[p] || (sample_timer[p] != 3'd0);
+    end
+  end
+
+  assign period_eligible = boundary_period_valid & eligible & sample_recent;
+
+  // Give each partition the bits of the lowest-numbered eligible other partition
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      ref_valid_next[p] = 1'b0;
+      ref_zero_next[p] = 1'b0;
+      ref_last_next[p] = 1'b0;
+      ref_late_next[p] = 1'b0;
+      for (int r = 3; r >= 0; r--) begin
+        if (period_eligible[r] && (r != p)) begin
+          ref_valid_next[p] = 1'b1;
+          ref_zero_next[p] = boundary_period_zero[r];
+          ref_last_next[p] = boundary_period_last[r];
+          ref_late_next[p] = boundary_period_late[r];
+        end
       end
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      ref_valid <= 1'b0;
-      ref_zero <= 1'b0;
-      ref_last <= 1'b0;
-      ref_late <= 1'b0;
+      ref_valid <= '0;
+      ref_zero <= '0;
+      ref_last <= '0;
+      ref_late <= '0;
     end else begin
       ref_valid <= ref_valid_next;
       ref_zero <= ref_zero_next;

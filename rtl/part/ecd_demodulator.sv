@@ -63,6 +63,7 @@ module ecd_demodulator (
 );
 
   localparam int CHANNELS = ecd_pkg::CHANNELS;
+  localparam int ALIGN_LAG = 5;
 
   logic unit_clk;
   logic unit_enable;
@@ -77,6 +78,9 @@ module ecd_demodulator (
   logic        remainder_carry;
   logic        frame_start;
   logic        frame_break;
+  logic        align_note;
+  logic        align_decide;
+  logic [ALIGN_LAG-1:0] align_delay;
   logic        align_zero;
   logic        align_one;
 
@@ -163,7 +167,8 @@ module ecd_demodulator (
   // Gate the unit while samples or an access are in it. The clock also runs in
   // reset, so that a simulation that starts in reset still applies it.
   assign unit_enable = in_valid | demod_valid_s1 | demod_valid_s2 | demod_valid_s3 | demod_valid_s4
-                     | mix_valid_s1 | mix_valid_s2 | integ_valid | dump_valid | phase_write | restart | !rst_n;
+                     | mix_valid_s1 | mix_valid_s2 | integ_valid | dump_valid | phase_write | restart
+                     | (|align_delay) | !rst_n;
 
   ecd_clock_gate u_unit_gate (
     .clk         (clk),
@@ -178,7 +183,28 @@ module ecd_demodulator (
   assign frame_start = in_valid && (in_channel == 3'd0);
   assign frame_break = in_valid && in_gap && (in_channel != 3'd0);
 
-  // Align to the nearest period start of the reference, or start at once without one
+  // Note a channel-0 sample that finds the count waiting or carries a gap
+  assign align_note = frame_start && (frame_waiting || in_gap);
+
+  // Decide ALIGN_LAG cycles after the noted sample. The ref_* bits trail the
+  // reference's samples at the ports by five registers (its input, count and
+  // output registers, then the top's boundary and reference registers), so
+  // both events are of the same age when they are compared.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_delay <= '0;
+    end else if (restart || frame_break) begin
+      align_delay <= '0;
+    end else if (align_note) begin
+      align_delay <= ALIGN_LAG'(1);
+    end else begin
+      align_delay <= align_delay << 1;
+    end
+  end
+
+  assign align_decide = align_delay[ALIGN_LAG-1];
+
+  // Take the reference's nearest frame start, or start at once without one
   assign align_zero = !ref_valid || (ref_zero && !ref_late) || (ref_last && ref_late);
   assign align_one = ref_zero && ref_late;
 
@@ -193,25 +219,22 @@ module ecd_demodulator (
       frame_phase <= '0;
       frame_remainder <= '0;
       frame_waiting <= 1'b1;
+    end else if (align_note) begin
+      frame_count <= '0;
+      frame_phase <= '0;
+      frame_remainder <= '0;
+      frame_waiting <= 1'b1;
+    end else if (align_decide) begin
+      if (align_zero) begin
+        frame_waiting <= 1'b0;
+      end else if (align_one) begin
+        frame_count <= 10'd1;
+        frame_phase <= 16'(phase_step);
+        frame_remainder <= remainder_step;
+        frame_waiting <= 1'b0;
+      end
     end else if (frame_start) begin
-      if (frame_waiting || in_gap) begin
-        if (align_zero) begin
-          frame_count <= '0;
-          frame_phase <= '0;
-          frame_remainder <= '0;
-          frame_waiting <= 1'b0;
-        end else if (align_one) begin
-          frame_count <= 10'd1;
-          frame_phase <= 16'(phase_step);
-          frame_remainder <= remainder_step;
-          frame_waiting <= 1'b0;
-        end else begin
-          frame_count <= '0;
-          frame_phase <= '0;
-          frame_remainder <= '0;
-          frame_waiting <= 1'b1;
-        end
-      end else if (frame_count == period_last) begin
+      if (frame_count == period_last) begin
         frame_count <= '0;
         frame_phase <= '0;
         frame_remainder <= '0;
@@ -223,18 +246,16 @@ module ecd_demodulator (
     end
   end
 
-  // Note whether the last sample was past the frame's first quarter
-  // The reference reaches a waiting partition about three ADC samples late,
-  // so late starts at channel 2 and the split falls near half a frame.
+  // Note whether the last sample was in the second half of its frame
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_late <= 1'b0;
     end else if (in_valid) begin
-      frame_late <= (in_channel >= 3'd2);
+      frame_late <= (in_channel >= 3'd4);
     end
   end
 
-  // Show the count only while it runs
+  // Show the frame of the last sample while the count runs
   assign count_valid = !frame_waiting;
   assign count_zero = !frame_waiting && (frame_count == 10'd0);
   assign count_last = !frame_waiting && (frame_count == period_last);
@@ -440,7 +461,7 @@ module ecd_demodulator (
     end
   end
 
-  // Track the phase: th -= sym(Qn, g), and a half turn when In < 0
+  // Track the phase: th -= sym(Qn, g), and a half turn when In < 0, on whole windows only
   assign loop_step = dump_loop_sum >>> loop_gain;
   assign phase_next = channel_phase[dump_channel] - loop_step[15:0] + {dump_in[26], 15'd0};
 
@@ -483,7 +504,7 @@ module ecd_demodulator (
         if (dump_valid && (dump_channel == 3'(c))) begin
           if (override_hit) begin
             channel_phase[c] <= phase_wdata;
-          end else if (track) begin
+          end else if (track && dump_whole) begin
             channel_phase[c] <= phase_next;
           end
         end else if (direct_write && (phase_channel == 3'(c))) begin

@@ -126,8 +126,10 @@ module ecd_part_cfg #(
 
   // Registers
   logic [9:0]  window_end_value;
-  logic        window_end_written;
+  logic        window_end_loaded;
   logic [9:0]  window_end_select;
+  logic [8:0]  period_quarter;
+  logic [9:0]  window_end_default;
   logic        write_dropped;
   logic        read_timed_out;
   logic [31:0] register_rdata;
@@ -224,8 +226,8 @@ module ecd_part_cfg #(
   assign coef_write = (state == COEF);
   assign phase_write = (state == PHASE);
 
-  // Take P_WINDOW_END from part_id until it is written, and use M - 1 past the period
-  assign window_end_select = window_end_written ? window_end_value : {4'd0, part_id, 4'hf};
+  // Take P_WINDOW_END from part_id until it is loaded, and use M - 1 past the period
+  assign window_end_select = window_end_loaded ? window_end_value : {4'd0, part_id, 4'hf};
   assign window_end = (window_end_select > period_last) ? period_last : window_end_select;
 
   // Read the registers
@@ -298,8 +300,17 @@ module ecd_part_cfg #(
     end
   end
 
-  // Restart the frame count on a write of M or E
-  assign restart = ((state == RUN) && !bist_active && cfg_write && sel_window) || divide_last;
+  // Default E for a new M: (p + 1) * floor(M / 4) - 1. The sum can pass
+  // 1023 only on its way to 1024 - 1, so 10 bits are enough.
+  assign period_quarter = period_taken[10:2];
+  assign window_end_default = 10'(period_quarter)
+                            + (part_id[0] ? 10'(period_quarter) : 10'd0)
+                            + (part_id[1] ? {period_quarter, 1'b0} : 10'd0)
+                            - 10'd1;
+
+  // Hold the frame count waiting from a write of M or E until q and rm are in place
+  assign restart = ((state == RUN) && !bist_active && cfg_write && (sel_window || sel_period))
+                 || (state == DIVIDE);
 
   // Table ports are free in a cycle without a pipeline read
   assign carrier_grant = carrier_pending && !carrier_read;
@@ -445,7 +456,7 @@ module ecd_part_cfg #(
       remainder_step <= '0;
       scale_shift <= 3'd4;
       window_end_value <= '0;
-      window_end_written <= 1'b0;
+      window_end_loaded <= 1'b0;
       loop_gain <= 5'd12;
       lock_limit <= 16'h0100;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -464,7 +475,7 @@ module ecd_part_cfg #(
         end
         if (sel_window) begin
           window_end_value <= cfg_wdata[9:0];
-          window_end_written <= 1'b1;
+          window_end_loaded <= 1'b1;
         end
         if (sel_gain) begin
           loop_gain <= cfg_wdata[4:0];
@@ -480,9 +491,11 @@ module ecd_part_cfg #(
         end
       end
 
-      // Take M, q, rm and s together once the division is done
+      // Take M, q, rm, s and the default E together once the division is done
       if (divide_last) begin
         period <= period_taken;
+        window_end_value <= window_end_default;
+        window_end_loaded <= 1'b1;
         period_last <= 10'(period_taken - 11'd1);
         phase_step <= divide_quotient;
         remainder_step <= divide_remainder[9:0];
