@@ -88,6 +88,18 @@ package ecd_model_pkg;
     return int'((longint'(frame) * 65536) / period);
   endfunction
 
+  // Frame that a sample of channel 0 starts in a waiting count, from the reference's bits
+  // as the partition sees them; -1 leaves the count waiting
+  function automatic int period_start(bit ref_valid, bit ref_zero, bit ref_last, bit ref_late);
+    if (!ref_valid || ref_zero && !ref_late || ref_last && ref_late) begin
+      return 0;
+    end
+    if (ref_zero && ref_late) begin
+      return 1;
+    end
+    return -1;
+  endfunction
+
   // Period scaling shift, 10 - floor(log2 M)
   function automatic int period_shift(int period);
     int lg;
@@ -209,6 +221,7 @@ package ecd_model_pkg;
     int frame;
     int phase;
     int remainder;
+    bit waiting;
 
     // tables
     logic [31:0] carrier[256];
@@ -251,6 +264,7 @@ package ecd_model_pkg;
       other.frame = frame;
       other.phase = phase;
       other.remainder = remainder;
+      other.waiting = waiting;
       other.carrier = carrier;
       other.segment = segment;
       other.temperature = temperature;
@@ -265,6 +279,7 @@ package ecd_model_pkg;
       if (period != other.period || window_end != other.window_end) return 0;
       if (loop_gain != other.loop_gain || lock_limit != other.lock_limit) return 0;
       if (frame != other.frame || phase != other.phase || remainder != other.remainder) return 0;
+      if (waiting != other.waiting) return 0;
       if (segment_hold != other.segment_hold) return 0;
       for (int c = 0; c < 8; c++) begin
         if (temp_index[c] != other.temp_index[c]) return 0;
@@ -283,7 +298,7 @@ package ecd_model_pkg;
     endfunction
 
     // Reset clears every register and keeps the tables. Like a write of M,
-    // it restarts the frame count, so the first windows are partial and broken.
+    // it stops the frame count until it is aligned, and the first windows are broken.
     function void reset();
       control = '0;
       status = '0;
@@ -313,10 +328,20 @@ package ecd_model_pkg;
       frame = 0;
       phase = 0;
       remainder = 0;
+      waiting = 1;
     endfunction
 
-    // BIST leaves zeros and clears the tables-loaded bit
+    // Start the count at a frame, with the phase and remainder that frame has
+    function void start_frames(int first);
+      frame = first;
+      phase = carrier_phase(first, period);
+      remainder = int'((longint'(first) * 65536) % period);
+      waiting = 0;
+    endfunction
+
+    // BIST leaves zeros, clears the tables-loaded bit and stops the count
     function void bist();
+      restart_frames();
       for (int a = 0; a < 256; a++) begin
         carrier[a] = '0;
         segment[a] = '0;
@@ -424,8 +449,11 @@ package ecd_model_pkg;
       return y;
     endfunction
 
-    // One sample in channel order; returns 1 with a result on a dump
-    function bit sample(int channel, longint x, bit gap, int pwm_phase, output ecd_result_t result);
+    // One sample in channel order; returns 1 with a result on a dump. A sample of channel 0
+    // that finds the count waiting, or that has a gap, starts the frame given by start
+    // (see period_start), and -1 leaves the count waiting.
+    function bit sample(int channel, longint x, bit gap, int pwm_phase, output ecd_result_t result,
+                        input int start = 0);
       longint y;
       int a;
       longint cosv;
@@ -439,6 +467,18 @@ package ecd_model_pkg;
         broken = '{default: 1'b1};
       end
 
+      // Stop the count on a gap, and align it on a sample of channel 0
+      if (gap && channel != 0) begin
+        restart_frames();
+      end
+      if (channel == 0 && (waiting || gap)) begin
+        if (start < 0) begin
+          restart_frames();
+        end else begin
+          start_frames(start);
+        end
+      end
+
       y = cancel(channel, sext(x, 14), pwm_phase & 1023);
 
       a = ((phase + theta[channel]) >> 8) & 255;
@@ -449,7 +489,7 @@ package ecd_model_pkg;
 
       dumped = 0;
       result = '{default: 0};
-      if (frame == window_end_taken()) begin
+      if (!waiting && frame == window_end_taken()) begin
         dumped = 1;
         s = period_shift(period);
         result.channel = channel;
@@ -474,7 +514,7 @@ package ecd_model_pkg;
       end
 
       // Advance the frame after channel 7 without a divider
-      if (channel == 7) begin
+      if (channel == 7 && !waiting) begin
         carrier_step(period, q, rm);
         frame++;
         phase += q;

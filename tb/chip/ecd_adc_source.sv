@@ -31,6 +31,8 @@ module ecd_adc_source
   longint  sent = 0;
   int      noise_state = 32'h1234_5678;
   bit      marked_before = 0;
+  longint  first_frame = 0;
+  realtime last_launch_ns = 0.0;
 
   // Error injection for the next frame boundary
   int early_slot = 0;
@@ -112,6 +114,11 @@ module ecd_adc_source
     return value[13:0];
   endfunction
 
+  // Rising clock edge of the next sample of slot 0, with markers on
+  function automatic realtime next_frame_edge();
+    return last_launch_ns - launch_ns + 10.0 * $itor((8 - slot) % 8 + 1);
+  endfunction
+
   // Launch the next sample after each rising edge
   always @(posedge adc_clk) begin
     bit          extra;
@@ -134,7 +141,7 @@ module ecd_adc_source
       end else begin
         marker = markers_on;
         if (marker && !marked_before) begin
-          frame = 0;
+          frame = first_frame;
         end
         marked_before = markers_on;
       end
@@ -145,6 +152,7 @@ module ecd_adc_source
       marker = markers_on;
     end
     adc_frame = marker;
+    last_launch_ns = $realtime;
     noise_saved = noise_state;
     clean = waveform(extra ? 7 : slot, frame, $realtime, 1'b0);
     noise_state = noise_saved;

@@ -312,6 +312,27 @@ module ecd_chip_tb;
   bit     probe_good [4][8];
   bit     probe_ideal_good [4][8];
 
+  // Last frame start of each fed partition, at its ADC clock edge
+  realtime frame_start_at [4];
+  int      frame_start_number [4];
+
+  // Second outcome of an alignment that can go either way, followed beside the first until
+  // an axis word tells them apart
+  bit            forked [4];
+  bit            hypothesis_other = 0;
+  real           view_ns [4];
+  real           other_view_ns [4];
+  ecd_part_model other_model [4];
+  ecd_part_model other_ideal [4];
+  longint        other_probe_z [4][8];
+  longint        other_probe_ideal [4][8];
+  bit            other_probe_good [4][8];
+  bit            other_probe_ideal_good [4][8];
+  realtime       other_plane_last [4];
+  realtime       other_start_at [4];
+  int            other_start_number [4];
+  axis_expect_t  other_queue [16][$];
+
   function automatic int part_base(int p);
     return 32'h1000 * (p + 1);
   endfunction
@@ -358,14 +379,17 @@ module ecd_chip_tb;
   endtask
 
   task automatic clear_expectations();
-    for (int a = 0; a < 16; a++) begin
-      expect_queue[a].delete();
+    for (int p = 0; p < 4; p++) begin
+      clear_partition_expectations(p);
     end
   endtask
 
   task automatic clear_partition_expectations(int p);
+    forked[p] = 0;
+    view_ns[p] = 0.0;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       expect_queue[a].delete();
+      other_queue[a].delete();
     end
   endtask
 
@@ -424,13 +448,245 @@ module ecd_chip_tb;
     partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
   endtask
 
+  function automatic real launch_delay(int p);
+    case (p)
+      0: return u_adc0.launch_ns;
+      1: return u_adc1.launch_ns;
+      2: return u_adc2.launch_ns;
+      default: return u_adc3.launch_ns;
+    endcase
+  endfunction
+
+  // Period reference as a partition sees it with its sample of channel 0 at an ADC clock edge.
+  // The reference is the lowest-numbered partition whose count runs and whose port is enabled
+  // and out of reset. Its bits arrive five core cycles after its own samples, so the frame and
+  // channel of its last sample launched that long before the edge are taken. Returns 0 when
+  // the bench does not follow the reference.
+  function automatic bit reference_seen(int p, realtime clock_edge, real shift_ns, output bit found,
+                                        output int reference, output int frame, output int channel);
+    logic [31:0] control;
+    real         position;
+    longint      frames;
+    control = control_at(clock_edge);
+    found = 0;
+    reference = -1;
+    frame = 0;
+    channel = 0;
+    for (int r = 0; r < 4; r++) begin
+      if (control[r] && !control[4 + r] && !control[8 + r] && !model[r].waiting) begin
+        found = 1;
+        reference = r;
+        break;
+      end
+    end
+    if (!found) begin
+      return 1;
+    end
+    if (!feed_active[reference] || clock_edge - frame_start_at[reference] > 200.0) begin
+      return 0;
+    end
+    position = clock_edge - 5.0 * period_ns + shift_ns - frame_start_at[reference];
+    frames = longint'($floor(position / 80.0));
+    frame = int'(((longint'(frame_start_number[reference]) + frames) % longint'(model[reference].period)
+                  + longint'(model[reference].period)) % longint'(model[reference].period));
+    channel = $rtoi($floor((position - 80.0 * $itor(frames)) / 10.0));
+    return 1;
+  endfunction
+
+  function automatic int table_start(bit found, int reference, int frame, int channel);
+    if (!found) begin
+      return period_start(1'b0, 1'b0, 1'b0, 1'b0);
+    end
+    return period_start(1'b1, frame == 0, frame == model[reference].period - 1, channel >= 2);
+  endfunction
+
+  // Frames that a sample of channel 0 of a waiting count can start, one or two. Two come only
+  // where a sample of the reference that changes the outcome lies within a core cycle of the
+  // five-cycle point, because each port's crossing can move a sample by that much. Each of
+  // the two outcomes then keeps its own view, a core cycle early or late, for every decision
+  // until the words tell them apart, since the crossings of two ports keep their timing.
+  task automatic period_starts(int p, realtime clock_edge, output int starts [2], output int outcomes,
+                               output real views [2]);
+    bit found;
+    int reference;
+    int frame;
+    int channel;
+    int early;
+    int late;
+    starts[0] = 0;
+    starts[1] = 0;
+    outcomes = 1;
+    views[0] = view_ns[p];
+    views[1] = view_ns[p];
+    if (!reference_seen(p, clock_edge, view_ns[p], found, reference, frame, channel)) begin
+      if (check_mode[p] != MODE_IGNORE) begin
+        fail($sformatf("partition %0d aligns to partition %0d, which the bench does not follow", p, reference));
+      end
+      return;
+    end
+    starts[0] = table_start(found, reference, frame, channel);
+    if (forked[p]) begin
+      return;
+    end
+    void'(reference_seen(p, clock_edge, -period_ns, found, reference, frame, channel));
+    early = table_start(found, reference, frame, channel);
+    void'(reference_seen(p, clock_edge, period_ns, found, reference, frame, channel));
+    late = table_start(found, reference, frame, channel);
+    if (early != starts[0]) begin
+      starts[1] = early;
+      views = '{period_ns, -period_ns};
+      outcomes = 2;
+    end else if (late != starts[0]) begin
+      starts[1] = late;
+      views = '{-period_ns, period_ns};
+      outcomes = 2;
+    end
+  endtask
+
+  // Exchange the two outcomes of partition p
+  task automatic swap_hypothesis(int p);
+    ecd_part_model held;
+    axis_expect_t  queue [$];
+    longint        z;
+    bit            good;
+    realtime       at;
+    int            number;
+    real           view;
+    held = model[p];
+    model[p] = other_model[p];
+    other_model[p] = held;
+    held = ideal[p];
+    ideal[p] = other_ideal[p];
+    other_ideal[p] = held;
+    for (int c = 0; c < 8; c++) begin
+      z = probe_z[p][c];
+      probe_z[p][c] = other_probe_z[p][c];
+      other_probe_z[p][c] = z;
+      z = probe_ideal[p][c];
+      probe_ideal[p][c] = other_probe_ideal[p][c];
+      other_probe_ideal[p][c] = z;
+      good = probe_good[p][c];
+      probe_good[p][c] = other_probe_good[p][c];
+      other_probe_good[p][c] = good;
+      good = probe_ideal_good[p][c];
+      probe_ideal_good[p][c] = other_probe_ideal_good[p][c];
+      other_probe_ideal_good[p][c] = good;
+    end
+    at = plane_last[p];
+    plane_last[p] = other_plane_last[p];
+    other_plane_last[p] = at;
+    at = frame_start_at[p];
+    frame_start_at[p] = other_start_at[p];
+    other_start_at[p] = at;
+    number = frame_start_number[p];
+    frame_start_number[p] = other_start_number[p];
+    other_start_number[p] = number;
+    view = view_ns[p];
+    view_ns[p] = other_view_ns[p];
+    other_view_ns[p] = view;
+    for (int a = 4 * p; a < 4 * p + 4; a++) begin
+      queue = expect_queue[a];
+      expect_queue[a] = other_queue[a];
+      other_queue[a] = queue;
+    end
+  endtask
+
+  // Follow the second outcome beside the first from here on
+  task automatic fork_partition(int p);
+    forked[p] = 1;
+    other_model[p] = model[p].copy();
+    other_ideal[p] = ideal[p].copy();
+    other_probe_z[p] = probe_z[p];
+    other_probe_ideal[p] = probe_ideal[p];
+    other_probe_good[p] = probe_good[p];
+    other_probe_ideal_good[p] = probe_ideal_good[p];
+    other_plane_last[p] = plane_last[p];
+    other_start_at[p] = frame_start_at[p];
+    other_start_number[p] = frame_start_number[p];
+    for (int a = 4 * p; a < 4 * p + 4; a++) begin
+      other_queue[a] = expect_queue[a];
+    end
+    $display("[%0t] partition %0d sees the period reference at a boundary, both alignments followed", $time, p);
+  endtask
+
+  // Keep the outcome that the design showed, with the rate counts of its windows
+  task automatic settle_fork(int p, bit take_other);
+    if (take_other) begin
+      for (int a = 4 * p; a < 4 * p + 4; a++) begin
+        foreach (expect_queue[a][i]) begin
+          expected_total--;
+          if (expect_queue[a][i].estimate >= rate_from) begin
+            rate_expected--;
+          end
+        end
+      end
+      swap_hypothesis(p);
+      for (int a = 4 * p; a < 4 * p + 4; a++) begin
+        foreach (expect_queue[a][i]) begin
+          expected_total++;
+          if (expect_queue[a][i].estimate >= rate_from) begin
+            rate_expected++;
+          end
+        end
+      end
+    end
+    forked[p] = 0;
+    view_ns[p] = 0.0;
+    for (int a = 4 * p; a < 4 * p + 4; a++) begin
+      other_queue[a].delete();
+    end
+    $display("[%0t] partition %0d took the %s alignment", $time, p, take_other ? "second" : "first");
+  endtask
+
   task automatic partition_sample(int p, int channel, logic [13:0] data, logic [13:0] clean, bit gap,
                                   realtime launched);
+    int      starts [2];
+    int      other_starts [2];
+    int      outcomes;
+    int      other_outcomes;
+    real     views [2];
+    real     other_views [2];
+    realtime clock_edge;
+    clock_edge = launched - launch_delay(p);
+    outcomes = 1;
+    starts = '{0, 0};
+    if (channel == 0 && (model[p].waiting || gap)) begin
+      period_starts(p, clock_edge, starts, outcomes, views);
+    end
+    if (outcomes > 1) begin
+      fork_partition(p);
+      view_ns[p] = views[0];
+      other_view_ns[p] = views[1];
+    end
+    hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge, starts[0]);
+    if (forked[p]) begin
+      swap_hypothesis(p);
+      hypothesis_other = 1;
+      if (outcomes > 1) begin
+        other_starts[0] = starts[1];
+      end else begin
+        other_starts[0] = 0;
+        if (channel == 0 && (model[p].waiting || gap)) begin
+          period_starts(p, clock_edge, other_starts, other_outcomes, other_views);
+        end
+      end
+      hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge, other_starts[0]);
+      hypothesis_other = 0;
+      swap_hypothesis(p);
+    end
+  endtask
+
+  task automatic hypothesis_sample(int p, int channel, logic [13:0] data, logic [13:0] clean, bit gap,
+                                   realtime launched, realtime clock_edge, int start);
     ecd_result_t result;
     ecd_result_t ideal_result;
     bit          dumped;
-    dumped = model[p].sample(channel, longint'($signed(data)), gap, 0, result);
-    void'(ideal[p].sample(channel, longint'($signed(clean)), gap, 0, ideal_result));
+    dumped = model[p].sample(channel, longint'($signed(data)), gap, 0, result, start);
+    void'(ideal[p].sample(channel, longint'($signed(clean)), gap, 0, ideal_result, start));
+    if (channel == 0 && !model[p].waiting) begin
+      frame_start_at[p] = clock_edge;
+      frame_start_number[p] = model[p].frame;
+    end
     if (dumped) begin
       if (model_trace) begin
         $display("[%0t] model p%0d c%0d In %0d Qn %0d z %0d good %0d th %0d w %0d %0d", $time, p, channel,
@@ -456,7 +712,7 @@ module ecd_chip_tb;
     if (half == 0) begin
       plane_last[p] = estimate;
     end
-    if (plane == 0) begin
+    if (plane == 0 && !hypothesis_other) begin
       plane0_reads.push_back(estimate);
     end
     if (model_trace) begin
@@ -481,9 +737,11 @@ module ecd_chip_tb;
       entry.mode = check_mode[p];
       if (entry.mode != MODE_IGNORE) begin
         expect_queue[entry.axis].push_back(entry);
-        expected_total++;
-        if (estimate >= rate_from) begin
-          rate_expected++;
+        if (!hypothesis_other) begin
+          expected_total++;
+          if (estimate >= rate_from) begin
+            rate_expected++;
+          end
         end
       end
     end
@@ -540,6 +798,37 @@ module ecd_chip_tb;
   // ---------------------------------------------------------------------
   // Packet checking
 
+  // Whether a packet agrees with an expectation, by the checks below
+  function automatic bit packet_matches(out_packet_t packet, axis_expect_t entry, int p);
+    longint deviation;
+    longint other_deviation;
+    entry = resolved(entry);
+    if (entry.mode == MODE_EXACT) begin
+      return packet.valid == entry.valid && (longint'(packet.value) == entry.value
+             || entry.either_set && longint'(packet.value) == entry.other_value);
+    end
+    if (packet.received < settle_until[p]) begin
+      return 1;
+    end
+    deviation = longint'(packet.value) - entry.ideal_value;
+    other_deviation = entry.either_set ? longint'(packet.value) - entry.other_ideal : deviation;
+    return packet.valid == entry.valid && (deviation * deviation <= loose_tolerance * loose_tolerance
+           || other_deviation * other_deviation <= loose_tolerance * loose_tolerance);
+  endfunction
+
+  // Tell the two alignments of a forked partition apart by a packet
+  task automatic judge_fork(out_packet_t packet, int p);
+    bit first_fits;
+    bit second_fits;
+    first_fits = expect_queue[packet.axis].size() > 0 && packet_matches(packet, expect_queue[packet.axis][0], p);
+    second_fits = other_queue[packet.axis].size() > 0 && packet_matches(packet, other_queue[packet.axis][0], p);
+    if (first_fits && second_fits) begin
+      void'(other_queue[packet.axis].pop_front());
+    end else begin
+      settle_fork(p, second_fits);
+    end
+  endtask
+
   task automatic check_packets();
     out_packet_t  packet;
     axis_expect_t entry;
@@ -554,6 +843,9 @@ module ecd_chip_tb;
         valid_seen[packet.axis]++;
       end else begin
         invalid_seen[packet.axis]++;
+      end
+      if (forked[p]) begin
+        judge_fork(packet, p);
       end
       if (check_mode[p] == MODE_IGNORE && expect_queue[packet.axis].size() == 0) begin
         ignored_packets++;
@@ -1224,11 +1516,16 @@ module ecd_chip_tb;
     endcase
   endtask
 
+  // Start the ADC clocks at one random phase, each within 1.5 ns of it. The ports' frame starts
+  // then lie close together, far from the offsets at which the period reference alignment can
+  // go either way (about 32 ns and 52 ns).
   task automatic start_adc_clocks();
-    u_adc0.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc1.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc2.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc3.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    real base;
+    base = $itor($urandom_range(8499)) / 1000.0;
+    u_adc0.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    u_adc1.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    u_adc2.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    u_adc3.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
   endtask
 
   // Partition settings used by the value checks
@@ -1287,7 +1584,35 @@ module ecd_chip_tb;
     gap_pending[p] = 1;
     check_mode[p] = mode;
     feed_active[p] = 1;
+    align_signal(p);
     set_markers(p, 1);
+  endtask
+
+  // Number the first signal frame as the count will, so that the carrier phases of the tests
+  // hold whichever frame of the period reference the partition aligns to
+  task automatic align_signal(int p);
+    realtime clock_edge;
+    bit      found;
+    int      reference;
+    int      frame;
+    int      channel;
+    longint  first;
+    case (p)
+      0: clock_edge = u_adc0.next_frame_edge();
+      1: clock_edge = u_adc1.next_frame_edge();
+      2: clock_edge = u_adc2.next_frame_edge();
+      default: clock_edge = u_adc3.next_frame_edge();
+    endcase
+    first = 0;
+    if (reference_seen(p, clock_edge, 0.0, found, reference, frame, channel) && found) begin
+      first = (channel >= 2) ? (frame + 1) % model[reference].period : frame;
+    end
+    case (p)
+      0: u_adc0.first_frame = first;
+      1: u_adc1.first_frame = first;
+      2: u_adc2.first_frame = first;
+      default: u_adc3.first_frame = first;
+    endcase
   endtask
 
   // Stop a port and let its last words drain
@@ -2342,6 +2667,19 @@ module ecd_chip_tb;
     stream(3000.0, "recovered");
     expect_seen(1, 1, "after recovery");
     expect_seen(2, 1, "after recovery");
+
+    // One more late sample puts port 2 half a frame from port 0, which the reference table
+    // still decides one way
+    $display("[%0t] late marker on port 2, half a frame from the reference", $time);
+    take_snapshot();
+    u_adc2.late_by = 1;
+    stream(4000.0, "after the half-frame shift");
+    expect_seen(2, 0, "after the half-frame shift");
+    spi_check(REG_STATUS, status_base | 32'h0000_0004, 1'b0);
+    status_clear(32'h0000_0004);
+    take_snapshot();
+    stream(3000.0, "aligned half a frame off");
+    expect_seen(2, 1, "after the half-frame shift");
 
     // Early marker on port 3: whether its cut frame counts is left open, so values are not judged
     $display("[%0t] early marker on port 3", $time);
