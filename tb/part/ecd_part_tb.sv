@@ -22,6 +22,14 @@ module ecd_part_tb;
   logic [13:0] smp_data;
   logic        smp_gap;
   logic [9:0]  pwm_phase;
+  logic        period_valid;
+  logic        period_zero;
+  logic        period_last;
+  logic        period_late;
+  logic        ref_valid;
+  logic        ref_zero;
+  logic        ref_last;
+  logic        ref_late;
   logic        cfg_valid;
   logic        cfg_write;
   logic [11:0] cfg_addr;
@@ -50,6 +58,14 @@ module ecd_part_tb;
     .smp_data    (smp_data),
     .smp_gap     (smp_gap),
     .pwm_phase   (pwm_phase),
+    .period_valid (period_valid),
+    .period_zero (period_zero),
+    .period_last (period_last),
+    .period_late (period_late),
+    .ref_valid   (ref_valid),
+    .ref_zero    (ref_zero),
+    .ref_last    (ref_last),
+    .ref_late    (ref_late),
     .cfg_valid   (cfg_valid),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -383,6 +399,9 @@ module ecd_part_tb;
       if (bist_done !== 1'b0 || bist_fail !== 3'd0) begin
         fail("BIST outputs not low in reset");
       end
+      if ({period_valid, period_zero, period_last, period_late} !== 4'd0) begin
+        fail("period outputs not low in reset");
+      end
       last_res_channel = '0;
       last_res_data = '0;
       last_res_good = '0;
@@ -409,6 +428,13 @@ module ecd_part_tb;
       last_res_good = res_good;
     end else if (res_channel !== last_res_channel || res_data !== last_res_data || res_good !== last_res_good) begin
       fail("result outputs changed without res_valid");
+    end
+
+    if ($isunknown({period_valid, period_zero, period_last, period_late})) begin
+      fail("period outputs unknown");
+    end
+    if (reference_on) begin
+      check_period();
     end
 
     // Responses only to a request, held between responses
@@ -706,6 +732,7 @@ module ecd_part_tb;
     x = sat(x, 14);
     ev.x = x;
     ev.gap = gap_next && c == 0;
+    drive_reference();
     smp_valid = 1'b1;
     smp_channel = 3'(c);
     smp_data = 14'(x);
@@ -718,6 +745,9 @@ module ecd_part_tb;
       end
       if (models_ready) begin
         push_event(ev);
+      end
+      if (reference_on) begin
+        predict_sample(c, ev.gap, cycle + 1);
       end
       last_sent_tick[c] = cycle;
       last_sample_stamp = cycle + 1;
@@ -1117,6 +1147,174 @@ module ecd_part_tb;
         read_reg(12'h040 + 16 * c + k);
       end
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Period reference
+
+  // The reference is a partition whose stream runs a set number of samples ahead of this one's.
+  // Its count changes with its sample of channel 0, and its late bit shows a last sample of
+  // channel 4 to 7.
+  int late_channel = 4;
+  localparam int PERIOD_LAG_MAX = 4;
+
+  typedef struct {
+    longint stamp;
+    bit     valid;
+    bit     zero;
+    bit     last;
+    bit     late;
+  } period_state_t;
+
+  typedef struct {
+    longint stamp;
+    int     channel;
+  } dump_t;
+
+  bit            reference_on;
+  bit            reference_valid;
+  longint        reference_next;
+  bit            pred_waiting;
+  int            pred_count;
+  bit            pred_late;
+  int            pred_starts;
+  int            pred_start_frame;
+  period_state_t pred_states[$];
+  period_state_t pred_shown;
+  dump_t         pred_dumps[$];
+  int            period_lag;
+  bit            period_hold;
+  longint        first_start;
+  int            results_before;
+
+  // Drive the reference's bits for the sample that goes in this cycle
+  function automatic void drive_reference();
+    longint position;
+    int     count;
+    if (!reference_on || !reference_valid) begin
+      {ref_valid, ref_zero, ref_last, ref_late} = 4'd0;
+      return;
+    end
+    position = reference_next - 1;
+    count = int'((position / 8) % tb_period);
+    ref_valid = 1'b1;
+    ref_zero = (count == 0);
+    ref_last = (count == tb_period - 1);
+    ref_late = (position % 8) >= late_channel;
+    reference_next++;
+  endfunction
+
+  // Frame count of the partition after a sample, from the alignment rule
+  function automatic void predict_sample(int channel, bit gap, longint stamp);
+    period_state_t state;
+    if (gap) begin
+      pred_waiting = 1;
+    end
+    if (channel == 0) begin
+      if (pred_waiting) begin
+        if (!ref_valid || (ref_zero && !ref_late) || (ref_last && ref_late)) begin
+          pred_waiting = 0;
+          pred_count = 0;
+        end else if (ref_zero && ref_late) begin
+          pred_waiting = 0;
+          pred_count = 1;
+        end
+        if (!pred_waiting) begin
+          if (pred_starts == 0) begin
+            first_start = stamp;
+          end
+          pred_starts++;
+          pred_start_frame = pred_count;
+        end
+      end else begin
+        pred_count = (pred_count + 1) % tb_period;
+      end
+    end
+    if (!pred_waiting) begin
+      pred_late = channel >= late_channel;
+      if (pred_count == window_end_taken()) begin
+        pred_dumps.push_back('{stamp, channel});
+      end
+    end
+    state.stamp = stamp;
+    state.valid = !pred_waiting;
+    state.zero = !pred_waiting && pred_count == 0;
+    state.last = !pred_waiting && pred_count == tb_period - 1;
+    state.late = !pred_waiting && pred_late;
+    pred_states.push_back(state);
+  endfunction
+
+  // Restart the predicted count, as a write of M or E does
+  function automatic void predict_restart();
+    pred_waiting = 1;
+    pred_states.push_back('{cycle, 0, 0, 0, 0});
+  endfunction
+
+  // The period outputs follow the predicted count at one fixed lag, found at the first start
+  function automatic void check_period();
+    if (period_lag < 0) begin
+      if (!period_valid) begin
+        return;
+      end
+      if (pred_starts == 0) begin
+        fail("period_valid before the count can start");
+      end
+      period_lag = int'(cycle - first_start);
+      $display("[%0d] period outputs %0d cycles after the sample at the ports", cycle, period_lag);
+      if (period_lag < 1 || period_lag > PERIOD_LAG_MAX) begin
+        fail($sformatf("period outputs %0d cycles after the sample", period_lag));
+      end
+    end
+    while (pred_states.size() > 0 && pred_states[0].stamp <= cycle - period_lag) begin
+      pred_shown = pred_states.pop_front();
+    end
+    if (period_hold) begin
+      return;
+    end
+    if (period_valid !== pred_shown.valid) begin
+      fail($sformatf("period_valid %0d, expected %0d for the sample at cycle %0d", period_valid, pred_shown.valid,
+                     pred_shown.stamp));
+    end
+    if (pred_shown.valid && {period_zero, period_last, period_late} !== {pred_shown.zero, pred_shown.last,
+                                                                          pred_shown.late}) begin
+      fail($sformatf("period_zero, period_last, period_late %b, expected %b for the sample at cycle %0d",
+                     {period_zero, period_last, period_late}, {pred_shown.zero, pred_shown.last, pred_shown.late},
+                     pred_shown.stamp));
+    end
+  endfunction
+
+  // Every result comes from a sample in the predicted window-end frame
+  task automatic check_dumps(string what);
+    dut_result_t result;
+    dump_t       dump;
+    quiet();
+    if (dut_results.size() - results_before != pred_dumps.size()) begin
+      fail($sformatf("%s: %0d results, %0d expected from the alignment rule", what,
+                     dut_results.size() - results_before, pred_dumps.size()));
+    end
+    while (pred_dumps.size() > 0) begin
+      dump = pred_dumps.pop_front();
+      result = dut_results[results_before];
+      results_before++;
+      if (result.channel != dump.channel || result.cycle <= dump.stamp || result.cycle > dump.stamp + latency_limit) begin
+        fail($sformatf("%s: result of channel %0d at cycle %0d, expected channel %0d of the sample at cycle %0d",
+                       what, result.channel, result.cycle, dump.channel, dump.stamp));
+      end
+    end
+    $display("[%0d] %s: %0d alignments so far, the last at frame %0d, results match", cycle, what, pred_starts,
+             pred_start_frame);
+  endtask
+
+  // Stop traffic at a frame end and restart the count with a register write
+  // The count stops while the write lands, so the outputs are not compared then
+  task automatic restart_with(int addr, logic [31:0] data);
+    quiet();
+    period_hold = 1;
+    write_reg(addr, data);
+    cfg_sync();
+    predict_restart();
+    ticks(PERIOD_LAG_MAX + 2);
+    period_hold = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1728,6 +1926,73 @@ module ecd_part_tb;
     read_channel_state();
   endtask
 
+  task automatic test_period_ref();
+    start_run(1, 8);
+    set_probes(3000.0, 0.5);
+    set_ripple(0.0);
+    noise = 10;
+    lock_phases(0);
+    write_reg(12'h001, 32'h6);
+    write_reg(12'h005, 5);
+    restart_with(12'h004, 16);
+
+    // The model counts frames without a reference, so the results are checked here
+    models_ready = 0;
+    reference_on = 1;
+    results_before = dut_results.size();
+    pred_starts = 0;
+    period_lag = -1;
+
+    // No reference: the count starts at the first sample of channel 0
+    $display("[%0d] no period reference", cycle);
+    reference_valid = 0;
+    run_traffic(TRAFFIC_FULL, 128 * 3);
+    check_dumps("start without a reference");
+
+    // Gap while the reference is mid-period: the count waits for the reference's frame M-1
+    $display("[%0d] gap, reference 7 frames and 6 samples ahead", cycle);
+    reference_valid = 1;
+    reference_next = 8 * ((bench_frame + 7) % tb_period) + 6;
+    if ((bench_frame + 7) % tb_period >= tb_period - 2) begin
+      fail("the gap would meet the reference's period start");
+    end
+    start_traffic(TRAFFIC_FULL);
+    gap_next = 1;
+    ticks(128 * 4);
+    check_dumps("realignment after a gap");
+    if (pred_starts != 2 || pred_start_frame != 0) begin
+      fail("the gap did not lead to an alignment at frame 0");
+    end
+
+    // Write of M in the second half of the reference's frame 0: the count starts at frame 1
+    $display("[%0d] write of M, reference in the second half of frame 0", cycle);
+    restart_with(12'h004, 16);
+    reference_next = 6;
+    run_traffic(TRAFFIC_FULL, 128 * 3);
+    check_dumps("realignment after a write of M");
+    if (pred_starts != 3 || pred_start_frame != 1) begin
+      fail("the write of M did not lead to an alignment at frame 1");
+    end
+
+    // Write of E in the first half of the reference's frame 0: the count starts at frame 0
+    $display("[%0d] write of E, reference in the first half of frame 0", cycle);
+    restart_with(12'h005, 9);
+    reference_next = 2;
+    run_traffic(TRAFFIC_FULL, 128 * 3);
+    check_dumps("realignment after a write of E");
+    if (pred_starts != 4 || pred_start_frame != 0) begin
+      fail("the write of E did not lead to an alignment at frame 0");
+    end
+
+    // Reference mid-period: the count waits for its period start
+    $display("[%0d] write of M, reference mid-period", cycle);
+    restart_with(12'h004, 16);
+    reference_next = 8 * 8 + 3;
+    run_traffic(TRAFFIC_FULL, 128 * 3);
+    check_dumps("wait for the reference's period start");
+    reference_on = 0;
+  endtask
+
   task automatic test_registers();
     int addresses[$];
     logic [31:0] value;
@@ -1924,6 +2189,18 @@ module ecd_part_tb;
     smp_data = '0;
     smp_gap = 1'b0;
     pwm_phase = '0;
+    {ref_valid, ref_zero, ref_last, ref_late} = 4'd0;
+    reference_on = 0;
+    reference_valid = 0;
+    reference_next = 0;
+    pred_waiting = 1;
+    pred_count = 0;
+    pred_late = 0;
+    period_lag = -1;
+    period_hold = 0;
+    first_start = 0;
+    pred_starts = 0;
+    pred_shown = '{0, 0, 0, 0, 0};
     cfg_valid = 1'b0;
     cfg_write = 1'b0;
     cfg_addr = '0;
@@ -1938,6 +2215,7 @@ module ecd_part_tb;
       test_name = "full_rate";
     end
     trace_results = $test$plusargs("trace_results");
+    void'($value$plusargs("late_channel=%d", late_channel));
     latency_limit = 24;
     void'($value$plusargs("latency_limit=%d", latency_limit));
     seed = 64'd1;
@@ -1967,12 +2245,13 @@ module ecd_part_tb;
       "gaps_lock": test_gaps_lock();
       "registers": test_registers();
       "linearizer": test_linearizer();
+      "period_ref": test_period_ref();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Every result accounted for
     quiet();
-    if (cands[0].result_index != dut_results.size()) begin
+    if (models_ready && cands[0].result_index != dut_results.size()) begin
       fail($sformatf("%0d results that the model does not produce", dut_results.size() - cands[0].result_index));
     end
     $display("[%0d] %0d results checked, %0d cycles", cycle, dut_results.size(), cycle);
