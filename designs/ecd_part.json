@@ -48,7 +48,8 @@
       "+test=bist",
       "+test=gaps_lock",
       "+test=registers",
-      "+test=linearizer"
+      "+test=linearizer",
+      "+test=period_ref"
     ],
     "timescale": "1ns/1ps"
   },

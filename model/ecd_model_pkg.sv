@@ -93,8 +93,8 @@ package ecd_model_pkg;
     return int'((longint'(frame) * 65536) / period);
   endfunction
 
-  // Frame that a sample of channel 0 starts in a waiting count, from the reference's bits
-  // as the partition sees them; -1 leaves the count waiting
+  // Frame in progress that an alignment decision gives, from the partition's ref_* inputs;
+  // -1 leaves the count waiting
   function automatic int period_start(bit ref_valid, bit ref_zero, bit ref_last, bit ref_late);
     if (!ref_valid || ref_zero && !ref_late || ref_last && ref_late) begin
       return 0;
@@ -104,6 +104,14 @@ package ecd_model_pkg;
     end
     return -1;
   endfunction
+
+  // Window end that a write of M loads, (p + 1) * floor(M / 4) - 1
+  function automatic int window_end_default(int part_id, int period);
+    return (part_id + 1) * (period / 4) - 1;
+  endfunction
+
+  // Cycles from a noted sample of channel 0 at the ports to the alignment decision
+  localparam int ALIGN_DELAY = 5;
 
   // Period scaling shift, 10 - floor(log2 M)
   function automatic int period_shift(int period);
@@ -227,6 +235,9 @@ package ecd_model_pkg;
     int phase;
     int remainder;
     bit waiting;
+    bit noted;
+    bit deriving;
+    bit free_running;
 
     // tables
     logic [31:0] carrier[256];
@@ -240,6 +251,7 @@ package ecd_model_pkg;
     function new(int taps_in, int part_id_in);
       taps = taps_in;
       part_id = part_id_in;
+      free_running = 1;
       for (int a = 0; a < 256; a++) begin
         carrier[a] = '0;
         segment[a] = '0;
@@ -270,6 +282,9 @@ package ecd_model_pkg;
       other.phase = phase;
       other.remainder = remainder;
       other.waiting = waiting;
+      other.noted = noted;
+      other.deriving = deriving;
+      other.free_running = free_running;
       other.carrier = carrier;
       other.segment = segment;
       other.temperature = temperature;
@@ -284,7 +299,7 @@ package ecd_model_pkg;
       if (period != other.period || window_end != other.window_end) return 0;
       if (loop_gain != other.loop_gain || lock_limit != other.lock_limit) return 0;
       if (frame != other.frame || phase != other.phase || remainder != other.remainder) return 0;
-      if (waiting != other.waiting) return 0;
+      if (waiting != other.waiting || noted != other.noted || deriving != other.deriving) return 0;
       if (segment_hold != other.segment_hold) return 0;
       for (int c = 0; c < 8; c++) begin
         if (temp_index[c] != other.temp_index[c]) return 0;
@@ -302,8 +317,9 @@ package ecd_model_pkg;
       return 1;
     endfunction
 
-    // Reset clears every register and keeps the tables. Like a write of M,
-    // it stops the frame count until it is aligned, and the first windows are broken.
+    // Reset clears every register and keeps the tables. Like a write of M, it stops the frame
+    // count until it is aligned, and the first windows are broken. A free-running model starts
+    // the count at once, for checks that follow no period reference.
     function void reset();
       control = '0;
       status = '0;
@@ -313,6 +329,7 @@ package ecd_model_pkg;
       loop_gain = 12;
       lock_limit = 16'h0100;
       segment_hold = '0;
+      deriving = 0;
       for (int c = 0; c < 8; c++) begin
         temp_index[c] = 0;
         acc_i[c] = 0;
@@ -333,7 +350,14 @@ package ecd_model_pkg;
       frame = 0;
       phase = 0;
       remainder = 0;
-      waiting = 1;
+      waiting = !free_running;
+      noted = 0;
+    endfunction
+
+    // Follow the period reference: the count waits after a restart until it is aligned
+    function void follow_reference();
+      free_running = 0;
+      restart_frames();
     endfunction
 
     // Start the count at a frame, with the phase and remainder that frame has
@@ -342,6 +366,26 @@ package ecd_model_pkg;
       phase = carrier_phase(first, period);
       remainder = int'((longint'(first) * 65536) % period);
       waiting = 0;
+      noted = 0;
+    endfunction
+
+    // Alignment decision for a noted sample of channel 0, from the ref_* inputs at the ports
+    // ALIGN_DELAY cycles after that sample; it applies to the frame in progress
+    function void decide(bit ref_valid, bit ref_zero, bit ref_last, bit ref_late);
+      int first;
+      if (!noted) begin
+        return;
+      end
+      first = period_start(ref_valid, ref_zero, ref_last, ref_late);
+      noted = 0;
+      if (first >= 0) begin
+        start_frames(first);
+      end
+    endfunction
+
+    // q and rm of a new M are in place, and the count may be aligned again
+    function void derived();
+      deriving = 0;
     endfunction
 
     // BIST leaves zeros, clears the tables-loaded bit and stops the count
@@ -372,6 +416,8 @@ package ecd_model_pkg;
         mu = int'(data[3:0]);
       end else if (addr == 12'h004) begin
         period = period_taken(int'(data[10:0]));
+        window_end = window_end_default(part_id, period);
+        deriving = !free_running;
         restart_frames();
         broken = '{default: 1'b1};
       end else if (addr == 12'h005) begin
@@ -455,10 +501,9 @@ package ecd_model_pkg;
     endfunction
 
     // One sample in channel order; returns 1 with a result on a dump. A sample of channel 0
-    // that finds the count waiting, or that has a gap, starts the frame given by start
-    // (see period_start), and -1 leaves the count waiting.
-    function bit sample(int channel, longint x, bit gap, int pwm_phase, output ecd_result_t result,
-                        input int start = 0);
+    // that finds the count waiting, or that has a gap, is noted, and the count waits for
+    // decide(). A free-running model never waits.
+    function bit sample(int channel, longint x, bit gap, int pwm_phase, output ecd_result_t result);
       longint y;
       int a;
       longint cosv;
@@ -472,16 +517,13 @@ package ecd_model_pkg;
         broken = '{default: 1'b1};
       end
 
-      // Stop the count on a gap, and align it on a sample of channel 0
-      if (gap && channel != 0) begin
+      // Stop the count on a gap, and note a sample of channel 0 for alignment
+      if (gap && channel != 0 && !free_running) begin
         restart_frames();
       end
-      if (channel == 0 && (waiting || gap)) begin
-        if (start < 0) begin
-          restart_frames();
-        end else begin
-          start_frames(start);
-        end
+      if (channel == 0 && (waiting || gap) && !free_running && !deriving) begin
+        restart_frames();
+        noted = 1;
       end
 
       y = cancel(channel, sext(x, 14), pwm_phase & 1023);
@@ -500,7 +542,7 @@ package ecd_model_pkg;
         result.channel = channel;
         result.in_value = sat(acc_i[channel] <<< s, 27);
         result.qn_value = sat(acc_q[channel] <<< s, 27);
-        if (control[1]) begin
+        if (control[1] && !broken[channel]) begin
           theta[channel] = int'((longint'(theta[channel]) - sym(result.qn_value, loop_gain)) & 16'hFFFF);
           if (result.in_value < 0) begin
             theta[channel] = (theta[channel] + 32768) & 16'hFFFF;
@@ -518,7 +560,8 @@ package ecd_model_pkg;
         broken[channel] = 0;
       end
 
-      // Advance the frame after channel 7 without a divider
+      // Advance the frame after channel 7 without a divider. In channel order this is the
+      // same as a step at the next sample of channel 0, and any gap stops the count.
       if (channel == 7 && !waiting) begin
         carrier_step(period, q, rm);
         frame++;

@@ -2,7 +2,8 @@
 # Latency from a carrier period's last sample at a partition input register to
 # its axis word at the framer input, in the chip workload and in the cases that
 # move the partitions' window ends: a lone partition reset, ports started one
-# at a time in each order, and dropped frames.
+# at a time in each order, and dropped frames. The ADC frames of all four ports
+# start together, so that planes of different ports meet at the transform.
 #
 # Usage: scripts/latency_sim.sh [bound in core cycles, default 33]
 # RTL_DIR names another tree whose rtl/ is simulated instead of this one, and
@@ -69,7 +70,7 @@ run_case() {
   local status=pass
   local reason=""
   # shellcheck disable=SC2086
-  timeout 600 "$binary" +test=workload +keep_going +period_ns=6.4 $args > "$log" 2>&1
+  timeout 600 "$binary" +test=workload +keep_going +adc_stagger_ns=0 +period_ns=6.4 $args > "$log" 2>&1
   local code=$?
   local line
   line=$(grep "^LATENCY words" "$log" | tail -1)

@@ -320,8 +320,6 @@ module ecd_chip_tb;
   // an axis word tells them apart
   bit            forked [4];
   bit            hypothesis_other = 0;
-  real           view_ns [4];
-  real           other_view_ns [4];
   ecd_part_model other_model [4];
   ecd_part_model other_ideal [4];
   longint        other_probe_z [4][8];
@@ -366,6 +364,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p].reset();
       ideal[p].reset();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
       feed_active[p] = 0;
       check_mode[p] = MODE_IGNORE;
     end
@@ -386,7 +386,7 @@ module ecd_chip_tb;
 
   task automatic clear_partition_expectations(int p);
     forked[p] = 0;
-    view_ns[p] = 0.0;
+    decision_due[p] = 0;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       expect_queue[a].delete();
       other_queue[a].delete();
@@ -457,23 +457,78 @@ module ecd_chip_tb;
     endcase
   endfunction
 
-  // Period reference as a partition sees it with its sample of channel 0 at an ADC clock edge.
-  // The reference is the lowest-numbered partition whose count runs and whose port is enabled
-  // and out of reset. Its bits arrive five core cycles after its own samples, so the frame and
-  // channel of its last sample launched that long before the edge are taken. Returns 0 when
-  // the bench does not follow the reference.
-  function automatic bit reference_seen(int p, realtime clock_edge, real shift_ns, output bit found,
-                                        output int reference, output int frame, output int channel);
+  // Core clock edges, for the cycle in which each ADC sample reaches its partition. A sample
+  // launched on ADC clock edge x is captured at x + 10 ns and written to its FIFO at x + 20 ns,
+  // and every port crosses through the same logic, so it reaches its partition a fixed number
+  // of cycles after the first core edge past x + 20 ns.
+  localparam real FIFO_WRITE_NS = 20.0;
+  realtime core_edges [$];
+
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 64) begin
+      void'(core_edges.pop_front());
+    end
+  end
+
+  function automatic realtime core_edge_after(realtime at);
+    realtime latest;
+    if (core_edges.size() == 0) begin
+      return at;
+    end
+    latest = core_edges[$];
+    if (latest <= at) begin
+      return latest + period_ns * $ceil((at - latest) / period_ns + 1.0e-9);
+    end
+    for (int i = core_edges.size() - 1; i > 0; i--) begin
+      if (core_edges[i - 1] <= at) begin
+        return core_edges[i];
+      end
+    end
+    return core_edges[0];
+  endfunction
+
+  // Eligibility of a partition as a reference. The flag clears while its port is disabled or in
+  // reset, while the partition is in reset or in BIST, and on a sample with a gap; it sets once
+  // the count has been seen waiting and then running.
+  bit      reference_flag [4];
+  bit      reference_saw_low [4];
+  realtime last_accept_at [4];
+
+  function automatic void clear_reference_flag(int p);
+    reference_flag[p] = 0;
+    reference_saw_low[p] = 0;
+  endfunction
+
+  function automatic void watch_reference_flag(int p);
+    if (model[p].waiting) begin
+      reference_saw_low[p] = 1;
+    end else if (reference_saw_low[p]) begin
+      reference_flag[p] = 1;
+    end
+  endfunction
+
+  function automatic bit reference_eligible(int r, realtime clock_edge);
     logic [31:0] control;
-    real         position;
-    longint      frames;
     control = control_at(clock_edge);
+    return control[r] && !control[4 + r] && !control[8 + r] && reference_flag[r] && !model[r].waiting
+           && feed_active[r] && clock_edge - last_accept_at[r] < 8.0 * period_ns;
+  endfunction
+
+  // Period reference bits that partition p sees 5 cycles after its sample of channel 0 at ADC
+  // clock edge clock_edge: those of its reference after the reference's last sample that reached
+  // its ports no later, shifted by 'shift' core cycles. Returns 0 when the bench does not follow
+  // the reference.
+  function automatic bit reference_seen(int p, realtime clock_edge, int shift, output bit found,
+                                        output int reference, output int frame, output int channel);
+    realtime arrival;
+    longint  position;
     found = 0;
     reference = -1;
     frame = 0;
     channel = 0;
     for (int r = 0; r < 4; r++) begin
-      if (control[r] && !control[4 + r] && !control[8 + r] && !model[r].waiting) begin
+      if (r != p && reference_eligible(r, clock_edge)) begin
         found = 1;
         reference = r;
         break;
@@ -482,14 +537,14 @@ module ecd_chip_tb;
     if (!found) begin
       return 1;
     end
-    if (!feed_active[reference] || clock_edge - frame_start_at[reference] > 200.0) begin
+    if (clock_edge - frame_start_at[reference] > 80.0 * $itor(model[reference].period)) begin
       return 0;
     end
-    position = clock_edge - 5.0 * period_ns + shift_ns - frame_start_at[reference];
-    frames = longint'($floor(position / 80.0));
-    frame = int'(((longint'(frame_start_number[reference]) + frames) % longint'(model[reference].period)
+    arrival = core_edge_after(clock_edge + FIFO_WRITE_NS) - FIFO_WRITE_NS + $itor(shift) * period_ns;
+    position = longint'($ceil((arrival - frame_start_at[reference]) / 10.0 - 1.0e-6)) - 1;
+    frame = int'(((longint'(frame_start_number[reference]) + (position >>> 3)) % longint'(model[reference].period)
                   + longint'(model[reference].period)) % longint'(model[reference].period));
-    channel = $rtoi($floor((position - 80.0 * $itor(frames)) / 10.0));
+    channel = int'(position & 7);
     return 1;
   endfunction
 
@@ -497,50 +552,92 @@ module ecd_chip_tb;
     if (!found) begin
       return period_start(1'b0, 1'b0, 1'b0, 1'b0);
     end
-    return period_start(1'b1, frame == 0, frame == model[reference].period - 1, channel >= 2);
+    return period_start(1'b1, frame == 0, frame == model[reference].period - 1, channel >= 4);
   endfunction
 
-  // Frames that a sample of channel 0 of a waiting count can start, one or two. Two come only
-  // where a sample of the reference that changes the outcome lies within a core cycle of the
-  // five-cycle point, because each port's crossing can move a sample by that much. Each of
-  // the two outcomes then keeps its own view, a core cycle early or late, for every decision
-  // until the words tell them apart, since the crossings of two ports keep their timing.
-  task automatic period_starts(int p, realtime clock_edge, output int starts [2], output int outcomes,
-                               output real views [2]);
+  // Outcomes of a decision, one or two. Two come only where the reference's sample of channel 3
+  // or 4 reaches its partition within a core cycle of the point that the decision compares,
+  // because the specification leaves the crossing of two ports that far apart open. Elsewhere
+  // every port crosses in the same number of cycles, so the outcome is fixed.
+  task automatic period_starts(int p, realtime clock_edge, output int starts [2], output int outcomes);
     bit found;
     int reference;
     int frame;
     int channel;
-    int early;
-    int late;
-    starts[0] = 0;
-    starts[1] = 0;
+    int shifted_frame;
+    int shifted_channel;
+    starts = '{0, 0};
     outcomes = 1;
-    views[0] = view_ns[p];
-    views[1] = view_ns[p];
-    if (!reference_seen(p, clock_edge, view_ns[p], found, reference, frame, channel)) begin
+    if (!reference_seen(p, clock_edge, 0, found, reference, frame, channel)) begin
       if (check_mode[p] != MODE_IGNORE) begin
         fail($sformatf("partition %0d aligns to partition %0d, which the bench does not follow", p, reference));
       end
       return;
     end
     starts[0] = table_start(found, reference, frame, channel);
-    if (forked[p]) begin
+    if (!found) begin
       return;
     end
-    void'(reference_seen(p, clock_edge, -period_ns, found, reference, frame, channel));
-    early = table_start(found, reference, frame, channel);
-    void'(reference_seen(p, clock_edge, period_ns, found, reference, frame, channel));
-    late = table_start(found, reference, frame, channel);
-    if (early != starts[0]) begin
-      starts[1] = early;
-      views = '{period_ns, -period_ns};
-      outcomes = 2;
-    end else if (late != starts[0]) begin
-      starts[1] = late;
-      views = '{-period_ns, period_ns};
-      outcomes = 2;
+    for (int shift = -1; shift <= 1; shift += 2) begin
+      void'(reference_seen(p, clock_edge, shift, found, reference, shifted_frame, shifted_channel));
+      if (shifted_frame == frame && (shifted_channel >= 4) != (channel >= 4)
+          && table_start(found, reference, shifted_frame, shifted_channel) != starts[0]) begin
+        starts[1] = table_start(found, reference, shifted_frame, shifted_channel);
+        outcomes = 2;
+      end
     end
+  endtask
+
+  // Noted sample of channel 0 whose decision is still to come
+  bit      decision_due [4];
+  realtime decision_clock [4];
+  realtime decision_edge [4];
+
+  // Decide for partition p before its first sample that reaches it 5 or more cycles after the
+  // noted one, or before anything else that needs its count
+  task automatic resolve_decision(int p);
+    int starts [2];
+    int outcomes;
+    if (!decision_due[p]) begin
+      return;
+    end
+    decision_due[p] = 0;
+    period_starts(p, decision_clock[p], starts, outcomes);
+    if (outcomes > 1 && !forked[p]) begin
+      fork_partition(p);
+      decide_hypothesis(p, starts[0]);
+      swap_hypothesis(p);
+      decide_hypothesis(p, starts[1]);
+      swap_hypothesis(p);
+      return;
+    end
+    decide_hypothesis(p, starts[0]);
+    if (forked[p]) begin
+      swap_hypothesis(p);
+      decide_hypothesis(p, starts[0]);
+      swap_hypothesis(p);
+    end
+  endtask
+
+  task automatic decide_hypothesis(int p, int start);
+    if (!model[p].noted) begin
+      return;
+    end
+    if (start == 1) begin
+      model[p].decide(1'b1, 1'b1, 1'b0, 1'b1);
+      ideal[p].decide(1'b1, 1'b1, 1'b0, 1'b1);
+    end else if (start == 0) begin
+      model[p].decide(1'b0, 1'b0, 1'b0, 1'b0);
+      ideal[p].decide(1'b0, 1'b0, 1'b0, 1'b0);
+    end else begin
+      model[p].decide(1'b1, 1'b0, 1'b0, 1'b0);
+      ideal[p].decide(1'b1, 1'b0, 1'b0, 1'b0);
+    end
+    if (!model[p].waiting) begin
+      frame_start_at[p] = decision_clock[p];
+      frame_start_number[p] = model[p].frame;
+    end
+    watch_reference_flag(p);
   endtask
 
   // Exchange the two outcomes of partition p
@@ -551,7 +648,6 @@ module ecd_chip_tb;
     bit            good;
     realtime       at;
     int            number;
-    real           view;
     held = model[p];
     model[p] = other_model[p];
     other_model[p] = held;
@@ -581,9 +677,6 @@ module ecd_chip_tb;
     number = frame_start_number[p];
     frame_start_number[p] = other_start_number[p];
     other_start_number[p] = number;
-    view = view_ns[p];
-    view_ns[p] = other_view_ns[p];
-    other_view_ns[p] = view;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       queue = expect_queue[a];
       expect_queue[a] = other_queue[a];
@@ -631,7 +724,6 @@ module ecd_chip_tb;
       end
     end
     forked[p] = 0;
-    view_ns[p] = 0.0;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       other_queue[a].delete();
     end
@@ -640,53 +732,42 @@ module ecd_chip_tb;
 
   task automatic partition_sample(int p, int channel, logic [13:0] data, logic [13:0] clean, bit gap,
                                   realtime launched);
-    int      starts [2];
-    int      other_starts [2];
-    int      outcomes;
-    int      other_outcomes;
-    real     views [2];
-    real     other_views [2];
     realtime clock_edge;
     clock_edge = launched - launch_delay(p);
-    outcomes = 1;
-    starts = '{0, 0};
-    if (channel == 0 && (model[p].waiting || gap)) begin
-      period_starts(p, clock_edge, starts, outcomes, views);
+    if (decision_due[p] && core_edge_after(clock_edge + FIFO_WRITE_NS) >= decision_edge[p] - 0.001) begin
+      resolve_decision(p);
     end
-    if (outcomes > 1) begin
-      fork_partition(p);
-      view_ns[p] = views[0];
-      other_view_ns[p] = views[1];
+    last_accept_at[p] = clock_edge;
+    if (gap) begin
+      clear_reference_flag(p);
     end
-    hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge, starts[0]);
+    hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge);
     if (forked[p]) begin
       swap_hypothesis(p);
       hypothesis_other = 1;
-      if (outcomes > 1) begin
-        other_starts[0] = starts[1];
-      end else begin
-        other_starts[0] = 0;
-        if (channel == 0 && (model[p].waiting || gap)) begin
-          period_starts(p, clock_edge, other_starts, other_outcomes, other_views);
-        end
-      end
-      hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge, other_starts[0]);
+      hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge);
       hypothesis_other = 0;
       swap_hypothesis(p);
+    end
+    if (channel == 0 && model[p].noted) begin
+      decision_due[p] = 1;
+      decision_clock[p] = clock_edge;
+      decision_edge[p] = core_edge_after(clock_edge + FIFO_WRITE_NS) + 5.0 * period_ns;
     end
   endtask
 
   task automatic hypothesis_sample(int p, int channel, logic [13:0] data, logic [13:0] clean, bit gap,
-                                   realtime launched, realtime clock_edge, int start);
+                                   realtime launched, realtime clock_edge);
     ecd_result_t result;
     ecd_result_t ideal_result;
     bit          dumped;
-    dumped = model[p].sample(channel, longint'($signed(data)), gap, 0, result, start);
-    void'(ideal[p].sample(channel, longint'($signed(clean)), gap, 0, ideal_result, start));
+    dumped = model[p].sample(channel, longint'($signed(data)), gap, 0, result);
+    void'(ideal[p].sample(channel, longint'($signed(clean)), gap, 0, ideal_result));
     if (channel == 0 && !model[p].waiting) begin
       frame_start_at[p] = clock_edge;
       frame_start_number[p] = model[p].frame;
     end
+    watch_reference_flag(p);
     if (dumped) begin
       if (model_trace) begin
         $display("[%0t] model p%0d c%0d In %0d Qn %0d z %0d good %0d th %0d w %0d %0d", $time, p, channel,
@@ -1253,6 +1334,8 @@ module ecd_chip_tb;
     model[p].write_reg(addr, data);
     ideal[p].write_reg(addr, data);
     ideal[p].control[0] = 1'b0;
+    model[p].derived();
+    ideal[p].derived();
   endtask
 
   task automatic part_write_checked(input int p, input int addr, input logic [31:0] data);
@@ -1261,6 +1344,8 @@ module ecd_chip_tb;
     model[p].write_reg(addr, data);
     ideal[p].write_reg(addr, data);
     ideal[p].control[0] = 1'b0;
+    model[p].derived();
+    ideal[p].derived();
     spi_flush(response);
   endtask
 
@@ -1326,6 +1411,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p].bist();
       ideal[p].bist();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
     end
     for (int i = 0; i < 64; i++) begin
       weight_word[i] = '0;
@@ -1516,16 +1603,24 @@ module ecd_chip_tb;
     endcase
   endtask
 
-  // Start the ADC clocks at one random phase, each within 1.5 ns of it. The ports' frame starts
-  // then lie close together, far from the offsets at which the period reference alignment can
-  // go either way (about 32 ns and 52 ns).
+  // Start the ADC clocks near one random phase, port p one ADC period after port p-1 by default,
+  // so that the frame starts of any two ports lie 10 to 30 ns apart, or 50 to 70, clear of the
+  // offsets at which an alignment depends on a crossing (0 and 40 ns). +adc_stagger_ns=0 starts
+  // the frames together instead, where the planes of all four ports queue at the transform.
+  // Every edge lies 0.1 ns off the 0.2 ns grid of the core clock edges, which avoids races
+  // between the two clocks.
   task automatic start_adc_clocks();
     real base;
-    base = $itor($urandom_range(8499)) / 1000.0;
-    u_adc0.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc1.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc2.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc3.start_clock(base + $itor($urandom_range(1500)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    real stagger;
+    stagger = 10.0;
+    void'($value$plusargs("adc_stagger_ns=%f", stagger));
+    base = 3.3 + 0.2 * $itor($urandom_range(35));
+    u_adc0.start_clock(base + 0.2 * $itor($urandom_range(7)), 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    u_adc1.start_clock(base + 0.2 * $itor($urandom_range(7)) + stagger, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    u_adc2.start_clock(base + 0.2 * $itor($urandom_range(7)) + 2.0 * stagger,
+                       1.0 + $itor($urandom_range(3500)) / 1000.0);
+    u_adc3.start_clock(base + 0.2 * $itor($urandom_range(7)) + 3.0 * stagger,
+                       1.0 + $itor($urandom_range(3500)) / 1000.0);
   endtask
 
   // Partition settings used by the value checks
@@ -1604,8 +1699,8 @@ module ecd_chip_tb;
       default: clock_edge = u_adc3.next_frame_edge();
     endcase
     first = 0;
-    if (reference_seen(p, clock_edge, 0.0, found, reference, frame, channel) && found) begin
-      first = (channel >= 2) ? (frame + 1) % model[reference].period : frame;
+    if (reference_seen(p, clock_edge, 0, found, reference, frame, channel) && found) begin
+      first = (channel >= 4) ? (frame + 1) % model[reference].period : frame;
     end
     case (p)
       0: u_adc0.first_frame = first;
@@ -1654,6 +1749,8 @@ module ecd_chip_tb;
         clear_partition_expectations(p);
         model[p].reset();
         ideal[p].reset();
+        clear_reference_flag(p);
+        decision_due[p] = 0;
         configure_partition(p);
       end
     end
@@ -1675,6 +1772,8 @@ module ecd_chip_tb;
     clear_partition_expectations(p);
     model[p].reset();
     ideal[p].reset();
+    clear_reference_flag(p);
+    decision_due[p] = 0;
     configure_partition(p);
     open_port(p, mode);
   endtask
@@ -2185,6 +2284,8 @@ module ecd_chip_tb;
         spi_transfer({1'b1, 15'(part_base(p) + P_PERIOD), 32'd16}, first);
         model[p].write_reg(P_PERIOD, 32'd16);
         ideal[p].write_reg(P_PERIOD, 32'd16);
+        model[p].derived();
+        ideal[p].derived();
         spi_transfer({1'b1, REG_SCRATCH, 32'h5C00_0000 + 32'(p)}, second);
         if (second[47]) begin
           scratch_value = 32'h5C00_0000 + 32'(p);
@@ -2343,6 +2444,8 @@ module ecd_chip_tb;
       spi_check(15'(part_base(p) + P_CARRIER), carrier_word(0), 1'b0);
       model[p].reset();
       ideal[p].reset();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
       foreach (moved[i]) begin
         spi_check(15'(part_base(p) + moved[i]), model[p].read_reg(moved[i]), 1'b0);
       end
@@ -2561,6 +2664,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p].bist();
       ideal[p].bist();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
     end
     for (int i = 0; i < 64; i++) begin
       weight_history.push_back('{$realtime, i, 64'h0});
@@ -2943,6 +3048,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p] = new(CANCEL_TAPS, p);
       ideal[p] = new(CANCEL_TAPS, p);
+      model[p].follow_reference();
+      ideal[p].follow_reference();
       feed_active[p] = 0;
       check_mode[p] = MODE_IGNORE;
       settle_until[p] = 0.0;

@@ -147,7 +147,10 @@ module ecd_part_tb;
     EV_CHANNEL_WRITE,
     EV_READ,
     EV_RESET,
-    EV_BIST
+    EV_BIST,
+    EV_DECIDE,
+    EV_DERIVED,
+    EV_OPEN_WRITE
   } event_kind_t;
 
   typedef struct {
@@ -592,6 +595,20 @@ module ecd_part_tb;
           return 0;
         end
       end
+      EV_DECIDE: begin
+        cd.model.decide(ev.data[3], ev.data[2], ev.data[1], ev.data[0]);
+      end
+      EV_DERIVED: begin
+        cd.model.derived();
+      end
+      EV_OPEN_WRITE: begin
+        cd.apply_pending();
+        cd.pend_active = 1;
+        cd.pend_addr = ev.addr;
+        cd.pend_data = ev.data;
+        cd.pend_channel = ev.channel;
+        cd.pend_deadline = ev.t_done;
+      end
       EV_RESET: begin
         if (cd.result_index < dut_results.size() && dut_results[cd.result_index].epoch == cd.epoch) begin
           last_mismatch = $sformatf("result at cycle %0d that the model does not produce",
@@ -709,6 +726,7 @@ module ecd_part_tb;
       default: send = 0;
     endcase
     rate_count++;
+    drive_reference(send && rst_next, next_channel);
 
     if (!send) begin
       smp_valid = 1'b0;
@@ -732,7 +750,6 @@ module ecd_part_tb;
     x = sat(x, 14);
     ev.x = x;
     ev.gap = gap_next && c == 0;
-    drive_reference();
     smp_valid = 1'b1;
     smp_channel = 3'(c);
     smp_data = 14'(x);
@@ -748,6 +765,13 @@ module ecd_part_tb;
       end
       if (reference_on) begin
         predict_sample(c, ev.gap, cycle + 1);
+      end
+      if (c == 0) begin
+        noted_stamps.push_back(cycle + 1);
+        channel0_history.push_back(cycle + 1);
+        if (first_channel0 < 0) begin
+          first_channel0 = cycle + 1;
+        end
       end
       last_sent_tick[c] = cycle;
       last_sample_stamp = cycle + 1;
@@ -785,10 +809,24 @@ module ecd_part_tb;
     end
     case (op.kind)
       OP_MODEL_WRITE: begin
-        ev = new_event(EV_WRITE, cfg_t_issue);
+        if (open_write) begin
+          // The write under traffic stops the count with the sample at its issue or the one
+          // after, and either order is allowed
+          ev = new_event(EV_OPEN_WRITE, cfg_t_issue - 1);
+          ev.channel = op.slot_channel;
+          ev.t_done = cfg_t_issue;
+          open_write = 0;
+        end else begin
+          ev = new_event(EV_WRITE, cfg_t_issue);
+        end
         ev.addr = op.addr;
         ev.data = op.wdata;
         push_event(ev);
+        if (op.addr == 12'h004) begin
+          ev = new_event(EV_DERIVED, cfg_t_done);
+          push_event(ev);
+          pred_deriving = 0;
+        end
         note_register(op.addr, op.wdata);
       end
       OP_MODEL_READ: begin
@@ -844,6 +882,10 @@ module ecd_part_tb;
               && cycle - last_sent_tick[op.slot_channel] == op.slot)) begin
         cfg_state = CFG_WAIT;
         cfg_t_issue = cycle + 1;
+        if (op.kind == OP_MODEL_WRITE && (op.addr == 12'h004 || op.addr == 12'h005)) begin
+          predict_restart(cycle + 1, op.addr == 12'h004);
+          period_hold_until = cycle + 1 + PERIOD_LAG + 2;
+        end
         cfg_valid = 1'b1;
         cfg_write = op.write;
         cfg_addr = 12'(op.addr);
@@ -905,6 +947,7 @@ module ecd_part_tb;
   function automatic void note_register(int addr, logic [31:0] data);
     if (addr == 12'h004) begin
       tb_period = period_taken(int'(data[10:0]));
+      tb_window_end = window_end_default(int'(part_id), tb_period);
       bench_frame = 0;
     end
     if (addr == 12'h005) begin
@@ -1118,6 +1161,7 @@ module ecd_part_tb;
     $display("[%0d] P_ID 0x%08h, CANCEL_TAPS %0d", cycle, id, taps);
     first = new();
     first.model = new(taps, part);
+    first.model.follow_reference();
     first.result_index = dut_results.size();
     first.epoch = dut_epoch;
     first.pend_active = 0;
@@ -1152,11 +1196,12 @@ module ecd_part_tb;
   // ------------------------------------------------------------------
   // Period reference
 
-  // The reference is a partition whose stream runs a set number of samples ahead of this one's.
-  // Its count changes with its sample of channel 0, and its late bit shows a last sample of
-  // channel 4 to 7.
-  int late_channel = 4;
-  localparam int PERIOD_LAG_MAX = 4;
+  // The reference is a partition whose samples reach its ports in the same cycles as this
+  // one's, a set number of samples ahead. Its count steps with its sample of channel 0, and
+  // its bits reach the ref_* inputs ALIGN_DELAY cycles after its sample, which is as late as
+  // the top's boundary and reference registers bring them.
+  // Stamps count the capture edge, so the third cycle after a sample at the ports is stamp + 2
+  localparam int PERIOD_LAG = 2;
 
   typedef struct {
     longint stamp;
@@ -1173,69 +1218,130 @@ module ecd_part_tb;
 
   bit            reference_on;
   bit            reference_valid;
-  longint        reference_next;
+  int            reference_lead;
+  period_state_t reference_states[$];
+  period_state_t reference_shown;
+  longint        noted_stamps[$];
   bit            pred_waiting;
+  bit            pred_deriving;
+  longint        pred_noted;
   int            pred_count;
   bit            pred_late;
   int            pred_starts;
   int            pred_start_frame;
+  longint        pred_start_stamp;
   period_state_t pred_states[$];
   period_state_t pred_shown;
   dump_t         pred_dumps[$];
   int            period_lag;
   bit            period_hold;
+  longint        period_hold_until;
   longint        first_start;
+  longint        first_channel0;
+  longint        channel0_history[$];
+  bit            open_write;
   int            results_before;
 
-  // Drive the reference's bits for the sample that goes in this cycle
-  function automatic void drive_reference();
+  // Reference state after its sample that goes with ours of channel 'channel'
+  function automatic period_state_t reference_after(int channel, longint stamp);
+    period_state_t state;
     longint position;
     int     count;
-    if (!reference_on || !reference_valid) begin
-      {ref_valid, ref_zero, ref_last, ref_late} = 4'd0;
-      return;
-    end
-    position = reference_next - 1;
+    position = 8 * longint'(bench_frame) + channel + reference_lead;
     count = int'((position / 8) % tb_period);
-    ref_valid = 1'b1;
-    ref_zero = (count == 0);
-    ref_last = (count == tb_period - 1);
-    ref_late = (position % 8) >= late_channel;
-    reference_next++;
+    state.stamp = stamp;
+    state.valid = reference_valid;
+    state.zero = reference_valid && count == 0;
+    state.last = reference_valid && count == tb_period - 1;
+    state.late = reference_valid && (position % 8) >= 4;
+    return state;
+  endfunction
+
+  // Restart the reference, with traffic stopped after a channel 7
+  function automatic void set_reference(bit valid, int lead);
+    first_channel0 = -1;
+    reference_valid = valid;
+    reference_lead = lead;
+    reference_states.push_back(reference_after(-1, cycle + 1));
+  endfunction
+
+  // Drive ref_* for the cycle after this one, and pass the decision of a noted sample of
+  // channel 0 to the model and the predictor. The decision goes before the sample of the
+  // same cycle, because that sample already counts in the decided frame.
+  function automatic void drive_reference(bit taken, int channel);
+    model_event_t ev;
+    if (taken) begin
+      reference_states.push_back(reference_after(channel, cycle + 1));
+    end
+    while (reference_states.size() > 0 && reference_states[0].stamp <= cycle + 1 - ALIGN_DELAY) begin
+      reference_shown = reference_states.pop_front();
+    end
+    if (reference_on) begin
+      {ref_valid, ref_zero, ref_last, ref_late} = {reference_shown.valid, reference_shown.zero,
+                                                   reference_shown.last, reference_shown.late};
+    end else begin
+      {ref_valid, ref_zero, ref_last, ref_late} = 4'd0;
+    end
+    while (noted_stamps.size() > 0 && noted_stamps[0] < cycle + 1 - ALIGN_DELAY) begin
+      void'(noted_stamps.pop_front());
+    end
+    if (noted_stamps.size() > 0 && noted_stamps[0] == cycle + 1 - ALIGN_DELAY) begin
+      void'(noted_stamps.pop_front());
+      ev = new_event(EV_DECIDE, cycle + 1);
+      ev.data = 32'({ref_valid, ref_zero, ref_last, ref_late});
+      if (models_ready) begin
+        push_event(ev);
+      end
+      predict_decide(cycle + 1 - ALIGN_DELAY, ref_valid, ref_zero, ref_last, ref_late);
+    end
   endfunction
 
   // Frame count of the partition after a sample, from the alignment rule
   function automatic void predict_sample(int channel, bit gap, longint stamp);
-    period_state_t state;
-    if (gap) begin
+    if (gap && channel != 0) begin
       pred_waiting = 1;
+      pred_noted = -1;
     end
     if (channel == 0) begin
-      if (pred_waiting) begin
-        if (!ref_valid || (ref_zero && !ref_late) || (ref_last && ref_late)) begin
-          pred_waiting = 0;
-          pred_count = 0;
-        end else if (ref_zero && ref_late) begin
-          pred_waiting = 0;
-          pred_count = 1;
-        end
-        if (!pred_waiting) begin
-          if (pred_starts == 0) begin
-            first_start = stamp;
-          end
-          pred_starts++;
-          pred_start_frame = pred_count;
-        end
-      end else begin
+      if ((pred_waiting || gap) && !pred_deriving) begin
+        pred_waiting = 1;
+        pred_noted = stamp;
+      end else if (!pred_waiting) begin
         pred_count = (pred_count + 1) % tb_period;
       end
     end
     if (!pred_waiting) begin
-      pred_late = channel >= late_channel;
+      pred_late = channel >= 4;
       if (pred_count == window_end_taken()) begin
         pred_dumps.push_back('{stamp, channel});
       end
     end
+    pred_push(stamp);
+  endfunction
+
+  function automatic void predict_decide(longint noted, bit valid, bit zero, bit last, bit late);
+    int first;
+    if (pred_noted != noted) begin
+      return;
+    end
+    pred_noted = -1;
+    first = period_start(valid, zero, last, late);
+    if (first < 0) begin
+      return;
+    end
+    pred_waiting = 0;
+    pred_count = first;
+    if (pred_starts == 0) begin
+      first_start = noted + ALIGN_DELAY;
+    end
+    pred_starts++;
+    pred_start_frame = first;
+    pred_start_stamp = noted + ALIGN_DELAY;
+    pred_push(noted + ALIGN_DELAY);
+  endfunction
+
+  function automatic void pred_push(longint stamp);
+    period_state_t state;
     state.stamp = stamp;
     state.valid = !pred_waiting;
     state.zero = !pred_waiting && pred_count == 0;
@@ -1244,13 +1350,15 @@ module ecd_part_tb;
     pred_states.push_back(state);
   endfunction
 
-  // Restart the predicted count, as a write of M or E does
-  function automatic void predict_restart();
+  // Stop the predicted count, as a write of M or E does when it is taken
+  function automatic void predict_restart(longint stamp, bit deriving);
     pred_waiting = 1;
-    pred_states.push_back('{cycle, 0, 0, 0, 0});
+    pred_noted = -1;
+    pred_deriving = deriving;
+    pred_push(stamp);
   endfunction
 
-  // The period outputs follow the predicted count at one fixed lag, found at the first start
+  // The period outputs follow the predicted count PERIOD_LAG cycles after each sample or decision
   function automatic void check_period();
     if (period_lag < 0) begin
       if (!period_valid) begin
@@ -1260,24 +1368,25 @@ module ecd_part_tb;
         fail("period_valid before the count can start");
       end
       period_lag = int'(cycle - first_start);
-      $display("[%0d] period outputs %0d cycles after the sample at the ports", cycle, period_lag);
-      if (period_lag < 1 || period_lag > PERIOD_LAG_MAX) begin
-        fail($sformatf("period outputs %0d cycles after the sample", period_lag));
+      $display("[%0d] period outputs %0d cycles after the decision at the ports", cycle, period_lag);
+      if (period_lag != PERIOD_LAG) begin
+        fail($sformatf("period outputs %0d cycles after the decision, expected %0d", period_lag, PERIOD_LAG));
       end
     end
     while (pred_states.size() > 0 && pred_states[0].stamp <= cycle - period_lag) begin
       pred_shown = pred_states.pop_front();
     end
-    if (period_hold) begin
+    // The cycle in which a register write stops the count is not specified
+    if (period_hold || cycle <= period_hold_until) begin
       return;
     end
     if (period_valid !== pred_shown.valid) begin
-      fail($sformatf("period_valid %0d, expected %0d for the sample at cycle %0d", period_valid, pred_shown.valid,
+      fail($sformatf("period_valid %0d, expected %0d for cycle %0d", period_valid, pred_shown.valid,
                      pred_shown.stamp));
     end
     if (pred_shown.valid && {period_zero, period_last, period_late} !== {pred_shown.zero, pred_shown.last,
                                                                           pred_shown.late}) begin
-      fail($sformatf("period_zero, period_last, period_late %b, expected %b for the sample at cycle %0d",
+      fail($sformatf("period_zero, period_last, period_late %b, expected %b for cycle %0d",
                      {period_zero, period_last, period_late}, {pred_shown.zero, pred_shown.last, pred_shown.late},
                      pred_shown.stamp));
     end
@@ -1305,15 +1414,21 @@ module ecd_part_tb;
              pred_start_frame);
   endtask
 
-  // Stop traffic at a frame end and restart the count with a register write
-  // The count stops while the write lands, so the outputs are not compared then
+  // Expect a number of alignments so far, the last at a given frame
+  task automatic expect_start(string what, int starts, int frame);
+    if (pred_starts != starts || pred_start_frame != frame) begin
+      fail($sformatf("%s: %0d alignments, the last at frame %0d; expected %0d at frame %0d", what, pred_starts,
+                     pred_start_frame, starts, frame));
+    end
+  endtask
+
+  // Stop traffic after a frame and restart the count with a register write
   task automatic restart_with(int addr, logic [31:0] data);
     quiet();
     period_hold = 1;
     write_reg(addr, data);
     cfg_sync();
-    predict_restart();
-    ticks(PERIOD_LAG_MAX + 2);
+    ticks(PERIOD_LAG + 2);
     period_hold = 0;
   endtask
 
@@ -1826,10 +1941,12 @@ module ecd_part_tb;
     ticks(10);
   endtask
 
+  // BIST stops the frame count, which starts again at frame 0 with no reference
   task automatic push_bist_event();
     model_event_t ev;
     ev = new_event(EV_BIST, bist_start_edge);
     push_event(ev);
+    bench_frame = 0;
   endtask
 
   task automatic test_gaps_lock();
@@ -1927,70 +2044,147 @@ module ecd_part_tb;
   endtask
 
   task automatic test_period_ref();
+    int  phases[8];
+    int  moved;
+    int  noted_near;
+    logic [31:0] window_end;
     start_run(1, 8);
     set_probes(3000.0, 0.5);
     set_ripple(0.0);
     noise = 10;
-    lock_phases(0);
-    write_reg(12'h001, 32'h6);
-    write_reg(12'h005, 5);
-    restart_with(12'h004, 16);
 
-    // The model counts frames without a reference, so the results are checked here
-    models_ready = 0;
+    // Set the phases off lock, so that a whole window moves them
+    for (int c = 0; c < 8; c++) begin
+      phases[c] = (phase_of(phi[c]) + 6000) & 16'hFFFF;
+      write_channel(12'h010 + c, phases[c], -1);
+    end
+    write_reg(12'h001, 32'h6);
+
+    // A write of M loads E with (p + 1) * floor(M / 4) - 1, and a write of E overrides it
+    window_end = 32'(window_end_default(1, 16));
+    restart_with(12'h004, 16);
+    expect_read(12'h005, 32'hFFFF_FFFF, window_end, "E after a write of M");
+    restart_with(12'h005, 5);
+    expect_read(12'h005, 32'hFFFF_FFFF, 32'd5, "E after a write of E");
+    restart_with(12'h004, 16);
+    expect_read(12'h005, 32'hFFFF_FFFF, window_end, "E after a second write of M");
+    cfg_sync();
+    $display("[%0d] M 16 sets E to %0d", cycle, window_end);
+
     reference_on = 1;
     results_before = dut_results.size();
     pred_starts = 0;
     period_lag = -1;
 
-    // No reference: the count starts at the first sample of channel 0
+    // No reference: the first sample of channel 0 starts frame 0
     $display("[%0d] no period reference", cycle);
-    reference_valid = 0;
-    run_traffic(TRAFFIC_FULL, 128 * 3);
+    set_reference(0, 0);
+    start_traffic(TRAFFIC_FULL);
+    finish_window();
     check_dumps("start without a reference");
+    expect_start("start without a reference", 1, 0);
 
-    // Gap while the reference is mid-period: the count waits for the reference's frame M-1
-    $display("[%0d] gap, reference 7 frames and 6 samples ahead", cycle);
-    reference_valid = 1;
-    reference_next = 8 * ((bench_frame + 7) % tb_period) + 6;
-    if ((bench_frame + 7) % tb_period >= tb_period - 2) begin
-      fail("the gap would meet the reference's period start");
+    // The first window after the write was broken, so its dump leaves every phase alone
+    for (int c = 0; c < 8; c++) begin
+      expect_read(12'h010 + c, 32'hFFFF_FFFF, 32'(phases[c]), "phase after a broken window");
     end
+    cfg_sync();
+    run_traffic(TRAFFIC_FULL, 8);
+    finish_window();
+    check_dumps("first whole window");
+    moved = 0;
+    for (int c = 0; c < 8; c++) begin
+      if (cands[0].model.theta[c] != phases[c]) begin
+        moved++;
+      end
+      read_reg(12'h010 + c);
+    end
+    cfg_sync();
+    if (moved < 4) begin
+      fail($sformatf("a whole window moved only %0d phases", moved));
+    end
+
+    // Reference in frame 0, channel 3 at the noted sample: frame 0
+    $display("[%0d] reference at frame 0, channel 3 at equal age", cycle);
+    restart_with(12'h004, 16);
+    set_reference(1, 3);
+    run_traffic(TRAFFIC_FULL, 128 * 2);
+    check_dumps("reference at frame 0, channel 3");
+    expect_start("reference at frame 0, channel 3", 2, 0);
+
+    // One sample later the reference is past half its frame 0: frame 1
+    $display("[%0d] reference at frame 0, channel 4 at equal age", cycle);
+    restart_with(12'h004, 16);
+    set_reference(1, 4);
+    run_traffic(TRAFFIC_FULL, 128 * 2);
+    check_dumps("reference at frame 0, channel 4");
+    expect_start("reference at frame 0, channel 4", 3, 1);
+
+    // Reference at frame M-1, channel 4: frame 0 at once
+    $display("[%0d] reference at frame M-1, channel 4 at equal age", cycle);
+    restart_with(12'h005, 9);
+    set_reference(1, 8 * 15 + 4);
+    run_traffic(TRAFFIC_FULL, 128 * 2);
+    check_dumps("reference at frame M-1, channel 4");
+    expect_start("reference at frame M-1, channel 4", 4, 0);
+    if (pred_start_stamp != first_channel0 + ALIGN_DELAY) begin
+      fail("reference at frame M-1, channel 4: the count did not start on the first sample of channel 0");
+    end
+
+    // Reference at frame M-1, channel 3: the count waits one frame, then takes frame 0
+    $display("[%0d] reference at frame M-1, channel 3 at equal age", cycle);
+    restart_with(12'h004, 16);
+    set_reference(1, 8 * 15 + 3);
+    run_traffic(TRAFFIC_FULL, 128 * 2);
+    check_dumps("reference at frame M-1, channel 3");
+    expect_start("reference at frame M-1, channel 3", 5, 0);
+    if (pred_start_stamp != first_channel0 + 8 + ALIGN_DELAY) begin
+      fail("reference at frame M-1, channel 3: the count did not wait one frame");
+    end
+
+    // Gap while the reference is mid-period: the count waits for the reference's period start
+    $display("[%0d] gap with the reference mid-period", cycle);
+    set_reference(1, 8 * ((7 - bench_frame + 16) % 16) + 6);
     start_traffic(TRAFFIC_FULL);
     gap_next = 1;
-    ticks(128 * 4);
+    ticks(128 * 3);
     check_dumps("realignment after a gap");
-    if (pred_starts != 2 || pred_start_frame != 0) begin
-      fail("the gap did not lead to an alignment at frame 0");
-    end
+    expect_start("realignment after a gap", 6, 0);
 
-    // Write of M in the second half of the reference's frame 0: the count starts at frame 1
-    $display("[%0d] write of M, reference in the second half of frame 0", cycle);
-    restart_with(12'h004, 16);
-    reference_next = 6;
-    run_traffic(TRAFFIC_FULL, 128 * 3);
-    check_dumps("realignment after a write of M");
-    if (pred_starts != 3 || pred_start_frame != 1) begin
-      fail("the write of M did not lead to an alignment at frame 1");
+    // Write of M under traffic: no sample of channel 0 is noted until q and rm are derived
+    $display("[%0d] write of M under traffic", cycle);
+    set_reference(0, 0);
+    start_traffic(TRAFFIC_FULL);
+    while (pred_waiting || pred_count == window_end_taken() || pred_count == window_end_taken() - 1
+           || next_channel != 2) begin
+      tick();
     end
+    queue_op(OP_MODEL_WRITE, 1, 12'h004, 16, "write of M under traffic");
+    cfg_ops[$].slot_channel = 2;
+    cfg_ops[$].slot = 0;
+    cfg_ops[$].max_cycles = 64;
+    open_write = 1;
+    channel0_history.delete();
+    cfg_sync();
+    noted_near = 0;
+    ticks(128 * 2);
+    $display("[%0d] write of M issued at cycle %0d, done at cycle %0d, count started at cycle %0d", cycle,
+             cfg_t_issue, cfg_t_done, pred_start_stamp);
 
-    // Write of E in the first half of the reference's frame 0: the count starts at frame 0
-    $display("[%0d] write of E, reference in the first half of frame 0", cycle);
-    restart_with(12'h005, 9);
-    reference_next = 2;
-    run_traffic(TRAFFIC_FULL, 128 * 3);
-    check_dumps("realignment after a write of E");
-    if (pred_starts != 4 || pred_start_frame != 0) begin
-      fail("the write of E did not lead to an alignment at frame 0");
+    foreach (channel0_history[i]) begin
+      if (channel0_history[i] >= cfg_t_done - 5 && channel0_history[i] <= cfg_t_done + 1) begin
+        noted_near++;
+      end
     end
-
-    // Reference mid-period: the count waits for its period start
-    $display("[%0d] write of M, reference mid-period", cycle);
-    restart_with(12'h004, 16);
-    reference_next = 8 * 8 + 3;
-    run_traffic(TRAFFIC_FULL, 128 * 3);
-    check_dumps("wait for the reference's period start");
+    if (noted_near != 0) begin
+      fail("write of M under traffic: a sample of channel 0 met the end of the derivation; move the slot");
+    end
+    check_dumps("write of M under traffic");
+    if (pred_start_stamp <= cfg_t_done) begin
+      fail("write of M under traffic: the count started before the write completed");
+    end
     reference_on = 0;
+    read_channel_state();
   endtask
 
   task automatic test_registers();
@@ -2192,12 +2386,18 @@ module ecd_part_tb;
     {ref_valid, ref_zero, ref_last, ref_late} = 4'd0;
     reference_on = 0;
     reference_valid = 0;
-    reference_next = 0;
+    reference_lead = 0;
+    reference_shown = '{0, 0, 0, 0, 0};
     pred_waiting = 1;
+    pred_deriving = 0;
+    pred_noted = -1;
     pred_count = 0;
     pred_late = 0;
+    first_channel0 = -1;
+    open_write = 0;
     period_lag = -1;
     period_hold = 0;
+    period_hold_until = 0;
     first_start = 0;
     pred_starts = 0;
     pred_shown = '{0, 0, 0, 0, 0};
@@ -2215,7 +2415,6 @@ module ecd_part_tb;
       test_name = "full_rate";
     end
     trace_results = $test$plusargs("trace_results");
-    void'($value$plusargs("late_channel=%d", late_channel));
     latency_limit = 24;
     void'($value$plusargs("latency_limit=%d", latency_limit));
     seed = 64'd1;

@@ -9,6 +9,10 @@ module ecd_part_xcheck_tb;
 
   logic        core_clk = 1'b0;
   logic        rst_n;
+  logic        period_valid;
+  logic        period_zero;
+  logic        period_last;
+  logic        period_late;
   logic        cfg_ready;
   logic [31:0] cfg_rdata;
   logic        cfg_error;
@@ -31,10 +35,10 @@ module ecd_part_xcheck_tb;
     .smp_data    (14'd0),
     .smp_gap     (1'b0),
     .pwm_phase   (10'd0),
-    .period_valid (),
-    .period_zero (),
-    .period_last (),
-    .period_late (),
+    .period_valid (period_valid),
+    .period_zero (period_zero),
+    .period_last (period_last),
+    .period_late (period_late),
     .ref_valid   (1'b0),
     .ref_zero    (1'b0),
     .ref_last    (1'b0),
@@ -60,6 +64,10 @@ module ecd_part_xcheck_tb;
   );
 
   // Probe every output
+  ecd_xcheck_probe #(.WIDTH(1), .NAME("period_valid")) u_period_valid (.value(period_valid));
+  ecd_xcheck_probe #(.WIDTH(1), .NAME("period_zero")) u_period_zero (.value(period_zero));
+  ecd_xcheck_probe #(.WIDTH(1), .NAME("period_last")) u_period_last (.value(period_last));
+  ecd_xcheck_probe #(.WIDTH(1), .NAME("period_late")) u_period_late (.value(period_late));
   ecd_xcheck_probe #(.WIDTH(1), .NAME("cfg_ready")) u_cfg_ready (.value(cfg_ready));
   ecd_xcheck_probe #(.WIDTH(32), .NAME("cfg_rdata")) u_cfg_rdata (.value(cfg_rdata));
   ecd_xcheck_probe #(.WIDTH(1), .NAME("cfg_error")) u_cfg_error (.value(cfg_error));
