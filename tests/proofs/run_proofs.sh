@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Mutant proofs
+
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+out=$root/${PROOF_OUT:-build/proofs}
+limit=${PROOF_SECONDS:-300}
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+for tool in yosys yosys-abc sby; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL: $tool is not installed"
+    exit 1
+  fi
+done
+
+# Run one task of a proof, which must end as given
+prove() {
+  local name=$1 file=$2 task=$3 wanted=$4
+  local log=$out/$name.log
+  echo "=== $name ($file, task $task, must $wanted)"
+  (cd tests/proofs && timeout "$limit" sby -f -d "$out/$name" "$file" "$task") > "$log" 2>&1
+  local status=$?
+  local ended=error
+  if [ "$status" -eq 0 ] && grep -q "DONE (PASS" "$log"; then
+    ended=pass
+  elif [ "$status" -eq 2 ] && grep -q "DONE (FAIL" "$log" && grep -q "failed assertion" "$log"; then
+    ended=fail
+  fi
+  if [ "$ended" = "$wanted" ]; then
+    grep -E "summary: (engine|  failed assertion)" "$log" | head -n 2
+    echo "pass: $name ($ended, exit $status)"
+    passed=$((passed + 1))
+  else
+    tail -n 15 "$log"
+    echo "FAIL: $name (wanted $wanted, got $ended, exit $status)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Canceller write-back with override_pending held at 0, then at 1
+prove canceller_held canceller.sby held pass
+prove canceller_visible canceller.sby visible fail
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
