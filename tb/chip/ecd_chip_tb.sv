@@ -1225,10 +1225,23 @@ module ecd_chip_tb;
   endtask
 
   task automatic start_adc_clocks();
-    u_adc0.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc1.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc2.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc3.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    real phase [4];
+    real launch [4];
+    for (int p = 0; p < 4; p++) begin
+      phase[p] = $itor($urandom_range(9999)) / 1000.0;
+      launch[p] = 1.0 + $itor($urandom_range(3500)) / 1000.0;
+    end
+
+    // Run ADC 3 exactly in step with ADC 2 for the port pair check
+    if (test_name == "frame") begin
+      phase[3] = phase[2];
+      launch[3] = launch[2];
+    end
+
+    u_adc0.start_clock(phase[0], launch[0]);
+    u_adc1.start_clock(phase[1], launch[1]);
+    u_adc2.start_clock(phase[2], launch[2]);
+    u_adc3.start_clock(phase[3], launch[3]);
   endtask
 
   // Partition settings used by the value checks
@@ -2319,6 +2332,7 @@ module ecd_chip_tb;
 
   task automatic test_frame();
     watchdog_ns = 3.0e6;
+    check_port_pair();
     default_setup(16);
     bring_up(16, -1, 1, 0, 1'b1);
     start_all(16, MODE_EXACT);
@@ -2542,6 +2556,73 @@ module ecd_chip_tb;
     spi_check(REG_STATUS, status_base | 32'h0, 1'b0);
     stop_all();
     check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Ports 2 and 3 on one clock with one signal, stopped together in the
+  // middle of a frame. Both partitions adapt from zero, so every sample that
+  // a port takes moves a coefficient, and the two banks must read the same.
+
+  task automatic check_port_pair();
+    logic [31:0] word [2];
+    bit          error;
+    int          moved;
+    chip_reset(320.0);
+    spi_expect(REG_ID, CHIP_ID, 1'b0, "ID after reset");
+
+    // Copy one source to the other between launches
+    set_signal(2, 16, 0, 60, 3000, 10);
+    @(negedge u_adc2.adc_clk);
+    u_adc3.amplitude = u_adc2.amplitude;
+    u_adc3.carrier_phase = u_adc2.carrier_phase;
+    u_adc3.offset = u_adc2.offset;
+    u_adc3.signal_frames = u_adc2.signal_frames;
+    u_adc3.noise_amplitude = u_adc2.noise_amplitude;
+    u_adc3.ripple_amplitude = u_adc2.ripple_amplitude;
+    u_adc3.noise_state = u_adc2.noise_state;
+    set_markers(2, 1);
+    set_markers(3, 1);
+
+    // Adapt with a small step, so that no error reaches zero
+    for (int p = 2; p < 4; p++) begin
+      part_write(p, P_STEP, 32'd4);
+      part_write(p, P_CONTROL, 32'h1);
+    end
+
+    // Enable and disable both ports with one write each
+    $display("[%0t] ports 2 and 3 enabled together", $time);
+    control_value[3:2] = 2'b11;
+    control_write(control_value);
+    #(3000.0);
+    control_value[3:2] = 2'b00;
+    control_write(control_value);
+    $display("[%0t] ports 2 and 3 disabled together", $time);
+    #(1000.0);
+
+    // Compare the two banks
+    moved = 0;
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < CANCEL_TAPS; k++) begin
+        for (int p = 2; p < 4; p++) begin
+          spi_read(15'(part_base(p) + P_COEF + 16 * c + k), word[p - 2], error);
+          if (error) begin
+            fail($sformatf("coefficient read of partition %0d channel %0d tap %0d failed", p, c, k));
+          end
+        end
+        if (word[0] != word[1]) begin
+          fail($sformatf("ports 2 and 3 took other samples: channel %0d tap %0d reads 0x%08h and 0x%08h",
+                         c, k, word[0], word[1]));
+        end
+        if (word[0] != 32'h0) begin
+          moved++;
+        end
+      end
+    end
+    $display("[%0t] %0d of %0d coefficients moved, equal in both partitions", $time, moved, 8 * CANCEL_TAPS);
+    if (moved < 8) begin
+      fail($sformatf("only %0d coefficients moved while the ports ran", moved));
+    end
+    report_progress("port pair");
   endtask
 
   // ---------------------------------------------------------------------
