@@ -67,6 +67,30 @@ module ecd_core (
   logic [9:0]       pwm_phase_top;
   logic [3:0][9:0]  part_pwm_phase;
 
+  // Period reference
+  logic [3:0]       period_valid;
+  logic [3:0]       period_zero;
+  logic [3:0]       period_last;
+  logic [3:0]       period_late;
+  logic [3:0]       boundary_period_valid;
+  logic [3:0]       boundary_period_zero;
+  logic [3:0]       boundary_period_last;
+  logic [3:0]       boundary_period_late;
+  logic [3:0]       eligible_clear;
+  logic [3:0]       eligible_seen_low;
+  logic [3:0]       eligible;
+  logic [3:0][2:0]  sample_timer;
+  logic [3:0]       sample_recent;
+  logic [3:0]       period_eligible;
+  logic [3:0]       ref_valid_next;
+  logic [3:0]       ref_zero_next;
+  logic [3:0]       ref_last_next;
+  logic [3:0]       ref_late_next;
+  logic [3:0]       ref_valid;
+  logic [3:0]       ref_zero;
+  logic [3:0]       ref_last;
+  logic [3:0]       ref_late;
+
   // Configuration
   logic [3:0]       cfg_busy;
   logic [3:0]       cfg_valid;
@@ -352,6 +376,14 @@ module ecd_core (
     .smp_data    (smp_data[0]),
     .smp_gap     (smp_gap[0]),
     .pwm_phase   (part_pwm_phase[0]),
+    .period_valid (period_valid[0]),
+    .period_zero (period_zero[0]),
+    .period_last (period_last[0]),
+    .period_late (period_late[0]),
+    .ref_valid   (ref_valid[0]),
+    .ref_zero    (ref_zero[0]),
+    .ref_last    (ref_last[0]),
+    .ref_late    (ref_late[0]),
     .cfg_valid   (cfg_valid[0]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -402,6 +434,14 @@ module ecd_core (
     .smp_data    (smp_data[1]),
     .smp_gap     (smp_gap[1]),
     .pwm_phase   (part_pwm_phase[1]),
+    .period_valid (period_valid[1]),
+    .period_zero (period_zero[1]),
+    .period_last (period_last[1]),
+    .period_late (period_late[1]),
+    .ref_valid   (ref_valid[1]),
+    .ref_zero    (ref_zero[1]),
+    .ref_last    (ref_last[1]),
+    .ref_late    (ref_late[1]),
     .cfg_valid   (cfg_valid[1]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -452,6 +492,14 @@ module ecd_core (
     .smp_data    (smp_data[2]),
     .smp_gap     (smp_gap[2]),
     .pwm_phase   (part_pwm_phase[2]),
+    .period_valid (period_valid[2]),
+    .period_zero (period_zero[2]),
+    .period_last (period_last[2]),
+    .period_late (period_late[2]),
+    .ref_valid   (ref_valid[2]),
+    .ref_zero    (ref_zero[2]),
+    .ref_last    (ref_last[2]),
+    .ref_late    (ref_late[2]),
     .cfg_valid   (cfg_valid[2]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -502,6 +550,14 @@ module ecd_core (
     .smp_data    (smp_data[3]),
     .smp_gap     (smp_gap[3]),
     .pwm_phase   (part_pwm_phase[3]),
+    .period_valid (period_valid[3]),
+    .period_zero (period_zero[3]),
+    .period_last (period_last[3]),
+    .period_late (period_late[3]),
+    .ref_valid   (ref_valid[3]),
+    .ref_zero    (ref_zero[3]),
+    .ref_last    (ref_last[3]),
+    .ref_late    (ref_late[3]),
     .cfg_valid   (cfg_valid[3]),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -570,6 +626,99 @@ module ecd_core (
       part_pwm_phase[3] <= '0;
     end else begin
       part_pwm_phase[3] <= pwm_phase_top;
+    end
+  end
+
+  // Register the period bits at the boundary
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      boundary_period_valid <= '0;
+      boundary_period_zero <= '0;
+      boundary_period_last <= '0;
+      boundary_period_late <= '0;
+    end else begin
+      boundary_period_valid <= period_valid;
+      boundary_period_zero <= period_zero;
+      boundary_period_last <= period_last;
+      boundary_period_late <= period_late;
+    end
+  end
+
+  // Clear a partition's eligibility while its samples cannot be trusted
+  assign eligible_clear = ~port_enable | port_in_reset | part_in_reset | part_bist_running
+                        | (smp_valid & smp_gap);
+
+  // Make it eligible again once its count has been seen stopped and then running
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      eligible_seen_low <= '0;
+      eligible <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (eligible_clear[p]) begin
+          eligible_seen_low[p] <= 1'b0;
+          eligible[p] <= 1'b0;
+        end else if (!boundary_period_valid[p]) begin
+          eligible_seen_low[p] <= 1'b1;
+        end else if (eligible_seen_low[p]) begin
+          eligible[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Note a sample sent in the last 8 cycles, so that a stalled ADC drops out
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_timer <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (smp_valid[p]) begin
+          sample_timer[p] <= 3'd7;
+        end else if (sample_timer[p] != 3'd0) begin
+          sample_timer[p] <= sample_timer[p] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      sample_recent[p] = smp_valid[p] || (sample_timer[p] != 3'd0);
+    end
+  end
+
+  assign period_eligible = boundary_period_valid & eligible & sample_recent;
+
+  // Give each partition the bits of the lowest-numbered eligible other partition
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      ref_valid_next[p] = 1'b0;
+      ref_zero_next[p] = 1'b0;
+      ref_last_next[p] = 1'b0;
+      ref_late_next[p] = 1'b0;
+      for (int r = 3; r >= 0; r--) begin
+        if (period_eligible[r] && (r != p)) begin
+          ref_valid_next[p] = 1'b1;
+          ref_zero_next[p] = boundary_period_zero[r];
+          ref_last_next[p] = boundary_period_last[r];
+          ref_late_next[p] = boundary_period_late[r];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ref_valid <= '0;
+      ref_zero <= '0;
+      ref_last <= '0;
+      ref_late <= '0;
+    end else begin
+      ref_valid <= ref_valid_next;
+      ref_zero <= ref_zero_next;
+      ref_last <= ref_last_next;
+      ref_late <= ref_late_next;
     end
   end
 

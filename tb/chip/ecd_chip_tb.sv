@@ -312,6 +312,25 @@ module ecd_chip_tb;
   bit     probe_good [4][8];
   bit     probe_ideal_good [4][8];
 
+  // Last frame start of each fed partition, at its ADC clock edge
+  realtime frame_start_at [4];
+  int      frame_start_number [4];
+
+  // Second outcome of an alignment that can go either way, followed beside the first until
+  // an axis word tells them apart
+  bit            forked [4];
+  bit            hypothesis_other = 0;
+  ecd_part_model other_model [4];
+  ecd_part_model other_ideal [4];
+  longint        other_probe_z [4][8];
+  longint        other_probe_ideal [4][8];
+  bit            other_probe_good [4][8];
+  bit            other_probe_ideal_good [4][8];
+  realtime       other_plane_last [4];
+  realtime       other_start_at [4];
+  int            other_start_number [4];
+  axis_expect_t  other_queue [16][$];
+
   function automatic int part_base(int p);
     return 32'h1000 * (p + 1);
   endfunction
@@ -345,6 +364,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p].reset();
       ideal[p].reset();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
       feed_active[p] = 0;
       check_mode[p] = MODE_IGNORE;
     end
@@ -358,14 +379,17 @@ module ecd_chip_tb;
   endtask
 
   task automatic clear_expectations();
-    for (int a = 0; a < 16; a++) begin
-      expect_queue[a].delete();
+    for (int p = 0; p < 4; p++) begin
+      clear_partition_expectations(p);
     end
   endtask
 
   task automatic clear_partition_expectations(int p);
+    forked[p] = 0;
+    decision_due[p] = 0;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       expect_queue[a].delete();
+      other_queue[a].delete();
     end
   endtask
 
@@ -424,13 +448,326 @@ module ecd_chip_tb;
     partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
   endtask
 
+  function automatic real launch_delay(int p);
+    case (p)
+      0: return u_adc0.launch_ns;
+      1: return u_adc1.launch_ns;
+      2: return u_adc2.launch_ns;
+      default: return u_adc3.launch_ns;
+    endcase
+  endfunction
+
+  // Core clock edges, for the cycle in which each ADC sample reaches its partition. A sample
+  // launched on ADC clock edge x is captured at x + 10 ns and written to its FIFO at x + 20 ns,
+  // and every port crosses through the same logic, so it reaches its partition a fixed number
+  // of cycles after the first core edge past x + 20 ns.
+  localparam real FIFO_WRITE_NS = 20.0;
+  realtime core_edges [$];
+
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 64) begin
+      void'(core_edges.pop_front());
+    end
+  end
+
+  function automatic realtime core_edge_after(realtime at);
+    realtime latest;
+    if (core_edges.size() == 0) begin
+      return at;
+    end
+    latest = core_edges[$];
+    if (latest <= at) begin
+      return latest + period_ns * $ceil((at - latest) / period_ns + 1.0e-9);
+    end
+    for (int i = core_edges.size() - 1; i > 0; i--) begin
+      if (core_edges[i - 1] <= at) begin
+        return core_edges[i];
+      end
+    end
+    return core_edges[0];
+  endfunction
+
+  // Eligibility of a partition as a reference. The flag clears while its port is disabled or in
+  // reset, while the partition is in reset or in BIST, and on a sample with a gap; it sets once
+  // the count has been seen waiting and then running.
+  bit      reference_flag [4];
+  bit      reference_saw_low [4];
+  realtime last_accept_at [4];
+
+  function automatic void clear_reference_flag(int p);
+    reference_flag[p] = 0;
+    reference_saw_low[p] = 0;
+  endfunction
+
+  function automatic void watch_reference_flag(int p);
+    if (model[p].waiting) begin
+      reference_saw_low[p] = 1;
+    end else if (reference_saw_low[p]) begin
+      reference_flag[p] = 1;
+    end
+  endfunction
+
+  function automatic bit reference_eligible(int r, realtime clock_edge);
+    logic [31:0] control;
+    control = control_at(clock_edge);
+    return control[r] && !control[4 + r] && !control[8 + r] && reference_flag[r] && !model[r].waiting
+           && feed_active[r] && clock_edge - last_accept_at[r] < 8.0 * period_ns;
+  endfunction
+
+  // Period reference bits that partition p sees 5 cycles after its sample of channel 0 at ADC
+  // clock edge clock_edge: those of its reference after the reference's last sample that reached
+  // its ports no later, shifted by 'shift' core cycles. Returns 0 when the bench does not follow
+  // the reference.
+  function automatic bit reference_seen(int p, realtime clock_edge, int shift, output bit found,
+                                        output int reference, output int frame, output int channel);
+    realtime arrival;
+    longint  position;
+    found = 0;
+    reference = -1;
+    frame = 0;
+    channel = 0;
+    for (int r = 0; r < 4; r++) begin
+      if (r != p && reference_eligible(r, clock_edge)) begin
+        found = 1;
+        reference = r;
+        break;
+      end
+    end
+    if (!found) begin
+      return 1;
+    end
+    if (clock_edge - frame_start_at[reference] > 80.0 * $itor(model[reference].period)) begin
+      return 0;
+    end
+    arrival = core_edge_after(clock_edge + FIFO_WRITE_NS) - FIFO_WRITE_NS + $itor(shift) * period_ns;
+    position = longint'($ceil((arrival - frame_start_at[reference]) / 10.0 - 1.0e-6)) - 1;
+    frame = int'(((longint'(frame_start_number[reference]) + (position >>> 3)) % longint'(model[reference].period)
+                  + longint'(model[reference].period)) % longint'(model[reference].period));
+    channel = int'(position & 7);
+    return 1;
+  endfunction
+
+  function automatic int table_start(bit found, int reference, int frame, int channel);
+    if (!found) begin
+      return period_start(1'b0, 1'b0, 1'b0, 1'b0);
+    end
+    return period_start(1'b1, frame == 0, frame == model[reference].period - 1, channel >= 4);
+  endfunction
+
+  // Outcomes of a decision, one or two. Two come only where the reference's sample of channel 3
+  // or 4 reaches its partition within a core cycle of the point that the decision compares,
+  // because the specification leaves the crossing of two ports that far apart open. Elsewhere
+  // every port crosses in the same number of cycles, so the outcome is fixed.
+  task automatic period_starts(int p, realtime clock_edge, output int starts [2], output int outcomes);
+    bit found;
+    int reference;
+    int frame;
+    int channel;
+    int shifted_frame;
+    int shifted_channel;
+    starts = '{0, 0};
+    outcomes = 1;
+    if (!reference_seen(p, clock_edge, 0, found, reference, frame, channel)) begin
+      if (check_mode[p] != MODE_IGNORE) begin
+        fail($sformatf("partition %0d aligns to partition %0d, which the bench does not follow", p, reference));
+      end
+      return;
+    end
+    starts[0] = table_start(found, reference, frame, channel);
+    if (!found) begin
+      return;
+    end
+    for (int shift = -1; shift <= 1; shift += 2) begin
+      void'(reference_seen(p, clock_edge, shift, found, reference, shifted_frame, shifted_channel));
+      if (shifted_frame == frame && (shifted_channel >= 4) != (channel >= 4)
+          && table_start(found, reference, shifted_frame, shifted_channel) != starts[0]) begin
+        starts[1] = table_start(found, reference, shifted_frame, shifted_channel);
+        outcomes = 2;
+      end
+    end
+  endtask
+
+  // Noted sample of channel 0 whose decision is still to come
+  bit      decision_due [4];
+  realtime decision_clock [4];
+  realtime decision_edge [4];
+
+  // Decide for partition p before its first sample that reaches it 5 or more cycles after the
+  // noted one, or before anything else that needs its count
+  task automatic resolve_decision(int p);
+    int starts [2];
+    int outcomes;
+    if (!decision_due[p]) begin
+      return;
+    end
+    decision_due[p] = 0;
+    period_starts(p, decision_clock[p], starts, outcomes);
+    if (outcomes > 1 && !forked[p]) begin
+      fork_partition(p);
+      decide_hypothesis(p, starts[0]);
+      swap_hypothesis(p);
+      decide_hypothesis(p, starts[1]);
+      swap_hypothesis(p);
+      return;
+    end
+    decide_hypothesis(p, starts[0]);
+    if (forked[p]) begin
+      swap_hypothesis(p);
+      decide_hypothesis(p, starts[0]);
+      swap_hypothesis(p);
+    end
+  endtask
+
+  task automatic decide_hypothesis(int p, int start);
+    if (!model[p].noted) begin
+      return;
+    end
+    if (start == 1) begin
+      model[p].decide(1'b1, 1'b1, 1'b0, 1'b1);
+      ideal[p].decide(1'b1, 1'b1, 1'b0, 1'b1);
+    end else if (start == 0) begin
+      model[p].decide(1'b0, 1'b0, 1'b0, 1'b0);
+      ideal[p].decide(1'b0, 1'b0, 1'b0, 1'b0);
+    end else begin
+      model[p].decide(1'b1, 1'b0, 1'b0, 1'b0);
+      ideal[p].decide(1'b1, 1'b0, 1'b0, 1'b0);
+    end
+    if (!model[p].waiting) begin
+      frame_start_at[p] = decision_clock[p];
+      frame_start_number[p] = model[p].frame;
+    end
+    watch_reference_flag(p);
+  endtask
+
+  // Exchange the two outcomes of partition p
+  task automatic swap_hypothesis(int p);
+    ecd_part_model held;
+    axis_expect_t  queue [$];
+    longint        z;
+    bit            good;
+    realtime       at;
+    int            number;
+    held = model[p];
+    model[p] = other_model[p];
+    other_model[p] = held;
+    held = ideal[p];
+    ideal[p] = other_ideal[p];
+    other_ideal[p] = held;
+    for (int c = 0; c < 8; c++) begin
+      z = probe_z[p][c];
+      probe_z[p][c] = other_probe_z[p][c];
+      other_probe_z[p][c] = z;
+      z = probe_ideal[p][c];
+      probe_ideal[p][c] = other_probe_ideal[p][c];
+      other_probe_ideal[p][c] = z;
+      good = probe_good[p][c];
+      probe_good[p][c] = other_probe_good[p][c];
+      other_probe_good[p][c] = good;
+      good = probe_ideal_good[p][c];
+      probe_ideal_good[p][c] = other_probe_ideal_good[p][c];
+      other_probe_ideal_good[p][c] = good;
+    end
+    at = plane_last[p];
+    plane_last[p] = other_plane_last[p];
+    other_plane_last[p] = at;
+    at = frame_start_at[p];
+    frame_start_at[p] = other_start_at[p];
+    other_start_at[p] = at;
+    number = frame_start_number[p];
+    frame_start_number[p] = other_start_number[p];
+    other_start_number[p] = number;
+    for (int a = 4 * p; a < 4 * p + 4; a++) begin
+      queue = expect_queue[a];
+      expect_queue[a] = other_queue[a];
+      other_queue[a] = queue;
+    end
+  endtask
+
+  // Follow the second outcome beside the first from here on
+  task automatic fork_partition(int p);
+    forked[p] = 1;
+    other_model[p] = model[p].copy();
+    other_ideal[p] = ideal[p].copy();
+    other_probe_z[p] = probe_z[p];
+    other_probe_ideal[p] = probe_ideal[p];
+    other_probe_good[p] = probe_good[p];
+    other_probe_ideal_good[p] = probe_ideal_good[p];
+    other_plane_last[p] = plane_last[p];
+    other_start_at[p] = frame_start_at[p];
+    other_start_number[p] = frame_start_number[p];
+    for (int a = 4 * p; a < 4 * p + 4; a++) begin
+      other_queue[a] = expect_queue[a];
+    end
+    $display("[%0t] partition %0d sees the period reference at a boundary, both alignments followed", $time, p);
+  endtask
+
+  // Keep the outcome that the design showed, with the rate counts of its windows
+  task automatic settle_fork(int p, bit take_other);
+    if (take_other) begin
+      for (int a = 4 * p; a < 4 * p + 4; a++) begin
+        foreach (expect_queue[a][i]) begin
+          expected_total--;
+          if (expect_queue[a][i].estimate >= rate_from) begin
+            rate_expected--;
+          end
+        end
+      end
+      swap_hypothesis(p);
+      for (int a = 4 * p; a < 4 * p + 4; a++) begin
+        foreach (expect_queue[a][i]) begin
+          expected_total++;
+          if (expect_queue[a][i].estimate >= rate_from) begin
+            rate_expected++;
+          end
+        end
+      end
+    end
+    forked[p] = 0;
+    for (int a = 4 * p; a < 4 * p + 4; a++) begin
+      other_queue[a].delete();
+    end
+    $display("[%0t] partition %0d took the %s alignment", $time, p, take_other ? "second" : "first");
+  endtask
+
   task automatic partition_sample(int p, int channel, logic [13:0] data, logic [13:0] clean, bit gap,
                                   realtime launched);
+    realtime clock_edge;
+    clock_edge = launched - launch_delay(p);
+    if (decision_due[p] && core_edge_after(clock_edge + FIFO_WRITE_NS) >= decision_edge[p] - 0.001) begin
+      resolve_decision(p);
+    end
+    last_accept_at[p] = clock_edge;
+    if (gap) begin
+      clear_reference_flag(p);
+    end
+    hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge);
+    if (forked[p]) begin
+      swap_hypothesis(p);
+      hypothesis_other = 1;
+      hypothesis_sample(p, channel, data, clean, gap, launched, clock_edge);
+      hypothesis_other = 0;
+      swap_hypothesis(p);
+    end
+    if (channel == 0 && model[p].noted) begin
+      decision_due[p] = 1;
+      decision_clock[p] = clock_edge;
+      decision_edge[p] = core_edge_after(clock_edge + FIFO_WRITE_NS) + 5.0 * period_ns;
+    end
+  endtask
+
+  task automatic hypothesis_sample(int p, int channel, logic [13:0] data, logic [13:0] clean, bit gap,
+                                   realtime launched, realtime clock_edge);
     ecd_result_t result;
     ecd_result_t ideal_result;
     bit          dumped;
     dumped = model[p].sample(channel, longint'($signed(data)), gap, 0, result);
     void'(ideal[p].sample(channel, longint'($signed(clean)), gap, 0, ideal_result));
+    if (channel == 0 && !model[p].waiting) begin
+      frame_start_at[p] = clock_edge;
+      frame_start_number[p] = model[p].frame;
+    end
+    watch_reference_flag(p);
     if (dumped) begin
       if (model_trace) begin
         $display("[%0t] model p%0d c%0d In %0d Qn %0d z %0d good %0d th %0d w %0d %0d", $time, p, channel,
@@ -456,7 +793,7 @@ module ecd_chip_tb;
     if (half == 0) begin
       plane_last[p] = estimate;
     end
-    if (plane == 0) begin
+    if (plane == 0 && !hypothesis_other) begin
       plane0_reads.push_back(estimate);
     end
     if (model_trace) begin
@@ -481,9 +818,11 @@ module ecd_chip_tb;
       entry.mode = check_mode[p];
       if (entry.mode != MODE_IGNORE) begin
         expect_queue[entry.axis].push_back(entry);
-        expected_total++;
-        if (estimate >= rate_from) begin
-          rate_expected++;
+        if (!hypothesis_other) begin
+          expected_total++;
+          if (estimate >= rate_from) begin
+            rate_expected++;
+          end
         end
       end
     end
@@ -540,6 +879,37 @@ module ecd_chip_tb;
   // ---------------------------------------------------------------------
   // Packet checking
 
+  // Whether a packet agrees with an expectation, by the checks below
+  function automatic bit packet_matches(out_packet_t packet, axis_expect_t entry, int p);
+    longint deviation;
+    longint other_deviation;
+    entry = resolved(entry);
+    if (entry.mode == MODE_EXACT) begin
+      return packet.valid == entry.valid && (longint'(packet.value) == entry.value
+             || entry.either_set && longint'(packet.value) == entry.other_value);
+    end
+    if (packet.received < settle_until[p]) begin
+      return 1;
+    end
+    deviation = longint'(packet.value) - entry.ideal_value;
+    other_deviation = entry.either_set ? longint'(packet.value) - entry.other_ideal : deviation;
+    return packet.valid == entry.valid && (deviation * deviation <= loose_tolerance * loose_tolerance
+           || other_deviation * other_deviation <= loose_tolerance * loose_tolerance);
+  endfunction
+
+  // Tell the two alignments of a forked partition apart by a packet
+  task automatic judge_fork(out_packet_t packet, int p);
+    bit first_fits;
+    bit second_fits;
+    first_fits = expect_queue[packet.axis].size() > 0 && packet_matches(packet, expect_queue[packet.axis][0], p);
+    second_fits = other_queue[packet.axis].size() > 0 && packet_matches(packet, other_queue[packet.axis][0], p);
+    if (first_fits && second_fits) begin
+      void'(other_queue[packet.axis].pop_front());
+    end else begin
+      settle_fork(p, second_fits);
+    end
+  endtask
+
   task automatic check_packets();
     out_packet_t  packet;
     axis_expect_t entry;
@@ -554,6 +924,9 @@ module ecd_chip_tb;
         valid_seen[packet.axis]++;
       end else begin
         invalid_seen[packet.axis]++;
+      end
+      if (forked[p]) begin
+        judge_fork(packet, p);
       end
       if (check_mode[p] == MODE_IGNORE && expect_queue[packet.axis].size() == 0) begin
         ignored_packets++;
@@ -961,6 +1334,8 @@ module ecd_chip_tb;
     model[p].write_reg(addr, data);
     ideal[p].write_reg(addr, data);
     ideal[p].control[0] = 1'b0;
+    model[p].derived();
+    ideal[p].derived();
   endtask
 
   task automatic part_write_checked(input int p, input int addr, input logic [31:0] data);
@@ -969,6 +1344,8 @@ module ecd_chip_tb;
     model[p].write_reg(addr, data);
     ideal[p].write_reg(addr, data);
     ideal[p].control[0] = 1'b0;
+    model[p].derived();
+    ideal[p].derived();
     spi_flush(response);
   endtask
 
@@ -1034,6 +1411,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p].bist();
       ideal[p].bist();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
     end
     for (int i = 0; i < 64; i++) begin
       weight_word[i] = '0;
@@ -1224,11 +1603,35 @@ module ecd_chip_tb;
     endcase
   endtask
 
+  // Start the ADC clocks near one random phase, port p one ADC period after port p-1 by default,
+  // so that the frame starts of any two ports lie 10 to 30 ns apart, or 50 to 70, clear of the
+  // offsets at which an alignment depends on a crossing (0 and 40 ns). +adc_stagger_ns=0 starts
+  // the frames together instead, where the planes of all four ports queue at the transform.
+  // Every edge lies 0.1 ns off the 0.2 ns grid of the core clock edges, which avoids races
+  // between the two clocks.
   task automatic start_adc_clocks();
-    u_adc0.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc1.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc2.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
-    u_adc3.start_clock($itor($urandom_range(9999)) / 1000.0, 1.0 + $itor($urandom_range(3500)) / 1000.0);
+    real base;
+    real stagger;
+    real phase [4];
+    real launch [4];
+    stagger = 10.0;
+    void'($value$plusargs("adc_stagger_ns=%f", stagger));
+    base = 3.3 + 0.2 * $itor($urandom_range(35));
+    for (int p = 0; p < 4; p++) begin
+      phase[p] = base + 0.2 * $itor($urandom_range(7)) + $itor(p) * stagger;
+      launch[p] = 1.0 + $itor($urandom_range(3500)) / 1000.0;
+    end
+
+    // Run ADC 3 exactly in step with ADC 2 for the port pair check
+    if (test_name == "frame") begin
+      phase[3] = phase[2];
+      launch[3] = launch[2];
+    end
+
+    u_adc0.start_clock(phase[0], launch[0]);
+    u_adc1.start_clock(phase[1], launch[1]);
+    u_adc2.start_clock(phase[2], launch[2]);
+    u_adc3.start_clock(phase[3], launch[3]);
   endtask
 
   // Partition settings used by the value checks
@@ -1287,7 +1690,35 @@ module ecd_chip_tb;
     gap_pending[p] = 1;
     check_mode[p] = mode;
     feed_active[p] = 1;
+    align_signal(p);
     set_markers(p, 1);
+  endtask
+
+  // Number the first signal frame as the count will, so that the carrier phases of the tests
+  // hold whichever frame of the period reference the partition aligns to
+  task automatic align_signal(int p);
+    realtime clock_edge;
+    bit      found;
+    int      reference;
+    int      frame;
+    int      channel;
+    longint  first;
+    case (p)
+      0: clock_edge = u_adc0.next_frame_edge();
+      1: clock_edge = u_adc1.next_frame_edge();
+      2: clock_edge = u_adc2.next_frame_edge();
+      default: clock_edge = u_adc3.next_frame_edge();
+    endcase
+    first = 0;
+    if (reference_seen(p, clock_edge, 0, found, reference, frame, channel) && found) begin
+      first = (channel >= 4) ? (frame + 1) % model[reference].period : frame;
+    end
+    case (p)
+      0: u_adc0.first_frame = first;
+      1: u_adc1.first_frame = first;
+      2: u_adc2.first_frame = first;
+      default: u_adc3.first_frame = first;
+    endcase
   endtask
 
   // Stop a port and let its last words drain
@@ -1329,6 +1760,8 @@ module ecd_chip_tb;
         clear_partition_expectations(p);
         model[p].reset();
         ideal[p].reset();
+        clear_reference_flag(p);
+        decision_due[p] = 0;
         configure_partition(p);
       end
     end
@@ -1350,6 +1783,8 @@ module ecd_chip_tb;
     clear_partition_expectations(p);
     model[p].reset();
     ideal[p].reset();
+    clear_reference_flag(p);
+    decision_due[p] = 0;
     configure_partition(p);
     open_port(p, mode);
   endtask
@@ -1860,6 +2295,8 @@ module ecd_chip_tb;
         spi_transfer({1'b1, 15'(part_base(p) + P_PERIOD), 32'd16}, first);
         model[p].write_reg(P_PERIOD, 32'd16);
         ideal[p].write_reg(P_PERIOD, 32'd16);
+        model[p].derived();
+        ideal[p].derived();
         spi_transfer({1'b1, REG_SCRATCH, 32'h5C00_0000 + 32'(p)}, second);
         if (second[47]) begin
           scratch_value = 32'h5C00_0000 + 32'(p);
@@ -2018,6 +2455,8 @@ module ecd_chip_tb;
       spi_check(15'(part_base(p) + P_CARRIER), carrier_word(0), 1'b0);
       model[p].reset();
       ideal[p].reset();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
       foreach (moved[i]) begin
         spi_check(15'(part_base(p) + moved[i]), model[p].read_reg(moved[i]), 1'b0);
       end
@@ -2236,6 +2675,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p].bist();
       ideal[p].bist();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
     end
     for (int i = 0; i < 64; i++) begin
       weight_history.push_back('{$realtime, i, 64'h0});
@@ -2319,6 +2760,7 @@ module ecd_chip_tb;
 
   task automatic test_frame();
     watchdog_ns = 3.0e6;
+    check_port_pair();
     default_setup(16);
     bring_up(16, -1, 1, 0, 1'b1);
     start_all(16, MODE_EXACT);
@@ -2342,6 +2784,19 @@ module ecd_chip_tb;
     stream(3000.0, "recovered");
     expect_seen(1, 1, "after recovery");
     expect_seen(2, 1, "after recovery");
+
+    // One more late sample puts port 2 half a frame from port 0, which the reference table
+    // still decides one way
+    $display("[%0t] late marker on port 2, half a frame from the reference", $time);
+    take_snapshot();
+    u_adc2.late_by = 1;
+    stream(4000.0, "after the half-frame shift");
+    expect_seen(2, 0, "after the half-frame shift");
+    spi_check(REG_STATUS, status_base | 32'h0000_0004, 1'b0);
+    status_clear(32'h0000_0004);
+    take_snapshot();
+    stream(3000.0, "aligned half a frame off");
+    expect_seen(2, 1, "after the half-frame shift");
 
     // Early marker on port 3: whether its cut frame counts is left open, so values are not judged
     $display("[%0t] early marker on port 3", $time);
@@ -2545,6 +3000,73 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Ports 2 and 3 on one clock with one signal, stopped together in the
+  // middle of a frame. Both partitions adapt from zero, so every sample that
+  // a port takes moves a coefficient, and the two banks must read the same.
+
+  task automatic check_port_pair();
+    logic [31:0] word [2];
+    bit          error;
+    int          moved;
+    chip_reset(320.0);
+    spi_expect(REG_ID, CHIP_ID, 1'b0, "ID after reset");
+
+    // Copy one source to the other between launches
+    set_signal(2, 16, 0, 60, 3000, 10);
+    @(negedge u_adc2.adc_clk);
+    u_adc3.amplitude = u_adc2.amplitude;
+    u_adc3.carrier_phase = u_adc2.carrier_phase;
+    u_adc3.offset = u_adc2.offset;
+    u_adc3.signal_frames = u_adc2.signal_frames;
+    u_adc3.noise_amplitude = u_adc2.noise_amplitude;
+    u_adc3.ripple_amplitude = u_adc2.ripple_amplitude;
+    u_adc3.noise_state = u_adc2.noise_state;
+    set_markers(2, 1);
+    set_markers(3, 1);
+
+    // Adapt with a small step, so that no error reaches zero
+    for (int p = 2; p < 4; p++) begin
+      part_write(p, P_STEP, 32'd4);
+      part_write(p, P_CONTROL, 32'h1);
+    end
+
+    // Enable and disable both ports with one write each
+    $display("[%0t] ports 2 and 3 enabled together", $time);
+    control_value[3:2] = 2'b11;
+    control_write(control_value);
+    #(3000.0);
+    control_value[3:2] = 2'b00;
+    control_write(control_value);
+    $display("[%0t] ports 2 and 3 disabled together", $time);
+    #(1000.0);
+
+    // Compare the two banks
+    moved = 0;
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < CANCEL_TAPS; k++) begin
+        for (int p = 2; p < 4; p++) begin
+          spi_read(15'(part_base(p) + P_COEF + 16 * c + k), word[p - 2], error);
+          if (error) begin
+            fail($sformatf("coefficient read of partition %0d channel %0d tap %0d failed", p, c, k));
+          end
+        end
+        if (word[0] != word[1]) begin
+          fail($sformatf("ports 2 and 3 took other samples: channel %0d tap %0d reads 0x%08h and 0x%08h",
+                         c, k, word[0], word[1]));
+        end
+        if (word[0] != 32'h0) begin
+          moved++;
+        end
+      end
+    end
+    $display("[%0t] %0d of %0d coefficients moved, equal in both partitions", $time, moved, 8 * CANCEL_TAPS);
+    if (moved < 8) begin
+      fail($sformatf("only %0d coefficients moved while the ports ran", moved));
+    end
+    report_progress("port pair");
+  endtask
+
+  // ---------------------------------------------------------------------
   // M = 24 with adapting cancellers at a constant PWM phase
 
   task automatic test_period();
@@ -2605,6 +3127,8 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       model[p] = new(CANCEL_TAPS, p);
       ideal[p] = new(CANCEL_TAPS, p);
+      model[p].follow_reference();
+      ideal[p].follow_reference();
       feed_active[p] = 0;
       check_mode[p] = MODE_IGNORE;
       settle_until[p] = 0.0;
