@@ -26,9 +26,8 @@ First review
      - high
      - Taps shifted by k/(2T), spanning half a period, and updates rounded
        symmetrically (``sym``).
-     - ``ecd_part_tb +test=canceller`` at two taps; ``make sim-taps`` at 8 and
-       10 taps, which misses its limit (``canceller_taps_8_10`` in
-       ``signoff/pending``)
+     - ``ecd_part_tb +test=canceller`` at two taps; ``make sim-taps`` at
+       every count from 2 to 10
    * - R2
      - A 10-bit phase with an integer step sweeps at most 1,024 core cycles,
        so a 20 kHz PWM period wraps seven times.
@@ -161,12 +160,12 @@ Second review
        M = 16 eight planes then queue for the weight memory and the last
        axis leaves 34 or 35 cycles after its sample.
      - medium
-     - Still open. The specification states that the bound holds only with
-       the ports enabled together and distinct window ends. A common period
-       marker from the top would fix it.
-     - ``scripts/latency_sim.sh`` (run by ``make signoff``) with the ports
-       enabled together; lined-up window ends stay open
-       (``latency_unaligned_windows`` in ``signoff/pending``)
+     - Every partition aligns its frame count to a common period reference
+       from the top after each reset, BIST, write of M or E and sample gap
+       (see the third review for its faults).
+     - ``scripts/latency_sim.sh``: lone resets, ports enabled in all 24
+       orders and dropped frames, each against 33 cycles;
+       ``ecd_part_tb +test=period_ref``
    * - S5
      - A phase or coefficient write is applied only at the channel's next
        write-back, which never comes with the port disabled, and a single
@@ -176,3 +175,135 @@ Second review
        flight, else in place of that update's result within 8 cycles, and
        the access completes only then.
      - ``ecd_part_tb +test=state_writes``
+
+Third review
+------------
+
+The common period reference and the floorplan with rows under the core ring
+were reviewed before the layout was rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top chose the lowest-numbered partition whose ``period_valid``
+       it saw five cycles late, so a partition deciding its own gap sample
+       read its own bits from before the gap, and a re-enabled port's frozen
+       count served again. With M = 16, E of 3, 7, 11 and 15 and the ports
+       enabled in the order 3, 2, 1, 0, all four window ends fell in one
+       sample and the last axis took 35 cycles.
+     - high
+     - Each partition takes the bits of the lowest-numbered eligible
+       partition other than itself. Eligibility is cleared by a port
+       disable or reset, a partition reset or BIST and a gap sample, and set
+       again once ``period_valid`` has been seen low and then high.
+     - ``scripts/latency_sim.sh`` (enables in all 24 orders, lone resets)
+   * - T2
+     - An ADC that stops its clock with its port enabled left a frozen count
+       as the reference, and a partition reset after it waited for ever.
+     - medium
+     - A partition is eligible only while the top has sent it a sample in
+       the last 8 cycles.
+     - ``ecd_chip_tb`` runs with ports stopped and started
+   * - T3
+     - Late from channel 2, with the reference seen five cycles old, did not
+       round to the nearest frame start, so alternating realignments of two
+       partitions walked one frame each for three of the eight marker
+       offsets.
+     - medium
+     - The decision is made five cycles after the partition's own
+       channel-0 sample, when its event and the reference's bits have the
+       same age, with late from channel 4. Only markers about half a frame
+       apart can still go either way, which the specification states.
+     - ``ecd_part_tb +test=period_ref``
+   * - T4
+     - With the count advancing after channel 7, ``period_zero`` and late
+       were both high between frames M-1 and 0, so the table started frame 1
+       almost a frame early.
+     - medium
+     - The three bits describe the frame of the last sample received, and
+       the count steps with the channel-0 sample.
+     - ``ecd_part_tb +test=period_ref``
+   * - T5
+     - The reset window ends 16p+15 all act as M-1 at M = 16, so with
+       aligned counts all four windows end together and the bound fails at
+       35 cycles after software writes only M.
+     - medium
+     - A write of M sets E to (p+1) floor(M/4) - 1, and E values must stay
+       two frames apart.
+     - ``ecd_part_tb +test=period_ref``, ``scripts/latency_sim.sh``
+   * - T6
+     - A partition could align during the 20 cycles in which q and rm of a
+       new M are derived, and load the old M's phase step.
+     - low
+     - The count waits until q and rm are derived.
+     - ``ecd_part_tb +test=period_ref``
+   * - T7
+     - Partitions with different M drift against each other, so a partition
+       aligned to a reference with another M can end its window with a third
+       partition.
+     - low
+     - None in the design. The specification states that the spacing and
+       the bound need every running partition at one M.
+     - none
+   * - T8
+     - A broken window can last up to three periods while the count waits,
+       wrap I and still move the channel phase by up to a quarter turn.
+     - low
+     - The phase is not updated on a window that is not whole.
+     - ``ecd_part_tb +test=period_ref``, ``ecd_part_tb +test=gaps_lock``
+
+   * - T9
+     - Rows under a ring side of TopMetal1 running east-west, parallel to
+       the rails and with no via down, have no supply: about 8 rows under
+       each of the north and south sides, which the top's rows then lack,
+       so the top would sit at about 70%.
+     - high
+     - The ring's north and south sides are on TopMetal2 and its east and
+       west sides on TopMetal1, so the core's TopMetal1 straps pass under
+       the north and south sides to the core edge and feed every rail there.
+       The partitions' first strap starts 40 um in, clear of the TopMetal1
+       sides, so no side is cut.
+     - chip flow 3_pdn (grid check of both nets); sign-off ``grid``,
+       ``lvs`` and ``ir``
+   * - T10
+     - With W = 911.04 um the columns fill the core width, 5 um from the
+       east and west pad cells, so the 16 and 20 signals of those sides must
+       reach the spine round the partitions.
+     - high as reported
+     - None in the floorplan. The partitions sit under the ring's TopMetal1
+       sides, and the band of rows and routing under the ring's inner line
+       carries the side pads' nets to the strips. The routed chip has no
+       gcell over capacity and no router violation, and the ADC ports meet
+       their budgets.
+     - chip flow 6_2_route (overflow and router violations); sign-off
+       ``routing`` and ``slack``
+   * - T11
+     - Straps joining the ring on their own layer cannot reach the outer
+       ring line without crossing the inner one.
+     - medium
+     - The layer swap of T9: every strap crosses the ring on the other
+       layer and joins its own net by TopVia2.
+     - sign-off ``grid`` and ``ir``
+   * - T12
+     - A floorplan check that passes the top at 62 to 66% loosens the 64%
+       target.
+     - low
+     - The check holds the partition within one point of 62% and the top
+       within two points of 64%, because the top's rows are cut from an
+       estimate before its cells exist. The routed figure stands in the
+       README as measured.
+     - ``make check-chip-floorplan``, ``make check-part-floorplan``
+   * - T13
+     - The die with no seal allowance and the bond pads outside the cells is
+       2,674 um (7.15 mm2), not 2,660 um.
+     - low
+     - The specification gives 2,660 um for no seal ring and no TopMetal2
+       exit, and the die follows from the whole pad ring side of 316.3 um.
+     - none

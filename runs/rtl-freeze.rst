@@ -52,3 +52,14 @@ Changes after the freeze
        step to the estimate. At the built count of 2 taps the gain is 16 and
        the canceller is unchanged, which an equivalence proof of the old and
        new canceller showed.
+   * - 17f1d96, eb5d4f0
+     - Every partition aligns its frame count to a common period reference
+       from the top after each reset, BIST, write of M or E and sample gap.
+       Each partition has four new outputs and four new inputs for it, a
+       write of M sets the window end, and a window that is not whole leaves
+       the channel phase alone.
+     - The latency check failed when the partitions' window ends lined up
+       (34 and 35 cycles against 33 after a lone partition reset, ports
+       enabled one at a time and dropped frames), and the review of the
+       change found eight faults in its first form (third review, T1 to T8).
+
