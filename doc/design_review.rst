@@ -105,15 +105,19 @@ First review
      - The partition width sized from the trial netlist grows to 66 to 71%
        utilization with scan flops and SRAM hold buffers.
      - medium
-     - W is derived from the as-placed area, and bit masks are tied high.
-     - ``make check-part-floorplan``: 64.5% as placed against 62%, open
-       (``utilization_ecd_part`` in ``signoff/pending``)
+     - W is derived from the routed cells, clock tree and hold cells
+       included, with the rows running under the core ring, and bit masks
+       are tied high.
+     - ``make check-part-floorplan`` on the routed partition (run
+       floorplan-2)
    * - Die
-     - The north side needs 27 pads, so the die is 2,800 um square
-       (7.84 mm2) against the requirement of under 7 mm2.
+     - The north side needs 27 pads, so the die is at least 2,792.6 um
+       square (7.80 mm2) by the kit's seal-ring and pad rules, against the
+       requirement of under 7 mm2.
      - open
-     - None within the pad list. It stays an open item.
-     - ``make check-chip-floorplan`` (die 2,800 um square); open as
+     - None within the pad list. The die is the smallest that the rules
+       allow, and it stays an open item.
+     - ``make check-chip-floorplan`` (die 2,792.6 um square); open as
        ``ecd_chip:goals:die_area_um2`` in ``signoff/pending``
 
 Second review
