@@ -88,7 +88,7 @@ Partition abstract
 
 The partition is W wide and 1.1 W tall, so that two of them and the 30 um
 channel fit the height of the chip core. The abstract of this build is
-885.60 x 974.16 um. ``ecd_part.lef`` is the reference for the size of any
+911.04 x 1,002.145 um. ``ecd_part.lef`` is the reference for the size of any
 other build.
 
 .. list-table::
@@ -126,22 +126,24 @@ abstract.
      - y (um)
    * - Samples
      - ``smp_valid``, ``smp_channel[2:0]``, ``smp_data[13:0]``, ``smp_gap``,
-       ``pwm_phase[9:0]``
-     - 195.62 to 289.90
+       ``pwm_phase[9:0]``, ``period_valid``, ``period_zero``,
+       ``period_last``, ``period_late``, ``ref_valid``, ``ref_zero``,
+       ``ref_last``, ``ref_late``
+     - 197.30 to 318.46
    * - Control
      - ``part_id[1:0]``, ``rst_n``, ``core_clk``, ``test_mode``, ``scan_en``,
        ``scan_in[1:0]``, ``scan_out[1:0]``
-     - 306.50 to 336.94
+     - 335.06 to 365.50
    * - Configuration
      - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``,
        ``cfg_ready``, ``cfg_rdata[31:0]``, ``cfg_error``
-     - 353.54 to 619.18
+     - 382.10 to 647.74
    * - BIST
      - ``bist_start``, ``bist_done``, ``bist_fail[2:0]``
-     - 635.78 to 649.42
+     - 664.34 to 677.98
    * - Results
      - ``res_valid``, ``res_channel[2:0]``, ``res_data[23:0]``, ``res_good``
-     - 666.02 to 760.30
+     - 694.58 to 788.86
 
 The supply pins are TopMetal1 straps, 4 um wide, that run north to south
 over the whole height at a pitch of 75.6 um. Join them from the top's
@@ -157,11 +159,11 @@ TopMetal2 straps with vias only.
    * - ``VDD``
      - TopMetal1
      - 11
-     - 59.16 to 815.16
+     - 79.16 to 835.16
    * - ``VSS``
      - TopMetal1
      - 12
-     - 21.36 to 852.96
+     - 41.36 to 872.96
 
 Partition timing
 ----------------
@@ -209,11 +211,18 @@ limit of 8.
 enabled while that partition has work. The chip's clock tree balances the
 partitions' clock pins by the insertion delay that the timing models give.
 ``part_id`` is tied at the top and sets the partition's default window end.
+The ``period_*`` outputs and ``ref_*`` inputs carry the common period
+reference. Give each partition's ``ref_*`` inputs the ``period_*`` outputs
+of the lowest-numbered other partition that is eligible, registered at the
+boundary and once more after the choice, as the specification's Period
+reference section describes. A partition's decision is timed to exactly
+these two registers, so a different number of registers moves its rounding
+point, and window ends can then line up.
 
 Chip pads
 ---------
 
-The die of this build is 2,800 um square with 98 pads, whose cells are
+The die of this build is 2,792.6 um square with 98 pads, whose cells are
 80 um wide.
 Each row runs from its lower corner, west to east on the north and south
 sides and south to north on the east and west sides. The list below follows
