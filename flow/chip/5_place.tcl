@@ -11,13 +11,26 @@ set_routing_layers -signal Metal1-Metal5
 global_placement -timing_driven -density 0.80
 
 # Repair slew, load and fanout
-# Case analysis holds the mode pins' nets constant, and the timer then skips
-# their slew, so they are repaired with it lifted. One inverter drove the
-# partitions' scan_en across the core at 2.8 ns.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Drive the partitions' mode pins strongly
+# Case analysis holds these nets constant in every mode, so repair never
+# sizes their drivers, and one inverter drove the four partitions' scan_en
+# across the core at 2.9 ns against their limit of 2.5 ns.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ecd_part"} continue
+  foreach pin {scan_en test_mode} {
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[regexp {^sg13g2_(inv|buf)_(\d+)$} [[$cell getMaster] getName] -> kind drive] && $drive < 8} {
+      $cell swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+      puts "place: [$cell getName] drives [$inst getName]/$pin as sg13g2_${kind}_8"
+    }
+  }
+}
 detailed_placement
 
 # Repair setup at the slow corner
