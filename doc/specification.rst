@@ -871,9 +871,9 @@ rows keep the same 10 um from the partitions.
 The top's rows lie in the spine and in the two strips, and are cut about the
 spine's middle to hold the top's estimated routed cells at 64%. The estimate
 adds to the synthesized logic its scan flops, the scan-enable tree, hold
-cells at the SRAM inputs, a clock tree of fanout 8 and 7.6% of the logic for
-repair, which is what repair, antenna diodes and hold buffers took in an
-earlier routed top on this floorplan.
+cells at the SRAM inputs, a clock tree of fanout 8 and 14% of the logic for
+repair, which is what repair, antenna diodes, hold buffers and the ECO took
+in an earlier routed top on this floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -883,19 +883,19 @@ earlier routed top on this floorplan.
      - Top
    * - Logic as synthesized
      - 341,165 um2
-     - 340,234 um2
+     - 343,059 um2
    * - Cells, floorplan estimate
      - 427,350 um2
-     - 441,684 um2
+     - 467,701 um2
    * - Rows at the target
      - 679,614 um2 (62%)
-     - 690,187 um2 (64%)
-   * - Routed cells
-     - 421,057 um2
-     - 448,959 um2
+     - 730,858 um2 (64%)
+   * - Routed cells (release, commit aad8308)
+     - 427,516 um2
+     - 463,530 um2
    * - Routed utilization
-     - 62.0%
-     - 65.0%
+     - 62.9%
+     - 63.4%
 
 The requirements estimate 26,000 cells for the partition and 18,000 for the
 top. The partition holds about 23,000 cells as synthesized and 26,000 as

@@ -188,3 +188,73 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - 0
      - 463,184 (top)
      - :doc:`floorplan-2`
+   * - part-signoff-4
+     - partition
+     - release, full sign-off of commit aad8308, SIGNOFF PASS
+     - +0.270
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 427,516
+     - :doc:`part-signoff-4`
+   * - chip-signoff-4
+     - chip
+     - release, full sign-off of commit aad8308, SIGNOFF OPEN on the die area
+     - +0.028
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 463,530
+     - :doc:`chip-signoff-4`
+   * - flat-timing-2
+     - both, flat
+     - every mode at three corners, flow and sign-off extraction
+     - +0.028
+     - 0
+     - +0.088
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`flat-timing-2`
+   * - idle-power-2
+     - both
+     - idle and peak power on the chip's workload, 6.84% and 6.88%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`idle-power-2`
+   * - power-grid-1
+     - both
+     - static drop and current density at 1.25 times peak
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power-grid-1`
+   * - netlist-sims-1
+     - both
+     - scan shift with and without delays, BIST, on the release netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`netlist-sims-1`
+   * - latency-2
+     - chip
+     - latency cases after resets, enables and dropped frames, 27 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`latency-2`
