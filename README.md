@@ -29,8 +29,8 @@ chip-signoff-4): 29 checks passed, and only its outline goal fails, a die
 of 7.80 mm2 against under 7 mm2, which stands in `signoff/pending` with its
 cause. The design is therefore not signed off as a whole. The north side
 must hold 27 pads, and the kit's seal-ring and pad rules then give a die of
-at least 2,792.6 um square; under 7 mm2 allows 25 pads a side (the
-specification's Die and floorplan section derives it).
+at least 2,792.6 um square, while a die under 7 mm2 holds 25 pads a side
+(the specification's Die and floorplan section derives it).
 
 | Target | Limit | Partition | Chip | State |
 | --- | --- | --- | --- | --- |
@@ -111,7 +111,8 @@ stages are the next paths (about 5.8 ns of logic each at the slow corner).
 | [doc/specification.rst](doc/specification.rst) | data flow, arithmetic, clocking, floorplan, budgets |
 | [doc/interface.rst](doc/interface.rst) | pins, partition ports, registers, outcomes of colliding requests |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and tests |
-| [doc/integration.rst](doc/integration.rst) | what the chip top gives each partition |
+| [doc/integration.rst](doc/integration.rst) | the hand-off views, the partition's abstract, pins and budgets, the pads, scan and BIST |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0: its commit, runs, signed-off levels and open items |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, with versions |
 
