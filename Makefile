@@ -116,17 +116,20 @@ handoff: $(HANDOFF)/MANIFEST
 
 # Both levels to GDS, then the full sign-off of each and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run
+# SIGNOFF_JOBS sets the sign-off command's jobs apart from the flow's threads,
+# which the layouts depend on.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: handoff
-	signoff run signoff/ecd_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/ecd_chip.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ecd_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ecd_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	mkdir -p $(HANDOFF)/reports
 	for level in ecd_part ecd_chip; do \
 	  cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json && \
 	  mkdir -p $(HANDOFF)/reports/$$level.ir && cp build/signoff/$$level/ir/*.csv $(HANDOFF)/reports/$$level.ir/ || exit 1; \
 	done
 	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck \
-	  check-tm2-spacing check-current-density report-ir check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed 2>&1 \
+	  check-tm2-spacing check-current-density report-ir check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram 2>&1 \
 	  | tee $(HANDOFF)/reports/own_checks.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) check-flat-timing FLAT_TIMING_EXTRACTION=signoff FLAT_TIMING=build/flat_timing_signoff 2>&1 \
 	  | tee $(HANDOFF)/reports/flat_timing_signoff.log; test $${PIPESTATUS[0]} -eq 0

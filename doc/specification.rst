@@ -555,6 +555,18 @@ enable.
 In ``test_mode`` every domain takes ``core_clk`` through a test clock mux,
 every clock gate is forced on, and every reset synchronizer is bypassed.
 
+The weight SRAM is clocked ahead of its read registers. Its read path gets
+6.4 ns less 5.15 ns of clock-to-output, 0.2 ns of uncertainty and the read
+register's setup time of about 0.33 ns, which leaves about 0.7 ns for the wire
+and no room for skew against it. Its address, data and enable inputs arrive
+with over 2 ns to spare. After the tree is built, the SRAM's two clock pins
+are moved up the transform's clock branch to the first net that leads the
+earliest read register by at least 0.3 ns at the slow corner (two buffer
+stages on the present layout). The read path gains that lead, the input paths
+give it up, and input hold gains it. The transform's product and sum
+registers keep their own clocks, so the change takes nothing from the
+multiply and sum stages.
+
 Clock-domain crossings
 ----------------------
 

@@ -23,3 +23,20 @@ check-slack:
 # See each check fail on its bad inputs
 check-flow-cases:
 	PNR_RUN='$(PNR_RUN)' bash tests/cases/flow_checks.sh
+
+# Read the weight SRAM's clock against its read registers, and the slack
+# around it, in every mode at both corners, one session each
+WEIGHT_BUILD ?= $(CHIP_BUILD)
+WEIGHT_PART_BUILD ?= $(PART_BUILD)
+.PHONY: report-weight-sram
+report-weight-sram:
+	set -o pipefail; for mode in func bist shift; do for corner in slow fast; do \
+	  CHIP_RESULTS=$(WEIGHT_BUILD)/weight_sram CHIP_SDC=$(CHIP_SDC) CHIP_SHIFT_SDC=$(CHIP_SHIFT_SDC) \
+	    PART_LEF=$(WEIGHT_PART_BUILD)/ecd_part.lef PART_LIB=$(WEIGHT_PART_BUILD)/ecd_part_slow.lib \
+	    PART_FAST_LIB=$(WEIGHT_PART_BUILD)/ecd_part_fast.lib WEIGHT_DB=$(WEIGHT_BUILD)/6_final.odb \
+	    WEIGHT_SPEF=$(WEIGHT_BUILD)/6_final.spef WEIGHT_CORNER=$$corner WEIGHT_MODE=$$mode \
+	    WEIGHT_SDC=sdc/ecd_chip_$$mode.sdc $(PNR_RUN) scripts/weight_sram_clock.tcl \
+	    > $(WEIGHT_BUILD)/weight_sram_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(WEIGHT_BUILD)/weight_sram_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^weight_sram:' $(WEIGHT_BUILD)/weight_sram_$${mode}_$$corner.log || exit 1; \
+	done; done

@@ -310,6 +310,13 @@ proc path_text {worst} {
   expr {$worst eq "" ? "-" : "[lindex $worst 1] -> [lindex $worst 2]"}
 }
 
+# Hold setup at the slow corner to the margin that the chip keeps
+# The sign-off extraction has read up to 0.05 ns either side of the flow's,
+# so the margin is taken from the specification's timing section, not from
+# zero.
+set setup_margin [expr {$flat_corner eq "slow" ? [setting FLAT_SETUP_MARGIN 0.1] : 0.0}]
+note [format "setup margin %.3f ns" $setup_margin]
+
 # Time each mode for setup and hold
 set rows {}
 set crossings {}
@@ -337,6 +344,13 @@ foreach mode $modes {
     lappend rows [list $mode $check $slack $total [llength $failing] $from $to]
     note [format "%-5s %-5s WNS %+.3f ns TNS %.3f ns, %d failing, from %s to %s" \
       $mode $check $slack $total [llength $failing] $from $to]
+
+    # Hold setup to its margin
+    if {$check eq "setup" && $slack >= 0.0 && $slack < $setup_margin} {
+      fault "$mode setup slack [format %+.3f $slack] ns is under the margin of [format %.3f $setup_margin] ns, at $to"
+      report_checks -path_delay max -scene $mode -slack_max $setup_margin -group_path_count 5 \
+        -fields {slew cap input_pins fanout} -digits 3
+    }
 
     # Hold a negative slack to the pending row, or print its paths
     if {$slack < 0.0} {

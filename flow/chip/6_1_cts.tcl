@@ -23,6 +23,60 @@ chip_report_slack "clock tree" $chip_scenes
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 
+# Clock the weight SRAM ahead of its read registers
+# The macro's clock to output takes 5.15 ns of the 6.4 ns period at the slow
+# corner, while its address, data and enable paths keep over 2 ns. Its clock
+# pins move up the tree until they lead the earliest read register by
+# chip_weight_clock_lead, which the read path gains and the inputs give up.
+set weight_macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_64x64*" *]
+set weight_clock_pins [get_pins [list [get_full_name $weight_macro]/A_CLK [get_full_name $weight_macro]/A_BIST_CLK]]
+set read_clock_pins [get_pins -of_objects [get_cells u_core.u_transform.u_weight_sram.rdata*] -filter "is_register_clock == 1"]
+if {[llength $weight_macro] != 1 || [llength $weight_clock_pins] != 2 || [llength $read_clock_pins] != 64} {
+  error "weight SRAM: found [llength $weight_macro] macros, [llength $weight_clock_pins] clock pins, [llength $read_clock_pins] read registers"
+}
+set read_arrival ""
+foreach pin $read_clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$read_arrival eq "" || $arrival < $read_arrival} {
+    set read_arrival $arrival
+  }
+}
+set leaf_net [get_nets -of_objects [lindex $weight_clock_pins 0]]
+set net $leaf_net
+while 1 {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_arrival [get_property $driver arrival_max_rise]
+  if {$read_arrival - $driver_arrival >= $chip_weight_clock_lead} break
+  set driver_cell [get_cells -of_objects $driver]
+  if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+    error "weight SRAM: no tree net leads the read registers by $chip_weight_clock_lead ns"
+  }
+  set net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+}
+set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+if {$loads + 2 > $chip_clock_fanout} {
+  error "weight SRAM: [get_full_name $net] already drives $loads pins"
+}
+puts [format "weight SRAM: read registers from %.3f ns, macro clock %.3f ns on [get_full_name $leaf_net], moved to [get_full_name $net] at %.3f ns" \
+  $read_arrival [get_property [lindex $weight_clock_pins 0] arrival_max_rise] $driver_arrival]
+foreach pin $weight_clock_pins {
+  disconnect_pin $leaf_net $pin
+  connect_pin $net $pin
+}
+
+# Remove the tree buffers that no longer drive anything
+set net $leaf_net
+while {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+  set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set upstream [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+  puts "weight SRAM: removing [get_full_name $driver_cell]"
+  delete_instance $driver_cell
+  delete_net $net
+  set net $upstream
+}
+estimate_parasitics -placement
+puts [format "weight SRAM: macro clock now %.3f ns" [get_property [lindex $weight_clock_pins 0] arrival_max_rise]]
+
 # Repair setup in both modes at both corners
 repair_timing -setup -setup_margin $chip_setup_margin
 detailed_placement

@@ -34,6 +34,9 @@ foreach mode [dict keys $chip_modes] {
 set chip_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set chip_clock_fanout 8
 set chip_clock_max_skew 0.1
+# The weight SRAM's clock pins lead its read registers by at least this much
+# at the slow corner.
+set chip_weight_clock_lead 0.3
 set chip_dont_use {
   sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
   sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
@@ -46,7 +49,9 @@ set chip_setup_margin 0.0
 set chip_hold_margin 0.1
 
 # The ECO on the routed layout repairs the extracted wires to these margins.
-set chip_eco_setup_margin 0.1
+# Sign-off's extraction has read up to 0.05 ns either side of the flow's, so
+# setup is repaired to 0.05 ns above the chip's margin of 0.1 ns.
+set chip_eco_setup_margin 0.15
 set chip_eco_hold_margin 0.05
 set chip_eco_rounds 1
 

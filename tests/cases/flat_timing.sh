@@ -83,5 +83,9 @@ printf 'flat_timing -0.1 the core clock forced to 5.0 ns\n' > "$out/pending_shor
 expect short_period_short fail "^FAIL: flat slow: func setup slack .*pending flat_timing: -0.1 ns" \
   FLAT_SDC="$out/sdc_short" FLAT_PENDING="$out/pending_short"
 
+# Ask for a setup margin that no layout keeps
+expect margin_unmet fail "^FAIL: flat slow: func setup slack \+[0-9.]+ ns is under the margin of 3.000 ns" \
+  FLAT_SETUP_MARGIN=3.0
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
