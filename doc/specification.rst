@@ -972,7 +972,148 @@ its supply pins, joined from the top's TopMetal2. TopMetal2 lines wider than
 5 um keep 5 um apart where they run side by side for over 50 um.
 
 The drop budget is 2% at 1.25 times peak power, which is 1.6% at peak. The top
-takes 1.0% and the partition 0.6%, since their drops add.
+takes 1.0% and the partition 0.6%, since their drops add. The supply current
+in the ring, the straps and the vias must stay under 70% of the technology
+LEF's DC limit at 1.25 times peak power.
+
+Drop over corners
+~~~~~~~~~~~~~~~~~
+
+Static drop is the supply current times the resistance of the grid, and both
+change from corner to corner. You should therefore bound every corner with
+one analysis, which takes the highest current in the most resistive metal,
+although no corner has both.
+
+The current of a corner is its peak workload power over its supply. The
+figures below come from the routed layouts of release 1.0 with the
+workload's activity and each corner's parasitics. Pads are left out, and the
+chip counts each partition at its own level's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply (V)
+     - Temperature (C)
+     - Partition (mW)
+     - Top (mW)
+     - Chip (mW)
+     - Chip current (mA)
+     - Current per volt (mA/V)
+     - Metal resistance
+   * - Slow
+     - 1.08
+     - 125
+     - 22.02
+     - 9.27
+     - 97.37
+     - 90.16
+     - 83.5
+     - 1.353
+   * - Typical
+     - 1.20
+     - 25
+     - 26.54
+     - 11.43
+     - 117.57
+     - 97.98
+     - 81.6
+     - 1.000
+   * - Fast
+     - 1.32
+     - -40
+     - 32.23
+     - 13.75
+     - 142.69
+     - 108.10
+     - 81.9
+     - 0.771
+
+The fast corner draws the most current, 10% more than the typical corner.
+Every instance draws its largest current there, except cells that barely
+switch in the workload, whose leakage is highest at 125 C. Their excess at
+another corner adds up to 2.3 uA in a partition and 4.0 uA in the top.
+
+The flow and sign-off take one set of resistances at every corner. The kit's
+extraction rules are nominal, sign-off's RC corners scale only capacitance,
+and its drop analysis takes the technology LEF's resistances. The metal's
+resistance still follows its temperature. The kit's parasitic resistor model
+gives aluminium a first-order coefficient of 3.53e-3 per K, so a resistance
+at temperature T is R (1 + 3.53e-3 (T - 25 C)), where R is the LEF's value,
+taken at 25 C. That is 1.353 times R at 125 C and 0.771 times R at -40 C,
+for wires and vias alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit nominal
+     - LEF, 25 C
+     - 125 C
+     - -40 C
+   * - Metal1 (ohm/sq)
+     - 0.111
+     - 0.135
+     - 0.183
+     - 0.104
+   * - Metal2 to Metal5 (ohm/sq)
+     - 0.089
+     - 0.103
+     - 0.139
+     - 0.079
+   * - TopMetal1 (ohm/sq)
+     - 0.018
+     - 0.021
+     - 0.028
+     - 0.016
+   * - TopMetal2 (ohm/sq)
+     - 0.011
+     - 0.0145
+     - 0.0196
+     - 0.0112
+   * - Via1 to Via4 (ohm/cut)
+     - 9
+     - 20
+     - 27.1
+     - 15.4
+   * - TopVia1 (ohm/cut)
+     - 2.2
+     - 4.0
+     - 5.41
+     - 3.08
+   * - TopVia2 (ohm/cut)
+     - 1.1
+     - 2.2
+     - 2.98
+     - 1.70
+
+The LEF's sheet resistances equal the kit's maximum extraction values from
+Metal1 to TopMetal1, and its vias are about twice the kit's nominal values.
+TopMetal2 lies 5% under the kit's maximum of 0.0152 ohm/sq, and that maximum
+would raise the top's drop by 1.1%.
+
+Drop is linear in every current and, with all resistances scaled alike, in
+the resistance. The bounding case is therefore the fast corner's currents
+(the partitions at 32.23 mW each) in the metal at 125 C. Its drop in mV is at
+least that of every corner at every point of the grid, but for those few
+microamperes. It is 1.20 times the slow corner's and 1.49 times the typical
+corner's.
+
+Judge each corner in percent of its own supply, and the bound in percent of
+the fast corner's 1.32 V, whose current it carries. The slow corner draws the
+most current per volt of supply, so its own drop in percent is the highest of
+the real corners and lies just above the bound's (for the top's VDD at 1.25
+times peak, 1.208% against 1.187%). Both are judged. In percent of 1.08 V,
+a combination of the fast corner's current with the slow corner's supply,
+the bound gives 1.451% for the top's VDD, over the top's share of 1.25%,
+while both levels together stay at 1.714% of the 2% limit.
+
+Current density does not depend on the metal's temperature, because one
+factor on every resistance leaves the currents where they are. The fast
+corner's currents at 1.25 times peak therefore bound the current density of
+every corner, held against the LEF's DC limits as given. ``make
+report-ir-worst`` runs every corner and the bounding case on both levels'
+sign-off runs.
 
 Test
 ----

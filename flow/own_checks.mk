@@ -14,8 +14,10 @@ DENSITY_CHIP_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(SRAM_
 IR_PART_RUN ?= $(DENSITY_PART_RUN)
 IR_CHIP_RUN ?= $(DENSITY_CHIP_RUN)
 IR_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef build/part/ecd_part.lef
+IR_WORST ?= $(OWN_CHECKS)/ir_worst
+IR_WORST_PART_VIEWS ?= build/part
 
-.PHONY: check-tm2-spacing check-current-density report-ir ir-images check-own-cases
+.PHONY: check-tm2-spacing check-current-density report-ir ir-images report-ir-worst check-own-cases
 
 # Hold wide TopMetal2 lines 5 um apart on both levels
 # The partition has no TopMetal2, so an empty layer passes there.
@@ -61,7 +63,40 @@ ir-images: report-ir
 	cp $(OWN_CHECKS)/ecd_part_ir.png doc/images/ecd_part_ir.png
 	cp $(OWN_CHECKS)/ecd_chip_ir.png doc/images/ecd_chip_ir.png
 
+# Bound the drop and current density of every corner at 1.25 times peak power
+# Each corner is analysed with its own current and metal, and the bound takes
+# the corner with the highest supply current in the metal of the hottest
+# corner. Each case's drop is judged in percent of the supply of the corner
+# whose current it carries.
+IR_WORST_CASES ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C bound
+report-ir-worst:
+	@mkdir -p $(IR_WORST)
+	python3 scripts/ir_worst.py --part-run $(IR_PART_RUN) --chip-run $(IR_CHIP_RUN) --part-views $(IR_WORST_PART_VIEWS) \
+	  --out $(IR_WORST) --threads $(THREADS) --openroad $(OPENROAD) \
+	  2>&1 | tee $(IR_WORST)/ir_worst.log; test $${PIPESTATUS[0]} -eq 0
+	status=0; \
+	for case in $(IR_WORST_CASES); do \
+	  python3 scripts/ir_report.py --level $(IR_WORST)/$$case/ecd_part signoff/ecd_part.limits.toml \
+	    --level $(IR_WORST)/$$case/ecd_chip signoff/ecd_chip.limits.toml $(addprefix --macro-lef ,$(IR_LEFS)) \
+	    2>&1 | tee $(IR_WORST)/ir_report_$$case.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	python3 scripts/check_current_density.py $(IR_WORST)/bound/ecd_part $(addprefix --macro-lef ,$(DENSITY_PART_LEFS)) \
+	  2>&1 | tee $(IR_WORST)/current_density_part.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/check_current_density.py $(IR_WORST)/bound/ecd_chip --pad-reach $(DENSITY_PAD_REACH) \
+	  $(addprefix --macro-lef ,$(DENSITY_CHIP_LEFS)) 2>&1 | tee $(IR_WORST)/current_density_chip.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/ir_image.py $(IR_WORST)/bound/ecd_part $(IR_WORST)/ecd_part_ir.png --bins 110 \
+	  2>&1 | tee $(IR_WORST)/ir_image_part.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/ir_image.py $(IR_WORST)/bound/ecd_chip $(IR_WORST)/ecd_chip_ir.png --block ecd_part \
+	  $(addprefix --macro-lef ,$(IR_LEFS)) 2>&1 | tee $(IR_WORST)/ir_image_chip.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
+
 # See the checks fail on their bad inputs
 check-own-cases:
 	KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' DENSITY_PART_RUN='$(DENSITY_PART_RUN)' DENSITY_CHIP_RUN='$(DENSITY_CHIP_RUN)' \
-	  IR_LEFS='$(IR_LEFS)' bash tests/cases/own_checks.sh
+	  IR_LEFS='$(IR_LEFS)' IR_WORST_PART_VIEWS='$(IR_WORST_PART_VIEWS)' OPENROAD='$(OPENROAD)' THREADS='$(THREADS)' \
+	  bash tests/cases/own_checks.sh

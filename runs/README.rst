@@ -258,3 +258,23 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`latency-2`
+   * - chip-timing-3
+     - chip
+     - detailed route, weight SRAM clocked 0.36 ns ahead of its read registers, sign-off slack
+     - +0.237 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 0
+     - 0
+     - 470,017
+     - :doc:`chip-timing-3`
+   * - power-grid-2
+     - both
+     - static drop and current density at 1.25 times peak at every corner and a bound
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power-grid-2`

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -52,10 +53,10 @@ class Grid:
 
 
 def read_tech_lef(path):
-    """Read layer order, DC limits and fixed vias from the technology LEF."""
+    """Read layer order, DC limits, fixed vias and resistances from the technology LEF."""
     if not os.path.isfile(path):
         raise CheckError(f"technology LEF {path} is missing")
-    layers, kinds, limits, vias = [], {}, {}, {}
+    layers, kinds, limits, vias, ohms = [], {}, {}, {}, {}
     block = via_layer = None
     for raw in open(path):
         line = raw.split("#")[0].strip()
@@ -83,6 +84,9 @@ def read_tech_lef(path):
             if len(words) != 3 or words[1].upper() != "AVERAGE":
                 raise CheckError(f"{name}: DCCURRENTDENSITY in a form this check does not read: {line}")
             limits[name] = float(words[2])
+        # Take ohms per square of a routing layer and ohms per cut of a cut layer
+        elif kind == "LAYER" and keyword == "RESISTANCE":
+            ohms[name] = float(words[-1])
         elif kind == "VIA" and keyword == "LAYER":
             via_layer = words[1]
         elif kind == "VIA" and keyword == "RECT" and via_layer:
@@ -99,7 +103,7 @@ def read_tech_lef(path):
         above = [other for other in layers[index + 1:] if kinds.get(other) == "ROUTING"]
         if below and above:
             cut_between[(below[-1], above[0])] = name
-    return layers, kinds, limits, vias, cut_between
+    return layers, kinds, limits, vias, cut_between, ohms
 
 
 def union(first, second):
@@ -597,6 +601,16 @@ def main():
                 print(f"  {layer:<10} {limits[layer]:g} {unit}")
         if args.limit_scale != 1.0:
             print(f"  every limit scaled by {args.limit_scale:g}")
+        analysis_file = os.path.join(args.run, "analysis.json")
+        origin = "sign-off"
+        if os.path.isfile(analysis_file):
+            origin = "analysed"
+            try:
+                analysis = json.load(open(analysis_file))
+                print(f"currents of the own analysis '{analysis['case']}': {analysis['current_corner']} at "
+                      f"{float(analysis['supply_v']):g} V", flush=True)
+            except (KeyError, TypeError, ValueError, json.JSONDecodeError) as error:
+                raise CheckError(f"{analysis_file} cannot be read ({error})")
         def_file = args.def_file or os.path.join(args.run, "layout", "final.def")
         if not os.path.isfile(def_file):
             raise CheckError(f"layout {def_file} is missing")
@@ -653,7 +667,7 @@ def main():
     # Report the worst item per layer
     order = {layer: index for index, layer in enumerate(layers)}
     print()
-    print(f"Worst per layer, at {SCALE:g} x the sign-off currents, against {BUDGET:.0%} of the DC limit")
+    print(f"Worst per layer, at {SCALE:g} x the {origin} currents, against {BUDGET:.0%} of the DC limit")
     print(f"{'net':<4} {'layer':<10} {'items':>7} {'width um / cuts':>16} {'mA':>9} {'density':>10} "
           f"{'limit':>7} {'ratio':>7}  place")
     over = []
@@ -686,7 +700,7 @@ def main():
 
     # Report the worst item per structure and layer against the budget
     print()
-    print(f"Worst per structure and layer, at {SCALE:g} x the sign-off currents, as a share of {BUDGET:.0%} "
+    print(f"Worst per structure and layer, at {SCALE:g} x the {origin} currents, as a share of {BUDGET:.0%} "
           f"of the DC limit, worst first")
     groups = defaultdict(list)
     for net in NETS:

@@ -90,8 +90,29 @@ def read_voltages(path, net, supply):
     return points
 
 
+def read_analysis(run):
+    """Read an own analysis folder, laid out as a sign-off run, by its analysis.json."""
+    path = os.path.join(run, "analysis.json")
+    try:
+        analysis = json.load(open(path))
+        name = analysis["name"]
+        power_mw, pad_mw = float(analysis["power_mw"]), float(analysis["pad_mw"])
+        text = (f"own analysis '{analysis['case']}': the currents of {analysis['current_corner']} at "
+                f"{float(analysis['supply_v']):g} V, the metal of {analysis['metal_corner']} "
+                f"(resistance x {float(analysis['resistance_scale']):.3f})")
+        float(analysis["judge_v"])
+        dict(analysis["block_power_w"])
+    except (KeyError, TypeError, ValueError, json.JSONDecodeError) as error:
+        raise ReportError(f"{path} has no name, case, corners, supply, resistance, judged supply, power or "
+                          f"block power ({error})")
+    report = {"checks": {"ir": {"notes": [text]}, "power": {"notes": []}}, "analysis": analysis}
+    return name, report, power_mw, pad_mw
+
+
 def read_run(run):
     path = os.path.join(run, "report.json")
+    if not os.path.isfile(path) and os.path.isfile(os.path.join(run, "analysis.json")):
+        return read_analysis(run)
     if not os.path.isfile(path):
         raise ReportError(f"{path} is missing, so {run} is no sign-off run")
     try:
@@ -158,8 +179,13 @@ def block_instances(level, block_name, block_size):
     return outlines
 
 
-def block_powers(script, names):
+def block_powers(script, names, analysis=None):
     """Find the watts the top's analysis gives each block instance."""
+    if analysis is not None:
+        missing = [name for name in names if name not in analysis["block_power_w"]]
+        if missing:
+            raise ReportError(f"the analysis gives {', '.join(missing)} no power")
+        return {name: float(analysis["block_power_w"][name]) for name in names}
     if not os.path.isfile(script):
         raise ReportError(f"{script} is missing")
     text = open(script).read()
@@ -192,12 +218,13 @@ def share_limit(path):
         raise ReportError(f"{path} has no [limits] ir_drop_pct ({error})")
 
 
-def analyse(run, limits_file, macro_lefs, scale):
+def analyse(run, limits_file, macro_lefs, scale, judge_volts=None):
     """Read one level's sign-off IR outputs and give its worst drop per net."""
     name, report, power_mw, pad_mw = read_run(run)
     print(f"ir: {name} from {run}", flush=True)
+    kind = "own" if "analysis" in report else "sign-off"
     for note in report["checks"]["ir"].get("notes", []):
-        print(f"ir:   sign-off ir note: {note}")
+        print(f"ir:   {kind} ir note: {note}")
     level = read_layout(run, macro_lefs)
     level.update({"name": name, "run": run, "report": report, "share": share_limit(limits_file),
                   "power_mw": power_mw, "pad_mw": pad_mw, "nets": {}})
@@ -211,6 +238,11 @@ def analyse(run, limits_file, macro_lefs, scale):
     supply = logs["VDD"]["Supply voltage"]
     if supply <= 0:
         raise ReportError(f"{run}/ir/VDD.log gives a supply of {supply} V")
+    if judge_volts is None:
+        judge_volts = float(report["analysis"]["judge_v"]) if "analysis" in report else supply
+    if judge_volts <= 0:
+        raise ReportError(f"drops cannot be judged against {judge_volts} V")
+    level["judge_volts"] = judge_volts
     for net in NETS:
         log = logs[net]
         points = read_voltages(os.path.join(run, "ir", f"{net}.voltage.csv"), net, supply)
@@ -229,7 +261,7 @@ def analyse(run, limits_file, macro_lefs, scale):
         distance, feed = nearest_feed(level["feeds"][net], worst[2:4])
         level["nets"][net] = {"supply": supply, "points": points, "worst": worst, "analysed_mw": analysed_mw,
                               "peak_mw": peak_mw, "factor": factor, "feed": feed, "distance": distance,
-                              "drop_pct": 100.0 * worst[4] / supply}
+                              "drop_pct": 100.0 * worst[4] / judge_volts, "own_pct": 100.0 * worst[4] / supply}
         basis = "the analysis ran at peak" if at_peak else "the analysis did not run at peak"
         print(f"ir:   {net}: {len(points)} terminals, {analysed_mw:.2f} mW in the solver log against a peak of "
               f"{peak_mw:.2f} mW without pads, so {basis} and drops scale by {factor:.4f}", flush=True)
@@ -245,12 +277,18 @@ def main():
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--scale", type=float, default=1.25, help="margin power over peak power")
     parser.add_argument("--budget", type=float, default=2.0, help="drop budget of both levels, in percent")
+    parser.add_argument("--judge-volts", type=float,
+                        help="judge drops in percent of this supply (default: the analysis's, else the solver's)")
     args = parser.parse_args()
 
     try:
         if len(args.level) != 2:
             raise ReportError("give exactly two levels, the block and then the top")
-        block, top = (analyse(run, limits, args.macro_lef, args.scale) for run, limits in args.level)
+        block, top = (analyse(run, limits, args.macro_lef, args.scale, args.judge_volts)
+                      for run, limits in args.level)
+        if block["judge_volts"] != top["judge_volts"]:
+            raise ReportError(f"the levels are judged against {block['judge_volts']:g} V and "
+                              f"{top['judge_volts']:g} V")
         if abs((block["share"] + top["share"]) * args.scale - args.budget) > 1e-6:
             raise ReportError(f"the shares {block['share']}% and {top['share']}% at peak do not make "
                               f"{args.budget}% at {args.scale:g} x peak")
@@ -262,7 +300,8 @@ def main():
         instances = block_instances(top, block["name"], block_size)
         if not instances:
             raise ReportError(f"{top['def']} places no {block['name']}")
-        powers = block_powers(os.path.join(top["run"], "ir", "VDD.tcl"), [entry[0] for entry in instances])
+        powers = block_powers(os.path.join(top["run"], "ir", "VDD.tcl"), [entry[0] for entry in instances],
+                              top["report"].get("analysis"))
         inside = rows_inside(os.path.join(top["run"], "ir", "VDD.current.csv"), instances)
         layer_order = layout.read_tech_lef(args.lef)[0]
         pin_layers = {layer for layer, _ in top["macros"][block["name"]]["pins"].get("VDD", [])}
@@ -296,8 +335,15 @@ def main():
 
     # Report each level's worst drop and where it lies
     print()
-    print(f"Static IR drop at {args.scale:g} x peak power, scaled linearly from the sign-off analysis")
+    kind = "own" if "analysis" in top["report"] else "sign-off"
+    print(f"Static IR drop at {args.scale:g} x peak power, scaled linearly from the {kind} analysis")
     print(f"Each level's limit is its share at peak ({block['share']:g}% and {top['share']:g}%) times {args.scale:g}.")
+    judged = top["judge_volts"]
+    own_supply = {level["nets"][net]["supply"] for level in (block, top) for net in NETS}
+    if own_supply != {judged}:
+        supplies = " and ".join(f"{volts:g} V" for volts in sorted(own_supply))
+        print(f"Drops are judged in percent of {judged:g} V; the solver's supply is {supplies}, and the last "
+              f"column gives each drop in percent of it.")
     print(f"{'level':<9} {'net':<4} {'analysed mW':>11} {'drop mV':>8} {'drop %':>7} {'at margin %':>11} "
           f"{'limit %':>7}  worst terminal, nearest feed of the rail")
     failures = []
@@ -310,9 +356,11 @@ def main():
             feed = entry["feed"]
             where = f"{feed['name']} ({feed['side']})" if feed["name"] != "pin" else f"a {feed['layer']} pin"
             instance, _, x, y, _ = entry["worst"]
+            own = (f", {entry['own_pct'] * entry['factor']:.3f}% of {entry['supply']:g} V at margin"
+                   if own_supply != {judged} else "")
             print(f"{level['name']:<9} {net:<4} {entry['analysed_mw']:>11.2f} {entry['worst'][4] * 1000:>8.3f} "
                   f"{entry['drop_pct']:>7.3f} {margin_pct:>11.3f} {limit:>7.3f}  {instance} ({x:.1f}, {y:.1f}), "
-                  f"{entry['distance']:.0f} um from {where}")
+                  f"{entry['distance']:.0f} um from {where}{own}")
             if margin_pct > limit:
                 failures.append(f"{level['name']} {net} drops {margin_pct:.3f}% at {args.scale:g} x peak, "
                                 f"over its {limit:.3f}%")

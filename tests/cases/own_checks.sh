@@ -9,6 +9,7 @@ python=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
 part_run=${DENSITY_PART_RUN:-build/signoff/ecd_part}
 chip_run=${DENSITY_CHIP_RUN:-build/signoff/ecd_chip}
 ir_lefs=${IR_LEFS:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef build/part/ecd_part.lef}
+part_views=${IR_WORST_PART_VIEWS:-build/part}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -162,6 +163,75 @@ expect ir_log_mismatch fail "^FAIL: .*the voltage file's worst drop 20.000 mV di
 # Draw a map without the chip's VSS voltages
 expect ir_image_no_voltage fail "^FAIL: .*VSS.voltage.csv is missing" \
   python3 scripts/ir_image.py "$out/ir_no_voltage" "$out/ir_no_voltage.png" "${lef_options[@]}"
+
+# Make an own analysis folder of a sign-off run, judged against the given supply
+copy_analysis() {
+  local source=$1 name=$2 volts=$3
+  copy_run "$source" "$name"
+  rm "$out/$name/report.json"
+  python3 - "$source/report.json" "$source/ir/VDD.tcl" "$volts" > "$out/$name/analysis.json" <<'PYTHON'
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+figures = report["figures"]
+blocks = dict(re.findall(r'"(u_core\.u_part[0-9])" "([-+0-9.eE]+)"', open(sys.argv[2]).read()))
+analysis = {"name": report["name"], "case": "judged", "current_corner": "typ_1p20V_25C",
+            "metal_corner": "typ_1p20V_25C", "supply_v": 1.2, "resistance_scale": 1.0,
+            "power_mw": figures["power_mw"], "pad_mw": figures.get("pad_power_mw", 0.0),
+            "block_power_w": {name: float(watts) for name, watts in blocks.items()}}
+if sys.argv[3] != "none":
+    analysis["judge_v"] = float(sys.argv[3])
+print(json.dumps(analysis, indent=1))
+PYTHON
+}
+
+# Judge both levels against 0.6 V, which lifts the chip's VDD drop over its share
+copy_analysis "$part_run" ir_low_supply_part 0.6
+copy_analysis "$chip_run" ir_low_supply_chip 0.6
+expect ir_low_supply fail "^OVER: ecd_chip VDD drops 1\.7[0-9]{2}% at 1.25 x peak, over its 1.250%" \
+  ir_report "$out/ir_low_supply_part" "$out/ir_low_supply_chip"
+
+# Give the chip's analysis no judged supply
+copy_analysis "$chip_run" ir_no_judge none
+expect ir_no_judge fail "^FAIL: .*analysis.json has no name, case, corners, supply, resistance, judged supply" \
+  ir_report "$out/ir_low_supply_part" "$out/ir_no_judge"
+
+# Judge the partition against its solver's supply and the chip against 0.6 V
+expect ir_mixed_supply fail "^FAIL: the levels are judged against 1.2 V and 0.6 V" \
+  ir_report "$part_run" "$out/ir_low_supply_chip"
+
+# Leave the fast corner's parasitics out of the partition's run
+mkdir -p "$out/ir_worst_no_spef/part/parasitics"
+for folder in layout activity; do
+  ln -s "$part_run/$folder" "$out/ir_worst_no_spef/part/$folder"
+done
+for corner in slow_1p08V_125C typ_1p20V_25C; do
+  ln -s "$part_run/parasitics/$corner.spef" "$out/ir_worst_no_spef/part/parasitics/$corner.spef"
+done
+expect ir_worst_no_spef fail "^FAIL: .*parasitics/fast_1p32V_m40C.spef is missing" \
+  python3 scripts/ir_worst.py --part-run "$out/ir_worst_no_spef/part" --chip-run "$chip_run" \
+  --part-views "$part_views" --out "$out/ir_worst_no_spef/out" --threads 1
+
+# Leave every tenth pin of the partition's workload activity out
+mkdir -p "$out/ir_worst_activity/part/activity"
+for folder in layout parasitics; do
+  ln -s "$part_run/$folder" "$out/ir_worst_activity/part/$folder"
+done
+awk '!/^set "::so::activity/ || ++count % 10' "$part_run/activity/activity.tcl" \
+  > "$out/ir_worst_activity/part/activity/activity.tcl"
+expect ir_worst_activity fail "^FAIL: only [0-9.]+% of the pins of ecd_part carry the workload's or their clock's activity" \
+  python3 scripts/ir_worst.py --part-run "$out/ir_worst_activity/part" --chip-run "$chip_run" \
+  --part-views "$part_views" --out "$out/ir_worst_activity/out" --threads "${THREADS:-4}" --openroad "${OPENROAD:-openroad}"
+
+# Solve the partition's VDD with ten instances left out of its power table
+mkdir -p "$out/ir_grid_missing_power"
+head -n -10 "$part_run/power/instances.tsv" > "$out/ir_grid_missing_power/instances.tsv"
+ohms=$(python3 -B -c "import sys; sys.path.insert(0, 'scripts'); import check_current_density as c; \
+  print(' '.join(f'{k} {v}' for k, v in c.read_tech_lef(sys.argv[1])[5].items()))" \
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
+expect ir_grid_missing_power fail "^Error: .*10 instances have no power" \
+  env -C "$out/ir_grid_missing_power" IR_ODB="$part_run/layout/final.odb" IR_NET=VDD IR_VOLTS=1.2 IR_OHMS="$ohms" \
+  IR_RESISTANCE_SCALE=1.0 IR_POWER_TABLE=instances.tsv "${OPENROAD:-openroad}" -no_splash -no_init -threads 1 \
+  -exit "$PWD/scripts/ir_grid.tcl"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
