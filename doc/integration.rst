@@ -38,11 +38,9 @@ lands in ``build/handoff``.
    * - Parasitics, one per corner
      - ``ecd_part_slow.spef``, ``ecd_part_typ.spef``, ``ecd_part_fast.spef``
      - ``ecd_chip_slow.spef``, ``ecd_chip_typ.spef``, ``ecd_chip_fast.spef``
-   * - Constraints, one per mode
-     - ``ecd_part_func.sdc``, ``ecd_part_bist.sdc``, ``ecd_part_shift.sdc``,
-       which source ``ecd_part_common.sdc``
-     - ``ecd_chip_func.sdc``, ``ecd_chip_bist.sdc``, ``ecd_chip_shift.sdc``,
-       which source ``ecd_chip_mission.sdc`` and ``ecd_chip_board.sdc``
+   * - Constraints, one per mode, each read alone
+     - ``ecd_part_func.sdc``, ``ecd_part_bist.sdc``, ``ecd_part_shift.sdc``
+     - ``ecd_chip_func.sdc``, ``ecd_chip_bist.sdc``, ``ecd_chip_shift.sdc``
    * - Tables
      - ``ecd_part_pins.csv``, every pin and bus with its layer and box
      - ``ecd_chip_pads.csv``, every pad with its side, order and centre
@@ -82,6 +80,71 @@ The timing models of both levels are written from the functional mode. The
 partition's model comes from its constraints without driving cells, because
 a driving cell on ``core_clk`` would be counted into every arc and the chip
 times the ports with its own drivers.
+
+The chip's model is meant for timing the chip's pins in operation, from a
+board or a package. It serves ``func`` and ``bist`` alike, since both take
+the mission constraints. It holds the setup and hold arcs of the ADC and SPI
+inputs against their clocks, the clock-to-output arcs of ``out_data``,
+``out_clk`` and ``spi_miso``, setup arcs for ``rst_n`` and ``pwm_sync``, and
+the period and pulse-width limits of the clock pins. It leaves out scan
+shift. ``test_mode`` and ``scan_en`` are held at 0, so they have no arcs, and
+every arc comes from the mission clocks and budgets, not from the 25 MHz
+shift of ``ecd_chip_shift.sdc``. Time the scan pins on a tester from the
+netlist with that file. The model also leaves out the path exceptions given
+with ``-through`` or ``-to`` (see Known limits).
+
+Reading the constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode's constraints read alone in a timer, with the level's netlist and
+the Liberty and SPEF of one corner. ``make handoff`` writes them from the
+project's constraints. It reads those in the timer on the hand-off netlist
+behind the built clock tree, writes them out with the timer's ``write_sdc``
+and sorts the port delays by interface, with a comment on each group that
+gives its budget, its clock and where the budget comes from. The files hold
+no ``source``, no procedure and no variable, so every budget is a number.
+Names are those of the hand-off netlist, times are in ns and capacitances in
+pF, as in the kit's Liberty. Every clock is propagated, because the
+constraints describe the routed layout.
+
+A session of the partition at the slow corner reads as follows.
+
+.. code-block:: tcl
+
+   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+   read_liberty $platform/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty $platform/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_verilog ecd_part.v
+   link_design ecd_part
+   read_spef ecd_part_slow.spef
+   read_sdc ecd_part_func.sdc
+
+For the chip, read the platform's cells and 64x64 SRAM, the kit's pads (``sg13g2_io``),
+and ``ecd_part_slow.lib`` for the four partitions, then ``ecd_chip.v``,
+``ecd_chip_slow.spef`` and a chip mode. The pad ring's corner and filler
+cells have no timing view and are linked as empty boxes. Load one corner per
+session. With several corners loaded, the open timer (OpenSTA 3.1) takes the
+slow corner's source latency of ``out_clk`` at every corner.
+
+The partition's port budgets count from the mean clock arrival at its
+registers (see Partition timing). The hand-off constraints give them
+against the clock pin of one register, the one nearest that mean at all
+three corners, which the project's constraints pick when the three corners
+are loaded together. A session of one corner reading the project's constraints picks
+the register nearest the mean at that corner, and its port paths then move
+by up to a few picoseconds (2.4 ps on the build of run handoff-sdc-1).
+
+``make check-handoff-sdc`` times every level, mode and corner in plain timer
+sessions, once with the hand-off constraints and once with the project's. It
+fails when the worst setup or hold slack, of all paths or of the port paths,
+differs by more than 1 ps, or when a port or endpoint is left unconstrained.
+It reads the Liberty views that sign-off reads: the flow platform's cells
+and SRAMs, the kit's 256x32 SRAM, which the platform lacks, and the kit's
+pads. The kit's own standard-cell views in ``$PDK_ROOT`` are a
+later revision and give other delays. ``make check-handoff-sdc-cases`` runs
+the check on bad inputs.
 
 Partition abstract
 ------------------
@@ -173,10 +236,8 @@ inputs ``test_mode``, ``scan_en`` and ``scan_in``. The port budgets give half
 the period to each side of the boundary. They count from the mean arrival of
 ``core_clk`` at the partition's registers, so an input must reach its pin
 within half a period of that arrival, and an output leaves the pin at most
-half a period after it. The constraints take the reference pin for that
-arrival from the procedure ``at_mean_arrival`` of the sign-off command
-(``/opt/signoff/sdc.tcl``), which ``ecd_part_common.sdc`` sources, so you
-need that file to read the partition's constraints.
+half a period after it. The hand-off constraints name the register whose
+clock pin stands for that arrival (see Reading the constraints).
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,6 @@
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func bist shift
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),sdc/ecd_part_$(mode).sdc sdc/ecd_chip_$(mode).sdc) \
-               sdc/ecd_part_common.sdc sdc/ecd_chip_mission.sdc sdc/ecd_chip_board.sdc
 
 # The views take a thread count of their own, so that a finished build can be
 # handed off on fewer threads. The stages' stamps hold THREADS, and a new
@@ -60,13 +58,86 @@ $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,ecd_part_$(corner).spef,$(PART_BUILD)/spef_$(corner)/ecd_part.$(corner).spef)) \
   $(eval $(call handoff_copy,ecd_chip_$(corner).lib,$(CHIP_BUILD)/ecd_chip_$(corner).lib)) \
   $(eval $(call handoff_copy,ecd_chip_$(corner).spef,$(CHIP_BUILD)/ecd_chip_$(corner).spef)))
-$(foreach sdc,$(HANDOFF_SDC),$(eval $(call handoff_copy,$(notdir $(sdc)),$(sdc))))
+
+# Kit views of each corner, as the hand-off is read
+# These are the views that sign-off reads: the flow platform's cells and
+# SRAMs, the kit's where the platform has none (the 256x32 SRAM), and the
+# kit's pads. The platform's pad views stop the open timer with a crash.
+STA ?= sta
+HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_CELLS_slow := slow_1p08V_125C
+HANDOFF_CELLS_typ := typ_1p20V_25C
+HANDOFF_CELLS_fast := fast_1p32V_m40C
+HANDOFF_SRAMS_slow := slow_1p08V_125C
+HANDOFF_SRAMS_typ := typ_1p20V_25C
+HANDOFF_SRAMS_fast := fast_1p32V_m55C
+HANDOFF_PADS_slow := slow_1p08V_3p0V_125C
+HANDOFF_PADS_typ := typ_1p2V_3p3V_25C
+HANDOFF_PADS_fast := fast_1p32V_3p6V_m40C
+handoff_cells = $(HANDOFF_PLATFORM)/sg13g2_stdcell_$(HANDOFF_CELLS_$(1)).lib
+handoff_sram = $(firstword $(wildcard $(HANDOFF_PLATFORM)/RM_IHPSG13_1P_$(2)_c2_bm_bist_$(HANDOFF_SRAMS_$(1)).lib) \
+                 $(HANDOFF_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(2)_c2_bm_bist_$(HANDOFF_SRAMS_$(1)).lib)
+
+# Liberty files of a level at a corner, with the partition's own for the chip
+handoff_libs_ecd_part = $(call handoff_cells,$(1)) $(call handoff_sram,$(1),256x32) $(call handoff_sram,$(1),256x64)
+handoff_libs_ecd_chip = $(call handoff_cells,$(1)) $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(HANDOFF_PADS_$(1)).lib \
+                        $(call handoff_sram,$(1),64x64) $(HANDOFF)/ecd_part_$(1).lib
+handoff_libs_env = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))")
+
+# Write each mode's constraints from the project's, for the hand-off netlist
+# The partition's constraints source the sign-off command's helper, which
+# picks the register that their port budgets count from, so the helper is an
+# input of the partition's files too.
+HANDOFF_SDC_ecd_part = sdc/ecd_part_$(1).sdc sdc/ecd_part_common.sdc /opt/signoff/sdc.tcl
+HANDOFF_SDC_ecd_chip = $(CHIP_SDC_FILES)
+
+define handoff_sdc
+$(2)/handoff_sdc_$(3).stamp: STAMP_WORDS = -t "$(3)" $(HANDOFF)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef $(call handoff_libs_$(1),$(corner))) \
+  $(call HANDOFF_SDC_$(1),$(3)) flow/handoff_sdc.tcl
+$(2)/handoff_sdc_$(3).stamp: $(HANDOFF)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef $(filter $(HANDOFF)/%,$(call handoff_libs_$(1),$(corner))))
+$(2)/handoff_sdc/$(1)_$(3).sdc: $(2)/handoff_sdc_$(3).stamp
+	@mkdir -p $(2)/handoff_sdc
+	{ time for phase in write readback; do \
+	    HANDOFF_PHASE=$$$$phase HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_DIR=$(HANDOFF) \
+	      HANDOFF_PROJECT_SDC=sdc/$(1)_$(3).sdc HANDOFF_SDC_OUT=$$@ $(call handoff_libs_env,$(1)) \
+	      $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_sdc.tcl || exit 1; \
+	  done; } 2>&1 | tee $(2)/handoff_sdc/$(1)_$(3).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_sdc,ecd_part,$(PART_BUILD),$(mode))) \
+  $(eval $(call handoff_copy,ecd_part_$(mode).sdc,$(PART_BUILD)/handoff_sdc/ecd_part_$(mode).sdc)) \
+  $(eval $(call handoff_sdc,ecd_chip,$(CHIP_BUILD),$(mode))) \
+  $(eval $(call handoff_copy,ecd_chip_$(mode).sdc,$(CHIP_BUILD)/handoff_sdc/ecd_chip_$(mode).sdc)))
 
 # List every file with its size, digest and the commit of the tree
 # The list is checked on every run, since the tree can change while the
-# files stay as they are.
+# files stay as they are. Earlier hand-offs copied the project's shared
+# constraint files, which source the sign-off command's helper, so they are
+# removed to keep them from being taken with the folder.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/manifest.py FORCE
+	rm -f $(addprefix $(HANDOFF)/,ecd_part_common.sdc ecd_chip_mission.sdc ecd_chip_board.sdc)
 	python3 scripts/manifest.py $@ $(HANDOFF_FILES)
+
+# Time every level, mode and corner of the hand-off with its own constraints
+# and with the project's, in plain timer sessions
+HANDOFF_SDC_CHECK ?= build/handoff_sdc_check
+HANDOFF_CHECK_ENV = STA='$(STA)' THREADS=$(HANDOFF_THREADS) \
+  $(foreach level,ecd_part ecd_chip,$(foreach corner,$(HANDOFF_CORNERS), \
+    HANDOFF_LIBS_$(level)_$(corner)="$(call handoff_libs_$(level),$(corner))"))
+
+.PHONY: check-handoff-sdc check-handoff-sdc-cases
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC_CHECK)
+	{ time $(HANDOFF_CHECK_ENV) python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --out $(HANDOFF_SDC_CHECK); } \
+	  2>&1 | tee $(HANDOFF_SDC_CHECK)/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# See the check fail on its bad inputs
+check-handoff-sdc-cases:
+	$(HANDOFF_CHECK_ENV) HANDOFF=$(HANDOFF) HANDOFF_SDC_CHECK=$(HANDOFF_SDC_CHECK) bash scripts/check_handoff_sdc_cases.sh
 
 clean::
 	rm -rf $(HANDOFF)

@@ -278,3 +278,13 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`power-grid-2`
+   * - handoff-sdc-1
+     - both
+     - hand-off constraints written to read alone, timed against the project's
+     - +0.166 (chip, flow)
+     - 0
+     - +0.086 (chip, flow)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff-sdc-1`
