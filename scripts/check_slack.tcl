@@ -19,8 +19,12 @@ proc write_check_reports {prefix} {
   set open_items {}
   set bounded 0
   foreach line [split $setup_text "\n"] {
-    if {[regexp {^Warning: .* (input ports missing|output ports? missing|unconstrained endpoints)} $line -> kind]} {
-      set section $kind
+    # Take the singular forms too, which a lone gap prints
+    if {[regexp {^Warning: .* (input|output) ports? missing} $line -> direction]} {
+      set section "$direction ports missing"
+      continue
+    } elseif {[regexp {^Warning: .* unconstrained endpoints?} $line]} {
+      set section "unconstrained endpoints"
       continue
     } elseif {![string match "  *" $line]} {
       set section ""

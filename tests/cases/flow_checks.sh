@@ -160,6 +160,24 @@ expect slack_macro_overlap fail "^FAIL: ecd_part macros legally placed .*overlap
 expect slack_open_supply fail "^FAIL: ecd_part supply pins connected \(1 unconnected\)" \
   python3 scripts/check_slack.py --pending /dev/null ecd_part="$out/part_bad/5_place"
 
+# Constrain every port but one input
+cat > "$out/part_one_open.sdc" <<'EOF'
+create_clock -name core_clk -period 6.4 [get_ports core_clk]
+set_input_delay 1.0 -clock core_clk [get_ports -filter "direction == input && name != core_clk && name != cfg_write"]
+set_output_delay 1.0 -clock core_clk [all_outputs]
+EOF
+cat > "$out/part_one_open.tcl" <<'EOF'
+source flow/common/kit.tcl
+source scripts/check_slack.tcl
+read_db build/part/5_place.odb
+tee -file build/flow_cases/part_one_open/5_place.sdc.rpt {read_sdc build/flow_cases/part_one_open.sdc}
+write_check_reports build/flow_cases/part_one_open/5_place
+EOF
+mkdir -p "$out/part_one_open"
+$PNR_RUN "$out/part_one_open.tcl" > "$out/part_one_open.make.log" 2>&1
+expect slack_one_unconstrained fail "^FAIL: ecd_part every endpoint constrained \(2 left unconstrained such as cfg_write" \
+  python3 scripts/check_slack.py --pending /dev/null ecd_part="$out/part_one_open/5_place"
+
 # Make the worst slack negative, then hold it by pending rows
 mkdir -p "$out/part_late"
 cp build/part/5_place.sdc.rpt build/part/5_place.constraints.rpt build/part/5_place.legal.rpt "$out/part_late/"
