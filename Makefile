@@ -128,7 +128,7 @@ signoff: handoff
 	  cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json && \
 	  mkdir -p $(HANDOFF)/reports/$$level.ir && cp build/signoff/$$level/ir/*.csv $(HANDOFF)/reports/$$level.ir/ || exit 1; \
 	done
-	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck \
+	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck sim-idle sim-reset-registers \
 	  check-tm2-spacing check-current-density report-ir check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram report-ir-worst check-handoff-sdc 2>&1 \
 	  | tee $(HANDOFF)/reports/own_checks.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) check-flat-timing FLAT_TIMING_EXTRACTION=signoff FLAT_TIMING=build/flat_timing_signoff 2>&1 \

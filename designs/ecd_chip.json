@@ -92,7 +92,9 @@
       "+test=frame",
       "+test=pwm",
       "+test=weights",
-      "+test=period"
+      "+test=period",
+      "+test=reference",
+      "+test=planes"
     ],
     "timescale": "1ns/1ps"
   },

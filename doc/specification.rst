@@ -1127,3 +1127,24 @@ location. Each partition scan input is driven by an AND gate with
 that gate's other input. In scan shift every clock runs at 25 MHz. Hold ``rst_n`` high and
 ``spi_cs_n`` low while shifting, because ``spi_cs_n`` resets the SPI shift
 register, whose flops are on chains 5 to 7.
+
+Verification
+------------
+
+The chip testbench's reference run (``+test=reference``) aligns partition 1
+to partition 3 alone, whose frames start about 20 ns after its own, so that
+every alignment decision takes a reference with ``ref_late`` high. The
+planes run (``+test=planes``) ends every partition's windows in frame 7, so
+that the planes of all four fill the transform's probe store together and
+queue. Both compare every axis word exactly.
+
+The idle windows of both testbenches are judged by ``make sim-idle``, which
+binds a watch into every clock gate and every SRAM in four-state
+simulation. No gated clock may rise and no SRAM may be enabled while
+software polls STATUS, after the workload has drained, or at the end of
+each partition run. The sign-off bench only marks these windows, because it
+may not reach inside the design. ``make sim-reset-registers`` releases the
+chip reset with every partition clock stopped and requires every register
+on both sides of the partition ports, and every SRAM control, to be known.
+``make check-proofs`` proves that the surviving mutants that no pin can
+show change no output, with the assumptions named in each proof.

@@ -1,7 +1,7 @@
 # Proofs that surviving mutants change no output
 
 PROOF_OUT ?= build/proofs
-PROOF_SECONDS ?= 300
+PROOF_SECONDS ?= 900
 
 .PHONY: check-proofs
 

@@ -40,3 +40,63 @@ sim-scan-timed:
 	for level in part chip; do \
 	  $(SIM_ENV) PNR_RUN='$(PNR_RUN)' bash scripts/scan_timed_sim.sh $$level || exit 1; \
 	done
+
+# Release reset on the chip's RTL in four states with every partition clock
+# stopped, and look for X in the registers on both sides of each partition
+# port, the SRAM controls and the clock gates. RESET_SOURCES can swap a file.
+RESET_OUT = $(SIM_BUILD)/reset_registers
+RESET_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip.json'))['files']))")
+KIT_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v)
+KIT_PAD_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+
+.PHONY: sim-reset-registers
+sim-reset-registers:
+	rm -rf $(RESET_OUT) && mkdir -p $(RESET_OUT)
+	@echo "reset: $(words $(RESET_SOURCES)) sources, log in $(RESET_OUT)/sim.log"
+	$(SIM_KIT_RUN) --top ecd_chip_reset_tb $(KIT_SRAM_MODELS) $(KIT_PAD_MODELS) tb/models/kit_cells.sv \
+	  $(RESET_SOURCES) tests/netlist/ecd_xcheck_probe.sv tb/chip/ecd_chip_reset_tb.sv > $(RESET_OUT)/sim.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|xcheck: cycle)' $(RESET_OUT)/sim.log | head -n 12; \
+	  [ $$status -eq 0 ] && grep -q '^PASS:' $(RESET_OUT)/sim.log
+
+# Run the benches' idle windows in four states with the idle watch bound into
+# every clock gate and SRAM, which the sign-off bench may not reach. Every run
+# must pass and close at least one idle window with no gated clock edge and no
+# SRAM enable. IDLE_CHIP_SOURCES and IDLE_PART_SOURCES can swap a file.
+IDLE_OUT = $(SIM_BUILD)/idle
+IDLE_CHIP_TESTS ?= idle workload
+IDLE_PART_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/ecd_part.json'))['bench']['plusargs']))")
+IDLE_CHIP_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip.json'))['files']))")
+IDLE_PART_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_part.json'))['files']))")
+IDLE_CHIP_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip.json'))['bench']['files']))")
+IDLE_PART_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_part.json'))['bench']['files']))")
+IDLE_CHIP_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   tb/models/ecd_sram_models.sv tb/models/io_pads.sv tb/models/kit_cells.sv
+IDLE_PART_MODELS = $(KIT_SRAM_MODELS) tb/models/kit_cells.sv
+
+.PHONY: sim-idle sim-idle-chip sim-idle-part
+sim-idle: sim-idle-chip sim-idle-part
+sim-idle-chip: IDLE_TESTS = $(IDLE_CHIP_TESTS)
+sim-idle-chip: IDLE_FILES = $(IDLE_CHIP_MODELS) $(IDLE_CHIP_SOURCES) $(IDLE_CHIP_BENCH)
+sim-idle-part: IDLE_TESTS = $(IDLE_PART_TESTS)
+sim-idle-part: IDLE_FILES = $(IDLE_PART_MODELS) $(IDLE_PART_SOURCES) $(IDLE_PART_BENCH)
+sim-idle-chip sim-idle-part: sim-idle-%:
+	rm -rf $(IDLE_OUT)/$* && mkdir -p $(IDLE_OUT)/$*
+	status=0; for test in $(IDLE_TESTS); do \
+	  log=$(IDLE_OUT)/$*/$$test.log; \
+	  $(SIM_KIT_RUN) --top ecd_$*_tb $(IDLE_FILES) tb/part/ecd_idle_watch.sv tb/$*/ecd_$*_idle_judge.sv \
+	    +test=$$test +period_ns=6.4 > $$log 2>&1; \
+	  run=$$?; \
+	  grep -E '^(BENCH|\[[0-9]+\] idle watch)' $$log | sed "s/^/idle: $* $$test: /"; \
+	  if [ $$run -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log \
+	      || ! grep -q 'idle watch .* 0 gated clock edges, 0 SRAM enable cycles' $$log; then \
+	    echo "FAIL: $* $$test, see $$log"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS: every $* run closes its idle windows with no gated clock edge or SRAM enable"
+
+# See the idle watch and the reset register check fail on RTL with a mutation
+.PHONY: sim-watch-cases
+sim-watch-cases:
+	SIM_BUILD=$(SIM_BUILD) bash tests/cases/idle_watch.sh
+	SIM_BUILD=$(SIM_BUILD) bash tests/cases/reset_registers.sh

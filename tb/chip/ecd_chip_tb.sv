@@ -578,6 +578,9 @@ module ecd_chip_tb;
     if (!found) begin
       return;
     end
+    if (channel >= 4 && (frame == 0 || frame == model[reference].period - 1)) begin
+      late_alignments[p]++;
+    end
     for (int shift = -1; shift <= 1; shift += 2) begin
       void'(reference_seen(p, clock_edge, shift, found, reference, shifted_frame, shifted_channel));
       if (shifted_frame == frame && (shifted_channel >= 4) != (channel >= 4)
@@ -587,6 +590,9 @@ module ecd_chip_tb;
       end
     end
   endtask
+
+  // Decisions taken on a reference in the second half of frame 0 or M-1
+  int      late_alignments [4] = '{0, 0, 0, 0};
 
   // Noted sample of channel 0 whose decision is still to come
   bit      decision_due [4];
@@ -1628,6 +1634,15 @@ module ecd_chip_tb;
       launch[3] = launch[2];
     end
 
+    // Keep the ports exactly one ADC period apart for the probe store check, so that a sample
+    // of channel c + 2 at one port crosses in the same cycle as channel c two ports further on
+    if (test_name == "planes") begin
+      for (int p = 1; p < 4; p++) begin
+        phase[p] = phase[0] + 10.0 * $itor(p);
+        launch[p] = launch[0];
+      end
+    end
+
     u_adc0.start_clock(phase[0], launch[0]);
     u_adc1.start_clock(phase[1], launch[1]);
     u_adc2.start_clock(phase[2], launch[2]);
@@ -1894,6 +1909,23 @@ module ecd_chip_tb;
     control_write_at(target, value);
   endtask
 
+  // Idle windows, in which no gated clock may rise and no SRAM may be enabled. The bench only
+  // marks them, since it sees the chip at its pins alone. The watch of make sim-idle is bound
+  // into every clock gate and SRAM and judges each window as it closes.
+  bit    idle_window = 0;
+  string idle_what = "";
+
+  task automatic open_idle_window(string what);
+    idle_what = what;
+    idle_window = 1;
+    $display("[%0t] idle window %s opens", $time, what);
+  endtask
+
+  task automatic close_idle_window();
+    idle_window = 0;
+    $display("[%0t] idle window %s closes", $time, idle_what);
+  endtask
+
   task automatic report_progress(string what);
     $display("[%0t] %s: %0d words, %0d exact and %0d loose compared, %0d ignored, %0d SPI frames",
              $time, what, u_out.packets, exact_compared, loose_compared, ignored_packets, u_spi.frames);
@@ -2021,6 +2053,11 @@ module ecd_chip_tb;
     $display("[%0t] loose comparison: worst deviation %0d, limit %0d", $time, loose_worst, loose_tolerance);
     stop_all();
     #(2000.0);
+
+    // Drained: every gate has closed after its tail
+    open_idle_window("after the workload");
+    #(2000.0);
+    close_idle_window();
     for (int c = 0; c < 8; c++) begin
       spi_check(15'(part_base(3) + P_PHASE + c), model[3].read_reg(P_PHASE + c), 1'b0);
       spi_check(15'(part_base(3) + P_I + c), model[3].read_reg(P_I + c), 1'b0);
@@ -2045,6 +2082,7 @@ module ecd_chip_tb;
     end
     spi_expect(REG_ID, CHIP_ID, 1'b0, "ID");
     $display("FIGURE idle_start_ns %0.1f", $realtime);
+    open_idle_window("while SPI polls STATUS");
     for (int i = 0; i < 40; i++) begin
       logic [47:0] miso;
       spi_transfer({1'b0, REG_STATUS, 32'h0}, miso);
@@ -2052,6 +2090,7 @@ module ecd_chip_tb;
         fail($sformatf("STATUS polled as 0x%08h error %0d while idle", miso[31:0], miso[46]));
       end
     end
+    close_idle_window();
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     spi_forget();
     spi_expect(REG_AXIS_COUNT, 32'h0, 1'b0, "AXIS_COUNT while idle");
@@ -3107,6 +3146,74 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Period reference in the second half of its frame. Partition 1 aligns to
+  // partition 3 alone, whose frames start about 20 ns after its own, so every
+  // decision of partition 1 takes a row of the table with ref_late high.
+
+  task automatic test_reference();
+    watchdog_ns = 1.5e6;
+    default_setup(16);
+    bring_up(16, 0, 2, 0, 1'b1);
+    configure_partition(1);
+    configure_partition(3);
+    control_value[12] = 1'b1;
+    control_write(control_value);
+
+    // Reference running alone
+    $display("[%0t] port 3 alone", $time);
+    open_port(3, MODE_EXACT);
+    stream(3000.0, "partition 3 alone");
+
+    // Align partition 1 twice, at other frames of its reference
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0t] port 1 aligned to partition 3, round %0d", $time, round);
+      if (round == 0) begin
+        open_port(1, MODE_EXACT);
+      end else begin
+        renew_partition(1, MODE_EXACT);
+      end
+      stream(5000.0, "partition 1 on partition 3");
+    end
+    $display("[%0t] %0d decisions of partition 1 on a reference in the second half of frame 0 or M-1",
+             $time, late_alignments[1]);
+    if (late_alignments[1] < 2) begin
+      fail($sformatf("partition 1 took %0d decisions on a late reference, expected 2", late_alignments[1]));
+    end
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Every partition ends its windows in frame 7, so the planes of all four
+  // fill the probe store at once and queue for the weight memory
+
+  task automatic test_planes();
+    watchdog_ns = 1.5e6;
+    default_setup(16);
+    bring_up(16, 0, 2, 0, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      configure_partition(p);
+      part_write(p, P_WINDOW_END, 32'd7);
+    end
+    control_value[12] = 1'b1;
+    control_write(control_value);
+    $display("[%0t] every window ends in frame 7", $time);
+    for (int p = 0; p < 4; p++) begin
+      open_port(p, MODE_EXACT);
+    end
+    rate_from = $realtime;
+    stream(9000.0, "windows ending together");
+    close_rate();
+    $display("[%0t] %0d of %0d axis words of completed periods received", $time, rate_matched, rate_expected);
+    if (rate_matched != rate_expected || rate_expected == 0) begin
+      fail($sformatf("axis rate below 100 percent with the windows together: %0d of %0d",
+                     rate_matched, rate_expected));
+    end
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Main sequence
 
   real watchdog_ns = 3.0e6;
@@ -3164,6 +3271,8 @@ module ecd_chip_tb;
       "pwm": test_pwm();
       "weights": test_weights();
       "period": test_period();
+      "reference": test_reference();
+      "planes": test_planes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

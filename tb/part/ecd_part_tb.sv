@@ -1068,6 +1068,27 @@ module ecd_part_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Idle window: with no sample, access or BIST in the partition, no gated clock may rise and no
+  // SRAM may be enabled. The bench only marks the window, since it sees the partition at its
+  // ports alone. The watch of make sim-idle is bound into every clock gate and SRAM and judges
+  // the window as it closes.
+
+  bit    idle_window = 0;
+  string idle_what = "";
+
+  task automatic hold_idle(int cycles, string what);
+    idle_what = what;
+    idle_window = 1;
+    $display("[%0d] idle window %s opens for %0d cycles", cycle, what, cycles);
+    ticks(cycles);
+    idle_window = 0;
+    $display("[%0d] idle window %s closes", cycle, what);
+
+    // Give the watch a cycle to judge the window before the run ends
+    tick();
+  endtask
+
+  // ------------------------------------------------------------------
   // Table contents
 
   logic [31:0] carrier_words[256];
@@ -2448,8 +2469,9 @@ module ecd_part_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // Every result accounted for
+    // Every result accounted for, then the partition idles
     quiet();
+    hold_idle(64, "after the test");
     if (models_ready && cands[0].result_index != dut_results.size()) begin
       fail($sformatf("%0d results that the model does not produce", dut_results.size() - cands[0].result_index));
     end

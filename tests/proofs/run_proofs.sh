@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 out=$root/${PROOF_OUT:-build/proofs}
-limit=${PROOF_SECONDS:-300}
+limit=${PROOF_SECONDS:-900}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -45,6 +45,18 @@ prove() {
 # Canceller write-back with override_pending held at 0, then at 1
 prove canceller_held canceller.sby held pass
 prove canceller_visible canceller.sby visible fail
+
+# Decisions of the frame count after reset, then with a stale decision
+prove reference_held reference.sby held pass
+prove reference_visible reference.sby visible fail
+
+# Wait of a temperature write, then with its grant held off
+prove temperature_held temperature.sby held pass
+prove temperature_visible temperature.sby visible fail
+
+# Partition at its BIST start, then with the engines' clock closed to it
+prove bist_start_held bist_start.sby held pass
+prove bist_start_visible bist_start.sby visible fail
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Idle watch on RTL that wastes power while idle
+
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+out=${SIM_BUILD:-build/sim}/idle_cases
+rm -rf "$out"
+mkdir -p "$out/rtl"
+passed=0
+failed=0
+chip_sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip.json'))['files']))") \
+  || { echo "FAIL: no source list in designs/ecd_chip.json"; exit 1; }
+part_sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/ecd_part.json'))['files']))") \
+  || { echo "FAIL: no source list in designs/ecd_part.json"; exit 1; }
+
+# Run one level's idle watch on one test with a source swapped, which must end as given
+expect() {
+  local name=$1 wanted=$2 pattern=$3 level=$4 test=$5 original=$6 copy=$7
+  local sources
+  echo "=== $name"
+  if [ "$level" = chip ]; then
+    sources=${chip_sources/$original/$copy}
+    make -s sim-idle-chip SIM_BUILD="$out/$name" IDLE_CHIP_TESTS="$test" IDLE_CHIP_SOURCES="$sources" \
+      > "$out/$name.log" 2>&1
+  else
+    sources=${part_sources/$original/$copy}
+    make -s sim-idle-part SIM_BUILD="$out/$name" IDLE_PART_TESTS="$test" IDLE_PART_SOURCES="$sources" \
+      > "$out/$name.log" 2>&1
+  fi
+  local status=$?
+  local ended=pass
+  [ "$status" -ne 0 ] && ended=fail
+  if [ "$ended" = "$wanted" ] && grep -Eq "$pattern" "$out/$name.log"; then
+    grep -E "$pattern" "$out/$name.log" | head -n 1 | cut -c 1-200
+    echo "pass: $name ($ended, exit $status)"
+    passed=$((passed + 1))
+  else
+    tail -n 20 "$out/$name.log"
+    echo "FAIL: $name (wanted $wanted with /$pattern/, got exit $status)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Copy a source with one text replaced, which must occur exactly once
+replace() {
+  local source=$1 old=$2 new=$3 copy=$4
+  if ! python3 - "$source" "$old" "$new" "$copy" <<'PYTHON'
+import sys
+source, old, new, copy = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"replace: '{old}' occurs {text.count(old)} times in {source}")
+open(copy, "w").write(text.replace(old, new))
+PYTHON
+  then
+    failed=$((failed + 1))
+  fi
+}
+
+expect chip_good pass "^PASS: every chip run" chip idle rtl/chip/ecd_core.sv rtl/chip/ecd_core.sv
+expect part_good pass "^PASS: every part run" part registers rtl/part/ecd_part.sv rtl/part/ecd_part.sv
+
+# The transform's clock gate held on
+replace rtl/chip/ecd_transform.sv "assign enable_next = (res_valid != '0)" "assign enable_next = 1'b1 | (res_valid != '0)" \
+  "$out/rtl/ecd_transform.sv"
+expect transform_gate_on fail "gated clock edges .* first clock edge at ecd_chip_tb\.dut\.u_core\.u_transform_gate\." \
+  chip idle rtl/chip/ecd_transform.sv "$out/rtl/ecd_transform.sv"
+
+# The temperature table's bus read grant held on
+replace rtl/part/ecd_part_cfg.sv "assign temperature_read_grant = read_grant && sel_temperature;" \
+  "assign temperature_read_grant = 1'b1;" "$out/rtl/ecd_part_cfg.sv"
+expect temperature_grant_on fail "gated clock edges .* first (clock edge at ecd_part_tb\.dut\.u_cfg\.|memory enable 1, .*u_temperature_table\.)" \
+  part registers rtl/part/ecd_part_cfg.sv "$out/rtl/ecd_part_cfg.sv"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
