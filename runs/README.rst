@@ -288,3 +288,33 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`handoff-sdc-1`
+   * - part-signoff-5
+     - partition
+     - release 1.0.1, full sign-off of commit f52a5f8, SIGNOFF PASS
+     - +0.270
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 427,516
+     - :doc:`part-signoff-5`
+   * - chip-signoff-5
+     - chip
+     - release 1.0.1, full sign-off of commit f52a5f8, SIGNOFF OPEN on the die area
+     - +0.237
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 470,017
+     - :doc:`chip-signoff-5`
+   * - ci-1
+     - both
+     - CI in three lanes, 20 steps in 19 min 25 s at f52a5f8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ci-1`

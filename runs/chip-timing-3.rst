@@ -90,4 +90,5 @@ signoff/ecd_chip.toml --only slack,electrical``):
 
 The worst path is now the transform's sum stage, with the ADC port inputs
 (``adc1_data[9]``, +0.249 ns) and ``spi_cs_n`` (+0.262 ns) next. Not checked
-here: the full sign-off of this layout, which the release run gives.
+here: the full sign-off of this layout, which release 1.0.1 gave (run
+chip-signoff-5, the same layout, setup +0.237 ns and hold +0.084 ns).

@@ -246,3 +246,14 @@ Not run or not checked
   is above what the chip's workload gives them.
 - The drop maps of the bound show the pattern of release 1.0 at 1.50 times
   the scale, so the maps in the documents were kept.
+
+Release 1.0.1
+-------------
+
+``make signoff`` at commit f52a5f8 runs ``make report-ir-worst`` on its own
+sign-off runs (part-signoff-5 and chip-signoff-5). Both levels added, VDD
+drops 1.426% at the slow corner, 1.034% at the typical corner, 0.800% at
+the fast corner and 1.401% in the bound (of 1.32 V), and VSS at most
+0.958%. The top's VDD in the bound is 1.187% of 1.32 V and 1.451% of
+1.08 V. The worst current density in the bound is 25.1% of the DC limit,
+on a Metal1 rail of the chip's north strip, and 18.8% in the partition.

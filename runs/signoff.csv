@@ -5,21 +5,21 @@ ecd_chip,bench_busy_end_ns,906679
 ecd_chip,bench_busy_start_ns,844911
 ecd_chip,bench_idle_end_ns,87907.2
 ecd_chip,bench_idle_start_ns,6307.2
-ecd_chip,cell_area_um2,463530
+ecd_chip,cell_area_um2,470017
 ecd_chip,core_area_um2,3.89353e+06
 ecd_chip,die_area_um2,7.79861e+06
 ecd_chip,excepted_endpoints,1716
 ecd_chip,exceptions,19
-ecd_chip,hold_slack_ns,0.09593
+ecd_chip,hold_slack_ns,0.083788
 ecd_chip,max_delays_ns,118.8
 ecd_chip,multicycles,3
 ecd_chip,period_ns,6.4
-ecd_chip,power_mw,123.192
-ecd_chip,setup_slack_ns,0.028479
+ecd_chip,power_mw,122.859
+ecd_chip,setup_slack_ns,0.236543
 ecd_chip,synth_cells,21031
 ecd_chip,timed_endpoints,35200
-ecd_chip,wire_length_um,1.69499e+06
-ecd_part,bench_cycles,14859
+ecd_chip,wire_length_um,1.73136e+06
+ecd_part,bench_cycles,14924
 ecd_part,bench_result_latency_cycles,19
 ecd_part,bench_result_rate_pct,100
 ecd_part,bench_workload_end_ns,89312
@@ -31,7 +31,7 @@ ecd_part,excepted_endpoints,0
 ecd_part,exceptions,4
 ecd_part,hold_slack_ns,0.087496
 ecd_part,period_ns,6.4
-ecd_part,power_mw,26.3902
+ecd_part,power_mw,26.2976
 ecd_part,setup_slack_ns,0.269978
 ecd_part,synth_cells,23010
 ecd_part,timed_endpoints,36540
