@@ -191,7 +191,7 @@ def main():
         # whose pin stands on a port.
         write(os.path.join(inputs, "bondpad.v"),
               "module bondpad_70x70(pad);\n  input pad;\n  wire open;\n  assign open = pad;\nendmodule\n")
-        sources = [source for source in sources if source != "rtl/part/ecd_part.sv"]
+        sources = [source for source in sources if not source.endswith("rtl/part/ecd_part.sv")]
         sources += [os.path.join(inputs, name) for name in ("part_shell.v", "part_pins.v", "io_models.v")]
         reference += ["--blackbox", "ecd_part_pins"]
         candidate += ["in/part_shell.v", "in/pad_cells.v", "in/bondpad.v"]
