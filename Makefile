@@ -100,13 +100,15 @@ include flow/own_checks.mk
 include flow/proofs.mk
 include flow/power.mk
 include flow/flat_timing.mk
+include flow/eco.mk
 include tools/equivalence.mk
 
 # Small layout pictures for the documents
 .PHONY: images
-images: $(PART_BUILD)/6_final.png build/chip/6_final.png
+images: $(PART_BUILD)/6_final.png build/chip/6_final.png build/chip_eco/6_final.png
 	convert $(PART_BUILD)/6_final.png -resize 500x doc/images/ecd_part_route.png
 	convert build/chip/6_final.png -resize 600x600 doc/images/ecd_chip_route.png
+	convert build/chip_eco/6_final.png -resize 600x600 doc/images/ecd_chip_eco_route.png
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
@@ -114,23 +116,36 @@ HANDOFF := build/handoff
 include flow/handoff.mk
 handoff: $(HANDOFF)/MANIFEST
 
-# Both levels to GDS, then the full sign-off of each and the project's own checks
+# Both levels to GDS and the chip's ECO on the released layout, then the
+# full sign-off of the partition and of the ECO'd chip, and the project's
+# own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run
 # SIGNOFF_JOBS sets the sign-off command's jobs apart from the flow's threads,
-# which the layouts depend on.
+# which the layouts depend on. The released chip layout is the ECO's start:
+# its own checks still run, and its sign-off stands in the run of release
+# 1.0.1 (make signoff-released repeats it).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: handoff
+signoff: handoff eco
 	signoff run signoff/ecd_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/ecd_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ecd_chip_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	mkdir -p $(HANDOFF)/reports
-	for level in ecd_part ecd_chip; do \
+	for level in ecd_part ecd_chip-eco; do \
 	  cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json && \
 	  mkdir -p $(HANDOFF)/reports/$$level.ir && cp build/signoff/$$level/ir/*.csv $(HANDOFF)/reports/$$level.ir/ || exit 1; \
 	done
 	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck sim-idle sim-reset-registers \
 	  check-tm2-spacing check-current-density report-ir check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram report-ir-worst check-handoff-sdc 2>&1 \
 	  | tee $(HANDOFF)/reports/own_checks.log; test $${PIPESTATUS[0]} -eq 0
-	$(MAKE) check-flat-timing FLAT_TIMING_EXTRACTION=signoff FLAT_TIMING=build/flat_timing_signoff 2>&1 \
-	  | tee $(HANDOFF)/reports/flat_timing_signoff.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) eco-checks 2>&1 | tee $(HANDOFF)/reports/eco_checks.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) check-flat-timing FLAT_TIMING_EXTRACTION=signoff FLAT_TIMING_SIGNOFF_CHIP=ecd_chip-eco FLAT_TIMING_CHIP=$(ECO_BUILD) \
+	  FLAT_TIMING=build/flat_timing_signoff 2>&1 | tee $(HANDOFF)/reports/flat_timing_signoff.log; test $${PIPESTATUS[0]} -eq 0
 	bash scripts/latency_sim.sh 2>&1 | tee $(HANDOFF)/reports/latency.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/ecd_chip_eco.gds
+	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/ecd_chip_eco.v
+	cp $(ECO_BUILD)/6_final.spef $(HANDOFF)/ecd_chip_eco.spef
+
+# The released chip's sign-off, as release 1.0.1 ran it
+.PHONY: signoff-released
+signoff-released: handoff
+	signoff run signoff/ecd_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -311,3 +311,105 @@ were reviewed before the layout was rebuilt.
      - The specification gives 2,660 um for no seal ring and no TopMetal2
        exit, and the die follows from the whole pad ring side of 316.3 um.
      - none
+
+Fourth review
+-------------
+
+The pair relation of the period reference, which release 1.1 adds as an ECO
+(see the specification's pair relation section), was reviewed from the
+requirements and the changed plan before its RTL was finished. The first row
+is the defect that the change removes. Latency cases are named as
+``latency CASE`` after ``scripts/latency_sim.sh``, which ``make eco-latency``
+runs on the changed RTL and ``make eco-defect`` on the released one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U0
+     - Two ports half a frame apart, partitions 0 and 1 realigned in turn:
+       each nearest-frame decision goes to the late side, and the pair
+       walks one frame a realignment against partitions 2 and 3.
+     - high
+     - The top keeps each pair's relation and commands the frame that
+       restores it.
+     - ``latency tie_walk``, ``latency tie_enable``, and the tie scenario
+       of ``ecd_chip_tb +test=reference``; all fail on release 1.0.1
+       (``make eco-defect``, run eco-defect-1)
+   * - U1
+     - Ports at 0, 40 and 70 ns brought up as 1, 2, 0: the far relations of
+       pairs (0,1) and (1,2) disagree with the nearest frame of the near pair
+       (0,2), and a round of resets and a window-end write moves three
+       partitions one frame against the fourth, every round.
+     - high
+     - Near pairs keep a count difference too, taken in the middle of a
+       frame, and realign by command to it.
+     - ``latency tie_chain``
+   * - U2
+     - A far relation taken at the rise of ``period_zero`` that an alignment
+       causes, late by three cycles, reads the other partition's next frame,
+       and a later realignment keeps that wrong relation.
+     - medium
+     - The far relation is taken only at a counted step from frame M-1 into
+       frame 0.
+     - ``latency tie_chain``, which writes E between realignments
+   * - U3
+     - After BIST every port is enabled at once, nobody is eligible, and every
+       partition starts alone at its own first marker, so the relations are
+       not used and a pair within a core cycle can start a frame apart.
+     - medium
+     - Only the lowest-numbered waiting partition with samples starts alone,
+       and only while no count with samples runs; the others wait and align
+       to it.
+     - ``latency tie_all``; the rounds with every port enabled at once in
+       the tie and tie_near scenarios of ``ecd_chip_tb +test=reference``
+   * - U4
+     - A change of M makes one take find the other count in frame 16 of 64,
+       the relation becomes unknown, and the next realignment at a tie goes
+       either way.
+     - medium
+     - A take that finds the other count in another frame leaves the
+       relation as it was.
+     - ``latency tie_walk``: a partition reset puts its M back to 64 until
+       M = 16 is written again, so takes meet other frames
+   * - U5
+     - The ECO could replace the released scan flops of the reference
+       registers, and its new registers sit on no chain.
+     - medium
+     - The ECO rewires only the data pins of the released reference
+       registers, so the chains keep their flops and lengths. The new
+       registers stay off the chains, and the specification says so.
+     - ``make sim-scan-chip`` on the ECO's netlist (chains of 2,093 and
+       2,094 flops); ``make eq-chip-eco``
+   * - U6
+     - A port's marker moves (an ADC restart), the port reports a frame
+       error, and the kept relation puts its partition on the far side of the
+       new nearest frame.
+     - low
+     - A frame error clears the relations of its partition. A clock stop
+       without a frame error is not detected, as in release 1.0.1, and is
+       listed as a limit.
+     - ``ecd_chip_tb +test=frame`` (late marker)
+   * - U7
+     - New registers on a gated clock branch would miss most frame starts,
+       and the relations would stay unknown.
+     - low
+     - The ECO hangs every new register on a copy of a leaf of the same
+       clock net as the boundary and reference registers, found from the
+       changed synthesis.
+     - ``flow/chip/eco_relation.tcl`` log (leaf and parent of each new
+       buffer); the latency tie cases, which need relations taken
+   * - U8
+     - The plan left the near flag's timing, the cycle at which relations
+       and the choice of reference take effect, and their reset values
+       undefined.
+     - low
+     - The specification gives them: the near flag holds frame starts up to
+       2 cycles after the partition's own, the choice and relations are
+       registered one cycle, and chip reset clears everything.
+     - none, a specification change

@@ -350,7 +350,8 @@ registered inside the partition, the test inputs aside.
      - ``period_last`` of this partition's reference
    * - ``ref_late``
      - in
-     - ``period_late`` of this partition's reference
+     - ``period_late`` of this partition's reference, or part of a command
+       where the top knows the pair's relation
    * - ``cfg_valid``
      - in
      - an access is requested; held with its fields until ``cfg_ready``
@@ -420,7 +421,12 @@ reference section gives. The top drives each partition's ``ref_*`` from
 registers, with the bits of the lowest-numbered other partition that is
 eligible as a reference. The 5 cycles count the registers on both sides of
 the ports, so the top must pass the bits through exactly its boundary and
-reference registers.
+reference registers. From release 1.1 the top sends a command in place of
+the reference's bits where it knows the pair's relation: ``ref_zero`` alone takes frame 0,
+``ref_zero`` with ``ref_late`` takes frame 1, and neither waits, always with
+``ref_valid`` high and ``ref_last`` low. It also holds a waiting partition
+with ``ref_valid`` high and the other bits low while another one starts
+alone. The partition decides from the four bits as before.
 
 Between results, ``res_channel``, ``res_data`` and ``res_good`` hold the last
 result, and ``cfg_rdata`` and ``cfg_error`` hold the last response. Every

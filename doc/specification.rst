@@ -430,19 +430,106 @@ The partition thus takes the reference's nearest frame start. Samples that
 arrive between the noted sample and the decision belong to the broken
 window. The reference passes through frames M-1 and 0 once per carrier
 period, so the wait lasts at most one carrier period. A waiting partition
-dumps nothing and is never a reference. Every ADC port runs on the shared
-ADC clock, so the offset between two partitions' frame starts stays the
-same, and realignments of two partitions to each other undo each other.
+dumps nothing and is never a reference.
 
-The rule has two known limits:
+Pair relation
+~~~~~~~~~~~~~
 
-* Only where two ports' frame markers lie about half a frame apart can the
-  decision go either way, because the clock-domain crossing moves each
-  sample by up to one core cycle. Alternating realignments of such a pair
-  can then move it by one frame each against the other partitions.
+Every ADC port runs on the shared ADC clock, so the offset between two
+ports' frame markers stays the same until a marker moves. The nearest frame
+start is ambiguous where two ports lie about half a frame apart, because the
+clock-domain crossing moves each sample by up to one core cycle, and
+alternate realignments of such a pair would then move both by one frame
+each time against the other partitions. The top therefore remembers, for
+each pair of partitions, how their counts stand, and a realigning partition
+restores that relation with its reference. A relation that every decision
+restores cannot walk, and the relations are taken from the running counts,
+so they agree with each other.
+
+The pair is *near* when the latest samples of channel 0 that the top sends
+to the two partitions lie within 2 core cycles of each other. The flag is
+renewed at each such sample of either partition. A near pair's frame edges
+coincide, so its relation is taken in the middle of a frame, and a far
+pair's at a frame start, where the other count is never at a frame edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Relation of pair i < j
+     - Taken when
+     - From j's boundary bits
+   * - far: whether j starts its frames after i
+     - i's count steps from frame M-1 into frame 0
+     - ``period_last``: j lags; ``period_zero``: j leads
+   * - near: j's count minus i's
+     - i's ``period_late`` rises in frame 0
+     - ``period_last``: -1; ``period_zero``: 0; frame 1: +1
+
+Both are taken only while both partitions are eligible as a reference, so a
+stalled count and an alignment in progress are never read. A take that finds
+j in another frame leaves the relation as it was. The top follows frame 1 of
+every count itself, from the cycle its boundary ``period_zero`` falls until
+its ``period_late`` falls next. Chip reset clears every relation, and a frame
+error of a port, which moves its marker, clears the relations of its
+partition. A port or partition reset, a port disable, a FIFO overflow, BIST
+and a write of M or E leave them.
+
+With a relation known, the top sends partition p a command in place of its
+reference r's bits, and otherwise r's own bits, as before. A command is
+``ref_zero`` high to take frame 0, ``ref_zero`` and ``ref_late`` high to
+take frame 1, and both low to wait for the next sample of channel 0, always
+with ``ref_valid`` high and ``ref_last`` low. The partition's own decision
+table gives exactly these outcomes. The frame taken is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair p, r
+     - Frame that p takes at its frame start
+   * - far, r leads p
+     - r's frame in progress
+   * - far, r lags p
+     - r's frame in progress plus one
+   * - near
+     - r's coincident frame plus (p's count minus r's)
+
+A near reference's coincident frame is its frame in progress while it shows
+channels 0 to 3, and the next one while it shows channels 4 to 7. Where the
+frame to take is not 0 or 1, p waits, at most one carrier period. The top
+registers its choice of reference, the near flags and relations that go with
+it, and whether to start alone, so these follow by one cycle. The near flag
+still holds every frame start up to 2 cycles after p's own, and the
+reference's own bits enter as before, so the decision sees them at the age
+that the period reference section gives.
+
+While no other partition is eligible, the lowest-numbered waiting partition
+with a sample in the last 8 cycles starts alone (``ref_valid`` low), and
+only while no count with samples runs. Every other waiting partition waits,
+and aligns to the first one once it is eligible, so after a start of every
+port at once the relations are kept too.
+
+The rule has these limits:
+
+* A pair's first alignment after chip reset or after a frame error, before a
+  relation is taken, takes the nearest frame start. At a half-frame tie that
+  first decision can go either way, once, and later realignments keep it.
+* A relation is within one frame, so the latency bound's rule of E values at
+  least two frames apart modulo M still covers every aligned pair. Two
+  partitions' window ends can fall into one frame, which queues one plane,
+  and the bound's spare cycles cover that.
+* A relation is not the nearest frame start where it came from a chain of
+  alignments. A partition can then be up to one frame from its reference.
+* A port whose ADC clock stops and resumes without a frame error sends no
+  gap, and its partition's count resumes late. That count is then the
+  reference of others until its port is disabled or reset (as in release
+  1.0.1).
 * Partitions with different M align to the reference's period start too, but
   their window ends drift against each other. The spacing of the window ends
   and the latency bound need every running partition at one M.
+
+Release 1.0.1 took the nearest frame start in every case and started every
+partition alone while no other was eligible. The pair relation was added as
+an ECO on its layout (see `Release 1.1 ECO`_).
 
 Linearizer
 ----------
@@ -1128,13 +1215,65 @@ that gate's other input. In scan shift every clock runs at 25 MHz. Hold ``rst_n`
 ``spi_cs_n`` low while shifting, because ``spi_cs_n`` resets the SPI shift
 register, whose flops are on chains 5 to 7.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the pair relation of the period reference to the chip top
+as an ECO on the routed layout of release 1.0.1. The partition does not
+change, so its layout, abstract and timing views stay as released, and the
+chip's floorplan, pads and partition pins stay too.
+
+The RTL and test change stands in ``eco/`` as patches, which ``make eco``
+applies in order to a copy of the sources in ``build/eco/src``. The released
+sources and scripts are not touched, so ``make`` still builds the layout of
+release 1.0.1, which is the ECO's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis of the changed top, as the released one
+     - ``build/chip_eco/1_synth.v``
+   * - cones of the changed registers, copied from that netlist
+     - ``build/chip_eco/eco_cells.tcl``
+   * - cells added, placed among the released cells, routed
+     - ``build/chip_eco/6_3_eco.odb``
+   * - fill, checks and views by the released final stage
+     - ``build/chip_eco/6_final.odb`` and GDS
+
+Synthesis maps unchanged logic differently once anything changes, so only
+the registers that the change touches are carried: the sixteen ``ref_*``
+registers and the new relation registers (``eco/ecd_chip_relation.carry``).
+The equivalence proof of the ECO's netlist against the changed RTL shows
+that nothing else changed. The new cells are placed by timing among the
+released cells, which are held fixed, and then legalized alone. The new
+registers hang on five new clock leaf buffers, each a copy of the nearest
+released leaf of the same clock on a parent net with room, because every
+released leaf already drives eight sinks. Timing is repaired on the
+extracted wires, design repair only on the new nets, and only the nets of
+new, resized, moved or rewired cells are routed again. The new registers are
+not on a scan chain: the chains keep their released lengths, and scan does
+not reach the relation logic.
+
+The ECO's own sign-off configuration holds the released pins, port order,
+outline and placement, apart from the cells it lists with their reason, and
+its own targets: cells added, removed and moved, nets rerouted, and setup
+and hold margins no smaller than those of release 1.0.1.
+
 Verification
 ------------
 
 The chip testbench's reference run (``+test=reference``) aligns partition 1
 to partition 3 alone, whose frames start about 20 ns after its own, so that
-every alignment decision takes a reference with ``ref_late`` high. The
-planes run (``+test=planes``) ends every partition's windows in frame 7, so
+every alignment decision takes a reference with ``ref_late`` high. From
+release 1.1 the same run goes on with two scenarios of the pair relation.
+In the tie scenario ports 0 and 1 lie half a frame apart and partitions 0
+and 1 are reset and reopened in turn, six times, and then every partition
+is reset and every port enabled at once, four times. The tie_near scenario
+repeats it with port 2 in phase with port 0. Both check from the output bus
+that the axes of every partition keep their spacing, and both fail on
+release 1.0.1. The planes run (``+test=planes``) ends every partition's windows in frame 7, so
 that the planes of all four fill the transform's probe store together and
 queue. Both compare every axis word exactly.
 

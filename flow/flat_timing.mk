@@ -10,6 +10,7 @@ FLAT_TIMING_PENDING ?= signoff/pending
 # sign-off runs in FLAT_TIMING_SIGNOFF
 FLAT_TIMING_EXTRACTION ?= flow
 FLAT_TIMING_SIGNOFF ?= build/signoff
+FLAT_TIMING_SIGNOFF_CHIP ?= ecd_chip
 
 # Split the threads between the corners, which run side by side
 FLAT_TIMING_THREADS := $(shell echo $$(( $(THREADS) / $(words $(FLAT_TIMING_CORNERS)) > 0 ? $(THREADS) / $(words $(FLAT_TIMING_CORNERS)) : 1 )))
@@ -26,7 +27,7 @@ check-flat-timing:
 	  rm -f $(FLAT_TIMING)/$$corner/summary.rpt; \
 	  { time FLAT_CORNER=$$corner FLAT_CHIP=$(FLAT_TIMING_CHIP) FLAT_PART=$(FLAT_TIMING_PART) \
 	      FLAT_PENDING=$(FLAT_TIMING_PENDING) FLAT_OUT=$(FLAT_TIMING) FLAT_EXTRACTION=$(FLAT_TIMING_EXTRACTION) \
-	      FLAT_SIGNOFF=$(FLAT_TIMING_SIGNOFF) $(PNR_RUN) scripts/flat_timing.tcl; } 2>&1 \
+	      FLAT_SIGNOFF=$(FLAT_TIMING_SIGNOFF) FLAT_SIGNOFF_CHIP=$(FLAT_TIMING_SIGNOFF_CHIP) $(PNR_RUN) scripts/flat_timing.tcl; } 2>&1 \
 	    | tee $(FLAT_TIMING)/$$corner.log | grep --line-buffered -E '^(flat |pass: |FAIL: |Error|\[ERROR|real)' & \
 	  pids="$$pids $$!"; \
 	done; \

@@ -51,6 +51,7 @@ set sdc_dir [setting FLAT_SDC sdc]
 set pending_file [setting FLAT_PENDING signoff/pending]
 set extraction [setting FLAT_EXTRACTION flow]
 set signoff_dir [setting FLAT_SIGNOFF build/signoff]
+set signoff_chip [setting FLAT_SIGNOFF_CHIP ecd_chip]
 set out [setting FLAT_OUT build/flat_timing]/$flat_corner
 file mkdir $out
 
@@ -68,7 +69,7 @@ switch -- $extraction {
   }
   signoff {
     set corner_file [dict get $corner_files $flat_corner].spef
-    set chip_spef_source $signoff_dir/ecd_chip/parasitics/$corner_file
+    set chip_spef_source $signoff_dir/$signoff_chip/parasitics/$corner_file
     set part_spef_source $signoff_dir/ecd_part/parasitics/$corner_file
   }
   default {

@@ -1,0 +1,494 @@
+# Chip functional ECO on the released routed layout
+
+source [file join [file dirname [info script]] setup.tcl]
+source flow/common/chip_route.tcl
+set reports $results/eco
+
+read_db $::env(ECO_START)
+chip_define_scenes $chip_corners
+chip_read_sdc_after_tree
+set_dont_use $chip_dont_use
+set_extraction_rules_file $chip_rcx_rules
+set_routing_layers -signal $chip_route_min_layer-$chip_route_max_layer
+foreach {layers adjustment} $chip_route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+source $::env(ECO_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Note every cell's master, place and nets
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+# Find the cells that drive nothing
+proc dead_cells {} {
+  set dead {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential]} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$outputs > 0 && $loads == 0} {
+      lappend dead $inst
+    }
+  }
+  return $dead
+}
+
+# Time the released wires
+extract_parasitics -ext_model_file $chip_rcx_rules
+write_spef $reports.start.spef
+chip_read_spef $reports.start.spef $chip_scenes
+chip_report_slack "start" $chip_scenes
+set before [cell_states]
+set dead_before [lmap inst [dead_cells] {$inst getName}]
+puts "eco: [llength $dead_before] cells drive nothing before the change"
+global_route -start_incremental
+
+# Make the nets of the new cells
+foreach pin $eco_pins {
+  lassign $pin name terminal kind key
+  if {$kind eq "new" && [$block findNet [lindex $key 0]] eq "NULL"} {
+    odb::dbNet_create $block [lindex $key 0]
+  }
+}
+
+# Resolve a net key of the patch to a net of the layout
+proc eco_net {kind key} {
+  set block [ord::get_db_block]
+  switch $kind {
+    new {
+      return [$block findNet [lindex $key 0]]
+    }
+    port {
+      return [[$block findBTerm [lindex $key 0]] getNet]
+    }
+    leaf {
+      lassign $key name terminal
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: the layout has no $name"
+      }
+      set iterm [$inst findITerm $terminal]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_[string map {. _ [ _ ] _ $ _} $name]_$terminal"]
+        $iterm connect $net
+      }
+      return $net
+    }
+  }
+  error "eco: unknown net kind $kind"
+}
+
+# Create the new cells
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: the layout already has a cell $name"
+  }
+  lappend added [odb::dbInst_create $block $master $name]
+}
+puts "eco: [llength $added] cells created"
+
+# Connect their data pins
+set shared {}
+foreach pin $eco_pins {
+  lassign $pin name terminal kind key
+  set iterm [[$block findInst $name] findITerm $terminal]
+  if {$kind in {clock share}} {
+    lappend shared [list $iterm $kind $key]
+    continue
+  }
+  $iterm connect [eco_net $kind $key]
+}
+
+# Place each new cell at the mean of the pins it connects
+# Pins of released cells stay where they are, and new cells follow each
+# other over a few rounds.
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    return {}
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set core [$block getCoreArea]
+set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $added {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set point [pin_point $other]
+        if {$point eq {}} continue
+        incr xs [lindex $point 0]
+        incr ys [lindex $point 1]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+    } elseif {$round == 0} {
+      $inst setLocation {*}$center
+    }
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Give the new registers clock leaves of their own
+# Every leaf of the released tree already drives chip_clock_fanout sinks, so
+# each group of up to that many new registers gets a new leaf buffer, a copy
+# of the nearest leaf buffer of the same clock whose parent net has room, on
+# that parent net. Its insertion delay then matches the leaves around it.
+proc nearest {x y candidates} {
+  set best {}
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+set clock_sinks [dict create]
+set reset_pins {}
+foreach entry $shared {
+  lassign $entry iterm kind group
+  if {$kind eq "clock"} {
+    dict lappend clock_sinks $group $iterm
+  } else {
+    lappend reset_pins $entry
+  }
+}
+set clock_index 0
+dict for {group sinks} $clock_sinks {
+  set leaves {}
+  foreach name [dict get $eco_groups $group] {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} continue
+    set net [[$sibling findITerm CLK] getNet]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set buffer [$driver getInst]
+      set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      lassign [$buffer getLocation] bx by
+      dict set leaves [$buffer getName] [list $bx $by $buffer [$input getNet]]
+    }
+  }
+  set sinks [lsort -command {apply {{a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $sinks]
+  for {set first 0} {$first < [llength $sinks]} {incr first $chip_clock_fanout} {
+    set cluster [lrange $sinks $first [expr {$first + $chip_clock_fanout - 1}]]
+    set xs 0
+    set ys 0
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [expr {$xs / [llength $cluster]}]
+    set y [expr {$ys / [llength $cluster]}]
+    set candidates {}
+    dict for {name leaf} $leaves {
+      lassign $leaf bx by buffer parent
+      if {[llength [$parent getITerms]] <= $chip_clock_fanout} {
+        lappend candidates $leaf
+      }
+    }
+    lassign [nearest $x $y $candidates] leaf distance
+    if {$leaf eq {}} {
+      error "eco: no clock parent with room for group $group"
+    }
+    lassign $leaf bx by buffer parent
+    set name "clkbuf_eco_$clock_index"
+    set net [odb::dbNet_create $block "clknet_eco_$clock_index"]
+    $net setSigType CLOCK
+    incr clock_index
+    set leaf_buffer [odb::dbInst_create $block [$buffer getMaster] $name]
+    lappend added $leaf_buffer
+    $leaf_buffer setLocation $x $y
+    $leaf_buffer setPlacementStatus PLACED
+    foreach iterm [$leaf_buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $parent
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach iterm $cluster {
+      $iterm connect $net
+    }
+    puts [format "eco: %s on %s beside %s (%.1f um), %d registers" $name [$parent getName] [$buffer getName] \
+      [expr {double($distance) / $dbu}] [llength $cluster]]
+  }
+}
+
+# Hang each new register on the nearest reset net with room
+foreach entry $reset_pins {
+  lassign $entry iterm kind group
+  set terminal [[$iterm getMTerm] getName]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach name [dict get $eco_groups $group] {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} continue
+    set net [[$sibling findITerm $terminal] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > $chip_clock_fanout} continue
+    lassign [$sibling getLocation] sx sy
+    lappend candidates [list $sx $sy $net]
+  }
+  lassign [nearest $x $y $candidates] best distance
+  if {$best eq {}} {
+    error "eco: no $terminal net of [$inst getName]'s group has room"
+  }
+  set net [lindex $best 2]
+  $iterm connect $net
+  puts [format "eco: %s/%s on %s, %.1f um away" [$inst getName] $terminal [$net getName] [expr {double($distance) / $dbu}]]
+}
+
+# Rewire the changed registers
+set rewired_nets {}
+foreach pin $eco_rewire {
+  lassign $pin name terminal kind key
+  set iterm [[$block findInst $name] findITerm $terminal]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend rewired_nets [$old getName]
+  }
+  $iterm disconnect
+  $iterm connect [eco_net $kind $key]
+}
+puts "eco: [llength $eco_rewire] pins rewired"
+
+# Remove the cells that the rewiring left without a load
+set removed {}
+set removed_nets {}
+while {1} {
+  set dead {}
+  foreach inst [dead_cells] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lsearch -exact $dead_before $name] < 0} {
+      lappend dead $inst
+    }
+  }
+  if {$dead eq {}} {
+    break
+  }
+  foreach inst $dead {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend removed_nets [$net getName]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+foreach name [lsort -unique $removed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $removed] cells removed: [lsort $removed]"
+global_connect
+
+# Legalize the cells that changed, and hold every other cell in place
+proc legalize_new {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Unroute every net of a cell that is new, resized, moved or rewired, and
+# route them again
+proc reroute {before extra_nets reports} {
+  global chip_antenna_rounds chip_antenna_cell chip_antenna_margin
+  set block [ord::get_db_block]
+  set after [cell_states]
+  set touched [dict create]
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
+  set unrouted 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: [dict size $touched] nets touched, $unrouted unrouted"
+  global_route -end_incremental
+  detailed_route -output_drc $reports.drc.rpt -verbose 1
+  for {set antenna_round 1} {$antenna_round <= $chip_antenna_rounds} {incr antenna_round} {
+    set antennas [check_antennas -report_file $reports.antenna.rpt]
+    if {$antennas == 0} {
+      break
+    }
+    puts "eco: antenna round $antenna_round repairs $antennas antenna violations"
+    repair_antennas $chip_antenna_cell -ratio_margin $chip_antenna_margin
+    detailed_route -output_drc $reports.drc.rpt -verbose 1
+  }
+  set violations [chip_count_violations $reports.drc.rpt]
+  set antennas [check_antennas -report_file $reports.antenna.rpt]
+  puts "eco: $violations router violations, $antennas antenna violations"
+  if {$violations > 0 || $antennas > 0} {
+    error "eco: routing left $violations violations and $antennas antenna violations"
+  }
+  return [dict keys $touched]
+}
+
+# Place the new cells by their timing, among the released cells held fixed
+set held_placement {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_placement $inst
+  }
+}
+global_placement -incremental -timing_driven -density 0.80
+foreach inst $held_placement {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the change
+legalize_new $before
+set rerouted [reroute $before [concat $rewired_nets $removed_nets] $reports]
+
+# Repair on the extracted wires what misses its margin
+# Design repair is held to the new nets, because it would also buffer the
+# weight SRAM's read data, which the plan keeps to a plain wire into its
+# registers.
+for {set round 1} {$round <= 5} {incr round} {
+  extract_parasitics -ext_model_file $chip_rcx_rules
+  write_spef $reports.round$round.spef
+  chip_read_spef $reports.round$round.spef $chip_scenes
+  chip_report_slack "eco round $round" $chip_scenes
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  if {$setup >= $chip_eco_setup_margin && $hold >= $chip_eco_hold_margin} {
+    puts "eco: every scene meets its margin after [expr {$round - 1}] repair rounds"
+    break
+  }
+  set round_before [cell_states]
+  global_route -start_incremental
+
+  # Repair slew, load and fanout on the new nets alone
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set released 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $before [[$iterm getInst] getName]]} {
+        set released 0
+        break
+      }
+    }
+    if {$released} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin $chip_eco_setup_margin
+  repair_timing -hold -hold_margin $chip_eco_hold_margin
+  legalize_new $round_before
+  set rerouted [lsort -unique [concat $rerouted [reroute $round_before {} $reports]]]
+}
+
+# Count the change against the released layout
+set after [cell_states]
+set moved 0
+dict for {name state} $before {
+  if {[dict exists $after $name] && [lrange [dict get $after $name] 1 2] ne [lrange $state 1 2]} {
+    incr moved
+  }
+}
+set new_count 0
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    incr new_count
+  }
+}
+puts "eco: $new_count cells added, [llength $removed] removed, $moved moved, [llength $rerouted] nets rerouted"
+
+# Write the routes before extraction, which drops the router's patches
+write_db $results/6_3_eco.odb
+write_def $results/6_3_eco.def
+
+# Time the final wires
+extract_parasitics -ext_model_file $chip_rcx_rules
+write_spef $reports.spef
+chip_read_spef $reports.spef $chip_scenes
+chip_report_slack "eco" $chip_scenes
+chip_write_path_reports $reports $chip_scenes
+report_design_area
