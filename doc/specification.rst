@@ -1248,9 +1248,13 @@ registers and the new relation registers (``eco/ecd_chip_relation.carry``).
 The equivalence proof of the ECO's netlist against the changed RTL shows
 that nothing else changed. The new cells are placed by timing among the
 released cells, which are held fixed, and then legalized alone. The new
-registers hang on five new clock leaf buffers, each a copy of the nearest
-released leaf of the same clock on a parent net with room, because every
-released leaf already drives eight sinks. Timing is repaired on the
+registers hang on new clock leaf buffers, each a copy of the nearest
+released leaf of the same clock and tree depth, because every released leaf
+already drives eight sinks. The new leaves hang on new branch buffers, copies
+of the released leaves' parent drivers, on grandparent nets with room, so
+that they sit as deep in the tree as the released leaves and no released
+parent takes more leaves, which would clock the transform's registers
+later. Timing is repaired on the
 extracted wires, design repair only on the new nets, and only the nets of
 new, resized, moved or rewired cells are routed again. The new registers are
 not on a scan chain: the chains keep their released lengths, and scan does

@@ -23,22 +23,22 @@ except = [
   "_18448_", "_18449_", "_18450_", "_18451_", "_18452_", "_18453_", "_18454_", "_18455_",
   "_18520_", "_18521_", "_18522_", "_18523_", "rebuffer2422", "rebuffer2423", "rebuffer2424",
   "rebuffer2425", "rebuffer2426", "rebuffer2916", "rebuffer2917", "rebuffer2918", "rebuffer3983",
-  "_19244_", "_19261_", "_22811_", "_25372_", "_25373_", "_32679_", "_33381_", "_34333_",
-  "_34643_", "hold9039", "rebuffer1143", "rebuffer1462", "rebuffer2584", "rebuffer2677",
-  "u_core.boundary_period_late\\[3\\]$_DFF_PN0_", "u_core.u_adc_port0.smp_valid$_DFF_PN0_",
-  "u_core.u_transform.boundary_valid\\[0\\]$_DFF_PN0_",
+  "_22817_", "_25372_", "_26825_", "_30904_", "_31084_", "_32377_", "_32820_", "_33026_",
+  "_34900_", "rebuffer1143", "rebuffer1462", "rebuffer2455", "rebuffer2589", "rebuffer3424",
+  "u_core.boundary_period_late\\[3\\]$_DFF_PN0_",
 ]
-reason = "the 53 gates and buffers that fed the sixteen reference registers lost their loads and are removed, and legalization and timing repair moved seventeen released cells beside the new ones"
+reason = "the 53 gates and buffers that fed the sixteen reference registers lost their loads and are removed, and legalization and timing repair moved fifteen released cells beside the new ones"
 
-# Targets of the change: the changed synthesis brings about 580 gates and
-# 130 registers, five clock leaf buffers join them, and timing repair of the
-# new paths adds buffers; only the gates that fed the sixteen reference
-# registers go; legalization moves a few neighbours; and every net of a new,
+# Targets of the change: the changed synthesis brings 573 gates and 135
+# registers, 18 clock leaf buffers and 3 branch buffers join them, and
+# timing repair of the new paths to the ECO's margins adds buffers and hold
+# cells; only the 53 gates that fed the sixteen reference registers go;
+# legalization and repair move a few neighbours; and every net of a new,
 # resized, moved or rewired cell is routed again, with the wires that the
 # router moves beside them. The margins of release 1.0.1 are kept.
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1600
 
 [[goal]]
 figure = "cells_removed"
@@ -46,11 +46,11 @@ max = 60
 
 [[goal]]
 figure = "cells_moved"
-max = 25
+max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6500
+max = 7500
 
 [[goal]]
 figure = "setup_slack_ns"

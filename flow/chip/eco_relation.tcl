@@ -165,11 +165,15 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# Give the new registers clock leaves of their own
-# Every leaf of the released tree already drives chip_clock_fanout sinks, so
-# each group of up to that many new registers gets a new leaf buffer, a copy
-# of the nearest leaf buffer of the same clock whose parent net has room, on
-# that parent net. Its insertion delay then matches the leaves around it.
+# Give the new registers a clock branch of their own
+# Every leaf of the released tree already drives chip_clock_fanout sinks, and
+# a parent that takes more leaves slows every leaf under it, the transform's
+# among them. So each group of up to that many new registers gets a new leaf
+# buffer, a copy of the nearest released leaf of the same clock, and each
+# group of up to that many new leaves a new branch buffer, a copy of that
+# leaf's parent driver, on the nearest grandparent net with room. The new
+# leaves then sit as deep in the tree as the released ones, and a released
+# net takes one load more for each branch.
 proc nearest {x y candidates} {
   set best {}
   set best_distance 0
@@ -183,6 +187,63 @@ proc nearest {x y candidates} {
   }
   return [list $best $best_distance]
 }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc tree_depth {leaf} {
+  set depth 0
+  set inst $leaf
+  while {[string match clkbuf_* [$inst getName]]} {
+    incr depth
+    set inst [driver_of [[input_of $inst] getNet]]
+    if {$inst eq "NULL"} break
+  }
+  return $depth
+}
+proc center_of {insts} {
+  set xs 0
+  set ys 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+}
+proc by_place {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+}
+proc new_buffer {master name x y input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$input ne ""} {
+    [input_of $buffer] connect $input
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $buffer
+}
+
 set clock_sinks [dict create]
 set reset_pins {}
 foreach entry $shared {
@@ -193,69 +254,83 @@ foreach entry $shared {
     lappend reset_pins $entry
   }
 }
-set clock_index 0
+set leaf_index 0
+set branch_index 0
 dict for {group sinks} $clock_sinks {
+  # Released leaves of this clock, with their parent driver and its input
   set leaves {}
   foreach name [dict get $eco_groups $group] {
     set sibling [$block findInst $name]
     if {$sibling eq "NULL"} continue
-    set net [[$sibling findITerm CLK] getNet]
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set buffer [$driver getInst]
-      set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-      lassign [$buffer getLocation] bx by
-      dict set leaves [$buffer getName] [list $bx $by $buffer [$input getNet]]
+    set leaf [driver_of [[$sibling findITerm CLK] getNet]]
+    if {$leaf eq "NULL" || [dict exists $leaves [$leaf getName]]} continue
+    set parent [driver_of [[input_of $leaf] getNet]]
+    if {$parent eq "NULL"} continue
+    lassign [$leaf getLocation] lx ly
+    dict set leaves [$leaf getName] [list $lx $ly $leaf $parent [[input_of $parent] getNet] [tree_depth $leaf]]
+  }
+
+  # Copy only leaves as deep as most leaves of this clock, so that the new
+  # ones are clocked as late as the registers around them
+  set depths [dict create]
+  dict for {name leaf} $leaves {
+    dict incr depths [lindex $leaf 5]
+  }
+  set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+  dict for {name leaf} $leaves {
+    if {[lindex $leaf 5] != $depth} {
+      dict unset leaves $name
     }
   }
-  set sinks [lsort -command {apply {{a b} {
-    lassign [[$a getInst] getLocation] ax ay
-    lassign [[$b getInst] getLocation] bx by
-    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
-  }}} $sinks]
-  for {set first 0} {$first < [llength $sinks]} {incr first $chip_clock_fanout} {
-    set cluster [lrange $sinks $first [expr {$first + $chip_clock_fanout - 1}]]
-    set xs 0
-    set ys 0
-    foreach iterm $cluster {
-      lassign [[$iterm getInst] getLocation] x y
-      incr xs $x
-      incr ys $y
+  puts "eco: leaves of $group copied at depth $depth, [dict size $leaves] of them"
+
+  # Make a leaf for each group of new registers
+  set new_leaves {}
+  set registers [lsort -command by_place [lmap iterm $sinks {$iterm getInst}]]
+  for {set first 0} {$first < [llength $registers]} {incr first $chip_clock_fanout} {
+    set cluster [lrange $registers $first [expr {$first + $chip_clock_fanout - 1}]]
+    lassign [center_of $cluster] x y
+    lassign [nearest $x $y [dict values $leaves]] copy distance
+    lassign $copy lx ly leaf parent grandparent leaf_depth
+    set net [odb::dbNet_create $block "clknet_eco_$leaf_index"]
+    $net setSigType CLOCK
+    set buffer [new_buffer [$leaf getMaster] "clkbuf_eco_$leaf_index" $x $y "" $net]
+    lappend added $buffer
+    foreach inst $cluster {
+      [$inst findITerm CLK] connect $net
     }
-    set x [expr {$xs / [llength $cluster]}]
-    set y [expr {$ys / [llength $cluster]}]
+    lappend new_leaves [list $buffer $copy]
+    incr leaf_index
+  }
+
+  # Make a branch for each group of new leaves, on a grandparent net with room
+  set new_leaves [lsort -command {apply {{a b} {by_place [lindex $a 0] [lindex $b 0]}}} $new_leaves]
+  for {set first 0} {$first < [llength $new_leaves]} {incr first $chip_clock_fanout} {
+    set cluster [lrange $new_leaves $first [expr {$first + $chip_clock_fanout - 1}]]
+    lassign [center_of [lmap entry $cluster {lindex $entry 0}]] x y
     set candidates {}
     dict for {name leaf} $leaves {
-      lassign $leaf bx by buffer parent
-      if {[llength [$parent getITerms]] <= $chip_clock_fanout} {
-        lappend candidates $leaf
+      lassign $leaf lx ly leaf_inst parent grandparent leaf_depth
+      if {[llength [$grandparent getITerms]] <= $chip_clock_fanout} {
+        lassign [$parent getLocation] px py
+        lappend candidates [list $px $py $parent $grandparent]
       }
     }
-    lassign [nearest $x $y $candidates] leaf distance
-    if {$leaf eq {}} {
-      error "eco: no clock parent with room for group $group"
+    lassign [nearest $x $y $candidates] choice distance
+    if {$choice eq {}} {
+      error "eco: no grandparent clock net with room for group $group"
     }
-    lassign $leaf bx by buffer parent
-    set name "clkbuf_eco_$clock_index"
-    set net [odb::dbNet_create $block "clknet_eco_$clock_index"]
-    $net setSigType CLOCK
-    incr clock_index
-    set leaf_buffer [odb::dbInst_create $block [$buffer getMaster] $name]
-    lappend added $leaf_buffer
-    $leaf_buffer setLocation $x $y
-    $leaf_buffer setPlacementStatus PLACED
-    foreach iterm [$leaf_buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $parent
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      }
+    lassign $choice px py parent grandparent
+    set branch_net [odb::dbNet_create $block "clknet_eco_branch_$branch_index"]
+    $branch_net setSigType CLOCK
+    set branch [new_buffer [$parent getMaster] "clkbuf_eco_branch_$branch_index" $x $y $grandparent $branch_net]
+    lappend added $branch
+    foreach entry $cluster {
+      [input_of [lindex $entry 0]] connect $branch_net
     }
-    foreach iterm $cluster {
-      $iterm connect $net
-    }
-    puts [format "eco: %s on %s beside %s (%.1f um), %d registers" $name [$parent getName] [$buffer getName] \
-      [expr {double($distance) / $dbu}] [llength $cluster]]
+    puts [format "eco: %s on %s beside %s (%.1f um), %d leaves" [$branch getName] [$grandparent getName] \
+      [$parent getName] [expr {double($distance) / $dbu}] [llength $cluster]]
+    incr branch_index
   }
 }
 
@@ -419,6 +494,12 @@ set rerouted [reroute $before [concat $rewired_nets $removed_nets] $reports]
 # Design repair is held to the new nets, because it would also buffer the
 # weight SRAM's read data, which the plan keeps to a plain wire into its
 # registers.
+# The margins stand above the released layout's own, because sign-off read
+# the transform's hold paths into its probe store up to 0.05 ns below the
+# flow's extraction on the ECO's layout, and the ECO must keep the margins
+# of release 1.0.1.
+set eco_setup_margin 0.2
+set eco_hold_margin 0.1
 for {set round 1} {$round <= 5} {incr round} {
   extract_parasitics -ext_model_file $chip_rcx_rules
   write_spef $reports.round$round.spef
@@ -426,7 +507,7 @@ for {set round 1} {$round <= 5} {incr round} {
   chip_report_slack "eco round $round" $chip_scenes
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  if {$setup >= $chip_eco_setup_margin && $hold >= $chip_eco_hold_margin} {
+  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
     puts "eco: every scene meets its margin after [expr {$round - 1}] repair rounds"
     break
   }
@@ -459,8 +540,8 @@ for {set round 1} {$round <= 5} {incr round} {
   foreach object $held {
     $object setDoNotTouch 0
   }
-  repair_timing -setup -setup_margin $chip_eco_setup_margin
-  repair_timing -hold -hold_margin $chip_eco_hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   legalize_new $round_before
   set rerouted [lsort -unique [concat $rerouted [reroute $round_before {} $reports]]]
 }
