@@ -410,7 +410,9 @@ global_connect
 proc legalize_new {before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -490,6 +492,39 @@ foreach inst $held_placement {
 legalize_new $before
 set rerouted [reroute $before [concat $rewired_nets $removed_nets] $reports]
 
+# Repair slew, load and fanout on the nets that the ECO made
+# Released cells and nets are held, and the limits are kept with a margin of
+# 10%, because the hold cells that repair puts before the weight SRAM's
+# pins came out 5% over the sign-off command's slew limit without it.
+proc repair_new_nets {before} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set released 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $before [[$iterm getInst] getName]]} {
+        set released 0
+        break
+      }
+    }
+    if {$released} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
 # Repair on the extracted wires what misses its margin
 # Design repair is held to the new nets, because it would also buffer the
 # weight SRAM's read data, which the plan keeps to a plain wire into its
@@ -514,36 +549,56 @@ for {set round 1} {$round <= 5} {incr round} {
   set round_before [cell_states]
   global_route -start_incremental
 
-  # Repair slew, load and fanout on the new nets alone
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    set released 1
-    foreach iterm [$net getITerms] {
-      if {![dict exists $before [[$iterm getInst] getName]]} {
-        set released 0
-        break
-      }
-    }
-    if {$released} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  repair_design
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
+  repair_new_nets $before
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  repair_new_nets $before
   legalize_new $round_before
   set rerouted [lsort -unique [concat $rerouted [reroute $round_before {} $reports]]]
+}
+
+# Size up the drivers of released nets that the change left over their slew
+# limit
+# The new wires beside a released net can load it past its limit, as at the
+# weight SRAM's write enable, and design repair may not touch released nets.
+# A buffer or inverter that drives such a net takes the next size of its
+# kind, and its nets are routed again. Pads that face the board are left to
+# their listed reason.
+extract_parasitics -ext_model_file $chip_rcx_rules
+write_spef $reports.slew.spef
+chip_read_spef $reports.slew.spef $chip_scenes
+report_check_types -max_slew -violators > $reports.slew.rpt
+set sized_before [cell_states]
+set sized 0
+set sized_nets [dict create]
+set in [open $reports.slew.rpt]
+foreach line [split [read $in] "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_inst pin_name]} continue
+  if {[string match u_pad_* $pin_inst]} continue
+  set inst [$block findInst $pin_inst]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} continue
+  set larger ""
+  foreach option {2 4 8 16} {
+    if {$option > $size && $larger eq "" && [[ord::get_db] findMaster ${kind}_$option] ne "NULL"} {
+      set larger ${kind}_$option
+    }
+  }
+  if {$larger eq "" || [dict exists $sized_nets [$net getName]]} continue
+  dict set sized_nets [$net getName] 1
+  puts "eco: [$driver getName] from $master to $larger for the slew at $pin_inst/$pin_name"
+  replace_cell [$driver getName] $larger
+  incr sized
+}
+close $in
+if {$sized > 0} {
+  global_route -start_incremental
+  legalize_new $sized_before
+  set rerouted [lsort -unique [concat $rerouted [reroute $sized_before {} $reports]]]
 }
 
 # Count the change against the released layout
