@@ -23,14 +23,13 @@ except = [
   "_18448_", "_18449_", "_18450_", "_18451_", "_18452_", "_18453_", "_18454_", "_18455_",
   "_18520_", "_18521_", "_18522_", "_18523_", "rebuffer2422", "rebuffer2423", "rebuffer2424",
   "rebuffer2425", "rebuffer2426", "rebuffer2916", "rebuffer2917", "rebuffer2918", "rebuffer3983",
-  "_22817_", "_25372_", "_26825_", "_30904_", "_31084_", "_32377_", "_32820_", "_33026_",
-  "_34900_", "rebuffer1143", "rebuffer1201", "rebuffer1462", "rebuffer2455", "rebuffer2589",
-  "rebuffer3424", "u_core.boundary_period_late\\[3\\]$_DFF_PN0_",
+  "_25372_", "_27012_", "_32231_", "_32240_", "_32317_", "_33147_", "rebuffer1179", "rebuffer1462",
+  "rebuffer2095", "rebuffer2584", "u_core.u_adc_port0.smp_valid$_DFF_PN0_",
 ]
-reason = "the 53 gates and buffers that fed the sixteen reference registers lost their loads and are removed, legalization and timing repair moved fifteen released cells beside the new ones, and the buffer at the weight SRAM's write enable was sized up for its slew and moved"
+reason = "the 53 gates and buffers that fed the sixteen reference registers lost their loads and are removed, and legalization and timing repair moved eleven released cells beside the new ones"
 
 # Targets of the change: the changed synthesis brings 573 gates and 135
-# registers, 18 clock leaf buffers and 3 branch buffers join them, and
+# registers, 32 clock leaf buffers and 4 branch buffers join them, and
 # timing repair of the new paths to the ECO's margins adds buffers and hold
 # cells; only the 53 gates that fed the sixteen reference registers go;
 # legalization and repair move a few neighbours; and every net of a new,

@@ -165,199 +165,6 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# Give the new registers a clock branch of their own
-# Every leaf of the released tree already drives chip_clock_fanout sinks, and
-# a parent that takes more leaves slows every leaf under it, the transform's
-# among them. So each group of up to that many new registers gets a new leaf
-# buffer, a copy of the nearest released leaf of the same clock, and each
-# group of up to that many new leaves a new branch buffer, a copy of that
-# leaf's parent driver, on the nearest grandparent net with room. The new
-# leaves then sit as deep in the tree as the released ones, and a released
-# net takes one load more for each branch.
-proc nearest {x y candidates} {
-  set best {}
-  set best_distance 0
-  foreach candidate $candidates {
-    lassign $candidate cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc tree_depth {leaf} {
-  set depth 0
-  set inst $leaf
-  while {[string match clkbuf_* [$inst getName]]} {
-    incr depth
-    set inst [driver_of [[input_of $inst] getNet]]
-    if {$inst eq "NULL"} break
-  }
-  return $depth
-}
-proc center_of {insts} {
-  set xs 0
-  set ys 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    incr xs $x
-    incr ys $y
-  }
-  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
-}
-proc by_place {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
-}
-proc new_buffer {master name x y input output} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  if {$input ne ""} {
-    [input_of $buffer] connect $input
-  }
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    }
-  }
-  return $buffer
-}
-
-set clock_sinks [dict create]
-set reset_pins {}
-foreach entry $shared {
-  lassign $entry iterm kind group
-  if {$kind eq "clock"} {
-    dict lappend clock_sinks $group $iterm
-  } else {
-    lappend reset_pins $entry
-  }
-}
-set leaf_index 0
-set branch_index 0
-dict for {group sinks} $clock_sinks {
-  # Released leaves of this clock, with their parent driver and its input
-  set leaves {}
-  foreach name [dict get $eco_groups $group] {
-    set sibling [$block findInst $name]
-    if {$sibling eq "NULL"} continue
-    set leaf [driver_of [[$sibling findITerm CLK] getNet]]
-    if {$leaf eq "NULL" || [dict exists $leaves [$leaf getName]]} continue
-    set parent [driver_of [[input_of $leaf] getNet]]
-    if {$parent eq "NULL"} continue
-    lassign [$leaf getLocation] lx ly
-    dict set leaves [$leaf getName] [list $lx $ly $leaf $parent [[input_of $parent] getNet] [tree_depth $leaf]]
-  }
-
-  # Copy only leaves as deep as most leaves of this clock, so that the new
-  # ones are clocked as late as the registers around them
-  set depths [dict create]
-  dict for {name leaf} $leaves {
-    dict incr depths [lindex $leaf 5]
-  }
-  set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
-  dict for {name leaf} $leaves {
-    if {[lindex $leaf 5] != $depth} {
-      dict unset leaves $name
-    }
-  }
-  puts "eco: leaves of $group copied at depth $depth, [dict size $leaves] of them"
-
-  # Make a leaf for each group of new registers
-  set new_leaves {}
-  set registers [lsort -command by_place [lmap iterm $sinks {$iterm getInst}]]
-  for {set first 0} {$first < [llength $registers]} {incr first $chip_clock_fanout} {
-    set cluster [lrange $registers $first [expr {$first + $chip_clock_fanout - 1}]]
-    lassign [center_of $cluster] x y
-    lassign [nearest $x $y [dict values $leaves]] copy distance
-    lassign $copy lx ly leaf parent grandparent leaf_depth
-    set net [odb::dbNet_create $block "clknet_eco_$leaf_index"]
-    $net setSigType CLOCK
-    set buffer [new_buffer [$leaf getMaster] "clkbuf_eco_$leaf_index" $x $y "" $net]
-    lappend added $buffer
-    foreach inst $cluster {
-      [$inst findITerm CLK] connect $net
-    }
-    lappend new_leaves [list $buffer $copy]
-    incr leaf_index
-  }
-
-  # Make a branch for each group of new leaves, on a grandparent net with room
-  set new_leaves [lsort -command {apply {{a b} {by_place [lindex $a 0] [lindex $b 0]}}} $new_leaves]
-  for {set first 0} {$first < [llength $new_leaves]} {incr first $chip_clock_fanout} {
-    set cluster [lrange $new_leaves $first [expr {$first + $chip_clock_fanout - 1}]]
-    lassign [center_of [lmap entry $cluster {lindex $entry 0}]] x y
-    set candidates {}
-    dict for {name leaf} $leaves {
-      lassign $leaf lx ly leaf_inst parent grandparent leaf_depth
-      if {[llength [$grandparent getITerms]] <= $chip_clock_fanout} {
-        lassign [$parent getLocation] px py
-        lappend candidates [list $px $py $parent $grandparent]
-      }
-    }
-    lassign [nearest $x $y $candidates] choice distance
-    if {$choice eq {}} {
-      error "eco: no grandparent clock net with room for group $group"
-    }
-    lassign $choice px py parent grandparent
-    set branch_net [odb::dbNet_create $block "clknet_eco_branch_$branch_index"]
-    $branch_net setSigType CLOCK
-    set branch [new_buffer [$parent getMaster] "clkbuf_eco_branch_$branch_index" $x $y $grandparent $branch_net]
-    lappend added $branch
-    foreach entry $cluster {
-      [input_of [lindex $entry 0]] connect $branch_net
-    }
-    puts [format "eco: %s on %s beside %s (%.1f um), %d leaves" [$branch getName] [$grandparent getName] \
-      [$parent getName] [expr {double($distance) / $dbu}] [llength $cluster]]
-    incr branch_index
-  }
-}
-
-# Hang each new register on the nearest reset net with room
-foreach entry $reset_pins {
-  lassign $entry iterm kind group
-  set terminal [[$iterm getMTerm] getName]
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set candidates {}
-  foreach name [dict get $eco_groups $group] {
-    set sibling [$block findInst $name]
-    if {$sibling eq "NULL"} continue
-    set net [[$sibling findITerm $terminal] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > $chip_clock_fanout} continue
-    lassign [$sibling getLocation] sx sy
-    lappend candidates [list $sx $sy $net]
-  }
-  lassign [nearest $x $y $candidates] best distance
-  if {$best eq {}} {
-    error "eco: no $terminal net of [$inst getName]'s group has room"
-  }
-  set net [lindex $best 2]
-  $iterm connect $net
-  puts [format "eco: %s/%s on %s, %.1f um away" [$inst getName] $terminal [$net getName] [expr {double($distance) / $dbu}]]
-}
-
 # Rewire the changed registers
 set rewired_nets {}
 foreach pin $eco_rewire {
@@ -486,6 +293,214 @@ foreach inst [$block getInsts] {
 global_placement -incremental -timing_driven -density 0.80
 foreach inst $held_placement {
   $inst setPlacementStatus PLACED
+}
+
+# Give the new registers a clock branch of their own, where they are placed
+# Every leaf of the released tree already drives chip_clock_fanout sinks, and
+# a parent that takes more leaves slows every leaf under it, the transform's
+# among them. So each group of up to that many new registers gets a new leaf
+# buffer at the tree depth of the nearest released leaves, and each
+# group of up to that many new leaves a new branch buffer, a copy of that
+# leaf's parent driver, on the nearest grandparent net with room. The new
+# leaves then sit as deep in the tree as the released ones, and a released
+# net takes one load more for each branch.
+proc nearest {x y candidates} {
+  set best {}
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc tree_depth {leaf} {
+  set depth 0
+  set inst $leaf
+  while {[string match clkbuf_* [$inst getName]]} {
+    incr depth
+    set inst [driver_of [[input_of $inst] getNet]]
+    if {$inst eq "NULL"} break
+  }
+  return $depth
+}
+proc center_of {insts} {
+  set xs 0
+  set ys 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+}
+
+# Split cells into groups of at most size cells, halving the longer side
+proc split_groups {insts size} {
+  if {[llength $insts] <= $size} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set xspan [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set yspan [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$xspan >= $yspan ? 0 : 1}]
+  set sorted [lsort -command [list apply {{index a b} {
+    expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}
+  }} $index] $insts]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+proc new_buffer {master name x y input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$input ne ""} {
+    [input_of $buffer] connect $input
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $buffer
+}
+
+set clock_sinks [dict create]
+set reset_pins {}
+foreach entry $shared {
+  lassign $entry iterm kind group
+  if {$kind eq "clock"} {
+    dict lappend clock_sinks $group $iterm
+  } else {
+    lappend reset_pins $entry
+  }
+}
+# The new leaves drive registers spread over the relation logic, so they
+# take the strongest buffer of the tree's leaves to keep the clock slew.
+set eco_clock_leaf sg13g2_buf_8
+# Six registers a leaf, not the tree's eight, kept the clock slew under
+# 150 ps at the typical corner: eight reached 154 ps.
+set eco_leaf_registers 6
+set leaf_index 0
+set branch_index 0
+dict for {group sinks} $clock_sinks {
+  # Released leaves of this clock, with their parent driver and its input
+  set leaves {}
+  foreach name [dict get $eco_groups $group] {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} continue
+    set leaf [driver_of [[$sibling findITerm CLK] getNet]]
+    if {$leaf eq "NULL" || [dict exists $leaves [$leaf getName]]} continue
+    set parent [driver_of [[input_of $leaf] getNet]]
+    if {$parent eq "NULL"} continue
+    lassign [$leaf getLocation] lx ly
+    dict set leaves [$leaf getName] [list $lx $ly $leaf $parent [[input_of $parent] getNet] [tree_depth $leaf]]
+  }
+
+  # Copy only leaves as deep as most leaves of this clock, so that the new
+  # ones are clocked as late as the registers around them
+  set depths [dict create]
+  dict for {name leaf} $leaves {
+    dict incr depths [lindex $leaf 5]
+  }
+  set depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+  dict for {name leaf} $leaves {
+    if {[lindex $leaf 5] != $depth} {
+      dict unset leaves $name
+    }
+  }
+  puts "eco: leaves of $group copied at depth $depth, [dict size $leaves] of them"
+
+  # Make a leaf for each group of new registers
+  set new_leaves {}
+  foreach cluster [split_groups [lmap iterm $sinks {$iterm getInst}] $eco_leaf_registers] {
+    lassign [center_of $cluster] x y
+    lassign [nearest $x $y [dict values $leaves]] copy distance
+    lassign $copy lx ly leaf parent grandparent leaf_depth
+    set net [odb::dbNet_create $block "clknet_eco_$leaf_index"]
+    $net setSigType CLOCK
+    set buffer [new_buffer [[ord::get_db] findMaster $eco_clock_leaf] "clkbuf_eco_$leaf_index" $x $y "" $net]
+    lappend added $buffer
+    foreach inst $cluster {
+      [$inst findITerm CLK] connect $net
+    }
+    lappend new_leaves $buffer
+    incr leaf_index
+  }
+
+  # Make a branch for each group of new leaves, on a grandparent net with room
+  foreach cluster [split_groups $new_leaves $chip_clock_fanout] {
+    lassign [center_of $cluster] x y
+    set candidates {}
+    dict for {name leaf} $leaves {
+      lassign $leaf lx ly leaf_inst parent grandparent leaf_depth
+      if {[llength [$grandparent getITerms]] <= $chip_clock_fanout} {
+        lassign [$parent getLocation] px py
+        lappend candidates [list $px $py $parent $grandparent]
+      }
+    }
+    lassign [nearest $x $y $candidates] choice distance
+    if {$choice eq {}} {
+      error "eco: no grandparent clock net with room for group $group"
+    }
+    lassign $choice px py parent grandparent
+    set branch_net [odb::dbNet_create $block "clknet_eco_branch_$branch_index"]
+    $branch_net setSigType CLOCK
+    set branch [new_buffer [$parent getMaster] "clkbuf_eco_branch_$branch_index" $x $y $grandparent $branch_net]
+    lappend added $branch
+    foreach buffer $cluster {
+      [input_of $buffer] connect $branch_net
+    }
+    puts [format "eco: %s on %s beside %s (%.1f um), %d leaves" [$branch getName] [$grandparent getName] \
+      [$parent getName] [expr {double($distance) / $dbu}] [llength $cluster]]
+    incr branch_index
+  }
+}
+
+# Hang each new register on the nearest reset net with room
+foreach entry $reset_pins {
+  lassign $entry iterm kind group
+  set terminal [[$iterm getMTerm] getName]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach name [dict get $eco_groups $group] {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} continue
+    set net [[$sibling findITerm $terminal] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > $chip_clock_fanout} continue
+    lassign [$sibling getLocation] sx sy
+    lappend candidates [list $sx $sy $net]
+  }
+  lassign [nearest $x $y $candidates] best distance
+  if {$best eq {}} {
+    error "eco: no $terminal net of [$inst getName]'s group has room"
+  }
+  set net [lindex $best 2]
+  $iterm connect $net
+  puts [format "eco: %s/%s on %s, %.1f um away" [$inst getName] $terminal [$net getName] [expr {double($distance) / $dbu}]]
 }
 
 # Route the change
