@@ -134,9 +134,7 @@ signoff: handoff eco
 	  cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json && \
 	  mkdir -p $(HANDOFF)/reports/$$level.ir && cp build/signoff/$$level/ir/*.csv $(HANDOFF)/reports/$$level.ir/ || exit 1; \
 	done
-	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck sim-idle sim-reset-registers \
-	  check-tm2-spacing check-current-density report-ir check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram report-ir-worst check-handoff-sdc 2>&1 \
-	  | tee $(HANDOFF)/reports/own_checks.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) own-checks-release 2>&1 | tee $(HANDOFF)/reports/own_checks.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) eco-checks 2>&1 | tee $(HANDOFF)/reports/eco_checks.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) check-flat-timing FLAT_TIMING_EXTRACTION=signoff FLAT_TIMING_SIGNOFF_CHIP=ecd_chip-eco FLAT_TIMING_CHIP=$(ECO_BUILD) \
 	  FLAT_TIMING=build/flat_timing_signoff 2>&1 | tee $(HANDOFF)/reports/flat_timing_signoff.log; test $${PIPESTATUS[0]} -eq 0
@@ -144,6 +142,16 @@ signoff: handoff eco
 	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/ecd_chip_eco.gds
 	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/ecd_chip_eco.v
 	cp $(ECO_BUILD)/6_final.spef $(HANDOFF)/ecd_chip_eco.spef
+
+# The project's own checks of a release run
+# The drop, current density and TopMetal2 checks read the ECO'd chip's
+# sign-off run and GDS, since make signoff no longer signs off the released
+# chip.
+.PHONY: own-checks-release
+own-checks-release:
+	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck sim-idle sim-reset-registers \
+	  check-tm2-spacing check-current-density report-ir check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram report-ir-worst check-handoff-sdc \
+	  DENSITY_CHIP_RUN=build/signoff/ecd_chip-eco TM2_CHIP_GDS=$(ECO_BUILD)/6_final.gds
 
 # The released chip's sign-off, as release 1.0.1 ran it
 .PHONY: signoff-released
