@@ -399,9 +399,9 @@ runs on the changed RTL and ``make eco-defect`` on the released one.
      - New registers on a gated clock branch would miss most frame starts,
        and the relations would stay unknown.
      - low
-     - The ECO hangs every new register on a copy of a leaf of the same
-       clock net as the boundary and reference registers, found from the
-       changed synthesis.
+     - The ECO hangs every new register on new leaves and branches of the
+       same clock net as the boundary and reference registers, found from
+       the changed synthesis, at the released leaves' tree depth.
      - ``flow/chip/eco_relation.tcl`` log (leaf and parent of each new
        buffer); the latency tie cases, which need relations taken
    * - U8

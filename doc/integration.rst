@@ -45,6 +45,15 @@ lands in ``build/handoff``.
      - ``ecd_part_pins.csv``, every pin and bus with its layer and box
      - ``ecd_chip_pads.csv``, every pad with its side, order and centre
 
+From release 1.1 the chip is the ECO's layout in ``build/chip_eco``.
+``make signoff`` adds its layout, netlist and flow extraction to
+``build/handoff`` as ``ecd_chip_eco.gds``, ``ecd_chip_eco.v`` and
+``ecd_chip_eco.spef``. The partition's views are unchanged, because the ECO
+does not touch the partition. The chip's abstract is that of release 1.0.1,
+since the ECO keeps the die, pins and pads, while the chip's timing models,
+per-corner parasitics and the ``MANIFEST`` still describe the released
+layout.
+
 ``MANIFEST`` lists each file with its size and SHA-256, the commit of the
 checkout and whether the tree was clean. Take a hand-off only from a clean
 tree, because a modified tree can hold scripts other than the commit's.

@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 1930aee. It adds the pair relation of the period
+reference to the chip top, as an ECO on the routed layout of release 1.0.1,
+because where two ports' frame markers lay half a frame apart, alternate
+realignments walked a pair of partitions one frame at a time against the
+others (run eco-defect-1). The released sources and scripts are unchanged,
+so ``make`` still builds release 1.0.1, and ``make eco`` applies the patches
+in ``eco/`` to a copy and edits the released routed database (specification,
+Release 1.1 ECO). The partition is unchanged. Its layouts and figures come
+from one ``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=8`` run
+on a clean checkout of that commit with ``build/`` empty. Later commits of
+the release add only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``ecd_part``
+     - part-signoff-6
+     - ``SIGNOFF PASS``, 29 checks passed
+   * - ``ecd_chip-eco``
+     - chip-eco-signoff-1
+     - ``SIGNOFF OPEN``, 30 checks passed, the outline goal open
+
+The partition is signed off, with the layout of release 1.0.1. The ECO'd
+chip passes every check of the sign-off command but its outline goal, so the
+design is not signed off as a whole. The ECO meets its own targets: 1,465
+cells added, 53 removed, 11 moved and 6,624 nets rerouted, with the pins,
+port order, outline and placement held, and setup +0.273 ns and hold
++0.086 ns against release 1.0.1's +0.237 ns and +0.084 ns. The make run
+stopped in the project's own checks, because the current density check
+read the released chip's sign-off folder, which ``make signoff`` no longer
+writes. Commit 6245fef points those checks at the ECO'd chip, and the own
+checks, the ECO's checks, the flat timing on the sign-off extraction and the
+latency cases then ran from the same build (run chip-eco-signoff-1). CI
+passed 25 of 25 steps on a clean clone of commit 1930aee (run ci-2).
+
+What changed since release 1.0.1:
+
+- The top remembers for each pair of partitions how their counts stand: a
+  far pair whether one starts its frames after the other, a near pair its
+  count difference. A realigning partition gets a command that restores the
+  relation, so no sequence of resets, port enables or window-end writes
+  walks the counts. A frame error clears its partition's relations, and only
+  one partition starts alone while none runs.
+- The design review of the change found eight faults in its first plan,
+  each fixed and covered (design review, fourth review).
+- Four latency cases and two scenarios of the chip bench's reference run
+  show the defect on release 1.0.1 and pass on the changed RTL.
+- The ECO has its own sign-off configuration with the released pins, port
+  order, outline and placement held, apart from the cells that it lists,
+  and its own targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+   * - chip setup slack, slow corner
+     - +0.237 ns
+     - +0.273 ns
+   * - chip hold slack, fast corner
+     - +0.084 ns
+     - +0.086 ns
+   * - chip clock slew
+     - 60.8 ps
+     - 110.7 ps
+   * - chip routed cells, cell area
+     - 26,358, 470,017 um2
+     - 27,770, 487,478 um2
+   * - chip power on the workload
+     - 122.9 mW
+     - 125.1 mW
+   * - chip mutants caught, all and control
+     - 27 of 30, 17 of 20
+     - 26 of 30, 17 of 20 (a new sample)
+   * - tie cases, moves in 20 realignments
+     - 20 (tie_walk), 20 (tie_enable)
+     - 0, 0
+   * - CI wall time
+     - 19 min 25 s, 20 steps
+     - 24 min 12 s, 25 steps
+
+Open items: the die area, as in release 1.0.1; two surviving mutants of the
+new relation logic without a test; the ECO's new registers outside the scan
+chains; the chip's Liberty, abstract and per-corner parasitics in the
+hand-off, which remain those of the released layout.
+
 Release 1.0.1
 -------------
 

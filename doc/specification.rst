@@ -1219,9 +1219,10 @@ Release 1.1 ECO
 ---------------
 
 Release 1.1 adds the pair relation of the period reference to the chip top
-as an ECO on the routed layout of release 1.0.1. The partition does not
-change, so its layout, abstract and timing views stay as released, and the
-chip's floorplan, pads and partition pins stay too.
+as an ECO on the routed layout of release 1.0.1. The change lies in the
+top's choice of reference bits, so the top takes an ECO of its own, and the
+partition does not change: its layout, abstract and timing views stay as
+released, and the chip's floorplan, pads and partition pins stay too.
 
 The RTL and test change stands in ``eco/`` as patches, which ``make eco``
 applies in order to a copy of the sources in ``build/eco/src``. The released
@@ -1247,16 +1248,21 @@ the registers that the change touches are carried: the sixteen ``ref_*``
 registers and the new relation registers (``eco/ecd_chip_relation.carry``).
 The equivalence proof of the ECO's netlist against the changed RTL shows
 that nothing else changed. The new cells are placed by timing among the
-released cells, which are held fixed, and then legalized alone. The new
-registers hang on new clock leaf buffers, each a copy of the nearest
-released leaf of the same clock and tree depth, because every released leaf
-already drives eight sinks. The new leaves hang on new branch buffers, copies
-of the released leaves' parent drivers, on grandparent nets with room, so
-that they sit as deep in the tree as the released leaves and no released
-parent takes more leaves, which would clock the transform's registers
-later. Timing is repaired on the
-extracted wires, design repair only on the new nets, and only the nets of
-new, resized, moved or rewired cells are routed again. The new registers are
+released cells, which are held fixed, and then legalized alone. Once the new
+cells are placed, their registers are split by place into groups of at most
+six, and each group gets a new clock leaf buffer (``sg13g2_buf_8``) at the
+tree depth of the nearest released leaves, because every released leaf
+already drives eight sinks. Groups of up to eight new leaves hang on new
+branch buffers, copies of the released leaves' parent drivers, on
+grandparent nets with room, so that no released parent takes more leaves,
+which would clock the transform's registers later. Six registers a leaf,
+not eight, keep the clock slew under the 150 ps limit. Timing is repaired
+on the extracted wires to 0.2 ns of setup and 0.1 ns of hold, above the released
+layout's own margins, because the sign-off extraction read the transform's
+hold paths up to 0.05 ns below the flow's on the ECO's layout. Design repair
+works only on the new nets. A released buffer or inverter whose net the new
+wires push over its slew limit is sized up. Only the nets of new, resized,
+moved or rewired cells are routed again. The new registers are
 not on a scan chain: the chains keep their released lengths, and scan does
 not reach the relation logic.
 
@@ -1277,7 +1283,10 @@ and 1 are reset and reopened in turn, six times, and then every partition
 is reset and every port enabled at once, four times. The tie_near scenario
 repeats it with port 2 in phase with port 0. Both check from the output bus
 that the axes of every partition keep their spacing, and both fail on
-release 1.0.1. The planes run (``+test=planes``) ends every partition's windows in frame 7, so
+release 1.0.1. ``make eco-latency`` runs every latency case, the four
+tie cases included, on the changed RTL, and ``make eco-defect`` runs the tie
+cases on a copy of the released sources with only the test patch applied,
+and fails unless they fail there. The planes run (``+test=planes``) ends every partition's windows in frame 7, so
 that the planes of all four fill the transform's probe store together and
 queue. Both compare every axis word exactly.
 

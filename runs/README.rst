@@ -318,3 +318,53 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`ci-1`
+   * - chip-eco-1
+     - chip
+     - ECO of the pair relation on the release 1.0.1 layout, detailed routing
+     - +0.103 (flow)
+     - 0
+     - +0.113 (flow)
+     - not read (incremental routing)
+     - 0
+     - n/a
+     - :doc:`chip-eco-1`
+   * - eco-defect-1
+     - chip
+     - tie cases on release 1.0.1 and on the changed RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`eco-defect-1`
+   * - ci-2
+     - both
+     - CI with the ECO's lane, 25 steps in 24 min 12 s at 1930aee
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ci-2`
+   * - part-signoff-6
+     - partition
+     - release 1.1, full sign-off of commit 1930aee, SIGNOFF PASS
+     - +0.270
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 427,516
+     - :doc:`part-signoff-6`
+   * - chip-eco-signoff-1
+     - chip
+     - release 1.1, full sign-off of the ECO's layout at commit 1930aee, SIGNOFF OPEN on the die area
+     - +0.273
+     - 0
+     - +0.086
+     - not read (incremental routing)
+     - 0
+     - 487,478
+     - :doc:`chip-eco-signoff-1`

@@ -70,25 +70,71 @@ Runs that decided the script:
        rounds
      - +0.152
      - +0.084
-     - final
+     - A sign-off preview of this layout read +0.111 ns of setup at the
+       transform's weight read registers and +0.062 ns of hold into its
+       probe store, both below release 1.0.1 (+0.237 ns and +0.084 ns). The
+       new leaves had gone onto two released parent nets, one of them driven
+       by a ``sg13g2_buf_2`` that then drove eight leaves, which clocks the
+       transform's leaves under it later. New leaves now hang on new branch
+       buffers at the released leaves' tree depth.
+   * - branch buffers for the new leaves
+     - +0.158
+     - +0.098
+     - The sign-off preview read +0.168 ns and +0.045 ns: the hold paths
+       from the transform's boundary registers into its probe store read
+       0.05 ns worse in sign-off than in the flow. The ECO now repairs to
+       0.2 ns of setup and 0.1 ns of hold on the flow's extraction.
+   * - margins 0.2 and 0.1 ns
+     - +0.103
+     - +0.113
+     - The sign-off preview read +0.177 ns of setup and +0.085 ns of hold,
+       but the weight SRAM's write enable, a released net that the new
+       wires pass, read 0.626 ns of slew against 0.595 ns. The ECO now
+       sizes up the buffer or inverter behind each released net over its
+       slew limit and routes its nets again.
+   * - slew fix of released nets
+     - +0.103
+     - +0.113
+     - ``rebuffer1201`` from ``sg13g2_buf_2`` to ``sg13g2_buf_4``, and the
+       electrical checks passed. The release run of this layout (commit
+       ac6f4f9) then failed the clock checks: 331.5 ps of clock slew at the
+       typical corner against 150 ps, at 36 of the new registers' clock
+       pins. The leaves had been made before the timing-driven placement,
+       which then moved their registers away from them. The clock branch is
+       now built after placement.
+   * - clock branch built after placement, groups split by place, leaves of
+       ``sg13g2_buf_8``
+     - +0.205
+     - +0.113
+     - The preview read 153.6 ps of clock slew at four pins with groups of
+       eight registers. Leaves now take at most six.
+   * - six registers a leaf
+     - +0.203
+     - +0.112
+     - final. The sign-off preview passes its clock, electrical and timing
+       checks: clock slew 110.7 ps, setup +0.273 ns and hold +0.086 ns, both
+       above release 1.0.1's margins (+0.237 ns and +0.084 ns).
 
-The final ECO adds 1,085 cells (712 from the changed synthesis, 5 clock leaf
-buffers, the rest repair buffers and hold cells), removes the 53 gates and
-buffers that fed the sixteen reference registers, moves 17 released cells
-in legalization and repair, and reroutes 3,378 nets, with 0 router
-violations and 0 antenna violations. The sign-off command counts the same
-cells and 5,982 rerouted nets, because it also counts the wires that the
-router moved beside the rerouted ones. Its own targets stand in
-``signoff/ecd_chip_eco.toml`` and the sign-off run of the release
-(chip-eco-signoff-1) gives the figures against them.
+The final ECO adds 1,465 cells (573 gates and 135 registers from the changed
+synthesis, 32 clock leaf buffers and 4 branch buffers, the rest repair
+buffers and hold cells), removes the 53 gates and buffers that fed the
+sixteen reference registers, moves 11 released cells in legalization and
+repair, and reroutes 5,375 nets, with 0 router violations and 0 antenna
+violations. The sign-off command counts 6,624 rerouted nets; it compares
+every net's wires with the start, and the difference is likely the router
+moving wires of nets beside the rerouted ones, which was not traced. The
+slew step found no released net over its limit on this layout. Its own
+targets stand in ``signoff/ecd_chip_eco.toml``, and the sign-off run of the
+release (chip-eco-signoff-1) gives the figures against them.
 
 .. code-block:: text
 
-   eco: 712 cells created
-   eco: 16 pins rewired
-   eco: 1085 cells added, 53 removed, 17 moved, 3378 nets rerouted
-   slack: eco            slow       setup WNS   0.152 TNS     0.000   hold WNS   0.261 TNS     0.000
-   slack: eco            fast       setup WNS   1.610 TNS     0.000   hold WNS   0.084 TNS     0.000
+   eco: leaves of group0 copied at depth 13, 102 of them
+   eco: clkbuf_eco_branch_0 on clknet_9_2_0__00368_ beside clkbuf_10_10__f__00368_ (44.7 um), 8 leaves
+   eco: clkbuf_eco_branch_3 on clknet_9_1_0__00368_ beside clkbuf_10_9__f__00368_ (271.0 um), 8 leaves
+   eco: 1465 cells added, 53 removed, 11 moved, 5375 nets rerouted
+   slack: eco            slow       setup WNS   0.203 TNS     0.000   hold WNS   0.318 TNS     0.000
+   slack: eco            fast       setup WNS   1.613 TNS     0.000   hold WNS   0.112 TNS     0.000
 
 ``make eq-chip-eco`` proves the ECO's netlist equal to the changed RTL
 (EQUIVALENT, with scan held off). Against the released RTL the same job
@@ -97,7 +143,8 @@ taken and then used, which the checker's search after reset did not reach.
 ``make sim-scan-chip`` and ``make sim-bist-chip`` pass on the ECO's netlist,
 with the chains at their released lengths of 2,093 and 2,094 flops.
 
-Not run on the ECO's layout: the drop, current density and idle power
-checks, which stand from the released layout because the grid, the pads and
-the partition did not change and the top gained 0.9% of its cells, and the
-weight SRAM clock report.
+The release run's own checks ran the drop, current density and TopMetal2
+checks and both flat timings on the ECO's layout (run chip-eco-signoff-1).
+The idle power and weight SRAM clock reports ran on the released layout
+only, because the grid, the pads and the partition did not change and the
+top gained 1,465 cells.
