@@ -139,9 +139,6 @@ signoff: handoff eco
 	$(MAKE) check-flat-timing FLAT_TIMING_EXTRACTION=signoff FLAT_TIMING_SIGNOFF_CHIP=ecd_chip-eco FLAT_TIMING_CHIP=$(ECO_BUILD) \
 	  FLAT_TIMING=build/flat_timing_signoff 2>&1 | tee $(HANDOFF)/reports/flat_timing_signoff.log; test $${PIPESTATUS[0]} -eq 0
 	bash scripts/latency_sim.sh 2>&1 | tee $(HANDOFF)/reports/latency.log; test $${PIPESTATUS[0]} -eq 0
-	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/ecd_chip_eco.gds
-	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/ecd_chip_eco.v
-	cp $(ECO_BUILD)/6_final.spef $(HANDOFF)/ecd_chip_eco.spef
 
 # The project's own checks of a release run
 # The drop, current density and TopMetal2 checks read the ECO'd chip's

@@ -13,7 +13,9 @@ Hand-off views
 
 You build the views from the routed layouts with ``make handoff``. It redoes
 a layout stage only when the stage's inputs have changed, so the views belong
-to the layouts in ``build/part`` and ``build/chip``. ``make handoff HANDOFF_THREADS=2`` writes the views on
+to the layouts in ``build/part`` and ``build/chip_eco``. The chip is handed
+off as the ECO of release 1.1 left it (specification, Release 1.1 ECO), and
+every chip view is written from the ECO's routed database. ``make handoff HANDOFF_THREADS=2`` writes the views on
 fewer threads than the build used, without redoing its stages. Every file
 lands in ``build/handoff``.
 
@@ -45,18 +47,21 @@ lands in ``build/handoff``.
      - ``ecd_part_pins.csv``, every pin and bus with its layer and box
      - ``ecd_chip_pads.csv``, every pad with its side, order and centre
 
-From release 1.1 the chip is the ECO's layout in ``build/chip_eco``.
-``make signoff`` adds its layout, netlist and flow extraction to
-``build/handoff`` as ``ecd_chip_eco.gds``, ``ecd_chip_eco.v`` and
-``ecd_chip_eco.spef``. The partition's views are unchanged, because the ECO
-does not touch the partition. The chip's abstract is that of release 1.0.1,
-since the ECO keeps the die, pins and pads, while the chip's timing models,
-per-corner parasitics and the ``MANIFEST`` still describe the released
-layout.
+The partition's views are those of release 1.0.1, because the ECO does not
+touch the partition. The released chip's views are no longer handed off.
 
-``MANIFEST`` lists each file with its size and SHA-256, the commit of the
-checkout and whether the tree was clean. Take a hand-off only from a clean
-tree, because a modified tree can hold scripts other than the commit's.
+``MANIFEST`` lists each file with its size and SHA-256, the database that it
+was written from, the commit of the checkout and whether the tree was clean.
+It also gives the SHA-256 of each database (``build/part/6_final.odb`` and
+``build/chip_eco/6_final.odb``). Take a hand-off only from a clean tree,
+because a modified tree can hold scripts other than the commit's.
+
+``make check-chip-views`` holds the chip's abstract and timing models to its
+netlist and die: the same pins with the same directions, a port shape for
+every pin, the die's size, each model's supply and temperature, and a timing
+arc on every output. The sign-off command judges a block's abstract and
+models only at the level that places the block, and no level places the chip,
+so this check stands in for it.
 
 Each corner is written in a session with only that corner loaded. With
 several corners loaded, a timing model takes the slow corner's

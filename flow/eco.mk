@@ -45,7 +45,10 @@ $(ECO_DESIGN): build/eco/src.stamp
 eco-src: $(ECO_DESIGN)
 
 # Synthesize the changed top as the released one was
-$(ECO_BUILD)/1_synth.stamp: STAMP_WORDS = -t "$(THREADS)" $(ECO_DESIGN) $(CHIP_SDC_FILES) tools/synth.tcl
+# The design file names the copied sources but holds none of their text, so
+# the released sources and the patches stand for the changed ones.
+$(ECO_BUILD)/1_synth.stamp: STAMP_WORDS = -t "$(THREADS)" $(ECO_DESIGN) $(ECO_PATCHES) $(shell git ls-files rtl designs) \
+  $(CHIP_SDC_FILES) tools/synth.tcl
 $(ECO_BUILD)/1_synth.stamp: $(ECO_DESIGN)
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
 	python3 -c "import json; files = json.load(open('$(ECO_DESIGN)'))['files']; \

@@ -21,43 +21,51 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call part_spef,$(corner))))
 
 # Write the chip's abstract, and its parasitics and timing model at each
 # corner, each in its own session
-# The abstract's session also lists the pads and the partition's pins.
-CHIP_VIEW_ENV = CHIP_RESULTS=$(CHIP_BUILD) PART_LEF=$(PART_LEF) CHIP_SDC=$(CHIP_SDC)
+# The abstract's session also lists the pads and the partition's pins. The
+# chip is handed off as the ECO left it, so its views are written from the
+# ECO's routed database.
+HANDOFF_CHIP_BUILD ?= $(ECO_BUILD)
+CHIP_VIEW_ENV = CHIP_RESULTS=$(HANDOFF_CHIP_BUILD) PART_LEF=$(PART_LEF) CHIP_SDC=$(CHIP_SDC)
 
 define chip_view
-$(CHIP_BUILD)/views_$(1).stamp: STAMP_WORDS = -t "$(1)" $(CHIP_BUILD)/6_final.odb $(PART_LEF) $(3) flow/chip/views.tcl $(CHIP_SDC_FILES)
-$(CHIP_BUILD)/views_$(1).stamp: $(CHIP_BUILD)/6_final.odb $(PART_LEF) $(3)
+$(HANDOFF_CHIP_BUILD)/views_$(1).stamp: STAMP_WORDS = -t "$(1)" $(HANDOFF_CHIP_BUILD)/6_final.odb $(PART_LEF) $(3) flow/chip/views.tcl $(CHIP_SDC_FILES)
+$(HANDOFF_CHIP_BUILD)/views_$(1).stamp: $(HANDOFF_CHIP_BUILD)/6_final.odb $(PART_LEF) $(3)
 $(2): private THREADS = $(HANDOFF_THREADS)
-$(2) &: $(CHIP_BUILD)/views_$(1).stamp
-	{ time CHIP_VIEW=$(1) PART_VIEW_LIB=$(3) $(CHIP_VIEW_ENV) $$(PNR_RUN) flow/chip/views.tcl; } 2>&1 | tee $(CHIP_BUILD)/views_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+$(2) &: $(HANDOFF_CHIP_BUILD)/views_$(1).stamp
+	{ time CHIP_VIEW=$(1) PART_VIEW_LIB=$(3) $(CHIP_VIEW_ENV) $$(PNR_RUN) flow/chip/views.tcl; } 2>&1 | tee $(HANDOFF_CHIP_BUILD)/views_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-$(eval $(call chip_view,lef,$(CHIP_BUILD)/ecd_chip.lef $(CHIP_BUILD)/ecd_chip_pads.csv $(CHIP_BUILD)/ecd_part_pins.csv))
+$(eval $(call chip_view,lef,$(HANDOFF_CHIP_BUILD)/ecd_chip.lef $(HANDOFF_CHIP_BUILD)/ecd_chip_pads.csv $(HANDOFF_CHIP_BUILD)/ecd_part_pins.csv))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call chip_view,$(corner), \
-  $(CHIP_BUILD)/ecd_chip_$(corner).lib $(CHIP_BUILD)/ecd_chip_$(corner).spef,$(PART_BUILD)/ecd_part_$(corner).lib)))
+  $(HANDOFF_CHIP_BUILD)/ecd_chip_$(corner).lib $(HANDOFF_CHIP_BUILD)/ecd_chip_$(corner).spef,$(PART_BUILD)/ecd_part_$(corner).lib)))
 
-# Copy each build file under its hand-off name
+# Copy each build file under its hand-off name, and note the database that
+# it was written from
 HANDOFF_FILES :=
+HANDOFF_SOURCES :=
 define handoff_copy
 HANDOFF_FILES += $(HANDOFF)/$(1)
+HANDOFF_SOURCES += $(HANDOFF)/$(1)=$(3)
 $(HANDOFF)/$(1): $(2)
 	@mkdir -p $(HANDOFF)
 	cp $(2) $$@
 endef
 
-$(eval $(call handoff_copy,ecd_part.gds,$(PART_BUILD)/6_final.gds))
-$(eval $(call handoff_copy,ecd_part.lef,$(PART_BUILD)/ecd_part.lef))
-$(eval $(call handoff_copy,ecd_part.v,$(PART_BUILD)/6_final.v))
-$(eval $(call handoff_copy,ecd_part_pins.csv,$(CHIP_BUILD)/ecd_part_pins.csv))
-$(eval $(call handoff_copy,ecd_chip.gds,$(CHIP_BUILD)/6_final.gds))
-$(eval $(call handoff_copy,ecd_chip.lef,$(CHIP_BUILD)/ecd_chip.lef))
-$(eval $(call handoff_copy,ecd_chip.v,$(CHIP_BUILD)/6_final.v))
-$(eval $(call handoff_copy,ecd_chip_pads.csv,$(CHIP_BUILD)/ecd_chip_pads.csv))
+PART_DB := $(PART_BUILD)/6_final.odb
+CHIP_DB := $(HANDOFF_CHIP_BUILD)/6_final.odb
+$(eval $(call handoff_copy,ecd_part.gds,$(PART_BUILD)/6_final.gds,$(PART_DB)))
+$(eval $(call handoff_copy,ecd_part.lef,$(PART_BUILD)/ecd_part.lef,$(PART_DB)))
+$(eval $(call handoff_copy,ecd_part.v,$(PART_BUILD)/6_final.v,$(PART_DB)))
+$(eval $(call handoff_copy,ecd_part_pins.csv,$(HANDOFF_CHIP_BUILD)/ecd_part_pins.csv,$(CHIP_DB)))
+$(eval $(call handoff_copy,ecd_chip.gds,$(HANDOFF_CHIP_BUILD)/6_final.gds,$(CHIP_DB)))
+$(eval $(call handoff_copy,ecd_chip.lef,$(HANDOFF_CHIP_BUILD)/ecd_chip.lef,$(CHIP_DB)))
+$(eval $(call handoff_copy,ecd_chip.v,$(HANDOFF_CHIP_BUILD)/6_final.v,$(CHIP_DB)))
+$(eval $(call handoff_copy,ecd_chip_pads.csv,$(HANDOFF_CHIP_BUILD)/ecd_chip_pads.csv,$(CHIP_DB)))
 $(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_copy,ecd_part_$(corner).lib,$(PART_BUILD)/ecd_part_$(corner).lib)) \
-  $(eval $(call handoff_copy,ecd_part_$(corner).spef,$(PART_BUILD)/spef_$(corner)/ecd_part.$(corner).spef)) \
-  $(eval $(call handoff_copy,ecd_chip_$(corner).lib,$(CHIP_BUILD)/ecd_chip_$(corner).lib)) \
-  $(eval $(call handoff_copy,ecd_chip_$(corner).spef,$(CHIP_BUILD)/ecd_chip_$(corner).spef)))
+  $(eval $(call handoff_copy,ecd_part_$(corner).lib,$(PART_BUILD)/ecd_part_$(corner).lib,$(PART_DB))) \
+  $(eval $(call handoff_copy,ecd_part_$(corner).spef,$(PART_BUILD)/spef_$(corner)/ecd_part.$(corner).spef,$(PART_DB))) \
+  $(eval $(call handoff_copy,ecd_chip_$(corner).lib,$(HANDOFF_CHIP_BUILD)/ecd_chip_$(corner).lib,$(CHIP_DB))) \
+  $(eval $(call handoff_copy,ecd_chip_$(corner).spef,$(HANDOFF_CHIP_BUILD)/ecd_chip_$(corner).spef,$(CHIP_DB))))
 
 # Kit views of each corner, as the hand-off is read
 # These are the views that sign-off reads: the flow platform's cells and
@@ -109,18 +117,21 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_sdc,ecd_part,$(PART_BUILD),$(mode))) \
-  $(eval $(call handoff_copy,ecd_part_$(mode).sdc,$(PART_BUILD)/handoff_sdc/ecd_part_$(mode).sdc)) \
-  $(eval $(call handoff_sdc,ecd_chip,$(CHIP_BUILD),$(mode))) \
-  $(eval $(call handoff_copy,ecd_chip_$(mode).sdc,$(CHIP_BUILD)/handoff_sdc/ecd_chip_$(mode).sdc)))
+  $(eval $(call handoff_copy,ecd_part_$(mode).sdc,$(PART_BUILD)/handoff_sdc/ecd_part_$(mode).sdc,$(PART_DB))) \
+  $(eval $(call handoff_sdc,ecd_chip,$(HANDOFF_CHIP_BUILD),$(mode))) \
+  $(eval $(call handoff_copy,ecd_chip_$(mode).sdc,$(HANDOFF_CHIP_BUILD)/handoff_sdc/ecd_chip_$(mode).sdc,$(CHIP_DB))))
 
-# List every file with its size, digest and the commit of the tree
+# List every file with its size, digest, the database it comes from and the
+# commit of the tree
 # The list is checked on every run, since the tree can change while the
 # files stay as they are. Earlier hand-offs copied the project's shared
-# constraint files, which source the sign-off command's helper, so they are
-# removed to keep them from being taken with the folder.
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/manifest.py FORCE
-	rm -f $(addprefix $(HANDOFF)/,ecd_part_common.sdc ecd_chip_mission.sdc ecd_chip_board.sdc)
-	python3 scripts/manifest.py $@ $(HANDOFF_FILES)
+# constraint files, which source the sign-off command's helper, and release
+# 1.1 put the ECO'd chip beside the released one, so those files are removed
+# to keep them from being taken with the folder.
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(PART_DB) $(CHIP_DB) scripts/manifest.py FORCE
+	rm -f $(addprefix $(HANDOFF)/,ecd_part_common.sdc ecd_chip_mission.sdc ecd_chip_board.sdc \
+	  ecd_chip_eco.gds ecd_chip_eco.v ecd_chip_eco.spef)
+	python3 scripts/manifest.py $@ $(HANDOFF_SOURCES)
 
 # Time every level, mode and corner of the hand-off with its own constraints
 # and with the project's, in plain timer sessions
@@ -141,3 +152,16 @@ check-handoff-sdc-cases:
 
 clean::
 	rm -rf $(HANDOFF)
+
+# Hold the chip's abstract and timing models to its netlist, die and corners
+# The sign-off command judges a block's abstract and models at the level that
+# places it, and no level places the chip.
+CHIP_VIEWS_DEF ?= $(HANDOFF_CHIP_BUILD)/6_final.def
+.PHONY: check-chip-views check-chip-views-cases
+check-chip-views:
+	python3 scripts/check_chip_views.py --netlist $(HANDOFF)/ecd_chip.v --def $(CHIP_VIEWS_DEF) --lef $(HANDOFF)/ecd_chip.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(HANDOFF)/ecd_chip_$(corner).lib)
+
+# See the check fail on its bad inputs
+check-chip-views-cases:
+	HANDOFF=$(HANDOFF) CHIP_VIEWS_DEF=$(CHIP_VIEWS_DEF) bash tests/cases/chip_views.sh

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hand-off manifest
 
-python3 scripts/manifest.py MANIFEST FILE...
+python3 scripts/manifest.py MANIFEST FILE=DATABASE...
 """
 
 import hashlib
@@ -31,10 +31,15 @@ def digest(path):
 
 
 if len(sys.argv) < 3:
-    stop("usage: scripts/manifest.py MANIFEST FILE...")
+    stop("usage: scripts/manifest.py MANIFEST FILE=DATABASE...")
 manifest = sys.argv[1]
-files = sys.argv[2:]
 folder = os.path.dirname(manifest)
+files = []
+for word in sys.argv[2:]:
+    path, equals, database = word.partition("=")
+    if not equals or not database:
+        stop(f"{word} names no database")
+    files.append((path, database))
 
 # Read the commit and the state of the tree
 commit = git("rev-parse", "HEAD").strip()
@@ -42,22 +47,39 @@ changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=
 state = "clean" if not changed else f"modified ({len(changed)} paths: {', '.join(changed)})"
 print(f"manifest: commit {commit}, tree {state}")
 
+# Hash each database that a file was written from
+databases = {}
+for path, database in files:
+    if database not in databases:
+        if not os.path.isfile(database):
+            stop(f"missing database {database}")
+        databases[database] = digest(database)
+
 # Hash each file under its name in the folder
+# Every file is built from the tree of this commit, since each stage is redone
+# when the committed files that it reads change.
 lines = [
     "# Garpike-ECD hand-off",
     f"commit {commit}",
     f"tree {state}",
     "",
-    f"{'sha256':64}  {'bytes':>10}  file",
+    "# databases",
+    f"{'sha256':64}  database",
 ]
-for path in files:
+lines += [f"{value}  {database}" for database, value in databases.items()]
+lines += [
+    "",
+    "# files, each with the commit and the database that it comes from",
+    f"{'sha256':64}  {'bytes':>10}  {'file':24}  {'commit':12}  database",
+]
+for path, database in files:
     if not os.path.isfile(path):
         stop(f"missing {path}")
     name = os.path.relpath(path, folder)
     if name.startswith(".."):
         stop(f"{path} is not in {folder}")
-    lines.append(f"{digest(path)}  {os.path.getsize(path):>10}  {name}")
-    print(f"manifest: {name}")
+    lines.append(f"{digest(path)}  {os.path.getsize(path):>10}  {name:24}  {commit[:12]}  {database}")
+    print(f"manifest: {name} from {database}")
 text = "\n".join(lines) + "\n"
 
 # Write the list only when it changes
