@@ -6,10 +6,30 @@ cd "$(dirname "$0")/../.."
 root=$(pwd)
 out=$root/${PROOF_OUT:-build/proofs}
 limit=${PROOF_SECONDS:-900}
+only=${PROOF_TASKS:-}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
 failed=0
+
+# Read the RTL of another tree when PROOF_ROOT names one
+# The proof files are copied beside the runs and their source paths are
+# pointed at that tree, since sby takes them relative to the .sby file.
+proofs=$root/tests/proofs
+sources=$root
+if [ -n "${PROOF_ROOT:-}" ]; then
+  sources=$(cd "$PROOF_ROOT" 2> /dev/null && pwd) || { echo "FAIL: no tree at $PROOF_ROOT"; exit 1; }
+fi
+if [ "$sources" != "$root" ]; then
+  proofs=$out/sources
+  mkdir -p "$proofs"
+  cp tests/proofs/*.sby tests/proofs/*.sv "$proofs"/
+  sed -i "s|^\.\./\.\./|$sources/|" "$proofs"/*.sby
+  for file in $(grep -h "^$sources/" "$proofs"/*.sby | sort -u); do
+    [ -f "$file" ] || { echo "FAIL: $file is missing"; exit 1; }
+  done
+fi
+echo "proofs: RTL from $sources"
 
 for tool in yosys yosys-abc sby; do
   if ! command -v "$tool" > /dev/null; then
@@ -22,8 +42,11 @@ done
 prove() {
   local name=$1 file=$2 task=$3 wanted=$4
   local log=$out/$name.log
+  if [ -n "$only" ] && [[ " $only " != *" ${name%_*} "* ]] && [[ " $only " != *" $name "* ]]; then
+    return
+  fi
   echo "=== $name ($file, task $task, must $wanted)"
-  (cd tests/proofs && timeout "$limit" sby -f -d "$out/$name" "$file" "$task") > "$log" 2>&1
+  (cd "$proofs" && timeout "$limit" sby -f -d "$out/$name" "$file" "$task") > "$log" 2>&1
   local status=$?
   local ended=error
   if [ "$status" -eq 0 ] && grep -q "DONE (PASS" "$log"; then
@@ -59,4 +82,5 @@ prove bist_start_held bist_start.sby held pass
 prove bist_start_visible bist_start.sby visible fail
 
 echo "$passed passed, $failed failed"
+[ "$passed" -gt 0 ] || { echo "FAIL: no proof matched '$only'"; exit 1; }
 [ "$failed" -eq 0 ]
