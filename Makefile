@@ -140,15 +140,15 @@ signoff: handoff eco
 	  FLAT_TIMING=build/flat_timing_signoff 2>&1 | tee $(HANDOFF)/reports/flat_timing_signoff.log; test $${PIPESTATUS[0]} -eq 0
 	bash scripts/latency_sim.sh 2>&1 | tee $(HANDOFF)/reports/latency.log; test $${PIPESTATUS[0]} -eq 0
 
-# The project's own checks of a release run
-# The drop, current density and TopMetal2 checks read the ECO'd chip's
-# sign-off run and GDS, since make signoff no longer signs off the released
-# chip.
+# The project's own checks of a release run, on the ECO'd chip
+# Every check runs even after a miss, and the run ends with one verdict line
+# each. A miss fails the target unless signoff/pending lists a key of that
+# check. Each check named alone, without these settings, still checks the
+# released chip.
 .PHONY: own-checks-release
-own-checks-release:
-	$(MAKE) check-part-floorplan check-chip-floorplan check-slack eq-part eq-chip sim-scan sim-bist sim-xcheck sim-idle sim-reset-registers \
-	  check-tm2-spacing check-current-density report-ir check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram report-ir-worst check-handoff-sdc \
-	  DENSITY_CHIP_RUN=build/signoff/ecd_chip-eco TM2_CHIP_GDS=$(ECO_BUILD)/6_final.gds
+own-checks-release: $(ECO_DESIGN)
+	bash scripts/run_own_checks.sh --pending $(CHECK_PENDING) --out $(OWN_RELEASE_OUT) $(OWN_RELEASE_CHECKS) \
+	  -- $(MAKE) $(OWN_RELEASE_ECO)
 
 # The released chip's sign-off, as release 1.0.1 ran it
 .PHONY: signoff-released

@@ -2,7 +2,12 @@
 
 CHECK_PART_DEF ?= $(PART_BUILD)/5_place.def
 CHECK_CHIP_DB ?= $(CHIP_BUILD)/5_place.odb
-CHECK_SLACK_LEVELS ?= ecd_part=$(PART_BUILD)/5_place ecd_chip=$(CHIP_BUILD)/5_place
+CHECK_SLACK_CHIP ?= ecd_chip=$(CHIP_BUILD)/5_place
+CHECK_SLACK_LEVELS ?= ecd_part=$(PART_BUILD)/5_place $(CHECK_SLACK_CHIP)
+CHECK_SLACK_ROUTED ?=
+CHECK_SLACK_DB ?=
+CHECK_SLACK_SPEF ?=
+CHECK_SLACK_OUT ?= $(OWN_CHECKS)/slack
 CHECK_PENDING ?= signoff/pending
 
 .PHONY: check-part-floorplan check-chip-floorplan check-slack check-flow-cases
@@ -17,8 +22,27 @@ check-chip-floorplan:
 	  PART_LEF=$(PART_LEF) $(PNR_RUN) scripts/check_chip_floorplan.tcl
 
 # Read both levels' placed reports for slack, constraints and legality
+# The chip's ECO is placed and routed in one step and writes no placed
+# reports. With CHECK_SLACK_DB set, the chip's reports are written in
+# CHECK_SLACK_OUT from that layout at the slow corner on its SPEF, so the
+# setup slack read there is the routed one. CHECK_SLACK_ROUTED adds the
+# setup and hold slack of every scene from a level's routed path reports.
+define CHECK_SLACK_SESSION
+source flow/chip/setup.tcl
+source scripts/check_slack.tcl
+read_db $$::env(CHECK_SLACK_DB)
+tee -file $$::env(CHIP_RESULTS)/ecd_chip.sdc.rpt [list read_sdc $$::env(CHIP_SDC)]
+set_propagated_clock [all_clocks]
+read_spef $$::env(CHECK_SLACK_SPEF)
+write_check_reports $$::env(CHIP_RESULTS)/ecd_chip
+endef
+
 check-slack:
-	python3 scripts/check_slack.py --pending $(CHECK_PENDING) $(CHECK_SLACK_LEVELS)
+	$(if $(CHECK_SLACK_DB),$(shell rm -rf $(CHECK_SLACK_OUT) && mkdir -p $(CHECK_SLACK_OUT))$(file > $(CHECK_SLACK_OUT)/reports.tcl,$(CHECK_SLACK_SESSION)))
+	$(if $(CHECK_SLACK_DB),CHIP_RESULTS=$(CHECK_SLACK_OUT) CHIP_SDC=$(CHIP_SDC) PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) \
+	  CHECK_SLACK_DB=$(CHECK_SLACK_DB) CHECK_SLACK_SPEF=$(CHECK_SLACK_SPEF) $(PNR_RUN) $(CHECK_SLACK_OUT)/reports.tcl \
+	  > $(CHECK_SLACK_OUT)/reports.log 2>&1 || { tail -n 5 $(CHECK_SLACK_OUT)/reports.log; exit 1; })
+	python3 scripts/check_slack.py --pending $(CHECK_PENDING) $(CHECK_SLACK_LEVELS) $(addprefix --routed ,$(CHECK_SLACK_ROUTED))
 
 # See each check fail on its bad inputs
 check-flow-cases:
@@ -26,17 +50,24 @@ check-flow-cases:
 
 # Read the weight SRAM's clock against its read registers, and the slack
 # around it, in every mode at both corners, one session each
+# The SPEF is copied into WEIGHT_OUT first, because each session writes its
+# corner's scaled copy beside the SPEF it reads, and the layout's folder may
+# be shared.
 WEIGHT_BUILD ?= $(CHIP_BUILD)
 WEIGHT_PART_BUILD ?= $(PART_BUILD)
+WEIGHT_OUT ?= $(OWN_CHECKS)/weight_sram
 .PHONY: report-weight-sram
 report-weight-sram:
+	rm -rf $(WEIGHT_OUT) && mkdir -p $(WEIGHT_OUT)
+	cp $(WEIGHT_BUILD)/6_final.spef $(WEIGHT_OUT)/6_final.spef
+	@echo "weight_sram: $(WEIGHT_BUILD)/6_final.odb, logs in $(WEIGHT_OUT)"
 	set -o pipefail; for mode in func bist shift; do for corner in slow fast; do \
-	  CHIP_RESULTS=$(WEIGHT_BUILD)/weight_sram CHIP_SDC=$(CHIP_SDC) CHIP_SHIFT_SDC=$(CHIP_SHIFT_SDC) \
+	  CHIP_RESULTS=$(WEIGHT_OUT) CHIP_SDC=$(CHIP_SDC) CHIP_SHIFT_SDC=$(CHIP_SHIFT_SDC) \
 	    PART_LEF=$(WEIGHT_PART_BUILD)/ecd_part.lef PART_LIB=$(WEIGHT_PART_BUILD)/ecd_part_slow.lib \
 	    PART_FAST_LIB=$(WEIGHT_PART_BUILD)/ecd_part_fast.lib WEIGHT_DB=$(WEIGHT_BUILD)/6_final.odb \
-	    WEIGHT_SPEF=$(WEIGHT_BUILD)/6_final.spef WEIGHT_CORNER=$$corner WEIGHT_MODE=$$mode \
+	    WEIGHT_SPEF=$(WEIGHT_OUT)/6_final.spef WEIGHT_CORNER=$$corner WEIGHT_MODE=$$mode \
 	    WEIGHT_SDC=sdc/ecd_chip_$$mode.sdc $(PNR_RUN) scripts/weight_sram_clock.tcl \
-	    > $(WEIGHT_BUILD)/weight_sram_$${mode}_$$corner.log 2>&1 \
-	    || { tail -n 5 $(WEIGHT_BUILD)/weight_sram_$${mode}_$$corner.log; exit 1; }; \
-	  grep '^weight_sram:' $(WEIGHT_BUILD)/weight_sram_$${mode}_$$corner.log || exit 1; \
+	    > $(WEIGHT_OUT)/weight_sram_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(WEIGHT_OUT)/weight_sram_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^weight_sram:' $(WEIGHT_OUT)/weight_sram_$${mode}_$$corner.log || exit 1; \
 	done; done

@@ -95,6 +95,33 @@ report-ir-worst:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
+# Checks of a release run, each with the pending keys that may hold its miss
+OWN_RELEASE_CHECKS = check-part-floorplan check-chip-floorplan=eco-utilization check-slack eq-part eq-chip \
+  sim-scan sim-bist sim-xcheck sim-idle sim-reset-registers check-tm2-spacing check-current-density report-ir \
+  check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram \
+  report-ir-worst=report-ir-worst check-handoff-sdc
+OWN_RELEASE_OUT ?= $(OWN_CHECKS)/release
+OWN_CHECKS_ECO ?= build/own_checks_eco
+
+# Point the chip's checks at release 1.1: the ECO's layout, netlist and sign-off
+# run, and the changed RTL with its benches
+# The partition's runs, equivalence, scan, BIST and flat timing keep the
+# released layouts here, and make eco-checks runs them on the ECO.
+OWN_RELEASE_ECO = CHECK_CHIP_DB=$(ECO_BUILD)/6_final.odb \
+  CHECK_SLACK_DB=$(ECO_BUILD)/6_final.odb CHECK_SLACK_SPEF=$(ECO_BUILD)/6_final.slow.spef \
+  CHECK_SLACK_OUT=$(OWN_CHECKS_ECO)/slack CHECK_SLACK_CHIP=ecd_chip=$(OWN_CHECKS_ECO)/slack/ecd_chip \
+  CHECK_SLACK_ROUTED=ecd_chip=$(ECO_BUILD)/eco \
+  WEIGHT_BUILD=$(ECO_BUILD) WEIGHT_OUT=$(OWN_CHECKS_ECO)/weight_sram \
+  POWER_CHIP_BUILD=$(ECO_BUILD) POWER_CHIP_DESIGN=$(ECO_DESIGN) POWER_BUILD=$(OWN_CHECKS_ECO)/power \
+  SCAN_TIMED_CHIP_NETLIST=$(ECO_BUILD)/6_final.v SCAN_TIMED_BUILD=build/sim_eco \
+  CHIP_RTL_DESIGN=$(ECO_DESIGN) CHIP_RTL_TREE=$(ECO_SRC) CHIP_RTL_BUILD=build/sim_eco \
+  DENSITY_CHIP_RUN=build/signoff/ecd_chip-eco TM2_CHIP_GDS=$(ECO_BUILD)/6_final.gds
+
+# See the release run fail on a miss that no pending row holds
+.PHONY: check-own-release-cases
+check-own-release-cases:
+	bash tests/cases/own_checks_release.sh
+
 # See the checks fail on their bad inputs
 check-own-cases:
 	KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' DENSITY_PART_RUN='$(DENSITY_PART_RUN)' DENSITY_CHIP_RUN='$(DENSITY_CHIP_RUN)' \

@@ -4,10 +4,14 @@ IDLE_POWER_BOUND ?= 15
 POWER_BUILD ?= build/own_power/check
 YOSYS ?= yosys
 
+# Routed chip top, and the design description of its sources and bench
+POWER_CHIP_BUILD ?= $(CHIP_BUILD)
+POWER_CHIP_DESIGN ?= designs/ecd_chip.json
+
 # Report each level's power on one thread, four reports side by side
 POWER_PNR_RUN = $(subst -threads $(THREADS),-threads 1,$(PNR_RUN))
 POWER_ENV = POWER_BUILD=$(POWER_BUILD) IDLE_POWER_BOUND=$(IDLE_POWER_BOUND) THREADS=$(THREADS) \
-            CHIP_BUILD=$(CHIP_BUILD) PART_BUILD=$(PART_BUILD) YOSYS=$(YOSYS) \
+            CHIP_BUILD=$(POWER_CHIP_BUILD) CHIP_DESIGN=$(POWER_CHIP_DESIGN) PART_BUILD=$(PART_BUILD) YOSYS=$(YOSYS) \
             SIM_SAIF_BUILD='$(SIM_SAIF_BUILD)' PNR_RUN='$(POWER_PNR_RUN)'
 
 .PHONY: check-idle-power check-idle-power-cases

@@ -7,6 +7,18 @@ SIM_CHIP_NETLIST ?= $(CHIP_BUILD)/6_final.v
 SIM_ENV = SIM_BUILD=$(SIM_BUILD) PART_NETLIST=$(SIM_PART_NETLIST) CHIP_NETLIST=$(SIM_CHIP_NETLIST) \
           SIM_GATE_RUN='$(SIM_GATE_RUN)' SIM_KIT_RUN='$(SIM_KIT_RUN)'
 
+# Chip RTL of the reset, four-state and idle checks
+# CHIP_RTL_DESIGN names the design description, CHIP_RTL_TREE the folder that
+# holds the benches, probes and models that go with it, and CHIP_RTL_BUILD
+# takes the logs. The partition's runs keep the released sources.
+CHIP_RTL_DESIGN ?= designs/ecd_chip.json
+CHIP_RTL_TREE ?= .
+CHIP_RTL_BUILD ?= $(SIM_BUILD)
+
+# Netlist and folder of the chip's timed scan shift
+SCAN_TIMED_CHIP_NETLIST ?= $(SIM_CHIP_NETLIST)
+SCAN_TIMED_BUILD ?= $(SIM_BUILD)
+
 .PHONY: sim-scan sim-scan-part sim-scan-chip sim-bist sim-bist-part sim-bist-chip \
         sim-xcheck sim-xcheck-part sim-xcheck-chip sim-cases sim-taps sim-scan-timed
 
@@ -22,8 +34,9 @@ sim-bist-part sim-bist-chip: sim-bist-%:
 
 # Release reset on the RTL in four states and look for X or Z
 sim-xcheck: sim-xcheck-part sim-xcheck-chip
+sim-xcheck-chip: XCHECK_ENV = SIM_BUILD=$(CHIP_RTL_BUILD) XCHECK_DESIGN=$(CHIP_RTL_DESIGN) XCHECK_TREE=$(CHIP_RTL_TREE)
 sim-xcheck-part sim-xcheck-chip: sim-xcheck-%:
-	$(SIM_ENV) bash scripts/xcheck_sim.sh $*
+	$(SIM_ENV) $(XCHECK_ENV) bash scripts/xcheck_sim.sh $*
 
 # See each of these checks fail on a bad input
 sim-cases:
@@ -38,14 +51,15 @@ sim-taps:
 sim-scan-timed: override THREADS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 sim-scan-timed:
 	for level in part chip; do \
-	  $(SIM_ENV) PNR_RUN='$(PNR_RUN)' bash scripts/scan_timed_sim.sh $$level || exit 1; \
+	  $(SIM_ENV) SIM_BUILD=$(SCAN_TIMED_BUILD) CHIP_NETLIST=$(SCAN_TIMED_CHIP_NETLIST) PNR_RUN='$(PNR_RUN)' \
+	    bash scripts/scan_timed_sim.sh $$level || exit 1; \
 	done
 
 # Release reset on the chip's RTL in four states with every partition clock
 # stopped, and look for X in the registers on both sides of each partition
 # port, the SRAM controls and the clock gates. RESET_SOURCES can swap a file.
-RESET_OUT = $(SIM_BUILD)/reset_registers
-RESET_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip.json'))['files']))")
+RESET_OUT = $(CHIP_RTL_BUILD)/reset_registers
+RESET_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHIP_RTL_DESIGN)'))['files']))")
 KIT_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v)
 KIT_PAD_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
@@ -53,9 +67,10 @@ KIT_PAD_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 .PHONY: sim-reset-registers
 sim-reset-registers:
 	rm -rf $(RESET_OUT) && mkdir -p $(RESET_OUT)
-	@echo "reset: $(words $(RESET_SOURCES)) sources, log in $(RESET_OUT)/sim.log"
-	$(SIM_KIT_RUN) --top ecd_chip_reset_tb $(KIT_SRAM_MODELS) $(KIT_PAD_MODELS) tb/models/kit_cells.sv \
-	  $(RESET_SOURCES) tests/netlist/ecd_xcheck_probe.sv tb/chip/ecd_chip_reset_tb.sv > $(RESET_OUT)/sim.log 2>&1; \
+	@echo "reset: $(words $(RESET_SOURCES)) sources of $(CHIP_RTL_DESIGN), log in $(RESET_OUT)/sim.log"
+	$(SIM_KIT_RUN) --top ecd_chip_reset_tb $(KIT_SRAM_MODELS) $(KIT_PAD_MODELS) $(CHIP_RTL_TREE)/tb/models/kit_cells.sv \
+	  $(RESET_SOURCES) $(CHIP_RTL_TREE)/tests/netlist/ecd_xcheck_probe.sv $(CHIP_RTL_TREE)/tb/chip/ecd_chip_reset_tb.sv \
+	  > $(RESET_OUT)/sim.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|xcheck: cycle)' $(RESET_OUT)/sim.log | head -n 12; \
 	  [ $$status -eq 0 ] && grep -q '^PASS:' $(RESET_OUT)/sim.log
 
@@ -66,25 +81,29 @@ sim-reset-registers:
 IDLE_OUT = $(SIM_BUILD)/idle
 IDLE_CHIP_TESTS ?= idle workload
 IDLE_PART_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/ecd_part.json'))['bench']['plusargs']))")
-IDLE_CHIP_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip.json'))['files']))")
+IDLE_CHIP_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHIP_RTL_DESIGN)'))['files']))")
 IDLE_PART_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_part.json'))['files']))")
-IDLE_CHIP_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_chip.json'))['bench']['files']))")
+IDLE_CHIP_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHIP_RTL_DESIGN)'))['bench']['files']))")
 IDLE_PART_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ecd_part.json'))['bench']['files']))")
 IDLE_CHIP_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                   tb/models/ecd_sram_models.sv tb/models/io_pads.sv tb/models/kit_cells.sv
+                   $(addprefix $(CHIP_RTL_TREE)/tb/models/,ecd_sram_models.sv io_pads.sv kit_cells.sv)
 IDLE_PART_MODELS = $(KIT_SRAM_MODELS) tb/models/kit_cells.sv
 
 .PHONY: sim-idle sim-idle-chip sim-idle-part
 sim-idle: sim-idle-chip sim-idle-part
 sim-idle-chip: IDLE_TESTS = $(IDLE_CHIP_TESTS)
 sim-idle-chip: IDLE_FILES = $(IDLE_CHIP_MODELS) $(IDLE_CHIP_SOURCES) $(IDLE_CHIP_BENCH)
+sim-idle-chip: IDLE_TREE = $(CHIP_RTL_TREE)
+sim-idle-chip: IDLE_LEVEL_OUT = $(CHIP_RTL_BUILD)/idle/chip
 sim-idle-part: IDLE_TESTS = $(IDLE_PART_TESTS)
 sim-idle-part: IDLE_FILES = $(IDLE_PART_MODELS) $(IDLE_PART_SOURCES) $(IDLE_PART_BENCH)
+sim-idle-part: IDLE_TREE = .
+sim-idle-part: IDLE_LEVEL_OUT = $(IDLE_OUT)/part
 sim-idle-chip sim-idle-part: sim-idle-%:
-	rm -rf $(IDLE_OUT)/$* && mkdir -p $(IDLE_OUT)/$*
+	rm -rf $(IDLE_LEVEL_OUT) && mkdir -p $(IDLE_LEVEL_OUT)
 	status=0; for test in $(IDLE_TESTS); do \
-	  log=$(IDLE_OUT)/$*/$$test.log; \
-	  $(SIM_KIT_RUN) --top ecd_$*_tb $(IDLE_FILES) tb/part/ecd_idle_watch.sv tb/$*/ecd_$*_idle_judge.sv \
+	  log=$(IDLE_LEVEL_OUT)/$$test.log; \
+	  $(SIM_KIT_RUN) --top ecd_$*_tb $(IDLE_FILES) $(IDLE_TREE)/tb/part/ecd_idle_watch.sv $(IDLE_TREE)/tb/$*/ecd_$*_idle_judge.sv \
 	    +test=$$test +period_ns=6.4 > $$log 2>&1; \
 	  run=$$?; \
 	  grep -E '^(BENCH|\[[0-9]+\] idle watch)' $$log | sed "s/^/idle: $* $$test: /"; \

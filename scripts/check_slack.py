@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed setup slack and timing-setup check of each level."""
+"""Placed setup slack and timing-setup check of each level, or routed slack of an ECO."""
 
 import argparse
 import os
@@ -116,12 +116,52 @@ def check_level(level, prefix, pending, report):
                  "%s unconnected" % (supplies.group(1) if supplies else "not reported"))
 
 
+ROUTED_SCENES = ("slow", "fast", "slow_shift", "fast_shift")
+
+
+def worst_path_slack(path):
+    """Least slack of a path report, with the number of paths, or None."""
+    text = read_text(path)
+    if text is None:
+        return None
+    slacks = [float(value) for value in re.findall(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", text, re.M)]
+    return (min(slacks), len(slacks)) if slacks else None
+
+
+def check_routed_level(level, prefix, pending, report):
+    """Setup and hold slack of every scene of a level placed and routed in one step.
+
+    Such a level (the chip's ECO) writes no placed-stage reports, only path
+    reports after routing on the flow's extraction.
+    """
+    print("check: %s from %s.{setup,hold}.*.rpt, routed" % (level, prefix))
+    for kind in ("setup", "hold"):
+        for scene in ROUTED_SCENES:
+            name = "%s routed %s slack, %s" % (level, kind, scene)
+            found = worst_path_slack("%s.%s.%s.rpt" % (prefix, kind, scene))
+            if found is None:
+                report.check(name, False, "no path slack in %s.%s.%s.rpt" % (prefix, kind, scene))
+                continue
+            worst, paths = found
+            detail = "worst %.3f ns over %d paths" % (worst, paths)
+            key = "routed_%s_%s" % (kind, level)
+            if key in pending and pending[key] is not None and worst < 0.0:
+                report.check(name, worst >= pending[key], "%s, pending %s at %.3f ns" % (detail, key, pending[key]))
+            else:
+                report.check(name, worst >= 0.0, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("levels", nargs="+", metavar="LEVEL=PREFIX",
+    parser.add_argument("levels", nargs="*", metavar="LEVEL=PREFIX",
                         help="a design name and its placed reports' common prefix, such as ecd_part=build/part/5_place")
+    parser.add_argument("--routed", action="append", default=[], metavar="LEVEL=PREFIX",
+                        help="a level without placed reports, judged on its routed path reports, "
+                             "such as ecd_chip=build/chip_eco/eco")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    if not args.levels and not args.routed:
+        parser.error("no level to check")
 
     pending = read_pending(args.pending)
     report = Report()
@@ -130,6 +170,11 @@ def main():
         if not prefix:
             parser.error("expected LEVEL=PREFIX, got %s" % item)
         check_level(level, prefix, pending, report)
+    for item in args.routed:
+        level, _, prefix = item.partition("=")
+        if not prefix:
+            parser.error("expected LEVEL=PREFIX, got %s" % item)
+        check_routed_level(level, prefix, pending, report)
 
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0

@@ -8,6 +8,7 @@ bound=${IDLE_POWER_BOUND:-15}
 threads=${THREADS:-4}
 chip_build=${CHIP_BUILD:-build/chip}
 part_build=${PART_BUILD:-build/part}
+chip_design=${CHIP_DESIGN:-designs/ecd_chip.json}
 pnr_run=${PNR_RUN:-}
 yosys=${YOSYS:-yosys}
 limit=${POWER_TIME_LIMIT:-1800}
@@ -47,10 +48,11 @@ for corner in $corners; do
          ecd_part_$corner.lib=$part_build/ecd_part_$corner.lib"
 done
 for path in "$cell_lib" $sram_models $(printf '%s\n' $views | cut -d= -f2) sdc/ecd_chip_func.sdc \
-            sdc/ecd_part_func.sdc designs/ecd_chip.json designs/ecd_part.json; do
+            sdc/ecd_part_func.sdc "$chip_design" designs/ecd_part.json; do
   [ -s "$path" ] || finish FAIL "cannot read $path"
 done
 echo "power: idle at most $bound% of peak at the corners $corners, scratch in $out"
+echo "power: chip top from $chip_build, its sources and bench from $chip_design"
 rm -rf "$out"
 mkdir -p "$out/inputs"
 
@@ -64,10 +66,10 @@ done
 sources() {
   python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))$2))" "$1"
 }
-chip_bench=$(sources designs/ecd_chip.json "['bench']['files']") || finish FAIL "no bench files in designs/ecd_chip.json"
+chip_bench=$(sources "$chip_design" "['bench']['files']") || finish FAIL "no bench files in $chip_design"
 part_bench=$(sources designs/ecd_part.json "['bench']['files']") || finish FAIL "no bench files in designs/ecd_part.json"
-chip_sources=$(sources designs/ecd_chip.json "['files']") || finish FAIL "no sources in designs/ecd_chip.json"
-part_rtl=$(printf '%s\n' $chip_sources | grep -v '^rtl/chip/') || finish FAIL "no partition sources in designs/ecd_chip.json"
+chip_sources=$(sources "$chip_design" "['files']") || finish FAIL "no sources in $chip_design"
+part_rtl=$(printf '%s\n' $chip_sources | grep -v '\(^\|/\)rtl/chip/') || finish FAIL "no partition sources in $chip_design"
 
 # Make cell models from the typical Liberty
 # The Liberty gives the latch clock gate as a statetable, which the reader

@@ -6,6 +6,8 @@ source "$(dirname "$0")/sim_common.sh"
 
 level=${1:-}
 replace=${2:-}
+design=${XCHECK_DESIGN:-designs/ecd_$level.json}
+tree=${XCHECK_TREE:-.}
 require SIM_KIT_RUN
 out=$SIM_BUILD/xcheck_$level
 rm -rf "$out"
@@ -19,10 +21,11 @@ case $level in
     exit 2
     ;;
 esac
+require_file "$design"
 
 # Take the sources from the design description, with one file swapped if asked
 python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
-  "designs/ecd_$level.json" > "$out/sources.f" || finish FAIL "no source list for $level"
+  "$design" > "$out/sources.f" || finish FAIL "no source list for $level in $design"
 if [ -n "$replace" ]; then
   original=${replace%%=*}
   copy=${replace#*=}
@@ -30,10 +33,10 @@ if [ -n "$replace" ]; then
   sed -i "s|^$original\$|$copy|" "$out/sources.f"
   echo "xcheck: $level, $original replaced by $copy"
 fi
-echo "xcheck: $level, $(wc -l < "$out/sources.f") sources"
+echo "xcheck: $level, $(wc -l < "$out/sources.f") sources of $design, benches from $tree"
 
 # Release reset with the inputs idle and sample every output each cycle
-simulate "$out/sim.log" $SIM_KIT_RUN --top "ecd_${level}_xcheck_tb" $models tb/models/kit_cells.sv \
-  -f "$out/sources.f" tests/netlist/ecd_xcheck_probe.sv "tests/netlist/ecd_${level}_xcheck_tb.sv" \
+simulate "$out/sim.log" $SIM_KIT_RUN --top "ecd_${level}_xcheck_tb" $models "$tree/tb/models/kit_cells.sv" \
+  -f "$out/sources.f" "$tree/tests/netlist/ecd_xcheck_probe.sv" "$tree/tests/netlist/ecd_${level}_xcheck_tb.sv" \
   || finish FAIL "$level RTL shows X or Z after reset, see $out/sim.log"
 finish PASS "$level RTL holds no X or Z on outputs and control pins after reset"
