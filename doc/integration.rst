@@ -465,8 +465,11 @@ Scan
 The chip has eight scan chains. Chain k is a top segment followed by chain
 k%2 of partition k/2. Each partition scan input is driven by an AND gate
 with ``scan_en``, so the partitions see constant scan inputs in function
-mode. The chain lengths below come from the scan trace of this build's
-netlists (``make sim-scan`` prints them). No chain inverts its data.
+mode. The lengths below come from the scan trace of the ECO's netlist of
+release 1.1.1 (``make sim-scan-eco`` prints them), whose top segments hold the
+135 registers of the pair relation as well. The chains are within one flop
+of each other. Every top flop passes the chain on from its inverted output,
+so a chain whose top segment has an odd number of flops inverts its data.
 
 .. list-table::
    :header-rows: 1
@@ -475,27 +478,52 @@ netlists (``make sim-scan`` prints them). No chain inverts its data.
      - Scan in
      - Scan out
      - Flops (top, partition)
-   * - 0, 4
-     - ``adc0_data[0]``, ``adc2_data[0]``
-     - ``out_data[0]``, ``out_data[4]``
-     - 2,079 (463, 1,616)
-   * - 1, 5
-     - ``adc0_data[1]``, ``adc2_data[1]``
-     - ``out_data[1]``, ``out_data[5]``
-     - 2,080 (464, 1,616)
-   * - 2, 6
-     - ``adc1_data[0]``, ``adc3_data[0]``
-     - ``out_data[2]``, ``out_data[6]``
-     - 2,080 (464, 1,616)
-   * - 3, 7
-     - ``adc1_data[1]``, ``adc3_data[1]``
-     - ``out_data[3]``, ``out_data[7]``
-     - 2,080 (464, 1,616)
+     - Inverts
+   * - 0
+     - ``adc0_data[0]``
+     - ``out_data[0]``
+     - 2,110 (487, 1,623)
+     - yes
+   * - 1
+     - ``adc0_data[1]``
+     - ``out_data[1]``
+     - 2,110 (487, 1,623)
+     - yes
+   * - 2
+     - ``adc1_data[0]``
+     - ``out_data[2]``
+     - 2,110 (487, 1,623)
+     - yes
+   * - 3
+     - ``adc1_data[1]``
+     - ``out_data[3]``
+     - 2,110 (487, 1,623)
+     - yes
+   * - 4
+     - ``adc2_data[0]``
+     - ``out_data[4]``
+     - 2,111 (488, 1,623)
+     - no
+   * - 5
+     - ``adc2_data[1]``
+     - ``out_data[5]``
+     - 2,110 (487, 1,623)
+     - yes
+   * - 6
+     - ``adc3_data[0]``
+     - ``out_data[6]``
+     - 2,110 (487, 1,623)
+     - yes
+   * - 7
+     - ``adc3_data[1]``
+     - ``out_data[7]``
+     - 2,110 (487, 1,623)
+     - yes
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` high and
 ``spi_cs_n`` low, and run ``core_clk`` at 25 MHz. ``spi_cs_n`` resets the SPI
-shift register directly in every mode, and that register lies on chains 5 to
-7. Drive the unused ADC and SPI inputs low. Each bit leaves its chain's
+shift register directly in every mode, and that register lies on chains 6
+and 7. Drive the unused ADC and SPI inputs low. Each bit leaves its chain's
 ``out_data`` pin after as many ``core_clk`` edges as the chain has flops.
 
 To capture, keep ``test_mode`` high and pulse ``core_clk`` with ``scan_en``
@@ -503,7 +531,7 @@ low. In ``test_mode`` every domain runs on ``core_clk`` through its test
 clock mux, every clock gate is forced on, the reset synchronizers are
 bypassed, and the port and partition resets of ``CONTROL`` are blocked.
 
-The partition alone has two chains of 1,616 flops from ``scan_in[1:0]`` to
+The partition alone has two chains of 1,623 flops from ``scan_in[1:0]`` to
 ``scan_out[1:0]``. ``test_mode`` forces its clock gates on and ``scan_en``
 selects the scan inputs.
 

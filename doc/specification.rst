@@ -1213,7 +1213,7 @@ location. Each partition scan input is driven by an AND gate with
 ``scan_en``, so it stays low outside scan shift, and the top segment ends on
 that gate's other input. In scan shift every clock runs at 25 MHz. Hold ``rst_n`` high and
 ``spi_cs_n`` low while shifting, because ``spi_cs_n`` resets the SPI shift
-register, whose flops are on chains 5 to 7.
+register, whose flops are on chains 6 and 7.
 
 Release 1.1 ECO
 ---------------
@@ -1262,9 +1262,42 @@ layout's own margins, because the sign-off extraction read the transform's
 hold paths up to 0.05 ns below the flow's on the ECO's layout. Design repair
 works only on the new nets. A released buffer or inverter whose net the new
 wires push over its slew limit is sized up. Only the nets of new, resized,
-moved or rewired cells are routed again. The new registers are
-not on a scan chain: the chains keep their released lengths, and scan does
-not reach the relation logic.
+moved or rewired cells are routed again.
+
+From release 1.1.1 the new registers are scan registers on the eight chains.
+Each takes its scan twin with an inverted output (``sg13g2_sdfrbp_1`` for
+``sg13g2_dfrbpq_1``) before placement, so that placement sees its real
+width, and passes the chain on from that output as the released flops do.
+Its scan enable hangs on the nearest net of the released scan-enable tree
+that has fewer than eight loads, the new ones counted. The new registers are clocked
+from the core clock's free-running branch, and only chains 4 to 6 have links
+between two flops of that branch. Those chains take new registers into the
+links of the least detour, with no lockup latch. Chains 0 to 3 and 7 each
+take one run of new registers after the released lockup latch of the chain
+nearest to the centre of all new registers, ended by a new lockup latch. Each chain takes as many as keeps the
+eight lengths within one flop of each other (2,110 or 2,111). A latch
+launches on the falling edge, and the scan pins are timed in function mode
+too, so a run wire over 400 um gets ``sg13g2_buf_4`` repeaters, which timing
+repair may resize. Hold in scan
+shift is repaired with the rest, since the ECO's repair sees the shift
+scenes.
+
+Legalization moves about 150 new cells several hundred um from where
+placement put them, because the spine's rows beside their logic are full.
+Setup repair does not buffer such a net while the weight SRAM's read paths,
+which stay plain wires, stand worst, so design repair gives every new wire
+over 500 um repeaters.
+
+The released grid joins the west and east supply pads to the core ring, but
+the south and north VDD pads reach it only through the pad ring's own rails,
+so the pad under the spine delivered 5 of 92 mA at the slow corner and the
+top's drop there read 1.258% against its share of 1.25%. Release 1.1.1 joins
+each south VDD pad's TopMetal2 pin to the ring's TopMetal2 side with a plate
+of 47.5 by 58.5 um, kept 5 um from the VSS stub beside it. The VDD ring is
+the outer one, so the plates cross no other ring, and they are drawn after
+the last routing step. The north VDD pad stays as released, because joining
+it moved 55% of the DC limit onto a Metal1 rail of the north strip, where no
+VDD strap passes over the weight SRAM.
 
 The ECO's own sign-off configuration holds the released pins, port order,
 outline and placement, apart from the cells it lists with their reason, and
@@ -1283,7 +1316,10 @@ and 1 are reset and reopened in turn, six times, and then every partition
 is reset and every port enabled at once, four times. The tie_near scenario
 repeats it with port 2 in phase with port 0. Both check from the output bus
 that the axes of every partition keep their spacing, and both fail on
-release 1.0.1. ``make eco-latency`` runs every latency case, the four
+release 1.0.1. A third scenario, choice, starts partition 3 alone, aligns
+partition 2 on it, and then realigns partitions 1 and 2 in turn while two
+other partitions qualify as references, where each must take the
+lower-numbered one. ``make eco-latency`` runs every latency case, the four
 tie cases included, on the changed RTL, and ``make eco-defect`` runs the tie
 cases on a copy of the released sources with only the test patch applied,
 and fails unless they fail there. The planes run (``+test=planes``) ends every partition's windows in frame 7, so
@@ -1298,5 +1334,6 @@ each partition run. The sign-off bench only marks these windows, because it
 may not reach inside the design. ``make sim-reset-registers`` releases the
 chip reset with every partition clock stopped and requires every register
 on both sides of the partition ports, and every SRAM control, to be known.
+On the changed RTL it also probes every register of the pair relation.
 ``make check-proofs`` proves that the surviving mutants that no pin can
 show change no output, with the assumptions named in each proof.

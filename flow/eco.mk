@@ -67,7 +67,7 @@ $(ECO_BUILD)/eco_cells.tcl: $(ECO_BUILD)/eco_cells.stamp
 	  2>&1 | tee $(ECO_BUILD)/eco_cells.log; test $${PIPESTATUS[0]} -eq 0
 
 # Edit, place and route the change on the released routed layout
-$(ECO_BUILD)/6_3_eco.stamp: STAMP_WORDS = -t "$(THREADS)" $(ECO_START) $(ECO_BUILD)/eco_cells.tcl flow/chip/eco_relation.tcl \
+$(ECO_BUILD)/6_3_eco.stamp: STAMP_WORDS = -t "$(THREADS)" $(ECO_START) $(ECO_BUILD)/eco_cells.tcl flow/chip/eco_relation.tcl flow/chip/eco_power.tcl \
   $(PART_LEF) $(PART_LIB) $(CHIP_FLOW) $(CHIP_SDC_FILES) $(CHIP_ROUTE_FLOW)
 $(ECO_BUILD)/6_3_eco.stamp: $(ECO_START) $(ECO_BUILD)/eco_cells.tcl $(PART_LEF) $(PART_LIB) $(PART_FAST_LIB)
 $(ECO_BUILD)/6_3_eco.odb: $(ECO_BUILD)/6_3_eco.stamp
@@ -120,14 +120,21 @@ eco-defect:
 clean::
 	rm -rf build/eco $(ECO_BUILD) build/eq_eco
 
-# The project's own checks on the ECO's layout and RTL
-# The power grid, the pads and the partition are the released ones, so the
-# drop, current density, TopMetal2 spacing and idle checks stand from the
-# released layout; the ECO adds 0.9% to the top's cells.
-.PHONY: eco-checks
-eco-checks: $(ECO_BUILD)/6_final.gds
-	$(MAKE) eq-chip-eco
-	$(MAKE) sim-scan-chip sim-bist-chip SIM_CHIP_NETLIST=$(ECO_BUILD)/6_final.v SIM_BUILD=build/sim_eco
+# The project's own checks on the ECO's netlist and layout
+.PHONY: eco-checks sim-scan-eco sim-bist-eco check-flat-timing-eco check-flat-timing-signoff
+sim-scan-eco: $(ECO_BUILD)/6_final.odb
+	$(MAKE) sim-scan-chip SIM_CHIP_NETLIST=$(ECO_BUILD)/6_final.v SIM_BUILD=build/sim_eco
+
+sim-bist-eco: $(ECO_BUILD)/6_final.odb
+	$(MAKE) sim-bist-chip SIM_CHIP_NETLIST=$(ECO_BUILD)/6_final.v SIM_BUILD=build/sim_eco
+
+check-flat-timing-eco: $(ECO_BUILD)/6_final.odb
 	$(MAKE) check-flat-timing FLAT_TIMING_CHIP=$(ECO_BUILD) FLAT_TIMING=build/flat_timing_eco
-	$(MAKE) eco-latency
-	$(MAKE) eco-defect
+
+# Time both levels flat on the sign-off command's extraction of the ECO'd chip
+check-flat-timing-signoff:
+	$(MAKE) check-flat-timing FLAT_TIMING_EXTRACTION=signoff FLAT_TIMING_SIGNOFF_CHIP=ecd_chip-eco \
+	  FLAT_TIMING_CHIP=$(ECO_BUILD) FLAT_TIMING=build/flat_timing_signoff
+
+eco-checks: $(ECO_BUILD)/6_final.gds
+	$(MAKE) eq-chip-eco sim-scan-eco sim-bist-eco check-flat-timing-eco eco-latency eco-defect

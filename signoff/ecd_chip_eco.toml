@@ -23,21 +23,27 @@ except = [
   "_18448_", "_18449_", "_18450_", "_18451_", "_18452_", "_18453_", "_18454_", "_18455_",
   "_18520_", "_18521_", "_18522_", "_18523_", "rebuffer2422", "rebuffer2423", "rebuffer2424",
   "rebuffer2425", "rebuffer2426", "rebuffer2916", "rebuffer2917", "rebuffer2918", "rebuffer3983",
-  "_25372_", "_27012_", "_32231_", "_32240_", "_32317_", "_33147_", "rebuffer1179", "rebuffer1462",
-  "rebuffer2095", "rebuffer2584", "u_core.u_adc_port0.smp_valid$_DFF_PN0_",
+  "_18236_", "_18320_", "_19244_", "_32344_", "_32511_", "_32672_", "hold7948", "load_slew4275",
+  "rebuffer1199", "rebuffer1457", "rebuffer1462", "rebuffer1603", "rebuffer3502", "rebuffer3526",
+  "rebuffer723", "rebuffer900", "rebuffer906", "u_core.boundary_period_valid[1]$_DFF_PN0_",
+  "u_core.u_adc_port0.smp_valid$_DFF_PN0_",
 ]
-reason = "the 53 gates and buffers that fed the sixteen reference registers lost their loads and are removed, and legalization and timing repair moved eleven released cells beside the new ones"
+reason = "the 53 gates and buffers that fed the sixteen reference registers lost their loads and are removed, and legalization and timing repair moved 19 released cells beside the new ones"
 
 # Targets of the change: the changed synthesis brings 573 gates and 135
-# registers, 32 clock leaf buffers and 4 branch buffers join them, and
-# timing repair of the new paths to the ECO's margins adds buffers and hold
-# cells; only the 53 gates that fed the sixteen reference registers go;
-# legalization and repair move a few neighbours; and every net of a new,
-# resized, moved or rewired cell is routed again, with the wires that the
-# router moves beside them. The margins of release 1.0.1 are kept.
+# registers, which take their scan twins, 32 clock leaf buffers and 4 branch
+# buffers join them, five lockup latches with their ties and the repeaters
+# of the longest scan runs join the chains, and design and timing repair add
+# repeaters on new wires over 500 um, buffers and hold cells; only the 53
+# gates that fed the sixteen reference registers go; legalization and repair
+# move a few neighbours; and every net of a new, resized, moved or rewired
+# cell is routed again, with the chain links into the new registers and the
+# wires that the router moves beside them. The margins of release 1.0.1 are
+# kept. Release 1.1 added 1,465 cells and rerouted 6,624 nets without the
+# scan chains and the repeaters on long new wires.
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 1800
 
 [[goal]]
 figure = "cells_removed"
@@ -49,7 +55,7 @@ max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7500
+max = 8000
 
 [[goal]]
 figure = "setup_slack_ns"

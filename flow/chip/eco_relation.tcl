@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source flow/common/chip_route.tcl
+source [file join [file dirname [info script]] eco_power.tcl]
 set reports $results/eco
 
 read_db $::env(ECO_START)
@@ -98,6 +99,16 @@ proc eco_net {kind key} {
   }
   error "eco: unknown net kind $kind"
 }
+
+# Take the scan twin of each new register
+# Its scan pins stay open until the chains are stitched, once the clock
+# branch is built, and placement sees the twin's size.
+set eco_cells [lmap cell $eco_cells {
+  if {[regexp {^sg13g2_dfrbpq?_(\d)$} [lindex $cell 1] -> drive]} {
+    set cell [lreplace $cell 1 1 sg13g2_sdfrbp_$drive]
+  }
+  set cell
+}]
 
 # Create the new cells
 set added {}
@@ -294,6 +305,12 @@ global_placement -incremental -timing_driven -density 0.80
 foreach inst $held_placement {
   $inst setPlacementStatus PLACED
 }
+
+# Legalize the new cells before their clock leaves are grouped
+# The scan twins are wider, and legalization moved some of them several
+# hundred um, so groups formed on the placed sites gave leaf nets of up to
+# 750 um and 300 ps of clock slew.
+legalize_new $before
 
 # Give the new registers a clock branch of their own, where they are placed
 # Every leaf of the released tree already drives chip_clock_fanout sinks, and
@@ -503,11 +520,488 @@ foreach entry $reset_pins {
   puts [format "eco: %s/%s on %s, %.1f um away" [$inst getName] $terminal [$net getName] [expr {double($distance) / $dbu}]]
 }
 
+# Name the cell or port that clocks a flop in test mode, as the released
+# chains were grouped; with gates 1 it goes on through clock gates to the
+# clock domain
+proc scan_clock_source {inst {gates 0}} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "net [$net getName]"}]
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      set net [[$driver_inst findITerm A] getNet]
+    } elseif {$gates && [regexp {^sg13g2_s?lgcp_\d+$} $master]} {
+      set net [[$driver_inst findITerm CLK] getNet]
+    } else {
+      return [$driver_inst getName]
+    }
+  }
+  error "scan: clock of [$inst getName] ends on an open net"
+}
+
+# Tell whether a flop may drive a lockup latch
+# A synchronizer's first stage must feed nothing but its second stage, so a
+# flop whose data comes through buffers and inverters from a pad, a tie or a
+# flop of another clock domain may not.
+proc scan_may_drive_latch {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      return [expr {[scan_clock_source $driver_inst 1] eq [scan_clock_source $inst 1]}]
+    }
+    if {[regexp {^sg13g2_(tie|IOPad)} $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      return 1
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Hang each new scan enable on the nearest net of the released tree with room
+proc scan_enable {registers before} {
+  global chip_clock_fanout
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SCE] getNet]
+    dict set nets [$net getName] $net
+  }
+  set used [dict create]
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set best NULL
+    set best_distance 0
+    dict for {name net} $nets {
+      set loads 0
+      set distance -1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        lassign [[$iterm getInst] getLocation] lx ly
+        set reach [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < 0 || $reach < $distance} {
+          set distance $reach
+        }
+      }
+      if {$loads >= $chip_clock_fanout} continue
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "scan: no scan enable net has room for [$register getName]"
+    }
+    [$register findITerm SCE] connect $best
+    dict incr used [$best getName]
+    puts [format "scan: %s/SCE on %s, %.1f um away" [$register getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+  puts "scan: [llength $registers] scan enables on [dict size $used] nets of the released tree"
+}
+
+# Follow a chain net through its buffers to the pin that takes it
+proc scan_next_pin {net} {
+  while 1 {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set terminal [[$iterm getMTerm] getName]
+      if {([string match sg13g2_sdf* $master] && $terminal eq "SCD")
+          || ([string match sg13g2_dllrq_* $master] && $terminal eq "D")
+          || [string match sg13g2_and2_* $master]} {
+        return $iterm
+      }
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        lappend buffers $inst
+      }
+    }
+    if {[llength $buffers] != 1} {
+      error "scan: chain net [$net getName] leads to no single next stage"
+    }
+    foreach iterm [[lindex $buffers 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# List each chain's stages from its scan input buffer to its scan gate
+# A stage is its kind, cell, scan input pin, place and clock source.
+proc scan_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set buffer [$block findInst scan_input_buffer_$chain]
+    if {$buffer eq "NULL"} {
+      error "scan: the layout has no scan_input_buffer_$chain"
+    }
+    set stages [list [list input $buffer NULL {*}[$buffer getLocation] ""]]
+    set net [[$buffer findITerm X] getNet]
+    while 1 {
+      set iterm [scan_next_pin $net]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set location [$inst getLocation]
+      if {[string match sg13g2_sdf* $master]} {
+        lappend stages [list flop $inst $iterm {*}$location [scan_clock_source $inst]]
+        set net [[$inst findITerm Q_N] getNet]
+      } elseif {[string match sg13g2_dllrq_* $master]} {
+        lappend stages [list latch $inst $iterm {*}$location ""]
+        set net [[$inst findITerm Q] getNet]
+      } else {
+        lappend stages [list gate $inst $iterm {*}$location ""]
+        break
+      }
+      if {[llength $stages] > 100000} {
+        error "scan: chain $chain does not end"
+      }
+    }
+    lappend chains $stages
+  }
+  return $chains
+}
+
+# Extra wire of a register put between two stages
+proc scan_detour {x y from to} {
+  lassign $from fx fy
+  lassign $to tx ty
+  expr {abs($x - $fx) + abs($y - $fy) + abs($x - $tx) + abs($y - $ty) - abs($fx - $tx) - abs($fy - $ty)}
+}
+
+# Order registers from a place onwards, each next the nearest one left
+proc scan_path {x y registers} {
+  set path {}
+  while {[llength $registers] > 0} {
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $registers]} {incr index} {
+      lassign [[lindex $registers $index] getLocation] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set register [lindex $registers $best]
+    lappend path $register
+    set registers [lreplace $registers $best $best]
+    lassign [$register getLocation] x y
+  }
+  return $path
+}
+
+# Add a lockup latch from a net to a new net, clocked by the register that
+# drives it
+proc scan_lockup_latch {name data_net driver} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  lassign [$driver getLocation] x y
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+  foreach cell [list $latch $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  set high [odb::dbNet_create $block ${name}_reset_b]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm GATE_N] connect [[$driver findITerm CLK] getNet]
+  [$latch findITerm D] connect $data_net
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+# Repeat a long chain net from its driver to its one load
+# A lockup latch launches on the falling edge, and the scan data pins are
+# timed in function mode too, so a run's nets behind a latch have half a
+# period there. A latch that drove 1.3 mm of wire alone missed it by 0.3 ns,
+# and timing repair left it so.
+set scan_repeat_step 300.0
+proc scan_repeat {net} {
+  global scan_repeat_step
+  set block [ord::get_db_block]
+  set step [expr {$scan_repeat_step * [$block getDbUnitsPerMicron]}]
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not [$net getITerms] $driver]
+  if {$driver eq "NULL" || [llength $loads] != 1} {
+    error "scan: [$net getName] is not a net from one driver to one load"
+  }
+  set load [lindex $loads 0]
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [[$load getInst] getLocation] lx ly
+  set count [expr {int((abs($lx - $dx) + abs($ly - $dy)) / $step)}]
+  if {$count == 0} {
+    return
+  }
+  $load disconnect
+  set previous $net
+  for {set index 0} {$index < $count} {incr index} {
+    set name "scan_repeater_[$net getName]_$index"
+    set x [expr {$dx + ($lx - $dx) * $index / $count}]
+    set y [expr {$dy + ($ly - $dy) * $index / $count}]
+    set output [odb::dbNet_create $block "${name}_x"]
+    new_buffer [[ord::get_db] findMaster sg13g2_buf_4] $name $x $y $previous $output
+    set previous $output
+  }
+  $load connect $previous
+  puts "scan: [$net getName] repeated by $count buffers over [format %.0f [expr {(abs($lx - $dx) + abs($ly - $dy)) / double([$block getDbUnitsPerMicron])}]] um"
+}
+
+# Put registers in order in front of a stage's scan input, and a lockup
+# latch behind them if asked
+# A run behind a latch has its nets into and out of it repeated.
+proc scan_insert {chain iterm registers latch} {
+  set block [ord::get_db_block]
+  set previous [$iterm getNet]
+  set entry $previous
+  $iterm disconnect
+  foreach register $registers {
+    [$register findITerm SCD] connect $previous
+    set previous [odb::dbNet_create $block "scan_chain${chain}_[$register getName]"]
+    [$register findITerm Q_N] connect $previous
+  }
+  if {$latch} {
+    set index 0
+    while {[$block findInst scan_lockup_${chain}_$index] ne "NULL"} {
+      incr index
+    }
+    set previous [scan_lockup_latch scan_lockup_${chain}_$index $previous [lindex $registers end]]
+    puts "scan: scan_lockup_${chain}_$index after [[lindex $registers end] getName]"
+  }
+  $iterm connect $previous
+  if {$latch} {
+    scan_repeat $entry
+    scan_repeat $previous
+  }
+}
+
+# Stitch the new registers into the chains, and return the released cells
+# whose scan input changed
+# The chains are filled to within one register of each other. A chain with
+# links between flops of the new registers' clock source takes each
+# register into the link with the least detour, where no lockup latch is
+# needed. Another chain takes its registers as one run after its lockup
+# latch nearest to them, with a new lockup latch behind the run; those
+# chains pick first, the farthest first, the registers nearest to that
+# place. A run never starts at the scan input, because the function mode's
+# exception for the ADC pins' scan paths names the scan data pins when the
+# constraints are read, before the new registers exist.
+proc scan_stitch {registers} {
+  set chains [scan_chains]
+  set source [scan_clock_source [lindex $registers 0]]
+  foreach register $registers {
+    if {[scan_clock_source $register] ne $source} {
+      error "scan: [$register getName] is not clocked from $source like [[lindex $registers 0] getName]"
+    }
+  }
+
+  # Links of the new registers' clock, and the places where a run may start
+  set xs 0
+  set ys 0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  set centre [list [expr {$xs / [llength $registers]}] [expr {$ys / [llength $registers]}]]
+  set links [dict create]
+  set runs {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set stages [lindex $chains $chain]
+    set same {}
+    set entry {}
+    set entry_detour 0
+    for {set index 1} {$index < [llength $stages]} {incr index} {
+      lassign [lindex $stages [expr {$index - 1}]] from_kind - - fx fy from_source
+      lassign [lindex $stages $index] to_kind - - tx ty to_source
+      if {$from_kind eq "flop" && $to_kind eq "flop" && $from_source eq $source && $to_source eq $source} {
+        lappend same [list $index $fx $fy $tx $ty]
+      }
+      if {$from_kind eq "latch"} {
+        set detour [scan_detour {*}$centre [list $fx $fy] [list $tx $ty]]
+        if {$entry eq {} || $detour < $entry_detour} {
+          set entry [list $index $fx $fy $tx $ty]
+          set entry_detour $detour
+        }
+      }
+    }
+    if {[llength $same] > 0} {
+      dict set links $chain $same
+    } else {
+      lappend runs [list $chain $entry $entry_detour]
+    }
+  }
+
+  # Share the new registers out to equal lengths
+  # A register over the even share goes to a chain with links first.
+  set total [llength $registers]
+  set lengths {}
+  set ranks {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set length [llength [lsearch -all -index 0 [lindex $chains $chain] flop]]
+    lappend lengths $length
+    lappend ranks [list $chain $length [expr {![dict exists $links $chain]}]]
+    incr total $length
+  }
+  set base [expr {$total / 8}]
+  set extra [expr {$total % 8}]
+  set quotas [dict create]
+  set rank 0
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $ranks]] {
+    lassign $entry chain length
+    set target [expr {$base + ($rank < $extra)}]
+    if {$target < $length} {
+      error "scan: chain $chain already has $length top flops, more than $target"
+    }
+    dict set quotas $chain [expr {$target - $length}]
+    incr rank
+  }
+
+  # Runs first, the farthest first, each with the registers nearest its start
+  set plan [dict create]
+  set free $registers
+  foreach run [lsort -integer -decreasing -index 2 $runs] {
+    lassign $run chain entry
+    lassign $entry index fx fy tx ty
+    set quota [dict get $quotas $chain]
+    if {$quota == 0} continue
+    set ranked {}
+    foreach register $free {
+      lassign [$register getLocation] x y
+      lappend ranked [list [scan_detour $x $y [list $fx $fy] [list $tx $ty]] $register]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set taken [lmap item [lrange $ranked 0 [expr {$quota - 1}]] {lindex $item 1}]
+    set free [lmap item [lrange $ranked $quota end] {lindex $item 1}]
+    dict set plan $chain $index [scan_path $fx $fy $taken]
+  }
+
+  # The other chains share the rest, the least detour first
+  set pairs {}
+  foreach register $free {
+    lassign [$register getLocation] x y
+    dict for {chain same} $links {
+      set best {}
+      foreach link $same {
+        lassign $link index fx fy tx ty
+        set detour [scan_detour $x $y [list $fx $fy] [list $tx $ty]]
+        if {$best eq {} || $detour < [lindex $best 0]} {
+          set best [list $detour $chain $index $register]
+        }
+      }
+      lappend pairs $best
+    }
+  }
+  set placed [dict create]
+  set groups [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair detour chain index register
+    if {[dict exists $placed $register] || [dict get $quotas $chain] == 0} continue
+    dict set placed $register 1
+    dict set quotas $chain [expr {[dict get $quotas $chain] - 1}]
+    dict lappend groups $chain,$index $register
+  }
+  if {[dict size $placed] != [llength $free]} {
+    error "scan: [expr {[llength $free] - [dict size $placed]}] new registers found no chain"
+  }
+  dict for {key group} $groups {
+    lassign [split $key ,] chain index
+    lassign [lindex $chains $chain [expr {$index - 1}]] - - - fx fy
+    dict set plan $chain $index [scan_path $fx $fy $group]
+  }
+
+  # Keep a synchronizer first stage off the new latches
+  # The run's last register drives the latch, so it changes places with the
+  # nearest one before it that may.
+  foreach run $runs {
+    set chain [lindex $run 0]
+    if {![dict exists $plan $chain]} continue
+    dict for {index path} [dict get $plan $chain] {
+      set last [expr {[llength $path] - 1}]
+      set other $last
+      while {$other >= 0 && ![scan_may_drive_latch [lindex $path $other]]} {
+        incr other -1
+      }
+      if {$other < 0} {
+        error "scan: no new register of chain $chain may drive its lockup latch"
+      }
+      if {$other != $last} {
+        set moved [lindex $path $last]
+        lset path $last [lindex $path $other]
+        lset path $other $moved
+        dict set plan $chain $index $path
+        puts "scan: [[lindex $path $last] getName] drives the latch in place of [$moved getName]"
+      }
+    }
+  }
+
+  # Rewire the chains
+  set rethreaded {}
+  dict for {chain inserts} $plan {
+    set stages [lindex $chains $chain]
+    set count 0
+    dict for {index path} $inserts {
+      lassign [lindex $stages $index] kind inst iterm - - stage_source
+      set latch [expr {$kind ne "flop" || $stage_source ne $source}]
+      scan_insert $chain $iterm $path $latch
+      lappend rethreaded [$inst getName]
+      incr count [llength $path]
+    }
+    puts "scan: chain $chain takes $count new registers at [dict size $inserts] places, [expr {[lindex $lengths $chain] + $count}] top flops"
+  }
+  return $rethreaded
+}
+
+# Put the new registers on the scan chains
+set scan_registers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend scan_registers $inst
+  }
+}
+scan_enable $scan_registers $before
+set rethreaded [scan_stitch $scan_registers]
+global_connect
+
+# Take the released cells whose scan input moved into the baseline
+# Their chain nets belong to new cells and are routed again with them, so
+# their clock and data nets keep their released routes.
+set restated [cell_states]
+foreach name $rethreaded {
+  dict set before $name [dict get $restated $name]
+}
+
 # Route the change
 legalize_new $before
 set rerouted [reroute $before [concat $rewired_nets $removed_nets] $reports]
 
 # Repair slew, load and fanout on the nets that the ECO made
+# Legalization moves about 150 new cells several hundred um from where
+# placement put them, because the spine's rows beside their logic are full.
+# Setup repair does not buffer such a net while the weight SRAM's read paths,
+# which it must leave as plain wires, stand worst, so new wires over 500 um
+# get repeaters here.
+set eco_max_wire_um 500
 # Released cells and nets are held, and the limits are kept with a margin of
 # 10%, because the hold cells that repair puts before the weight SRAM's
 # pins came out 5% over the sign-off command's slew limit without it.
@@ -534,7 +1028,7 @@ proc repair_new_nets {before} {
       lappend held $net
     }
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::eco_max_wire_um
   foreach object $held {
     $object setDoNotTouch 0
   }
@@ -631,6 +1125,9 @@ dict for {name state} $after {
   }
 }
 puts "eco: $new_count cells added, [llength $removed] removed, $moved moved, [llength $rerouted] nets rerouted"
+
+# Join the south supply pads to the core ring
+eco_join_pads VDD TopMetal2 sg13g2_IOPadVdd south
 
 # Write the routes before extraction, which drops the router's patches
 write_db $results/6_3_eco.odb
