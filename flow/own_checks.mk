@@ -96,17 +96,20 @@ report-ir-worst:
 	exit $$status
 
 # Checks of a release run, each with the pending keys that may hold its miss
-OWN_RELEASE_CHECKS = check-part-floorplan check-chip-floorplan=eco-utilization check-slack eq-part eq-chip \
-  sim-scan sim-bist sim-xcheck sim-idle sim-reset-registers check-tm2-spacing check-current-density report-ir \
-  check-idle-power check-flat-timing sim-taps check-proofs sim-scan-timed report-weight-sram \
-  report-ir-worst=report-ir-worst check-handoff-sdc
+# The chip's checks take the ECO's layout, netlist and changed RTL, the
+# partition's the released partition, which the ECO leaves as it is. The
+# longest checks come first, since several run side by side.
+OWN_RELEASE_CHECKS = check-idle-power check-eco-mutants sim-scan-timed check-handoff-sdc sim-taps check-proofs-eco \
+  report-ir-worst=report-ir-worst eco-latency eco-defect eq-chip-eco eq-part sim-scan-part sim-scan-eco \
+  sim-bist-part sim-bist-eco check-flat-timing-eco check-flat-timing-signoff check-part-floorplan \
+  check-chip-floorplan=eco-utilization check-slack sim-xcheck sim-idle sim-reset-registers check-tm2-spacing \
+  check-current-density report-ir report-weight-sram check-chip-views=chip-views
+OWN_RELEASE_JOBS ?= 3
 OWN_RELEASE_OUT ?= $(OWN_CHECKS)/release
 OWN_CHECKS_ECO ?= build/own_checks_eco
 
 # Point the chip's checks at release 1.1: the ECO's layout, netlist and sign-off
 # run, and the changed RTL with its benches
-# The partition's runs, equivalence, scan, BIST and flat timing keep the
-# released layouts here, and make eco-checks runs them on the ECO.
 OWN_RELEASE_ECO = CHECK_CHIP_DB=$(ECO_BUILD)/6_final.odb \
   CHECK_SLACK_DB=$(ECO_BUILD)/6_final.odb CHECK_SLACK_SPEF=$(ECO_BUILD)/6_final.slow.spef \
   CHECK_SLACK_OUT=$(OWN_CHECKS_ECO)/slack CHECK_SLACK_CHIP=ecd_chip=$(OWN_CHECKS_ECO)/slack/ecd_chip \

@@ -5,18 +5,20 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: run_own_checks.sh [--pending FILE] [--out DIR] CHECK[=KEY,...]... -- COMMAND..."
+  echo "usage: run_own_checks.sh [--pending FILE] [--out DIR] [--jobs N] CHECK[=KEY,...]... -- COMMAND..."
   echo "Runs COMMAND CHECK for every check, then prints one verdict line each."
   exit 2
 }
 
 pending=signoff/pending
 out=build/own_checks/release
+jobs=1
 checks=()
 while [ $# -gt 0 ]; do
   case $1 in
     --pending) [ $# -ge 2 ] || usage; pending=$2; shift 2 ;;
     --out) [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
+    --jobs) [ $# -ge 2 ] && [[ $2 =~ ^[1-9][0-9]*$ ]] || usage; jobs=$2; shift 2 ;;
     --) shift; break ;;
     -*) usage ;;
     *) checks+=("$1"); shift ;;
@@ -40,18 +42,46 @@ else
 fi
 
 # Run every check, whatever the ones before it gave
-declare -A status seconds
+# With several jobs the checks start in the order given, and each writes to
+# its log alone; the lines of each log follow once it ends.
+declare -A status seconds started pids
 names=()
+finish() {
+  local name=$1 code=$2
+  status[$name]=$code
+  seconds[$name]=$((SECONDS - started[$name]))
+  if [ "$jobs" -gt 1 ]; then
+    sed "s/^/$name: /" "$out/$name.log"
+  fi
+  echo "own: === $name ended with exit $code after ${seconds[$name]} s"
+}
 for check in "${checks[@]}"; do
   name=${check%%=*}
   names+=("$name")
   log=$out/$name.log
   echo "own: === $name, log in $log"
-  started=$SECONDS
-  "${command[@]}" "$name" 2>&1 | tee "$log"
-  status[$name]=${PIPESTATUS[0]}
-  seconds[$name]=$((SECONDS - started))
-  echo "own: === $name ended with exit ${status[$name]} after ${seconds[$name]} s"
+  started[$name]=$SECONDS
+  if [ "$jobs" -eq 1 ]; then
+    "${command[@]}" "$name" 2>&1 | tee "$log"
+    finish "$name" "${PIPESTATUS[0]}"
+    continue
+  fi
+  "${command[@]}" "$name" > "$log" 2>&1 &
+  pids[$name]=$!
+  while [ "${#pids[@]}" -ge "$jobs" ]; do
+    wait -n
+    for running in "${!pids[@]}"; do
+      if ! kill -0 "${pids[$running]}" 2> /dev/null; then
+        wait "${pids[$running]}"
+        finish "$running" $?
+        unset "pids[$running]"
+      fi
+    done
+  done
+done
+for running in "${!pids[@]}"; do
+  wait "${pids[$running]}"
+  finish "$running" $?
 done
 
 # Show the lines that each missed check failed on

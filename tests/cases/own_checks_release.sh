@@ -57,6 +57,10 @@ expect() {
 # An unlisted miss fails the run, and the checks after it still run
 expect unlisted_miss fail '^own: bad +FAIL \(' '^own: good +PASS \(' '^own: FAIL: 1 of 2' -- bad good
 
+# Side by side, an unlisted miss still fails and every check still runs
+expect parallel_miss fail '^own: bad +FAIL \(' '^own: good +PASS \(' '^bad: FAIL: bad figure' '^own: FAIL: 1 of 2' \
+  -- --jobs 2 bad good
+
 # A miss under another key, or under a sign-off row's key, is not listed
 expect other_key fail '^own: bad +FAIL \(' -- bad=eco-utilization good
 expect signoff_key fail '^own: bad +FAIL \(' -- bad=ecd_chip:goals:die_area_um2
