@@ -384,8 +384,9 @@ runs on the changed RTL and ``make eco-defect`` on the released one.
      - The ECO rewires only the data pins of the released reference
        registers, so the chains keep their flops and lengths. The new
        registers stay off the chains, and the specification says so.
+       Release 1.1.1 puts them on the chains (see the fifth review).
      - ``make sim-scan-chip`` on the ECO's netlist (chains of 2,093 and
-       2,094 flops); ``make eq-chip-eco``
+       2,094 flops in release 1.1); ``make eq-chip-eco``
    * - U6
      - A port's marker moves (an ADC restart), the port reports a frame
        error, and the kept relation puts its partition on the far side of the
@@ -413,3 +414,84 @@ runs on the changed RTL and ``make eco-defect`` on the released one.
        2 cycles after the partition's own, the choice and relations are
        registered one cycle, and chip reset clears everything.
      - none, a specification change
+
+Fifth review
+------------
+
+Release 1.1.1 puts the ECO's registers on the scan chains, gives long new
+wires repeaters and joins the south VDD pads to the core ring (see the
+specification's Release 1.1 ECO section). One reviewer with no part in it
+read the requirements and the changed plan, and recomputed the chain
+lengths, the plates' spacing and current, and the drop budget from the
+layout of a candidate build. Nothing was found in the lockup latch timing,
+the chain balance, the synchronizer rule at chain ends, the plates or the
+split of the drop between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Hold is repaired to 0.1 ns on the flow's extraction, sign-off reads
+       the transform's hold paths up to 0.05 ns lower, and about 190 new or
+       rewired scan links are plain Q to SCD paths that repair leaves at its
+       floor, so the ECO's hold goal of 0.083 ns can be missed.
+     - medium
+     - No change to the margin, because repair to 0.12 and 0.13 ns added 850
+       and 1,600 hold cells on released paths. The sign-off run judges the
+       hold goal.
+     - the ECO's sign-off run, goal ``hold_slack_ns``
+   * - V2
+     - A change to the plates' script alone would not redo the ECO, so the
+       hand-off's GDS, abstract and database digest would stay stale under a
+       clean commit.
+     - medium
+     - The ECO stage's inputs include the plates' script.
+     - ``flow/eco.mk``, stamp of the ECO stage
+   * - V3
+     - Read as the released loads only, "fewer than eight loads" lets 12 new
+       scan enables join one net of 6 loads, driven by a ``sg13g2_buf_1``.
+     - low
+     - The plan counts the new loads too, as the script does.
+     - the sign-off run, ``electrical`` (fanout)
+   * - V4
+     - The scan twin of ``sg13g2_dfrbpq_1`` without an inverted output would
+       change which chains invert.
+     - low
+     - The plan names ``sg13g2_sdfrbp_1``, which passes the chain on from
+       Q_N like the released flops.
+     - ``make sim-scan-eco``, ``make sim-scan-timed``
+   * - V5
+     - The integration guide gave 1,616 flops for a partition chain, where the
+       netlist has 1,623, and captioned the chain table as release 1.1.
+     - low
+     - Corrected.
+     - ``make sim-scan-part``
+   * - V6
+     - The plan put the SPI shift register on chains 5 to 7, and the trace
+       finds it on chains 6 and 7 only, in release 1.0.1 too.
+     - low
+     - Corrected in the plan and the integration guide.
+     - ``make sim-scan-eco`` (chain list)
+   * - V7
+     - The drop paragraph of the plan still quoted release 1.0.1's figures,
+       and ``signoff/pending`` the top's share at the slow corner and the
+       utilization of release 1.1.
+     - low
+     - The figures follow the release run, and the drop row is gone from
+       ``signoff/pending``.
+     - ``make report-ir-worst``, ``make check-chip-floorplan``
+   * - V8
+     - "The released lockup latch nearest to them" can mean the registers of
+       the run or all new registers. On chain 1 the run starts 977 um from
+       its first register while another latch lies 21 um from one.
+     - low
+     - The plan says the latch nearest to the centre of all new registers,
+       and the ECO's setup goal is the worst over every mode.
+     - the ECO's sign-off run, goal ``setup_slack_ns``
+
