@@ -124,11 +124,12 @@ handoff: $(HANDOFF)/MANIFEST
 # which the layouts depend on, and OWN_RELEASE_JOBS runs that many own checks
 # side by side. The released chip layout is the ECO's start, and its
 # sign-off stands in the run of release 1.0.1 (make signoff-released repeats
-# it). A failing sign-off run does not stop the own checks, and the target
-# fails at the end.
+# it). Its final stage is built too, since the ECO's frozen table compares
+# against it. A failing sign-off run does not stop the own checks, and the
+# target fails at the end.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: handoff eco
+signoff: handoff eco $(CHIP_BUILD)/6_final.odb
 	status=0; \
 	signoff run signoff/ecd_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ecd_chip_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -1292,8 +1292,9 @@ The released grid joins the west and east supply pads to the core ring, but
 the south and north VDD pads reach it only through the pad ring's own rails,
 so the pad under the spine delivered 5 of 92 mA at the slow corner and the
 top's drop there read 1.258% against its share of 1.25%. Release 1.1.1 joins
-each south VDD pad's TopMetal2 pin to the ring's TopMetal2 side with a plate
-of 47.5 by 58.5 um, kept 5 um from the VSS stub beside it. The VDD ring is
+each south VDD pad's TopMetal2 pin to the ring's TopMetal2 side with two
+strips of 21.25 by 58.5 um, 5 um apart and kept 5 um from the VSS stub beside
+them, because TopMetal2 wider than 30 um needs slits. The VDD ring is
 the outer one, so the plates cross no other ring, and they are drawn after
 the last routing step. The north VDD pad stays as released, because joining
 it moved 55% of the DC limit onto a Metal1 rail of the north strip, where no

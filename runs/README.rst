@@ -368,3 +368,33 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - 0
      - 487,478
      - :doc:`chip-eco-signoff-1`
+   * - mutants-eco-1
+     - chip
+     - each surviving mutant of release 1.1 caught or proved unseen on the changed RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants-eco-1`
+   * - ir-eco-1
+     - chip
+     - drop over corners on the ECO's layout, south VDD pads joined to the core ring
+     - +0.273
+     - 0
+     - +0.086
+     - not read (incremental routing)
+     - 0
+     - 487,478
+     - :doc:`ir-eco-1`
+   * - chip-eco-2
+     - chip
+     - ECO of release 1.1.1: scan chains, repeaters on long new wires, eleven variants
+     - +0.172
+     - 0
+     - +0.102
+     - not read (incremental routing)
+     - 0
+     - 492,827
+     - :doc:`chip-eco-2`

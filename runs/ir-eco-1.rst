@@ -211,3 +211,10 @@ Not run or not checked
 - The ECO's make rule does not list ``flow/chip/eco_power.tcl`` among the
   inputs of its stamp, so a change to that file alone does not rebuild the
   ECO.
+
+The first release run of 1.1.1 (run chip-eco-signoff-2) found each plate
+of 47.5 um against the kit's rule that TopMetal2 wider than 30 um needs
+slits (``Slt.c.TM2``), which the clipped deck of this run did not hold. Each
+join is now two strips of 21.25 um, 5 um apart, which carry the same
+current over 42.5 um of the pin's width.
+

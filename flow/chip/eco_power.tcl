@@ -95,6 +95,7 @@ proc eco_join_pads {net_name layer_name pad_master side_name} {
   set dbu [$block getDbUnitsPerMicron]
   set clearance [expr {5 * $dbu}]
   set minimum_width [expr {20 * $dbu}]
+  set maximum_width [expr {25 * $dbu}]
   set joined 0
 
   # Join each supply pad of that side
@@ -148,9 +149,19 @@ proc eco_join_pads {net_name layer_name pad_master side_name} {
       if {$x2 - $x1 < $minimum_width} {
         error "eco power: the join of [$inst getName] narrows to [expr {double($x2 - $x1) / $dbu}] um"
       }
-      odb::dbSBox_create $wire $layer {*}$join STRIPE
-      puts [format "eco power: %s joined to the %s ring on %s, %.1f um by %.1f um" [$inst getName] $net_name \
-        $layer_name [expr {double($x2 - $x1) / $dbu}] [expr {double($join_y2 - $join_y1) / $dbu}]]
+
+      # Cut the join into strips 5 um apart
+      # TopMetal2 wider than 30 um needs slits, and strips that run side by
+      # side over 50 um must keep 5 um.
+      set strips [expr {int(ceil(double($x2 - $x1 + $clearance) / ($maximum_width + $clearance)))}]
+      set grid 10
+      set strip_width [expr {(($x2 - $x1 - ($strips - 1) * $clearance) / $strips) / $grid * $grid}]
+      for {set strip 0} {$strip < $strips} {incr strip} {
+        set strip_x1 [expr {$x1 + $strip * ($strip_width + $clearance)}]
+        odb::dbSBox_create $wire $layer $strip_x1 $join_y1 [expr {$strip_x1 + $strip_width}] $join_y2 STRIPE
+      }
+      puts [format "eco power: %s joined to the %s ring on %s by %d strips of %.2f um by %.1f um" [$inst getName] \
+        $net_name $layer_name $strips [expr {double($strip_width) / $dbu}] [expr {double($join_y2 - $join_y1) / $dbu}]]
       incr joined
     }
   }
