@@ -398,3 +398,13 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - 0
      - 492,827
      - :doc:`chip-eco-2`
+   * - ci-3
+     - both
+     - CI of release 1.1.1 on commit 85b28c6, 26 of 26 steps in 27 min 49 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ci-3`
