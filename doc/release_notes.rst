@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 85b28c6. It signs off, tests and hands off the ECO'd
+chip of release 1.1 as one design: every hand-off view of the chip and every
+own check of the project now comes from the ECO's layout, netlist or changed
+RTL. The released sources and scripts are unchanged, so ``make`` still builds
+release 1.0.1, and the partition is unchanged. Its layouts and figures come
+from one ``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=12``
+run on a clean checkout of that commit with ``build/`` empty, which ran every
+sign-off and own check through without a restart. Later commits of the
+release add only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``ecd_part``
+     - part-signoff-7
+     - ``SIGNOFF PASS``, 29 checks passed
+   * - ``ecd_chip-eco``
+     - chip-eco-signoff-3
+     - ``SIGNOFF OPEN``, 30 checks passed, the outline goal and the ECO's setup goal open
+
+What changed since release 1.1:
+
+- The hand-off holds the ECO'd chip's GDS, netlist, abstract, Liberty and
+  SPEF at each corner and each mode's constraints under the chip's names,
+  and the manifest names the database and commit of each file. The released
+  chip's views are no longer handed off. ``make check-chip-views`` holds the
+  chip's abstract and models to its netlist, die and corners, since the
+  sign-off command judges those views only at a level that places the chip.
+- Every own check of a release runs on the ECO's layout, netlist or changed
+  RTL, to the end whatever the checks before it gave, with one verdict line
+  each, and make fails on a miss that ``signoff/pending`` does not list.
+- The 135 registers of the pair relation are scan registers on the eight
+  chains, now 2,110 or 2,111 flops long, with five new lockup latches and
+  repeaters on the longest runs (run chip-eco-2).
+- New wires over 500 um get repeaters, since legalization moves about 150
+  new cells far from their logic in the full rows of the spine.
+- Each south VDD pad is joined to the core ring by two TopMetal2 strips. The
+  released grid reached the ring from those pads only through the pad ring's
+  rails, so the pad under the spine delivered 5 of 92 mA (run ir-eco-1).
+- A choice scenario in the chip bench's reference run catches mutant 90,
+  a probe over the relation's registers makes the reset register check catch
+  mutant 31, and ``make check-eco-mutants`` answers every survivor on the
+  changed RTL (run mutants-eco-1).
+- A review of the changes found two medium and six low faults, each fixed or
+  answered (design review, fifth review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.1.1
+   * - chip setup slack, slow corner
+     - +0.273 ns
+     - +0.172 ns
+   * - chip hold slack, fast corner
+     - +0.086 ns
+     - +0.102 ns
+   * - ECO cells added, moved, nets rerouted
+     - 1,465, 11, 6,624
+     - 1,695, 19, 7,580
+   * - chip clock slew
+     - 110.7 ps
+     - 79.3 ps
+   * - scan chain lengths
+     - 2,093 or 2,094, without the ECO's registers
+     - 2,110 or 2,111
+   * - top's VDD drop at the slow corner, 1.25 times peak
+     - 1.258%
+     - 0.827%
+   * - both levels' worst drop over corners, 1.25 times peak
+     - 1.475% (VDD, slow)
+     - 1.045% (VDD, slow)
+   * - current density at the bound
+     - 25.7% of the limit
+     - 31.9% of the limit
+   * - top's utilization
+     - 66.7%
+     - 67.4%
+   * - idle ratio, typical corner
+     - 6.84% (release 1.0.1's chip)
+     - 8.05%
+   * - chip mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 18 of 20
+   * - CI wall time
+     - 24 min 12 s, 25 steps
+     - 27 min 49 s, 26 steps
+
+Open items: the die area, as in release 1.0.1; the ECO's setup goal,
++0.172 ns against release 1.0.1's +0.236 ns while every path meets the
+specification's margins; the top's utilization after the ECO (67.4% against
+64%); the chip's own views, which the sign-off command does not judge.
+
 Release 1.1
 -----------
 

@@ -1189,11 +1189,12 @@ corner's.
 Judge each corner in percent of its own supply, and the bound in percent of
 the fast corner's 1.32 V, whose current it carries. The slow corner draws the
 most current per volt of supply, so its own drop in percent is the highest of
-the real corners and lies just above the bound's (for the top's VDD at 1.25
-times peak, 1.208% against 1.187%). Both are judged. In percent of 1.08 V,
-a combination of the fast corner's current with the slow corner's supply,
-the bound gives 1.451% for the top's VDD, over the top's share of 1.25%,
-while both levels together stay at 1.714% of the 2% limit.
+the real corners and lies just above the bound's (for the top's VSS at 1.25
+times peak in release 1.1.1, 0.934% against 0.912%). Both are judged. In
+percent of 1.08 V, a combination of the fast corner's current with the slow
+corner's supply, the bound gives 1.115% for the top's VSS, within the top's
+share of 1.25%, while both levels together stay at 1.254% (VDD) of the 2%
+limit.
 
 Current density does not depend on the metal's temperature, because one
 factor on every resistance leaves the currents where they are. The fast

@@ -408,3 +408,33 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`ci-3`
+   * - part-signoff-7
+     - partition
+     - release 1.1.1, full sign-off of commit 85b28c6, SIGNOFF PASS
+     - +0.270
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 427,516
+     - :doc:`part-signoff-7`
+   * - chip-eco-signoff-2
+     - chip
+     - first release run of 1.1.1 at commit 6e7b7f5, SIGNOFF FAIL on the frozen start and Slt.c.TM2
+     - +0.172
+     - 0
+     - +0.102
+     - not read (incremental routing)
+     - 2 (sign-off DRC)
+     - 492,827
+     - :doc:`chip-eco-signoff-2`
+   * - chip-eco-signoff-3
+     - chip
+     - release 1.1.1, full sign-off of the ECO's layout at commit 85b28c6, SIGNOFF OPEN on the die area and the ECO's setup goal
+     - +0.172
+     - 0
+     - +0.102
+     - not read (incremental routing)
+     - 0
+     - 492,827
+     - :doc:`chip-eco-signoff-3`

@@ -25,20 +25,20 @@ ecd_chip-eco,bench_busy_end_ns,906679
 ecd_chip-eco,bench_busy_start_ns,844911
 ecd_chip-eco,bench_idle_end_ns,87907.2
 ecd_chip-eco,bench_idle_start_ns,6307.2
-ecd_chip-eco,cell_area_um2,487478
+ecd_chip-eco,cell_area_um2,492827
 ecd_chip-eco,core_area_um2,3.89353e+06
 ecd_chip-eco,die_area_um2,7.79861e+06
-ecd_chip-eco,excepted_endpoints,1716
+ecd_chip-eco,excepted_endpoints,1724
 ecd_chip-eco,exceptions,19
-ecd_chip-eco,hold_slack_ns,0.086281
+ecd_chip-eco,hold_slack_ns,0.101631
 ecd_chip-eco,max_delays_ns,118.8
 ecd_chip-eco,multicycles,3
 ecd_chip-eco,period_ns,6.4
-ecd_chip-eco,power_mw,125.124
-ecd_chip-eco,setup_slack_ns,0.272646
+ecd_chip-eco,power_mw,124.609
+ecd_chip-eco,setup_slack_ns,0.172454
 ecd_chip-eco,synth_cells,21646
-ecd_chip-eco,timed_endpoints,35974
-ecd_chip-eco,wire_length_um,1.90276e+06
+ecd_chip-eco,timed_endpoints,36394
+ecd_chip-eco,wire_length_um,2.00024e+06
 ecd_part,bench_cycles,14924
 ecd_part,bench_result_latency_cycles,19
 ecd_part,bench_result_rate_pct,100
