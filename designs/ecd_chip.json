@@ -24,6 +24,7 @@
     "rtl/chip/ecd_chip.sv",
     "rtl/chip/ecd_core.sv",
     "rtl/chip/ecd_framer.sv",
+    "rtl/chip/ecd_period_relation.sv",
     "rtl/chip/ecd_pwm_phase.sv",
     "rtl/chip/ecd_spi_access.sv",
     "rtl/chip/ecd_spi_slave.sv",

@@ -105,6 +105,52 @@ package ecd_model_pkg;
     return -1;
   endfunction
 
+  // Far relation of a pair i < j, taken at a counted start of frame 0 of i from j's frame of the
+  // same age. Only frame 0 or M-1 of j gives one, and j lags i in M-1.
+  function automatic bit relation_take(int frame, int period, output bit lag);
+    lag = frame == period - 1;
+    return frame == 0 || frame == period - 1;
+  endfunction
+
+  // Near relation of a pair i < j, taken in the middle of frame 0 of i: the count of j less that
+  // of i, from j's frame M-1, 0 or 1
+  function automatic bit count_take(int frame, int period, output int difference);
+    difference = (frame == period - 1) ? -1 : frame;
+    return frame == period - 1 || frame == 0 || frame == 1;
+  endfunction
+
+  function automatic bit reference_lags(bit lag, bit reference_lower);
+    return reference_lower ? !lag : lag;
+  endfunction
+
+  // Frame of the reference that coincides with the deciding partition's frame, from the
+  // reference's bits: -1 stands for M-1, and -2 for none
+  function automatic int coincident_frame(bit zero, bit last, bit one, bit late);
+    if (last) return late ? 0 : -1;
+    if (zero) return late ? 1 : 0;
+    if (one) return late ? 2 : 1;
+    return -2;
+  endfunction
+
+  // First frame that keeps a near pair's count difference (count of the partition less that of
+  // its reference), or -1 to wait
+  function automatic int count_start(int coincident, int difference);
+    int wanted;
+    wanted = coincident + difference;
+    if (coincident < -1 || wanted < 0 || wanted > 1) begin
+      return -1;
+    end
+    return wanted;
+  endfunction
+
+  // First frame that keeps a far pair's relation, or -1 to wait
+  function automatic int lag_start(bit reference_lag, bit zero, bit last, bit one);
+    if (reference_lag) begin
+      return last ? 0 : zero ? 1 : -1;
+    end
+    return zero ? 0 : one ? 1 : -1;
+  endfunction
+
   // Window end that a write of M loads, (p + 1) * floor(M / 4) - 1
   function automatic int window_end_default(int part_id, int period);
     return (part_id + 1) * (period / 4) - 1;

@@ -4,8 +4,16 @@
 # move the partitions' window ends: a lone partition reset, ports started one
 # at a time in each order, and dropped frames. The ADC frames of all four ports
 # start together, so that planes of different ports meet at the transform.
+# The tie cases run ports 0 and 1 half a frame apart and realign partitions 0
+# and 1 in turn, by partition reset (tie_walk) or port enable (tie_enable), or
+# every port at once after all were disabled (tie_all), and also fail when a
+# count moves against the others. tie_chain runs ports 1, 2 and 3 at 40, 70 and
+# 20 ns after port 0 and realigns partitions 1, 2 and 0 on each other in turn.
 #
-# Usage: scripts/latency_sim.sh [bound in core cycles, default 33]
+# Usage: scripts/latency_sim.sh [--case NAME] [--stagger NS,...] [bound in core cycles, default 33]
+# --case runs the case NAME alone, or the cases whose names begin with NAME_.
+# --stagger runs the tie cases at each of the given port staggers instead of
+# the default one.
 # RTL_DIR names another tree whose rtl/ is simulated instead of this one, and
 # LATENCY_OUT the folder for the build and the logs (default build/latency).
 # It probes ecd_part's smp_valid_r and smp_channel_r, the res_valid and
@@ -15,7 +23,27 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-bound=${1:-33}
+bound=33
+only=""
+staggers=40.4
+while [ $# -gt 0 ]; do
+  case $1 in
+    --case)
+      [ $# -ge 2 ] || { echo "LATENCY FAIL --case needs a name"; exit 1; }
+      only=$2
+      shift 2
+      ;;
+    --stagger)
+      [ $# -ge 2 ] || { echo "LATENCY FAIL --stagger needs a list"; exit 1; }
+      staggers=${2//,/ }
+      shift 2
+      ;;
+    *)
+      bound=$1
+      shift
+      ;;
+  esac
+done
 rtl_dir=${RTL_DIR:-.}
 out=${LATENCY_OUT:-build/latency}
 threads=${THREADS:-4}
@@ -62,6 +90,29 @@ for part in 0 1 2 3; do
   cases+=("drops_p$part|+case=drop +part=$part +frames=0")
 done
 
+# Name the tie cases by their stagger when more than one is given
+for stagger in $staggers; do
+  suffix=""
+  [ "$staggers" = "$stagger" ] || suffix="_s$stagger"
+  for by in walk enable all; do
+    cases+=("tie_$by$suffix|+case=tie_$by +adc_stagger_ns=$stagger +workload_ns=300000")
+  done
+done
+cases+=("tie_chain|+case=tie_chain +adc_stagger_ns=0 +port1_ns=40 +port2_ns=70 +port3_ns=20 +realignments=3 +workload_ns=300000")
+
+# Keep the chosen cases
+if [ -n "$only" ]; then
+  chosen=()
+  for entry in "${cases[@]}"; do
+    name=${entry%%|*}
+    if [ "$name" = "$only" ] || [[ $name == "${only}_"* ]]; then
+      chosen+=("$entry")
+    fi
+  done
+  [ ${#chosen[@]} -gt 0 ] || { echo "LATENCY FAIL no case named $only"; exit 1; }
+  cases=("${chosen[@]}")
+fi
+
 # Run one case and write its summary line
 run_case() {
   local name=${1%%|*}
@@ -69,8 +120,10 @@ run_case() {
   local log="$out/cases/$name.log"
   local status=pass
   local reason=""
+  local stagger=+adc_stagger_ns=0
+  [[ $args == *adc_stagger_ns=* ]] && stagger=""
   # shellcheck disable=SC2086
-  timeout 600 "$binary" +test=workload +keep_going +adc_stagger_ns=0 +period_ns=6.4 $args > "$log" 2>&1
+  timeout 1200 "$binary" +test=workload +keep_going $stagger +period_ns=6.4 $args > "$log" 2>&1
   local code=$?
   local line
   line=$(grep "^LATENCY words" "$log" | tail -1)
@@ -90,16 +143,21 @@ run_case() {
   elif [ "$words" -eq 0 ]; then
     status=fail
     reason="no axis word was measured"
-  elif [ "$worst" -gt "$bound" ]; then
-    status=fail
-    reason="$worst cycles, bound $bound"
-  elif [ "${unmatched:-x}" != "0" ]; then
-    status=fail
-    reason="${unmatched:-unknown} axis words or results without their window"
-  elif [ "$name" != workload ] && ! grep -q "^LATENCY CASE done" "$log"; then
-    status=fail
-    reason=$(grep "^LATENCY CASE" "$log" | tail -1 | cut -d' ' -f3-)
-    reason=${reason:-"the case did not finish (exit code $code)"}
+  else
+    if [ "$worst" -gt "$bound" ]; then
+      status=fail
+      reason="$worst cycles, bound $bound"
+    fi
+    if [ "${unmatched:-x}" != "0" ]; then
+      status=fail
+      reason="${reason:+$reason, }${unmatched:-unknown} axis words or results without their window"
+    fi
+    if [ "$name" != workload ] && ! grep -q "^LATENCY CASE done" "$log"; then
+      status=fail
+      local told
+      told=$(grep "^LATENCY CASE" "$log" | tail -1 | cut -d' ' -f3-)
+      reason="${reason:+$reason, }${told:-"the case did not finish (exit code $code)"}"
+    fi
   fi
   echo "$name $status $words $worst $reason" > "$out/cases/$name.result"
   echo "CASE $name: $words words, worst $worst cycles, ${after:-?} after the last step, $status${reason:+ ($reason)}"
@@ -120,8 +178,10 @@ done
 wait
 
 # The workload's own lines, as before
-grep -E "^(FIGURE|BENCH)" "$out/cases/workload.log" || true
-grep "^LATENCY words" "$out/cases/workload.log" | tail -1
+if [ -f "$out/cases/workload.log" ]; then
+  grep -E "^(FIGURE|BENCH)" "$out/cases/workload.log" || true
+  grep "^LATENCY words" "$out/cases/workload.log" | tail -1
+fi
 
 # Sum up
 worst=0

@@ -51,6 +51,10 @@ module ecd_core (
   logic             framer_clk;
   logic             framer_enable_next;
   logic             framer_enable_q;
+  logic             relation_clk;
+  logic             relation_active;
+  logic [5:0]       relation_tail;
+  logic             relation_enable_q;
 
   // Samples
   logic [3:0]       smp_valid;
@@ -690,23 +694,53 @@ module ecd_core (
 
   assign period_eligible = boundary_period_valid & eligible & sample_recent;
 
-  // Give each partition the bits of the lowest-numbered eligible other partition
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      ref_valid_next[p] = 1'b0;
-      ref_zero_next[p] = 1'b0;
-      ref_last_next[p] = 1'b0;
-      ref_late_next[p] = 1'b0;
-      for (int r = 3; r >= 0; r--) begin
-        if (period_eligible[r] && (r != p)) begin
-          ref_valid_next[p] = 1'b1;
-          ref_zero_next[p] = boundary_period_zero[r];
-          ref_last_next[p] = boundary_period_last[r];
-          ref_late_next[p] = boundary_period_late[r];
-        end
+  // Open the relation's clock while any port is enabled and for 64 cycles
+  // after
+  // With every port disabled its inputs settle within the tail (the FIFOs
+  // drain, the sample timers and the frame error events run out), so its
+  // registers hold the values that a running clock would keep.
+  assign relation_active = |port_enable;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      relation_tail <= '0;
+      relation_enable_q <= 1'b0;
+    end else begin
+      if (relation_active) begin
+        relation_tail <= PART_TAIL_CYCLES;
+      end else if (relation_tail != 6'd0) begin
+        relation_tail <= relation_tail - 6'd1;
       end
+      relation_enable_q <= relation_active || relation_tail != 6'd0;
     end
   end
+
+  ecd_clock_gate u_relation_gate (
+    .clk         (core_clk),
+    .enable      (relation_enable_q),
+    .test_enable (test_mode),
+    .gated_clk   (relation_clk)
+  );
+
+  // Give each partition the bits of its reference, or a command that keeps
+  // the pair's remembered relation
+  ecd_period_relation u_period_relation (
+    .clk               (relation_clk),
+    .rst_n             (core_rst_n),
+    .smp_valid         (smp_valid),
+    .smp_channel       (smp_channel),
+    .frame_error_event (frame_error_event),
+    .sample_recent     (sample_recent),
+    .period_valid      (boundary_period_valid),
+    .period_zero       (boundary_period_zero),
+    .period_last       (boundary_period_last),
+    .period_late       (boundary_period_late),
+    .period_eligible   (period_eligible),
+    .ref_valid_next    (ref_valid_next),
+    .ref_zero_next     (ref_zero_next),
+    .ref_last_next     (ref_last_next),
+    .ref_late_next     (ref_late_next)
+  );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -139,8 +139,14 @@ module ecd_chip_tb;
   int    errors = 0;
   string first_failure = "";
 
+  // Scenario of the reference run, named in its failures
+  string scenario = "";
+
   // Report the first failure as the run's last line, since Verilator stops at $error
   task automatic fail(input string reason);
+    if (scenario != "") begin
+      reason = {scenario, ": ", reason};
+    end
     errors++;
     if (first_failure == "") begin
       first_failure = reason;
@@ -160,6 +166,9 @@ module ecd_chip_tb;
   // Write partition registers even at their reset values, to look past a wrong reset value
   bit write_defaults = 0;
   int mu_workload = 9;
+
+  // Traffic of the workload, longer for the latency harness's long cases
+  real workload_ns = 60000.0;
 
   function automatic int total_errors();
     return errors + u_spi.errors + u_out.errors;
@@ -205,6 +214,7 @@ module ecd_chip_tb;
     model_trace = $test$plusargs("model_trace");
     write_defaults = $test$plusargs("write_defaults");
     void'($value$plusargs("mu=%d", mu_workload));
+    void'($value$plusargs("workload_ns=%f", workload_ns));
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns <= 0.0) begin
         period_ns = 6.4;
@@ -329,6 +339,11 @@ module ecd_chip_tb;
   realtime       other_plane_last [4];
   realtime       other_start_at [4];
   int            other_start_number [4];
+
+  // Value that each outcome takes for a relation the bench lost, as 8 * reference + value, or -1.
+  // The top holds one value, so every later decision of the same outcome must take it too.
+  int            assumed_relation [4] = '{-1, -1, -1, -1};
+  int            other_assumed_relation [4];
   axis_expect_t  other_queue [16][$];
 
   function automatic int part_base(int p);
@@ -369,6 +384,7 @@ module ecd_chip_tb;
       feed_active[p] = 0;
       check_mode[p] = MODE_IGNORE;
     end
+    clear_relations();
     weight_hold = '0;
     scratch_value = '0;
     control_value = '0;
@@ -386,6 +402,7 @@ module ecd_chip_tb;
 
   task automatic clear_partition_expectations(int p);
     forked[p] = 0;
+    assumed_relation[p] = -1;
     decision_due[p] = 0;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       expect_queue[a].delete();
@@ -413,6 +430,8 @@ module ecd_chip_tb;
       while (pop_sample(p, sample)) begin
         if (feed_active[p]) begin
           port_rules(p, sample);
+        end else if (sample.marker && control_value[p] && !control_value[4 + p] && !control_value[8 + p]) begin
+          unfollowed_frame(p, sample.launched - launch_delay(p));
         end
       end
     end
@@ -430,11 +449,13 @@ module ecd_chip_tb;
     end else if (sample.marker) begin
       if (expect_slot[p] != 0) begin
         frame_errors_model[p]++;
+        clear_partition_relations(p);
         gap_pending[p] = 1;
       end
       channel = 0;
     end else if (expect_slot[p] == 0) begin
       frame_errors_model[p]++;
+      clear_partition_relations(p);
       gap_pending[p] = 1;
       waiting_marker[p] = 1;
       return;
@@ -495,6 +516,16 @@ module ecd_chip_tb;
   bit      reference_saw_low [4];
   realtime last_accept_at [4];
 
+  // Arrival of a started count's first sample of channel 0 plus 6 core cycles. A decision of
+  // another partition whose own sample of channel 0 arrives from then on finds the count
+  // running, and one cycle later also eligible as its reference, since the top registers both.
+  realtime running_from [4];
+  realtime other_running_from [4];
+
+  function automatic bit count_running(int q, realtime clock_edge, int cycles);
+    return core_edge_after(clock_edge + FIFO_WRITE_NS) >= running_from[q] + $itor(cycles) * period_ns - 0.001;
+  endfunction
+
   function automatic void clear_reference_flag(int p);
     reference_flag[p] = 0;
     reference_saw_low[p] = 0;
@@ -518,17 +549,16 @@ module ecd_chip_tb;
   // Period reference bits that partition p sees 5 cycles after its sample of channel 0 at ADC
   // clock edge clock_edge: those of its reference after the reference's last sample that reached
   // its ports no later, shifted by 'shift' core cycles. Returns 0 when the bench does not follow
-  // the reference.
+  // the reference. The top registers its choice of reference, so the choice follows eligibility
+  // one core cycle late, while the reference's own bits are those of the cycle itself.
   function automatic bit reference_seen(int p, realtime clock_edge, int shift, output bit found,
                                         output int reference, output int frame, output int channel);
-    realtime arrival;
-    longint  position;
     found = 0;
     reference = -1;
     frame = 0;
     channel = 0;
     for (int r = 0; r < 4; r++) begin
-      if (r != p && reference_eligible(r, clock_edge)) begin
+      if (r != p && reference_eligible(r, clock_edge - period_ns) && count_running(r, clock_edge, 1)) begin
         found = 1;
         reference = r;
         break;
@@ -537,50 +567,315 @@ module ecd_chip_tb;
     if (!found) begin
       return 1;
     end
-    if (clock_edge - frame_start_at[reference] > 80.0 * $itor(model[reference].period)) begin
+    return partition_seen(reference, clock_edge, shift, frame, channel);
+  endfunction
+
+  // Frame and channel of partition r's last sample at its ports no later than a sample of another
+  // port at clock_edge, shifted by 'shift' core cycles
+  function automatic bit partition_seen(int r, realtime clock_edge, int shift, output int frame, output int channel);
+    realtime arrival;
+    longint  position;
+    frame = 0;
+    channel = 0;
+    if (clock_edge - frame_start_at[r] > 80.0 * $itor(model[r].period)) begin
       return 0;
     end
     arrival = core_edge_after(clock_edge + FIFO_WRITE_NS) - FIFO_WRITE_NS + $itor(shift) * period_ns;
-    position = longint'($ceil((arrival - frame_start_at[reference]) / 10.0 - 1.0e-6)) - 1;
-    frame = int'(((longint'(frame_start_number[reference]) + (position >>> 3)) % longint'(model[reference].period)
-                  + longint'(model[reference].period)) % longint'(model[reference].period));
+    position = longint'($ceil((arrival - frame_start_at[r]) / 10.0 - 1.0e-6)) - 1;
+    frame = int'(((longint'(frame_start_number[r]) + (position >>> 3)) % longint'(model[r].period)
+                  + longint'(model[r].period)) % longint'(model[r].period));
     channel = int'(position & 7);
     return 1;
   endfunction
 
-  function automatic int table_start(bit found, int reference, int frame, int channel);
+  // Relations of each pair i < j that the top keeps: whether j starts its frames later than i
+  // (far), and the count of j less that of i (near). A lost relation was taken while the bench
+  // did not follow one of the two, so it holds one value that the bench does not know.
+  typedef struct {
+    bit lag_known;
+    bit lag;
+    bit lag_lost;
+    bit count_known;
+    int difference;
+    bit count_lost;
+  } pair_relation_t;
+
+  pair_relation_t relation [4][4];
+  pair_relation_t other_relation [4][4];
+  realtime        start_arrival [4];
+
+  // Which relation decides: the near one, the far one, r's own bits or a lost one
+  localparam int RELATION_OWN = 0;
+  localparam int RELATION_NEAR = 1;
+  localparam int RELATION_FAR = 2;
+  localparam int RELATION_LOST = 3;
+
+  function automatic void clear_relations();
+    for (int i = 0; i < 4; i++) begin
+      start_arrival[i] = -1.0e9;
+      for (int j = 0; j < 4; j++) begin
+        relation[i][j] = '{default: 0};
+        other_relation[i][j] = '{default: 0};
+      end
+    end
+  endfunction
+
+  // Forget the relations of every pair with partition p, in both outcomes, as a frame error does
+  function automatic void clear_partition_relations(int p);
+    for (int q = 0; q < 4; q++) begin
+      if (q != p) begin
+        relation[(p < q) ? p : q][(p < q) ? q : p] = '{default: 0};
+        other_relation[(p < q) ? p : q][(p < q) ? q : p] = '{default: 0};
+      end
+    end
+  endfunction
+
+  function automatic void lose_relations(int i, int j);
+    relation[i][j].lag_lost = 1;
+    relation[i][j].count_lost = 1;
+  endfunction
+
+  // Frame marker of a port whose partition the bench does not follow. The partition can restart
+  // unseen. It then aligns on the lowest-numbered eligible partition by their relation, or starts
+  // alone where no count with samples runs and the others align on it, so every relation holds.
+  // Only an alignment on an unknown or lost relation moves it. The reference is not known here,
+  // so any other enabled partition can be it.
+  function automatic void unfollowed_frame(int p, realtime clock_edge);
+    bit moved;
+    int kind;
+    start_arrival[p] = core_edge_after(clock_edge + FIFO_WRITE_NS);
+    moved = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (q != p && (reference_eligible(q, clock_edge)
+                     || !feed_active[q] && control_value[q] && !control_value[4 + q] && !control_value[8 + q])) begin
+        kind = relation_kind(p, q);
+        if (kind == RELATION_OWN || kind == RELATION_LOST) begin
+          moved = 1;
+        end
+      end
+    end
+    if (moved) begin
+      for (int q = 0; q < 4; q++) begin
+        if (q != p) begin
+          lose_relations((q < p) ? q : p, (q < p) ? p : q);
+        end
+      end
+    end
+  endfunction
+
+  // Take the relations of partition i to the higher-numbered ones, the far one at a counted start
+  // of frame 0 and the near one in its middle, where both are eligible as a reference. Each
+  // outcome of a forked partition keeps relations of its own, and a pair of forked partitions
+  // loses the relation.
+  task automatic take_relations(int i, realtime clock_edge, bit middle);
+    for (int j = i + 1; j < 4; j++) begin
+      if (forked[i] && forked[j]) begin
+        if (middle) begin
+          relation[i][j].count_lost = 1;
+        end else begin
+          relation[i][j].lag_lost = 1;
+        end
+      end else if (forked[j]) begin
+        take_relation(i, j, clock_edge, middle);
+        swap_hypothesis(j);
+        take_relation(i, j, clock_edge, middle);
+        swap_hypothesis(j);
+      end else begin
+        take_relation(i, j, clock_edge, middle);
+      end
+    end
+  endtask
+
+  // A take that finds j in another frame leaves the relation as it was
+  function automatic void take_relation(int i, int j, realtime clock_edge, bit middle);
+    int frame;
+    int channel;
+    bit lag;
+    int difference;
+    if (!reference_eligible(i, clock_edge) || !reference_eligible(j, clock_edge)
+        || !partition_seen(j, clock_edge, 0, frame, channel)) begin
+      return;
+    end
+    if (middle && count_take(frame, model[j].period, difference)) begin
+      relation[i][j].count_known = 1;
+      relation[i][j].difference = difference;
+      relation[i][j].count_lost = 0;
+    end else if (!middle && relation_take(frame, model[j].period, lag)) begin
+      relation[i][j].lag_known = 1;
+      relation[i][j].lag = lag;
+      relation[i][j].lag_lost = 0;
+    end
+  endfunction
+
+  // Exchange the relations of partition p with those of its second outcome
+  function automatic void swap_relations(int p);
+    int             i;
+    int             j;
+    pair_relation_t held;
+    for (int q = 0; q < 4; q++) begin
+      if (q != p) begin
+        i = (p < q) ? p : q;
+        j = (p < q) ? q : p;
+        held = relation[i][j];
+        relation[i][j] = other_relation[i][j];
+        other_relation[i][j] = held;
+      end
+    end
+  endfunction
+
+  // The near relation serves where the latest frame starts of the two ports lie within 2 core
+  // cycles, the far one elsewhere, and r's own bits where that relation is unknown
+  function automatic bit pair_near(int p, int r);
+    return start_arrival[p] - start_arrival[r] <= 2.5 * period_ns
+           && start_arrival[r] - start_arrival[p] <= 2.5 * period_ns;
+  endfunction
+
+  function automatic int relation_kind(int p, int r);
+    pair_relation_t pair;
+    pair = relation[(p < r) ? p : r][(p < r) ? r : p];
+    if (pair_near(p, r)) begin
+      return pair.count_lost ? RELATION_LOST : pair.count_known ? RELATION_NEAR : RELATION_OWN;
+    end
+    return pair.lag_lost ? RELATION_LOST : pair.lag_known ? RELATION_FAR : RELATION_OWN;
+  endfunction
+
+  // First frame that p takes on reference r for a given relation of the pair, from r's frame and
+  // channel as p sees them
+  function automatic int relation_start(int p, int r, int frame, int channel, pair_relation_t pair);
+    bit zero;
+    bit last;
+    bit one;
+    zero = frame == 0;
+    last = frame == model[r].period - 1;
+    one = frame == 1 && !last;
+    if (pair_near(p, r) && pair.count_known) begin
+      return count_start(coincident_frame(zero, last, one, channel >= 4),
+                         (p < r) ? -pair.difference : pair.difference);
+    end
+    if (!pair_near(p, r) && pair.lag_known) begin
+      return lag_start(reference_lags(pair.lag, p > r), zero, last, one);
+    end
+    return table_start(1'b1, r, frame, channel);
+  endfunction
+
+  // Values that a lost relation can hold, coded as 8 * reference + value: the far lag 0 or 1,
+  // the near difference -1 to 1 as 0 to 2, or 3 for an unknown relation
+  function automatic pair_relation_t assumed_pair(int p, int r, int value);
+    pair_relation_t pair;
+    pair = '{default: 0};
+    if (value == 3) begin
+      return pair;
+    end
+    if (pair_near(p, r)) begin
+      pair.count_known = 1;
+      pair.difference = value - 1;
+    end else begin
+      pair.lag_known = 1;
+      pair.lag = value[0];
+    end
+    return pair;
+  endfunction
+
+  // Partition that starts alone where no other is eligible: the lowest-numbered one that waits
+  // and had a sample in the last 8 cycles, or -1 while a count with samples runs. A count that
+  // has just started is not yet eligible, and the others wait for it. The choice is registered,
+  // so it follows the counts one core cycle late.
+  function automatic int lone_partition(int p, realtime clock_edge);
+    realtime choice_edge;
+    choice_edge = clock_edge - period_ns;
+    for (int q = 0; q < 4; q++) begin
+      if (q != p && feed_active[q] && !model[q].waiting && count_running(q, clock_edge, 0)
+          && choice_edge - last_accept_at[q] < 8.0 * period_ns) begin
+        return -1;
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (q == p || feed_active[q] && (model[q].waiting || !count_running(q, clock_edge, 0))
+                    && choice_edge - last_accept_at[q] < 8.0 * period_ns) begin
+        return q;
+      end
+    end
+    return p;
+  endfunction
+
+  function automatic int table_start(bit found, int reference, int frame, int channel, int late = -1);
     if (!found) begin
       return period_start(1'b0, 1'b0, 1'b0, 1'b0);
     end
-    return period_start(1'b1, frame == 0, frame == model[reference].period - 1, channel >= 4);
+    return period_start(1'b1, frame == 0, frame == model[reference].period - 1,
+                        (late < 0) ? channel >= 4 : late == 1);
   endfunction
 
-  // Outcomes of a decision, one or two. Two come only where the reference's sample of channel 3
-  // or 4 reaches its partition within a core cycle of the point that the decision compares,
-  // because the specification leaves the crossing of two ports that far apart open. Elsewhere
-  // every port crosses in the same number of cycles, so the outcome is fixed.
-  task automatic period_starts(int p, realtime clock_edge, output int starts [2], output int outcomes);
+  // Outcomes of a decision, one or two. On r's own bits, two come only where the reference's
+  // sample of channel 3 or 4 reaches its partition within a core cycle of the point that the
+  // decision compares, because the specification leaves the crossing of two ports that far apart
+  // open. On a lost relation, every value it can hold is followed.
+  task automatic period_starts(int p, realtime clock_edge, output int starts [2], output int outcomes,
+                               output int assumed [2]);
     bit found;
     int reference;
     int frame;
     int channel;
     int shifted_frame;
     int shifted_channel;
+    int kind;
+    int start;
+    int values;
     starts = '{0, 0};
     outcomes = 1;
+    assumed = '{-1, -1};
     if (!reference_seen(p, clock_edge, 0, found, reference, frame, channel)) begin
       if (check_mode[p] != MODE_IGNORE) begin
         fail($sformatf("partition %0d aligns to partition %0d, which the bench does not follow", p, reference));
       end
       return;
     end
-    starts[0] = table_start(found, reference, frame, channel);
     if (!found) begin
+      starts[0] = (lone_partition(p, clock_edge) == p) ? 0 : -1;
       return;
     end
-    if (channel >= 4 && (frame == 0 || frame == model[reference].period - 1)) begin
+    if (channel >= 4 && (frame == 0 || frame == model[reference].period - 1) && !hypothesis_other) begin
       late_alignments[p]++;
     end
+    if (!hypothesis_other) begin
+      references_taken[p][reference]++;
+      if (eligible_references(p, clock_edge) > 1) begin
+        crowded_alignments[p]++;
+      end
+    end
+
+    // Keep the relation where the top keeps one
+    kind = relation_kind(p, reference);
+    if (kind == RELATION_LOST && assumed_relation[p] >= 0 && assumed_relation[p] / 8 == reference) begin
+      starts[0] = relation_start(p, reference, frame, channel, assumed_pair(p, reference, assumed_relation[p] % 8));
+      return;
+    end
+    // A frame error of a port that the bench did not follow can also have cleared it
+    if (kind == RELATION_LOST) begin
+      values = pair_near(p, reference) ? 3 : 2;
+      for (int value = 0; value < 4; value++) begin
+        if (value < values || value == 3) begin
+          start = relation_start(p, reference, frame, channel, assumed_pair(p, reference, value));
+          if (assumed[0] < 0) begin
+            starts[0] = start;
+            assumed[0] = 8 * reference + value;
+          end else if (start != starts[0] && assumed[1] < 0) begin
+            starts[1] = start;
+            assumed[1] = 8 * reference + value;
+            outcomes = 2;
+          end else if (start != starts[0] && start != starts[1]) begin
+            fail($sformatf("partition %0d aligns on a lost relation to partition %0d with three outcomes",
+                           p, reference));
+          end
+        end
+      end
+      return;
+    end
+    if (kind != RELATION_OWN) begin
+      starts[0] = relation_start(p, reference, frame, channel, relation[(p < reference) ? p : reference][(p < reference) ? reference : p]);
+      return;
+    end
+    starts[0] = table_start(found, reference, frame, channel);
     for (int shift = -1; shift <= 1; shift += 2) begin
       void'(reference_seen(p, clock_edge, shift, found, reference, shifted_frame, shifted_channel));
       if (shifted_frame == frame && (shifted_channel >= 4) != (channel >= 4)
@@ -594,6 +889,21 @@ module ecd_chip_tb;
   // Decisions taken on a reference in the second half of frame 0 or M-1
   int      late_alignments [4] = '{0, 0, 0, 0};
 
+  // Decisions of each partition by the reference taken, and those with more than one eligible
+  int      references_taken [4][4];
+  int      crowded_alignments [4] = '{0, 0, 0, 0};
+
+  function automatic int eligible_references(int p, realtime clock_edge);
+    int count;
+    count = 0;
+    for (int r = 0; r < 4; r++) begin
+      if (r != p && reference_eligible(r, clock_edge - period_ns) && count_running(r, clock_edge, 1)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Noted sample of channel 0 whose decision is still to come
   bit      decision_due [4];
   realtime decision_clock [4];
@@ -604,23 +914,37 @@ module ecd_chip_tb;
   task automatic resolve_decision(int p);
     int starts [2];
     int outcomes;
+    int assumed [2];
     if (!decision_due[p]) begin
       return;
     end
     decision_due[p] = 0;
-    period_starts(p, decision_clock[p], starts, outcomes);
+    period_starts(p, decision_clock[p], starts, outcomes, assumed);
     if (outcomes > 1 && !forked[p]) begin
-      fork_partition(p);
+      fork_partition(p, assumed[0] >= 0);
       decide_hypothesis(p, starts[0]);
+      if (assumed[0] >= 0) begin
+        assumed_relation[p] = assumed[0];
+      end
       swap_hypothesis(p);
+      hypothesis_other = 1;
       decide_hypothesis(p, starts[1]);
+      if (assumed[1] >= 0) begin
+        assumed_relation[p] = assumed[1];
+      end
+      hypothesis_other = 0;
       swap_hypothesis(p);
       return;
     end
     decide_hypothesis(p, starts[0]);
+
+    // Decide the second outcome again, since it can hold another value of a lost relation
     if (forked[p]) begin
       swap_hypothesis(p);
+      hypothesis_other = 1;
+      period_starts(p, decision_clock[p], starts, outcomes, assumed);
       decide_hypothesis(p, starts[0]);
+      hypothesis_other = 0;
       swap_hypothesis(p);
     end
   endtask
@@ -642,6 +966,7 @@ module ecd_chip_tb;
     if (!model[p].waiting) begin
       frame_start_at[p] = decision_clock[p];
       frame_start_number[p] = model[p].frame;
+      running_from[p] = core_edge_after(decision_clock[p] + FIFO_WRITE_NS) + 6.0 * period_ns;
     end
     watch_reference_flag(p);
   endtask
@@ -680,9 +1005,16 @@ module ecd_chip_tb;
     at = frame_start_at[p];
     frame_start_at[p] = other_start_at[p];
     other_start_at[p] = at;
+    at = running_from[p];
+    running_from[p] = other_running_from[p];
+    other_running_from[p] = at;
     number = frame_start_number[p];
     frame_start_number[p] = other_start_number[p];
     other_start_number[p] = number;
+    number = assumed_relation[p];
+    assumed_relation[p] = other_assumed_relation[p];
+    other_assumed_relation[p] = number;
+    swap_relations(p);
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       queue = expect_queue[a];
       expect_queue[a] = other_queue[a];
@@ -691,7 +1023,7 @@ module ecd_chip_tb;
   endtask
 
   // Follow the second outcome beside the first from here on
-  task automatic fork_partition(int p);
+  task automatic fork_partition(int p, bit relation_unseen);
     forked[p] = 1;
     other_model[p] = model[p].copy();
     other_ideal[p] = ideal[p].copy();
@@ -701,11 +1033,30 @@ module ecd_chip_tb;
     other_probe_ideal_good[p] = probe_ideal_good[p];
     other_plane_last[p] = plane_last[p];
     other_start_at[p] = frame_start_at[p];
+    other_running_from[p] = running_from[p];
     other_start_number[p] = frame_start_number[p];
+    other_assumed_relation[p] = assumed_relation[p];
+    for (int q = 0; q < 4; q++) begin
+      int i;
+      int j;
+      if (q != p) begin
+        i = (p < q) ? p : q;
+        j = (p < q) ? q : p;
+        if (forked[q]) begin
+          lose_relations(i, j);
+        end
+        other_relation[i][j] = relation[i][j];
+      end
+    end
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       other_queue[a] = expect_queue[a];
     end
-    $display("[%0t] partition %0d sees the period reference at a boundary, both alignments followed", $time, p);
+    if (relation_unseen) begin
+      $display("[%0t] partition %0d aligns on a relation taken while the bench did not follow, both values followed",
+               $time, p);
+    end else begin
+      $display("[%0t] partition %0d sees the period reference at a boundary, both alignments followed", $time, p);
+    end
   endtask
 
   // Keep the outcome that the design showed, with the rate counts of its windows
@@ -730,6 +1081,7 @@ module ecd_chip_tb;
       end
     end
     forked[p] = 0;
+    assumed_relation[p] = -1;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
       other_queue[a].delete();
     end
@@ -744,6 +1096,9 @@ module ecd_chip_tb;
       resolve_decision(p);
     end
     last_accept_at[p] = clock_edge;
+    if (channel == 0) begin
+      start_arrival[p] = core_edge_after(clock_edge + FIFO_WRITE_NS);
+    end
     if (gap) begin
       clear_reference_flag(p);
     end
@@ -755,7 +1110,7 @@ module ecd_chip_tb;
       hypothesis_other = 0;
       swap_hypothesis(p);
     end
-    if (channel == 0 && model[p].noted) begin
+    if (channel == 0 && (model[p].noted || forked[p] && other_model[p].noted)) begin
       decision_due[p] = 1;
       decision_clock[p] = clock_edge;
       decision_edge[p] = core_edge_after(clock_edge + FIFO_WRITE_NS) + 5.0 * period_ns;
@@ -772,6 +1127,12 @@ module ecd_chip_tb;
     if (channel == 0 && !model[p].waiting) begin
       frame_start_at[p] = clock_edge;
       frame_start_number[p] = model[p].frame;
+      if (model[p].frame == 0) begin
+        take_relations(p, clock_edge, 1'b0);
+      end
+    end
+    if (channel == 4 && !model[p].waiting && model[p].frame == 0) begin
+      take_relations(p, clock_edge, 1'b1);
     end
     watch_reference_flag(p);
     if (dumped) begin
@@ -926,6 +1287,7 @@ module ecd_chip_tb;
       end
       packet = u_out.packet_queue.pop_front();
       p = packet.axis / 4;
+      axis_arrival[packet.axis] = packet.received;
       if (packet.valid) begin
         valid_seen[packet.axis]++;
       end else begin
@@ -1615,6 +1977,8 @@ module ecd_chip_tb;
   // the frames together instead, where the planes of all four ports queue at the transform.
   // Every edge lies 0.1 ns off the 0.2 ns grid of the core clock edges, which avoids races
   // between the two clocks.
+  real tie_ns;
+
   task automatic start_adc_clocks();
     real base;
     real stagger;
@@ -1632,6 +1996,40 @@ module ecd_chip_tb;
     if (test_name == "frame") begin
       phase[3] = phase[2];
       launch[3] = launch[2];
+    end
+
+    // Run port 1 half a frame after port 0 with the same launch delay, so that each alignment
+    // of partitions 0 and 1 to each other meets the crossing. Ports 2 and 3 stay clear of it.
+    // The reference run takes the same clocks for its tie scenarios.
+    if (test_name == "tie" || test_name == "tie_near" || test_name == "reference") begin
+      tie_ns = 40.4;
+      void'($value$plusargs("tie_ns=%f", tie_ns));
+      phase[1] = phase[0] + tie_ns;
+      launch[1] = launch[0];
+      phase[2] = phase[0] + 20.0;
+      phase[3] = phase[0] + 30.0;
+    end
+
+    // Start the reference run with the frames of port 3 three ADC periods later, 19.6 ns after
+    // port 1. The tie scenarios move them back by whole periods, since a clock phase is fixed.
+    if (test_name == "reference") begin
+      phase[3] = phase[0] + 60.0;
+    end
+
+    // Run port 2 with port 0, so that their frame starts reach the top in the same core cycle
+    // and partition 2 aligns on partition 0 by their count difference
+    if (test_name == "tie_near") begin
+      phase[2] = phase[0];
+      launch[2] = launch[0];
+    end
+
+    // Place ports at given offsets after port 0, with its launch delay
+    for (int p = 1; p < 4; p++) begin
+      real offset;
+      if ($value$plusargs($sformatf("port%0d_ns=%%f", p), offset)) begin
+        phase[p] = phase[0] + offset;
+        launch[p] = launch[0];
+      end
     end
 
     // Keep the ports exactly one ADC period apart for the probe store check, so that a sample
@@ -2043,7 +2441,7 @@ module ecd_chip_tb;
     busy_start = $realtime;
     rate_from = $realtime;
     $display("FIGURE busy_start_ns %0.1f", busy_start);
-    stream_polling(60000.0, REG_STATUS, status_base, "workload");
+    stream_polling(workload_ns, REG_STATUS, status_base, "workload");
     close_rate();
     $display("FIGURE busy_end_ns %0.1f", $realtime);
     print_rate("axis_rate_pct");
@@ -3151,7 +3549,7 @@ module ecd_chip_tb;
   // decision of partition 1 takes a row of the table with ref_late high.
 
   task automatic test_reference();
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     default_setup(16);
     bring_up(16, 0, 2, 0, 1'b1);
     configure_partition(1);
@@ -3214,6 +3612,225 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Partitions 0 and 1 realigned in turn, on ports half a frame apart
+
+  realtime axis_arrival [16];
+
+  // Arrival of partition p's first axis word after partition q's, within one carrier period
+  function automatic real axis_spacing(int p, int q);
+    real carrier;
+    real offset;
+    carrier = 80.0 * $itor(setup[p].period);
+    offset = axis_arrival[4 * p] - axis_arrival[4 * q];
+    return offset - carrier * $floor(offset / carrier);
+  endfunction
+
+  task automatic test_tie();
+    real     spacing [2][2];
+    real     shift;
+    real     carrier;
+    realtime since;
+    int      moved;
+    string   shifts;
+    watchdog_ns = $realtime + 1.5e6;
+    default_setup(16);
+    bring_up(16, 0, 2, 0, 1'b1);
+    carrier = 80.0 * $itor(setup[0].period);
+    start_all(16, MODE_EXACT);
+    stream(4000.0, "all four ports");
+    $display("[%0t] port 1 runs %0.1f ns after port 0", $time, tie_ns);
+
+    // Note the spacing of partitions 0 and 1 to partitions 2 and 3 on the output bus
+    for (int p = 0; p < 2; p++) begin
+      for (int q = 2; q < 4; q++) begin
+        spacing[p][q - 2] = axis_spacing(p, q);
+      end
+    end
+
+    // Realign partitions 0 and 1 in turn, each time to the other, and compare the spacing
+    // A move of one frame can show as little as a third of a frame on the output bus, where the
+    // words of two partitions queue, so any shift beyond the crossing's 2 cycles counts.
+    moved = 0;
+    for (int step = 1; step <= 6; step++) begin
+      int part;
+      part = (step - 1) % 2;
+      since = $realtime;
+      renew_partition(part, MODE_EXACT);
+      stream(4000.0, $sformatf("partition %0d realigned", part));
+      shifts = "";
+      for (int p = 0; p < 2; p++) begin
+        if (axis_arrival[4 * p] < since) begin
+          fail($sformatf("no axis word of partition %0d after realignment %0d", p, step));
+          continue;
+        end
+        for (int q = 2; q < 4; q++) begin
+          shift = axis_spacing(p, q) - spacing[p][q - 2];
+          shift -= carrier * $floor(shift / carrier + 0.5);
+          shifts = {shifts, $sformatf(" %0d on %0d %0.1f", p, q, shift)};
+          if (shift > 2.5 * period_ns || shift < -2.5 * period_ns) begin
+            moved++;
+            fail($sformatf("realignment %0d moved partition %0d by %0.1f ns against partition %0d",
+                           step, p, shift, q));
+          end
+          spacing[p][q - 2] = axis_spacing(p, q);
+        end
+      end
+      $display("[%0t] realignment %0d, axis words moved by (ns):%s", $time, step, shifts);
+    end
+    $display("[%0t] %0d moves of partitions 0 and 1 in 6 realignments", $time, moved);
+
+    // Renew every partition and enable all ports in one write
+    // One count starts alone, and the others wait while it runs and is not yet eligible, then
+    // align on it by their relations. The values are compared bit for bit.
+    for (int round = 1; round <= 4; round++) begin
+      renew_together(MODE_EXACT);
+      stream(4000.0, $sformatf("every port enabled in one write, round %0d", round));
+    end
+    stop_all();
+    check_axis_count();
+  endtask
+
+  task automatic renew_together(int mode);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = MODE_IGNORE;
+      feed_active[p] = 0;
+      clear_partition_expectations(p);
+      control_value[p] = 1'b0;
+    end
+    control_write(control_value);
+    for (int p = 0; p < 4; p++) begin
+      set_markers(p, 0);
+    end
+
+    // Reset the partitions with their ports disabled
+    control_value[11:8] = 4'hF;
+    control_write(control_value);
+    control_value[11:8] = 4'h0;
+    control_write(control_value);
+    #(2000.0);
+    for (int p = 0; p < 4; p++) begin
+      clear_partition_expectations(p);
+      model[p].reset();
+      ideal[p].reset();
+      clear_reference_flag(p);
+      decision_due[p] = 0;
+      configure_partition(p);
+    end
+
+    // Enable the ports together and start their markers in the same step
+    control_value[3:0] = 4'hF;
+    control_write(control_value);
+    core_cycles(2);
+    #(300.0);
+    for (int p = 0; p < 4; p++) begin
+      set_logging(p, 1);
+      expect_slot[p] = 0;
+      waiting_marker[p] = 1;
+      gap_pending[p] = 1;
+      check_mode[p] = mode;
+      feed_active[p] = 1;
+      align_signal(p);
+    end
+    for (int p = 0; p < 4; p++) begin
+      set_markers(p, 1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Choice of reference. Partition 3 starts alone and partition 2 aligns on
+  // it, then partitions 1 and 2 are realigned in turn while two others are
+  // eligible, where each must take the lower-numbered one.
+
+  task automatic test_choice();
+    int taken [4][4];
+    int crowded;
+    watchdog_ns = $realtime + 1.0e6;
+    taken = references_taken;
+    crowded = crowded_alignments[1] + crowded_alignments[2];
+    $display("[%0t] port 3 alone", $time);
+    for (int p = 0; p < 3; p++) begin
+      close_port(p);
+    end
+    renew_partition(3, MODE_EXACT);
+    stream(3000.0, "partition 3 alone");
+    renew_partition(2, MODE_EXACT);
+    stream(4000.0, "partition 2 on partition 3");
+    renew_partition(1, MODE_EXACT);
+    stream(4000.0, "partition 1 on partitions 2 and 3");
+    renew_partition(2, MODE_EXACT);
+    stream(4000.0, "partition 2 on partitions 1 and 3");
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < 4; r++) begin
+        taken[p][r] = references_taken[p][r] - taken[p][r];
+      end
+    end
+    crowded = crowded_alignments[1] + crowded_alignments[2] - crowded;
+    $display("[%0t] decisions of 2 on 3: %0d, of 1 on 2: %0d, of 2 on 1: %0d, with two references eligible: %0d",
+             $time, taken[2][3], taken[1][2], taken[2][1], crowded);
+    if (taken[2][3] < 1 || taken[1][2] < 1 || taken[2][1] < 1 || crowded < 2) begin
+      fail("the partitions did not align on the references that the scenario sets up");
+    end
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Reference run with both tie scenarios
+
+  // Move the frames of port p later by whole ADC periods, with its markers and log off
+  task automatic shift_frames(int p, int periods);
+    set_markers(p, 0);
+    set_logging(p, 0);
+    case (p)
+      0: begin @(negedge u_adc0.adc_clk); u_adc0.slot = (u_adc0.slot + 8 - periods % 8) % 8; end
+      1: begin @(negedge u_adc1.adc_clk); u_adc1.slot = (u_adc1.slot + 8 - periods % 8) % 8; end
+      2: begin @(negedge u_adc2.adc_clk); u_adc2.slot = (u_adc2.slot + 8 - periods % 8) % 8; end
+      default: begin @(negedge u_adc3.adc_clk); u_adc3.slot = (u_adc3.slot + 8 - periods % 8) % 8; end
+    endcase
+    $display("[%0t] frames of port %0d moved %0d ADC periods later", $time, p, periods);
+  endtask
+
+  int scenario_errors = 0;
+
+  task automatic begin_scenario(string name);
+    scenario = name;
+    scenario_errors = total_errors();
+    $display("[%0t] scenario %s starts", $time, name);
+  endtask
+
+  task automatic end_scenario();
+    if (total_errors() == scenario_errors) begin
+      $display("[%0t] scenario %s passed", $time, scenario);
+    end else begin
+      $display("[%0t] scenario %s failed with %0d errors", $time, scenario, total_errors() - scenario_errors);
+    end
+  endtask
+
+  task automatic test_reference_run();
+    begin_scenario("reference");
+    test_reference();
+    end_scenario();
+
+    // Return port 3 to 30 ns after port 0
+    shift_frames(3, 5);
+    begin_scenario("tie");
+    test_tie();
+    end_scenario();
+
+    // Run port 2 on the clock edges and launch delay of port 0
+    shift_frames(2, 6);
+    u_adc2.launch_ns = u_adc0.launch_ns;
+    begin_scenario("tie_near");
+    test_tie();
+    end_scenario();
+
+    begin_scenario("choice");
+    test_choice();
+    end_scenario();
+    scenario = "";
+  endtask
+
+  // ---------------------------------------------------------------------
   // Main sequence
 
   real watchdog_ns = 3.0e6;
@@ -3271,8 +3888,10 @@ module ecd_chip_tb;
       "pwm": test_pwm();
       "weights": test_weights();
       "period": test_period();
-      "reference": test_reference();
+      "reference": test_reference_run();
       "planes": test_planes();
+      "tie": test_tie();
+      "tie_near": test_tie();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
