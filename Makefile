@@ -100,15 +100,13 @@ include flow/own_checks.mk
 include flow/proofs.mk
 include flow/power.mk
 include flow/flat_timing.mk
-include flow/eco.mk
 include tools/equivalence.mk
 
 # Small layout pictures for the documents
 .PHONY: images
-images: $(PART_BUILD)/6_final.png build/chip/6_final.png build/chip_eco/6_final.png
+images: $(PART_BUILD)/6_final.png $(CHIP_BUILD)/6_final.png
 	convert $(PART_BUILD)/6_final.png -resize 500x doc/images/ecd_part_route.png
-	convert build/chip/6_final.png -resize 600x600 doc/images/ecd_chip_route.png
-	convert build/chip_eco/6_final.png -resize 600x600 doc/images/ecd_chip_eco_route.png
+	convert $(CHIP_BUILD)/6_final.png -resize 600x600 doc/images/ecd_chip_route.png
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
@@ -116,25 +114,21 @@ HANDOFF := build/handoff
 include flow/handoff.mk
 handoff: $(HANDOFF)/MANIFEST
 
-# Both levels to GDS and the chip's ECO on the released layout, then the
-# full sign-off of the partition and of the ECO'd chip, and the project's
-# own checks
+# Both levels to GDS, then the full sign-off of each level and the
+# project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a release run
 # SIGNOFF_JOBS sets the sign-off command's jobs apart from the flow's threads,
 # which the layouts depend on, and OWN_RELEASE_JOBS runs that many own checks
-# side by side. The released chip layout is the ECO's start, and its
-# sign-off stands in the run of release 1.0.1 (make signoff-released repeats
-# it). Its final stage is built too, since the ECO's frozen table compares
-# against it. A failing sign-off run does not stop the own checks, and the
+# side by side. A failing sign-off run does not stop the own checks, and the
 # target fails at the end.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: handoff eco $(CHIP_BUILD)/6_final.odb
+signoff: handoff
 	status=0; \
 	signoff run signoff/ecd_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ecd_chip_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ecd_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(HANDOFF)/reports; \
-	for level in ecd_part ecd_chip-eco; do \
+	for level in ecd_part ecd_chip; do \
 	  cp build/signoff/$$level/report.json $(HANDOFF)/reports/$$level.signoff.json && \
 	  mkdir -p $(HANDOFF)/reports/$$level.ir && cp build/signoff/$$level/ir/*.csv $(HANDOFF)/reports/$$level.ir/ || status=1; \
 	done; \
@@ -144,19 +138,12 @@ signoff: handoff eco $(CHIP_BUILD)/6_final.odb
 	[ $$status -eq 0 ] || echo "signoff: a sign-off run or an own check missed, see above"; \
 	exit $$status
 
-# The project's own checks of a release run, on the ECO'd chip
+# The project's own checks of a release run
 # Every check runs even after a miss, and the run ends with one verdict line
 # each. A miss fails the target unless signoff/pending lists a key of that
-# check. Each check named alone, without these settings, still checks the
-# released chip.
-# The ECO's layout is made first, so that no check, with others beside it,
-# starts a stage of its own.
+# check. The chip's layout is made first, so that no check, with others
+# beside it, starts a stage of its own.
 .PHONY: own-checks-release
-own-checks-release: $(ECO_DESIGN) $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
+own-checks-release: $(CHIP_BUILD)/6_final.gds $(CHIP_BUILD)/6_final.png
 	bash scripts/run_own_checks.sh --pending $(CHECK_PENDING) --out $(OWN_RELEASE_OUT) --jobs $(OWN_RELEASE_JOBS) \
-	  $(OWN_RELEASE_CHECKS) -- $(MAKE) $(OWN_RELEASE_ECO)
-
-# The released chip's sign-off, as release 1.0.1 ran it
-.PHONY: signoff-released
-signoff-released: handoff
-	signoff run signoff/ecd_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	  $(OWN_RELEASE_CHECKS) -- $(MAKE) $(OWN_RELEASE_SETTINGS)

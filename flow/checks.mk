@@ -22,8 +22,7 @@ check-chip-floorplan:
 	  PART_LEF=$(PART_LEF) $(PNR_RUN) scripts/check_chip_floorplan.tcl
 
 # Read both levels' placed reports for slack, constraints and legality
-# The chip's ECO is placed and routed in one step and writes no placed
-# reports. With CHECK_SLACK_DB set, the chip's reports are written in
+# With CHECK_SLACK_DB set, the chip's reports are written in
 # CHECK_SLACK_OUT from that layout at the slow corner on its SPEF, so the
 # setup slack read there is the routed one. CHECK_SLACK_ROUTED adds the
 # setup and hold slack of every scene from a level's routed path reports.
@@ -71,3 +70,44 @@ report-weight-sram:
 	    || { tail -n 5 $(WEIGHT_OUT)/weight_sram_$${mode}_$$corner.log; exit 1; }; \
 	  grep '^weight_sram:' $(WEIGHT_OUT)/weight_sram_$${mode}_$$corner.log || exit 1; \
 	done; done
+
+# Read the clock slew at every pin of the tree in every mode and corner of
+# the routed chip, one session each
+# The limit is the sign-off command's for registers' clock pins at the
+# typical corner, held here at every corner and at the clock pins of macros
+# and partitions too. The inputs of tree cells are reported.
+CLOCK_SLEW_BUILD ?= $(CHIP_BUILD)
+CLOCK_SLEW_OUT ?= $(OWN_CHECKS)/clock_slew
+CLOCK_SLEW_LIMIT_PS ?= 150
+.PHONY: check-clock-slew check-clock-slew-cases
+check-clock-slew:
+	rm -rf $(CLOCK_SLEW_OUT) && mkdir -p $(CLOCK_SLEW_OUT)
+	cp $(CLOCK_SLEW_BUILD)/6_final.spef $(CLOCK_SLEW_OUT)/6_final.spef
+	@echo "clock_slew: $(CLOCK_SLEW_BUILD)/6_final.odb, limit $(CLOCK_SLEW_LIMIT_PS) ps, logs in $(CLOCK_SLEW_OUT)"
+	status=0; for mode in func bist shift; do for corner in slow typ fast; do \
+	  CHIP_RESULTS=$(CLOCK_SLEW_OUT) CHIP_SDC=$(CHIP_SDC) CHIP_SHIFT_SDC=$(CHIP_SHIFT_SDC) PART_LEF=$(PART_LEF) \
+	    PART_LIB=$(PART_LIB) PART_FAST_LIB=$(PART_FAST_LIB) SLEW_PART_LIB=$(PART_BUILD)/ecd_part_$$corner.lib \
+	    SLEW_DB=$(CLOCK_SLEW_BUILD)/6_final.odb SLEW_SPEF=$(CLOCK_SLEW_OUT)/6_final.spef SLEW_CORNER=$$corner \
+	    SLEW_MODE=$$mode SLEW_SDC=sdc/ecd_chip_$$mode.sdc SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	    $(PNR_RUN) scripts/clock_slew.tcl > $(CLOCK_SLEW_OUT)/clock_slew_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 3 $(CLOCK_SLEW_OUT)/clock_slew_$${mode}_$$corner.log; status=1; }; \
+	  grep '^clock_slew: ' $(CLOCK_SLEW_OUT)/clock_slew_$${mode}_$$corner.log | grep -v '^clock_slew: over ' || status=1; \
+	done; done; \
+	[ $$status -eq 0 ] && echo "PASS: clock slew under $(CLOCK_SLEW_LIMIT_PS) ps at every clock pin of a register, macro or partition" \
+	  || { echo "FAIL: clock slew check, see above"; exit 1; }
+
+# Hold the flow's final slack to the sign-off run's, so that a layout closed
+# in the flow closes in sign-off
+PREDICTION_PREFIX ?= $(CHIP_BUILD)/6_final
+PREDICTION_RUN ?= build/signoff/ecd_chip
+.PHONY: check-flow-prediction check-flow-prediction-cases
+check-flow-prediction:
+	python3 scripts/check_flow_prediction.py $(PREDICTION_PREFIX) $(PREDICTION_RUN)/report.json
+
+# See the check fail on its bad inputs
+check-flow-prediction-cases:
+	PREDICTION_PREFIX=$(PREDICTION_PREFIX) PREDICTION_RUN=$(PREDICTION_RUN) bash tests/cases/flow_prediction.sh
+
+# See the clock slew check fail on its bad inputs
+check-clock-slew-cases:
+	bash tests/cases/clock_slew.sh

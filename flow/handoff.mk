@@ -21,14 +21,12 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call part_spef,$(corner))))
 
 # Write the chip's abstract, and its parasitics and timing model at each
 # corner, each in its own session
-# The abstract's session also lists the pads and the partition's pins. The
-# chip is handed off as the ECO left it, so its views are written from the
-# ECO's routed database.
-HANDOFF_CHIP_BUILD ?= $(ECO_BUILD)
+# The abstract's session also lists the pads and the partition's pins.
+HANDOFF_CHIP_BUILD ?= $(CHIP_BUILD)
 CHIP_VIEW_ENV = CHIP_RESULTS=$(HANDOFF_CHIP_BUILD) PART_LEF=$(PART_LEF) CHIP_SDC=$(CHIP_SDC)
 
 define chip_view
-$(HANDOFF_CHIP_BUILD)/views_$(1).stamp: STAMP_WORDS = -t "$(1)" $(HANDOFF_CHIP_BUILD)/6_final.odb $(PART_LEF) $(3) flow/chip/views.tcl $(CHIP_SDC_FILES)
+$(HANDOFF_CHIP_BUILD)/views_$(1).stamp: STAMP_WORDS = -t "$(1)" $(HANDOFF_CHIP_BUILD)/6_final.odb $(PART_LEF) $(3) flow/chip/views.tcl flow/common/chip_extract.tcl $(CHIP_SDC_FILES)
 $(HANDOFF_CHIP_BUILD)/views_$(1).stamp: $(HANDOFF_CHIP_BUILD)/6_final.odb $(PART_LEF) $(3)
 $(2): private THREADS = $(HANDOFF_THREADS)
 $(2) &: $(HANDOFF_CHIP_BUILD)/views_$(1).stamp
@@ -126,7 +124,7 @@ $(foreach mode,$(HANDOFF_MODES), \
 # The list is checked on every run, since the tree can change while the
 # files stay as they are. Earlier hand-offs copied the project's shared
 # constraint files, which source the sign-off command's helper, and release
-# 1.1 put the ECO'd chip beside the released one, so those files are removed
+# 1.1 put its ECO'd chip beside the released one, so those files are removed
 # to keep them from being taken with the folder.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(PART_DB) $(CHIP_DB) scripts/manifest.py FORCE
 	rm -f $(addprefix $(HANDOFF)/,ecd_part_common.sdc ecd_chip_mission.sdc ecd_chip_board.sdc \

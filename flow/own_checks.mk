@@ -17,7 +17,7 @@ IR_LEFS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef build/part/ecd_pa
 IR_WORST ?= $(OWN_CHECKS)/ir_worst
 IR_WORST_PART_VIEWS ?= build/part
 
-.PHONY: check-tm2-spacing check-current-density report-ir ir-images report-ir-worst check-own-cases
+.PHONY: check-tm2-spacing check-current-density report-ir ir-images report-ir-worst report-ir-pads check-own-cases
 
 # Hold wide TopMetal2 lines 5 um apart on both levels
 # The partition has no TopMetal2, so an empty layer passes there.
@@ -95,30 +95,39 @@ report-ir-worst:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
+# Report each core supply pad's current, and the density near it, at the slow
+# corner and at the bound
+# The analyses of report-ir-worst are read, so run that first. The bound
+# carries the highest current in the hottest metal, so it gives the worst
+# density beside each pad.
+IR_PADS_CASES ?= slow_1p08V_125C bound
+IR_PADS_REACH ?= 150
+report-ir-pads:
+	@mkdir -p $(OWN_CHECKS)
+	status=0; \
+	for case in $(IR_PADS_CASES); do \
+	  python3 scripts/ir_pads.py $(IR_WORST)/$$case/ecd_chip --reach $(IR_PADS_REACH) $(addprefix --macro-lef ,$(IR_LEFS)) \
+	    2>&1 | tee $(OWN_CHECKS)/ir_pads_$$case.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
 # Checks of a release run, each with the pending keys that may hold its miss
-# The chip's checks take the ECO's layout, netlist and changed RTL, the
-# partition's the released partition, which the ECO leaves as it is. The
-# longest checks come first, since several run side by side.
-OWN_RELEASE_CHECKS = check-idle-power check-eco-mutants sim-scan-timed check-handoff-sdc sim-taps check-proofs-eco \
-  report-ir-worst=report-ir-worst eco-latency eco-defect eq-chip-eco eq-part sim-scan-part sim-scan-eco \
-  sim-bist-part sim-bist-eco check-flat-timing-eco check-flat-timing-signoff check-part-floorplan \
-  check-chip-floorplan=eco-utilization check-slack sim-xcheck sim-idle sim-reset-registers check-tm2-spacing \
+# The chip's floorplan and slack are read on its routed layout. The longest
+# checks come first, since several run side by side.
+OWN_RELEASE_CHECKS = check-idle-power check-mutants sim-scan-timed check-handoff-sdc sim-taps check-proofs \
+  report-ir-worst report-ir-pads check-clock-slew check-flow-prediction sim-latency eq-chip eq-part sim-scan-part sim-scan-chip \
+  sim-bist-part sim-bist-chip check-flat-timing=flat-timing-goal check-flat-timing-signoff=flat-timing-goal check-part-floorplan \
+  check-chip-floorplan check-slack sim-xcheck sim-idle sim-reset-registers check-tm2-spacing \
   check-current-density report-ir report-weight-sram check-chip-views=chip-views
 OWN_RELEASE_JOBS ?= 3
 OWN_RELEASE_OUT ?= $(OWN_CHECKS)/release
-OWN_CHECKS_ECO ?= build/own_checks_eco
+OWN_RELEASE_SETTINGS = CHECK_CHIP_DB=$(CHIP_BUILD)/6_final.odb CHECK_SLACK_ROUTED=ecd_chip=$(CHIP_BUILD)/6_final
 
-# Point the chip's checks at release 1.1: the ECO's layout, netlist and sign-off
-# run, and the changed RTL with its benches
-OWN_RELEASE_ECO = CHECK_CHIP_DB=$(ECO_BUILD)/6_final.odb \
-  CHECK_SLACK_DB=$(ECO_BUILD)/6_final.odb CHECK_SLACK_SPEF=$(ECO_BUILD)/6_final.slow.spef \
-  CHECK_SLACK_OUT=$(OWN_CHECKS_ECO)/slack CHECK_SLACK_CHIP=ecd_chip=$(OWN_CHECKS_ECO)/slack/ecd_chip \
-  CHECK_SLACK_ROUTED=ecd_chip=$(ECO_BUILD)/eco \
-  WEIGHT_BUILD=$(ECO_BUILD) WEIGHT_OUT=$(OWN_CHECKS_ECO)/weight_sram \
-  POWER_CHIP_BUILD=$(ECO_BUILD) POWER_CHIP_DESIGN=$(ECO_DESIGN) POWER_BUILD=$(OWN_CHECKS_ECO)/power \
-  SCAN_TIMED_CHIP_NETLIST=$(ECO_BUILD)/6_final.v SCAN_TIMED_BUILD=build/sim_eco \
-  CHIP_RTL_DESIGN=$(ECO_DESIGN) CHIP_RTL_TREE=$(ECO_SRC) CHIP_RTL_BUILD=build/sim_eco \
-  DENSITY_CHIP_RUN=build/signoff/ecd_chip-eco TM2_CHIP_GDS=$(ECO_BUILD)/6_final.gds
+# Measure the latency in the workload and in the tie cases
+.PHONY: sim-latency
+sim-latency:
+	THREADS=$(THREADS) bash scripts/latency_sim.sh
 
 # See the release run fail on a miss that no pending row holds
 .PHONY: check-own-release-cases

@@ -221,8 +221,12 @@ check "columns inside the core" \
 
 # Rows of the top
 # Rows may lie in the spine and in the strips north and south of the
-# columns, inside the core and clear of every macro's halo.
+# columns, inside the core and clear of every macro's halo. The SRAM's halo
+# is 15 um, a partition's 10 um at its port edge and 6 um at its north and
+# south edges, as the floorplan cuts them.
 set halo 10.0
+set strip_gap 6.0
+set sram_halo 15.0
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -237,12 +241,17 @@ foreach row [$block getRows] {
   set area [expr {($x1 - $x0) * ($y1 - $y0)}]
   set row_area [expr {$row_area + $area}]
   set in_spine [expr {$x0 >= $spine_low + $halo - 0.01 && $x1 <= $spine_high - $halo + 0.01}]
-  set in_strip [expr {$y1 <= min($sw_y0, $se_y0) - $halo + 0.01 || $y0 >= max($nw_y1, $ne_y1) + $halo - 0.01}]
+  set in_strip [expr {$y1 <= min($sw_y0, $se_y0) - $strip_gap + 0.01 || $y0 >= max($nw_y1, $ne_y1) + $strip_gap - 0.01}]
   if {!$in_spine} { set strip_area [expr {$strip_area + $area}] }
   set clear [expr {$x0 >= $core_x0 - 0.01 && $x1 <= $core_x1 + 0.01 && $y0 >= $core_y0 - 0.01 && $y1 <= $core_y1 + 0.01}]
   foreach inst $macros {
     lassign [box_of $inst] m0 n0 m1 n1
-    if {$x0 < $m1 + $halo && $m0 - $halo < $x1 && $y0 < $n1 + $halo && $n0 - $halo < $y1} { set clear 0 }
+    if {[[$inst getMaster] getName] eq "ecd_part"} {
+      lassign [list $halo $strip_gap] keep_x keep_y
+    } else {
+      lassign [list $sram_halo $sram_halo] keep_x keep_y
+    }
+    if {$x0 < $m1 + $keep_x && $m0 - $keep_x < $x1 && $y0 < $n1 + $keep_y && $n0 - $keep_y < $y1} { set clear 0 }
   }
   if {!$clear || !($in_spine || $in_strip)} { lappend stray [$row getName] }
 }
@@ -253,13 +262,13 @@ check "rows in the spine and the strips" [expr {![llength $stray] && $row_area >
 # Utilization of the routed rows
 # Cells are every placed standard cell but the LEF's spacers (filler and decap
 # cells). The rows are cut at the floorplan from an estimate of the routed
-# area, which has missed the routed top by up to 2.9%, about 1.9 points, so
-# the routed top may stray 2 points from 64%.
+# area whose repair share comes from a routed top of the same RTL, so the
+# routed top must hold 64% within 1 point.
 set routed_def [expr {[info exists ::env(CHECK_ROUTED_DEF)] ? $::env(CHECK_ROUTED_DEF) : [file join [file dirname $::env(CHECK_DB)] 6_final.def]}]
 set target 64.0
-set tolerance 2.0
+set tolerance 1.0
 if {![file exists $routed_def]} {
-  check "routed rows at 64% +- 2" 0 "no routed layout $routed_def"
+  check "routed rows at 64% +- 1" 0 "no routed layout $routed_def"
 } else {
   puts "info  reading $routed_def"
   set handle [open $routed_def]
@@ -297,7 +306,7 @@ if {![file exists $routed_def]} {
     && abs([lindex $routed_die 1] - $die_height) < 0.001}]
   set current [expr {[file mtime $routed_def] >= [file mtime $::env(CHECK_DB)]}]
   set utilization [expr {$routed_rows > 0 ? 100.0 * $routed_cells / $routed_rows : 100.0}]
-  check "routed rows at 64% +- 2" \
+  check "routed rows at 64% +- 1" \
     [expr {$same_die && $current && ![llength $unknown] && abs($utilization - $target) <= $tolerance}] \
     [format "%.1f%% (%.0f of %.0f um2)%s%s%s" $utilization $routed_cells $routed_rows \
       [expr {$same_die ? "" : ", die differs from the placed layout"}] \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed setup slack and timing-setup check of each level, or routed slack of an ECO."""
+"""Placed setup slack and timing-setup check of each level, and routed slack of a level."""
 
 import argparse
 import os
@@ -129,11 +129,7 @@ def worst_path_slack(path):
 
 
 def check_routed_level(level, prefix, pending, report):
-    """Setup and hold slack of every scene of a level placed and routed in one step.
-
-    Such a level (the chip's ECO) writes no placed-stage reports, only path
-    reports after routing on the flow's extraction.
-    """
+    """Setup and hold slack of every scene of a level from its routed path reports."""
     print("check: %s from %s.{setup,hold}.*.rpt, routed" % (level, prefix))
     for kind in ("setup", "hold"):
         for scene in ROUTED_SCENES:
@@ -156,8 +152,8 @@ def main():
     parser.add_argument("levels", nargs="*", metavar="LEVEL=PREFIX",
                         help="a design name and its placed reports' common prefix, such as ecd_part=build/part/5_place")
     parser.add_argument("--routed", action="append", default=[], metavar="LEVEL=PREFIX",
-                        help="a level without placed reports, judged on its routed path reports, "
-                             "such as ecd_chip=build/chip_eco/eco")
+                        help="a level judged on its routed path reports, "
+                             "such as ecd_chip=build/chip/6_final")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     if not args.levels and not args.routed:

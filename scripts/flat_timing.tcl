@@ -180,16 +180,27 @@ if {$extraction eq "flow"} {
   set part_spef $part_spef_source
 }
 
-# Read the chip's parasitics, then the partition's once for each copy
+# Read the chip's parasitics
 if {[catch {tee -variable spef_text [list read_spef $chip_spef]} message]} {
   stop "cannot read $chip_spef_source: $message"
 }
 check_read "chip SPEF" $spef_text
+
+# Read the partition's parasitics once for each copy
+# A partition net that leaves by a port joins the top's net on that port, and
+# where both levels' repair gave the two the same name (net738 on release
+# 1.2), the timer sums their entries into one net, as it should. That
+# warning is taken only for the top's nets on the copy's pins.
 foreach copy $copies {
   if {[catch {tee -variable spef_text [list read_spef -path $copy $part_spef]} message]} {
     stop "cannot read $part_spef_source into $copy: $message"
   }
-  check_read "partition SPEF in $copy" $spef_text
+  set boundary {}
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet $copy/*]] {
+    lappend boundary [regsub -all {[][\\.$^*+?(){}|]} [get_full_name $net] {\\&}]
+  }
+  set allowed [expr {[llength $boundary] ? "STA-3280\\].*several entries for ([join $boundary |]) are summed" : {^$}}]
+  check_read "partition SPEF in $copy" $spef_text $allowed
 }
 note "read $extraction parasitics, capacitance scale $scale ([elapsed])"
 
@@ -311,12 +322,11 @@ proc path_text {worst} {
   expr {$worst eq "" ? "-" : "[lindex $worst 1] -> [lindex $worst 2]"}
 }
 
-# Hold setup at the slow corner to the margin that the chip keeps
-# The sign-off extraction has read up to 0.05 ns either side of the flow's,
-# so the margin is taken from the specification's timing section, not from
-# zero.
+# Hold setup at the slow corner and hold at every corner to the slack that
+# the chip keeps
 set setup_margin [expr {$flat_corner eq "slow" ? [setting FLAT_SETUP_MARGIN 0.1] : 0.0}]
-note [format "setup margin %.3f ns" $setup_margin]
+set hold_margin [setting FLAT_HOLD_MARGIN 0.0]
+note [format "setup margin %.3f ns, hold margin %.3f ns" $setup_margin $hold_margin]
 
 # Time each mode for setup and hold
 set rows {}
@@ -350,6 +360,12 @@ foreach mode $modes {
     if {$check eq "setup" && $slack >= 0.0 && $slack < $setup_margin} {
       fault "$mode setup slack [format %+.3f $slack] ns is under the margin of [format %.3f $setup_margin] ns, at $to"
       report_checks -path_delay max -scene $mode -slack_max $setup_margin -group_path_count 5 \
+        -fields {slew cap input_pins fanout} -digits 3
+    }
+
+    if {$check eq "hold" && $slack >= 0.0 && $slack < $hold_margin} {
+      fault "$mode hold slack [format %+.3f $slack] ns is under the margin of [format %.3f $hold_margin] ns, at $to"
+      report_checks -path_delay min -scene $mode -slack_max $hold_margin -group_path_count 5 \
         -fields {slew cap input_pins fanout} -digits 3
     }
 

@@ -1,5 +1,4 @@
-# Chip views, modes, macros and crossings, shared by the released layout and
-# its ECO
+# Chip views, modes, macros and crossings
 
 # Pad cells' timing views, beside the standard cells of each locked corner
 [[corner]]

@@ -101,12 +101,17 @@ foreach {index x y orient} [list \
 }
 
 # Spine between the columns, strips north and south of them
+# The spine's rows keep 10 um from the partitions' port edges. The strips'
+# rows keep 6 um from the partitions' north and south edges, which hold no
+# ports, so that each strip takes 13 rows, not 12: the routed top of release
+# 1.2 did not fit 64% of the rows with 12.
 set halo 10.0
+set strip_gap 6.0
 set spine_low [expr {$west_x + $part_width}]
 set spine_high $east_x
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
-set south_strip [list $core_y0 [expr {$column_low - $halo}]]
-set north_strip [list [expr {$column_top + $halo}] $core_y1]
+set south_strip [list $core_y0 [expr {$column_low - $strip_gap}]]
+set north_strip [list [expr {$column_top + $strip_gap}] $core_y1]
 
 # Place the weight SRAM
 # R90 puts its pins on its east edge, facing the transform in the spine.
@@ -128,10 +133,11 @@ puts [format "weight SRAM %s at (%.2f, %.2f) R90" [$sram getName] $sram_x $sram_
 # Estimate the top's cell area as routed
 # Utilization counts every placed cell but fillers over the rows' area. The
 # allowances are the partition outline's (scan flops, scan enable tree, hold
-# cells at the SRAM inputs, a clock tree of fanout 8) with 14% of the logic
-# for repair. Repair, antenna diodes, hold buffers and the ECO took that much
-# in the routed top on this floorplan with the period reference and the
-# SRAM's pin band (469,436 um2 of cells against 445,745 estimated at 7.6%).
+# cells at the SRAM inputs, a clock buffer for every seven sinks) with a
+# share of the logic for repair. The share is taken from a routed top of
+# release 1.2 on 773,475 um2 of rows (run chip-r12-1, layout 12), whose
+# repair, antenna diodes and hold buffers came to 13.3% of the synthesized
+# logic (481,315 um2 of cells as routed against 433,990 um2 before repair).
 proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
 }
@@ -170,7 +176,7 @@ set scan_enable_area [expr {ceil($flops / 8.0) * [master_area [$db findMaster sg
 set hold_area [expr {$sram_inputs * [master_area [$db findMaster sg13g2_dlygate4sd3_1]]}]
 set clock_buffers [expr {int(ceil($clock_sinks / 7.0))}]
 set clock_area [expr {$clock_buffers * [master_area [$db findMaster sg13g2_buf_8]]}]
-set repair_share 0.14
+set repair_share 0.133
 set repair_area [expr {$repair_share * $logic_area}]
 set routed_area [expr {$logic_area + $scan_delta + $scan_enable_area + $hold_area + $clock_area + $repair_area}]
 set utilization 0.64
@@ -265,10 +271,8 @@ if {[rows_area $band_max $band_max] >= $need} {
   set band $band_max
   set strip [solve $band_max $core_width {apply {{strip} {rows_area $::band_max $strip}}}]
 } else {
-  set band $band_max
-  set strip $core_width
-  puts [format "floorplan: warning, the spine and the full strips give only %.0f um2 of rows, %.1f%% for %.0f um2 of cells" \
-    [rows_area $band $strip] [expr {100 * $routed_area / [rows_area $band $strip]}] $routed_area]
+  error [format "floorplan: the spine and the full strips give only %.0f um2 of rows, %.1f%% for %.0f um2 of cells" \
+    [rows_area $band_max $core_width] [expr {100 * $routed_area / [rows_area $band_max $core_width]}] $routed_area]
 }
 set band_span [site_span $band]
 set strip_span [site_span $strip 1]

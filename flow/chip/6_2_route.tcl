@@ -75,8 +75,7 @@ write_db $results/6_2_route.odb
 write_def $results/6_2_route.def
 
 # Time the routed wires in both modes at both corners
-extract_parasitics -ext_model_file $chip_rcx_rules
-write_spef $reports.spef
+chip_extract $reports.spef
 chip_read_spef $reports.spef $chip_scenes
 chip_report_slack "routed" $chip_scenes
 report_clock_skew -digits 3

@@ -15,8 +15,7 @@ foreach {layers adjustment} $chip_route_adjustments {
 }
 
 # Time the routed wires
-extract_parasitics -ext_model_file $chip_rcx_rules
-write_spef $reports.routed.spef
+chip_extract $reports.routed.spef
 chip_read_spef $reports.routed.spef $chip_scenes
 chip_report_slack "routed" $chip_scenes
 
@@ -37,8 +36,9 @@ proc cell_states {} {
 # Repair in place only what misses its margin on the extracted wires
 # Detailed routing moved the slow corner's setup by up to 0.2 ns from the
 # global routes' estimate in either direction, so the last repair is made on
-# the extracted routes. A second round of rerouting lost more than it gained
-# (from +0.026 to -0.061 ns in one run), so chip_eco_rounds stays at one.
+# the extracted routes. The first round's hold cells at the weight SRAM's
+# pins read up to 0.07 ns less hold once routed, and a second round, which
+# touches far fewer nets, mends that (run chip-r12-1).
 set block [ord::get_db_block]
 for {set round 1} {$round <= $chip_eco_rounds} {incr round} {
   set setup [worst_slack -max]
@@ -49,8 +49,14 @@ for {set round 1} {$round <= $chip_eco_rounds} {incr round} {
   }
   set before [cell_states]
   global_route -start_incremental
+  chip_trim_hold_cells $chip_eco_setup_margin $chip_eco_hold_margin
+
+  # Repair setup, then hold at the ends that miss its margin only
+  # Hold repair otherwise pads every end that meets hold narrowly, and on
+  # the reset paths from rst_n it put back 1.5 ns at the fast corner that
+  # the trim had taken out, and 3.8 ns at the slow one.
   repair_timing -setup -setup_margin $chip_eco_setup_margin
-  repair_timing -hold -hold_margin $chip_eco_hold_margin
+  repair_timing -hold -hold_margin $chip_eco_hold_margin -hold_missed_only
   detailed_placement
   check_placement
 
@@ -102,8 +108,7 @@ for {set round 1} {$round <= $chip_eco_rounds} {incr round} {
   }
 
   # Time the new wires
-  extract_parasitics -ext_model_file $chip_rcx_rules
-  write_spef $reports.round$round.spef
+  chip_extract $reports.round$round.spef
   chip_read_spef $reports.round$round.spef $chip_scenes
   chip_report_slack "eco round $round" $chip_scenes
 }
@@ -113,8 +118,7 @@ write_db $results/6_3_eco.odb
 write_def $results/6_3_eco.def
 
 # Time the final wires
-extract_parasitics -ext_model_file $chip_rcx_rules
-write_spef $reports.spef
+chip_extract $reports.spef
 chip_read_spef $reports.spef $chip_scenes
 chip_report_slack "eco" $chip_scenes
 chip_write_path_reports $reports $chip_scenes

@@ -94,8 +94,7 @@ foreach pin $bond_pins {
 }
 
 # Extract and report both modes at both corners
-extract_parasitics -ext_model_file $chip_rcx_rules
-write_spef $results/6_final.spef
+chip_extract $results/6_final.spef
 chip_read_spef $results/6_final.spef $chip_scenes
 chip_report_slack "final" $chip_scenes
 report_design_area

@@ -13,7 +13,7 @@ PART_GDS ?= build/part/6_final.gds
 CHIP_IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 CHIP_ENV = CHIP_RESULTS=$(CHIP_BUILD) CHIP_NETLIST=$(CHIP_BUILD)/1_synth.v CHIP_SDC=$(CHIP_SDC) \
            CHIP_SHIFT_SDC=$(CHIP_SHIFT_SDC) PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_FAST_LIB=$(PART_FAST_LIB)
-CHIP_ROUTE_FLOW := flow/common/chip_route.tcl $(CHIP_SHIFT_SDC) $(PART_FAST_LIB)
+CHIP_ROUTE_FLOW := flow/common/chip_route.tcl flow/common/chip_extract.tcl $(CHIP_SHIFT_SDC) $(PART_FAST_LIB)
 
 .PHONY: chip check_chip
 chip: $(CHIP_BUILD)/5_place.odb $(CHIP_BUILD)/5_place.png $(CHIP_BUILD)/6_final.gds \

@@ -170,13 +170,13 @@ if {$view eq "lef"} {
   puts "views: wrote $csv with [dict size $buses] pins and buses of [$part getName], [expr {[$part getWidth] / double($dbu)}] x [expr {[$part getHeight] / double($dbu)}] um"
 } else {
   # Extract the layout and scale it to this corner
-  # The kit's rules are nominal, so the corner's capacitance is scaled by the
-  # spread that the layout flow and sign-off take for max and min RC.
+  # The kit's rules are nominal, so the corner's capacitance is scaled as the
+  # layout flow scales it.
   source $platform/setRC.tcl
-  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  source flow/common/chip_extract.tcl
+  set scale [dict get $chip_capacitance_scale $view]
   set nominal $results/views_$view.spef
-  write_spef $nominal
+  chip_extract $nominal
   set in [open $nominal]
   set text [read $in]
   close $in

@@ -10,8 +10,7 @@ set chip_corner_libs {
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
 }
 set chip_part_libs [dict create slow $::env(PART_LIB) fast $::env(PART_FAST_LIB)]
-set chip_rcx_rules $platform/IHP_rcx_patterns.rules
-set chip_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+source flow/common/chip_extract.tcl
 
 # Modes
 # Scan shift is timed beside the function from the clock tree on, so that
@@ -43,17 +42,22 @@ set chip_dont_use {
 }
 
 # Repair
-# The weight SRAM's inputs have long hold times, so every end is repaired to
-# a margin of 0.1 ns, as in the partition.
+# The weight SRAM's inputs have long hold times (0.38 ns at the fast corner),
+# so hold is repaired to 0.14 ns on the tree's and the global routes'
+# estimates. Hold cells added there are placed with the rest, while 1,200
+# added by the ECO on the routed layout crowded the SRAM's pin band and cost
+# setup on the rerouted nets (run chip-r12-1).
 set chip_setup_margin 0.0
-set chip_hold_margin 0.1
+set chip_hold_margin 0.12
 
 # The ECO on the routed layout repairs the extracted wires to these margins.
-# Sign-off's extraction has read up to 0.05 ns either side of the flow's, so
-# setup is repaired to 0.05 ns above the chip's margin of 0.1 ns.
-set chip_eco_setup_margin 0.15
-set chip_eco_hold_margin 0.05
-set chip_eco_rounds 1
+# The top keeps release 1.0.1's slack, +0.236 ns of setup and +0.083 ns of
+# hold in sign-off. With the LEF's via resistance the flow reads hold as
+# sign-off does and setup 30 to 50 ps below it, so each margin sits about
+# 20 ps above its goal (run chip-r12-1).
+set chip_eco_setup_margin 0.26
+set chip_eco_hold_margin 0.1
+set chip_eco_rounds 2
 
 # Antenna protection of the partitions
 set chip_antenna_cell sg13g2_antennanp
@@ -131,6 +135,40 @@ proc chip_read_spef {spef scenes} {
     }
     read_spef -corner $scene $scaled
   }
+}
+
+# Take out the hold cells that a setup path needs back
+# Hold repair pads a path on the clock tree's estimates, and the routes can
+# leave it far above its hold margin while its setup misses its own. The
+# reset paths from rst_n are such paths: the shift mode's removal checks pad
+# them, and the function mode bounds them to one period. Each hold cell on a
+# path under the setup margin goes, worst path first, where the path keeps
+# the hold margin without the cell's delay.
+proc chip_trim_hold_cells {setup_margin hold_margin} {
+  set candidates {}
+  foreach inst [get_cells -quiet hold*] {
+    if {![string match sg13g2_dlygate* [get_property $inst ref_name]]} continue
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set setup [get_property $output slack_max]
+    if {$setup < $setup_margin} {
+      lappend candidates [list $setup [get_full_name $inst]]
+    }
+  }
+  set removed {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set inst [get_cells -quiet $name]
+    if {[llength $inst] != 1} continue
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    if {[get_property $output slack_max] >= $setup_margin} continue
+    set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+    if {[get_property $output slack_min] - $delay < $hold_margin} continue
+    remove_buffers [list $name]
+    lappend removed $name
+  }
+  puts "trim: [llength $removed] of [llength $candidates] hold cells on paths under $setup_margin ns taken out"
+  return $removed
 }
 
 # Print setup and hold slack of each scene

@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 handoff=${HANDOFF:-build/handoff}
-database=${CHIP_VIEWS_DEF:-build/chip_eco/6_final.def}
+database=${CHIP_VIEWS_DEF:-build/chip/6_final.def}
 out=${CHIP_VIEWS_OUT:-build/chip_views/cases}
 rm -rf "$out"
 mkdir -p "$out"

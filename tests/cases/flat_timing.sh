@@ -86,6 +86,8 @@ expect short_period_short fail "^FAIL: flat slow: func setup slack .*pending fla
 # Ask for a setup margin that no layout keeps
 expect margin_unmet fail "^FAIL: flat slow: func setup slack \+[0-9.]+ ns is under the margin of 3.000 ns" \
   FLAT_SETUP_MARGIN=3.0
+expect hold_margin_unmet fail "^FAIL: flat slow: func hold slack \+[0-9.]+ ns is under the margin of 3.000 ns" \
+  FLAT_HOLD_MARGIN=3.0
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

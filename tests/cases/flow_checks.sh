@@ -114,15 +114,15 @@ CHECK_ROUTED_DEF=build/chip/6_final.def \
   expect chip_cut_ring fail "^FAIL +VSS ring unbroken +3 ring segments" \
   make --no-print-directory check-chip-floorplan CHECK_CHIP_DB="$out/chip_cut_ring.odb"
 
-# Drop every fifth row of the routed top, which lifts it out of 64% +- 2
+# Drop every fifth row of the routed top, which lifts it out of 64% +- 1
 awk '/^ROW / && ++rows % 5 == 0 { next } { print }' build/chip/6_final.def > "$out/chip_short_rows.def"
 CHECK_ROUTED_DEF="$out/chip_short_rows.def" \
-  expect chip_short_rows fail "^FAIL +routed rows at 64% \+- 2 +(6[7-9]|[7-9][0-9])\.[0-9]%" \
+  expect chip_short_rows fail "^FAIL +routed rows at 64% \+- 1 +(6[7-9]|[7-9][0-9])\.[0-9]%" \
   make --no-print-directory check-chip-floorplan
 
 # Leave the routed top out
 CHECK_ROUTED_DEF="$out/no_such_level/6_final.def" \
-  expect chip_no_routed fail "^FAIL +routed rows at 64% \+- 2 +no routed layout" \
+  expect chip_no_routed fail "^FAIL +routed rows at 64% \+- 1 +no routed layout" \
   make --no-print-directory check-chip-floorplan
 
 # Read a bad SDC, overlap two SRAMs and open a supply pin

@@ -160,6 +160,35 @@ cp "$out/ir_over_budget/ir/VDD.voltage.csv" "$out/ir_log_mismatch/ir/VDD.voltage
 expect ir_log_mismatch fail "^FAIL: .*the voltage file's worst drop 20.000 mV differs from the log's" \
   ir_report "$out/ir_log_mismatch" "$chip_run"
 
+# Cut the current out of one line of the chip's VDD currents
+copy_run "$chip_run" ir_pads_bad_line
+rm "$out/ir_pads_bad_line/ir/VDD.current.csv"
+awk -F, 'BEGIN { OFS = "," } NR == 100 { $7 = "" } { print }' "$chip_run/ir/VDD.current.csv" \
+  > "$out/ir_pads_bad_line/ir/VDD.current.csv"
+expect ir_pads_bad_line fail "^FAIL: .*VDD.current.csv line 100 cannot be read" \
+  python3 scripts/ir_pads.py "$out/ir_pads_bad_line" "${lef_options[@]}"
+
+# Leave out the rows that leave the bond pad of the first VDD pin
+copy_run "$chip_run" ir_pads_no_feed
+rm "$out/ir_pads_no_feed/ir/VDD.current.csv"
+python3 - "$chip_run" "$out/ir_pads_no_feed/ir/VDD.current.csv" <<'PYTHON'
+import sys
+sys.path.insert(0, "scripts")
+import check_current_density as layout
+run, target = sys.argv[1:]
+sections = layout.def_sections(f"{run}/layout/final.def")
+layer, rect = layout.def_pins(sections["PINS"], sections["UNITS"], ("VDD",))["VDD"][0]
+with open(f"{run}/ir/VDD.current.csv") as source, open(target, "w") as out:
+    for number, line in enumerate(source):
+        fields = line.split(",")
+        if number and any(fields[index] == layer and rect[0] <= float(fields[index + 1]) <= rect[2]
+                          and rect[1] <= float(fields[index + 2]) <= rect[3] for index in (0, 3)):
+            continue
+        out.write(line)
+PYTHON
+expect ir_pads_no_feed fail "^FAIL: no row of .*VDD.current.csv leaves the pin of u_pad_" \
+  python3 scripts/ir_pads.py "$out/ir_pads_no_feed" "${lef_options[@]}"
+
 # Draw a map without the chip's VSS voltages
 expect ir_image_no_voltage fail "^FAIL: .*VSS.voltage.csv is missing" \
   python3 scripts/ir_image.py "$out/ir_no_voltage" "$out/ir_no_voltage.png" "${lef_options[@]}"

@@ -1,383 +1,0 @@
-diff --git a/designs/ecd_chip.json b/designs/ecd_chip.json
-index 729735b..ec4503c 100644
---- a/designs/ecd_chip.json
-+++ b/designs/ecd_chip.json
-@@ -24,6 +24,7 @@
-     "rtl/chip/ecd_chip.sv",
-     "rtl/chip/ecd_core.sv",
-     "rtl/chip/ecd_framer.sv",
-+    "rtl/chip/ecd_period_relation.sv",
-     "rtl/chip/ecd_pwm_phase.sv",
-     "rtl/chip/ecd_spi_access.sv",
-     "rtl/chip/ecd_spi_slave.sv",
-diff --git a/rtl/chip/ecd_core.sv b/rtl/chip/ecd_core.sv
-index 9fe773f..55e8988 100644
---- a/rtl/chip/ecd_core.sv
-+++ b/rtl/chip/ecd_core.sv
-@@ -690,23 +690,25 @@ module ecd_core (
- 
-   assign period_eligible = boundary_period_valid & eligible & sample_recent;
- 
--  // Give each partition the bits of the lowest-numbered eligible other partition
--  always_comb begin
--    for (int p = 0; p < 4; p++) begin
--      ref_valid_next[p] = 1'b0;
--      ref_zero_next[p] = 1'b0;
--      ref_last_next[p] = 1'b0;
--      ref_late_next[p] = 1'b0;
--      for (int r = 3; r >= 0; r--) begin
--        if (period_eligible[r] && (r != p)) begin
--          ref_valid_next[p] = 1'b1;
--          ref_zero_next[p] = boundary_period_zero[r];
--          ref_last_next[p] = boundary_period_last[r];
--          ref_late_next[p] = boundary_period_late[r];
--        end
--      end
--    end
--  end
-+  // Give each partition the bits of its reference, or a command that keeps
-+  // the pair's remembered relation
-+  ecd_period_relation u_period_relation (
-+    .clk               (core_clk),
-+    .rst_n             (core_rst_n),
-+    .smp_valid         (smp_valid),
-+    .smp_channel       (smp_channel),
-+    .frame_error_event (frame_error_event),
-+    .sample_recent     (sample_recent),
-+    .period_valid      (boundary_period_valid),
-+    .period_zero       (boundary_period_zero),
-+    .period_last       (boundary_period_last),
-+    .period_late       (boundary_period_late),
-+    .period_eligible   (period_eligible),
-+    .ref_valid_next    (ref_valid_next),
-+    .ref_zero_next     (ref_zero_next),
-+    .ref_last_next     (ref_last_next),
-+    .ref_late_next     (ref_late_next)
-+  );
- 
-   always_ff @(posedge core_clk or negedge core_rst_n) begin
-     if (!core_rst_n) begin
-diff --git a/rtl/chip/ecd_period_relation.sv b/rtl/chip/ecd_period_relation.sv
-new file mode 100644
-index 0000000..051bf5d
---- /dev/null
-+++ b/rtl/chip/ecd_period_relation.sv
-@@ -0,0 +1,318 @@
-+// Period reference relation
-+
-+module ecd_period_relation #(
-+  parameter int NEAR_CYCLES = 2
-+) (
-+  input  logic            clk,
-+  input  logic            rst_n,
-+  input  logic [3:0]      smp_valid,
-+  input  logic [3:0][2:0] smp_channel,
-+  input  logic [3:0]      frame_error_event,
-+  input  logic [3:0]      sample_recent,
-+  input  logic [3:0]      period_valid,
-+  input  logic [3:0]      period_zero,
-+  input  logic [3:0]      period_last,
-+  input  logic [3:0]      period_late,
-+  input  logic [3:0]      period_eligible,
-+  output logic [3:0]      ref_valid_next,
-+  output logic [3:0]      ref_zero_next,
-+  output logic [3:0]      ref_last_next,
-+  output logic [3:0]      ref_late_next
-+);
-+
-+  logic [3:0]                  frame_start;
-+  logic [3:0][NEAR_CYCLES-1:0] start_history;
-+  logic [3:0]                  start_recent;
-+  logic [3:0]                  zero_seen;
-+  logic [3:0]                  last_seen;
-+  logic [3:0]                  late_seen;
-+  logic [3:0]                  one;
-+  logic [3:0]                  frame_one;
-+  logic [3:0]                  zero_step;
-+  logic [3:0]                  zero_middle;
-+  logic [3:0]                  lone;
-+  logic [3:0][3:0]             near;
-+  logic [3:0][3:0]             lag;
-+  logic [3:0][3:0]             lag_known;
-+  logic [3:0][3:0]             ahead;
-+  logic [3:0][3:0]             behind;
-+  logic [3:0][3:0]             count_known;
-+  logic [3:0][3:0]             select;
-+  logic [3:0]                  found;
-+  logic [3:0][5:0]             position;
-+  logic [3:0][3:0]             known;
-+  logic [3:0][3:0][5:0]        take_zero_at;
-+  logic [3:0][3:0][5:0]        take_one_at;
-+  logic [3:0][3:0]             chosen;
-+  logic [3:0]                  chosen_found;
-+  logic [3:0]                  chosen_lone;
-+  logic [3:0]                  chosen_known;
-+  logic [3:0][5:0]             chosen_zero_at;
-+  logic [3:0][5:0]             chosen_one_at;
-+
-+  // Note each partition's samples of channel 0 as they leave for it
-+  always_comb begin
-+    for (int p = 0; p < 4; p++) begin
-+      frame_start[p] = smp_valid[p] && (smp_channel[p] == 3'd0);
-+      start_recent[p] = frame_start[p] || (|start_history[p]);
-+    end
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      start_history <= '0;
-+    end else begin
-+      for (int p = 0; p < 4; p++) begin
-+        start_history[p] <= {start_history[p][NEAR_CYCLES-2:0], frame_start[p]};
-+      end
-+    end
-+  end
-+
-+  // Mark a pair near when their frame starts lie within NEAR_CYCLES
-+  // The flag is renewed at each frame start of either partition, so it holds
-+  // the spacing of the latest pair of starts.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      near <= '0;
-+    end else begin
-+      for (int i = 0; i < 4; i++) begin
-+        for (int j = i + 1; j < 4; j++) begin
-+          if (frame_start[i] || frame_start[j]) begin
-+            near[i][j] <= start_recent[i] && start_recent[j];
-+          end
-+        end
-+      end
-+    end
-+  end
-+
-+  // Follow each count at the boundary: steps into frame 0, the middle of
-+  // frame 0, and frame 1, which the period bits do not show
-+  // Frame 1 is decoded in the cycle that the bits step into it and out of
-+  // it, so it stands beside the period bits of the same cycle.
-+  always_comb begin
-+    for (int p = 0; p < 4; p++) begin
-+      frame_one[p] = period_valid[p]
-+                   && ((zero_seen[p] && !period_zero[p])
-+                       || (one[p] && !(late_seen[p] && !period_late[p])));
-+    end
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      zero_seen <= '0;
-+      last_seen <= '0;
-+      late_seen <= '0;
-+      one <= '0;
-+    end else begin
-+      zero_seen <= period_zero;
-+      last_seen <= period_last;
-+      late_seen <= period_late;
-+      one <= frame_one;
-+    end
-+  end
-+
-+  // A counted step from frame M-1, not an alignment, starts frame 0
-+  assign zero_step = period_eligible & period_zero & ~zero_seen & last_seen;
-+  assign zero_middle = period_eligible & period_zero & period_late & ~late_seen;
-+
-+  // Remember how the counts of each pair stand
-+  // Far pairs take whether the higher-numbered partition starts its frames
-+  // later, at the other's start of frame 0, where neither is near a frame
-+  // edge of the other. Near pairs take the count difference in the middle of
-+  // that frame for the same reason. A take that finds the other count in no
-+  // frame near frame 0 leaves the relation as it was. A frame error moves a
-+  // port's marker, so it clears the relations of that partition.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      lag <= '0;
-+      lag_known <= '0;
-+      ahead <= '0;
-+      behind <= '0;
-+      count_known <= '0;
-+    end else begin
-+      for (int i = 0; i < 4; i++) begin
-+        for (int j = i + 1; j < 4; j++) begin
-+          if (frame_error_event[i] || frame_error_event[j]) begin
-+            lag_known[i][j] <= 1'b0;
-+            count_known[i][j] <= 1'b0;
-+          end else begin
-+            if (zero_step[i] && period_eligible[j] && (period_zero[j] || period_last[j])) begin
-+              lag[i][j] <= period_last[j];
-+              lag_known[i][j] <= 1'b1;
-+            end
-+            if (zero_middle[i] && period_eligible[j] && (period_zero[j] || period_last[j] || frame_one[j])) begin
-+              ahead[i][j] <= frame_one[j];
-+              behind[i][j] <= period_last[j];
-+              count_known[i][j] <= 1'b1;
-+            end
-+          end
-+        end
-+      end
-+    end
-+  end
-+
-+  // Let the lowest-numbered waiting partition with samples start alone, and
-+  // only while no count with samples runs
-+  // A count that has just started is not yet eligible, and the others must
-+  // wait for it rather than start on their own.
-+  always_comb begin
-+    lone = '0;
-+    for (int p = 3; p >= 0; p--) begin
-+      if (!period_valid[p] && sample_recent[p]) begin
-+        lone = '0;
-+        lone[p] = 1'b1;
-+      end
-+    end
-+    if (|(period_valid & sample_recent)) begin
-+      lone = '0;
-+    end
-+  end
-+
-+  // Find each partition's reference: the lowest-numbered eligible other one
-+  always_comb begin
-+    for (int p = 0; p < 4; p++) begin
-+      logic taken;
-+      taken = 1'b0;
-+      for (int r = 0; r < 4; r++) begin
-+        select[p][r] = period_eligible[r] && (r != p) && !taken;
-+        taken = taken || select[p][r];
-+      end
-+      found[p] = taken;
-+    end
-+  end
-+
-+  // Decode where each count stands around frame 0
-+  // From bit 0 up: frame M-1, 0 and 1, each early (channels 0 to 3) and then
-+  // late (channels 4 to 7).
-+  always_comb begin
-+    for (int r = 0; r < 4; r++) begin
-+      position[r][0] = period_last[r] && !period_late[r];
-+      position[r][1] = period_last[r] && period_late[r];
-+      position[r][2] = period_zero[r] && !period_late[r];
-+      position[r][3] = period_zero[r] && period_late[r];
-+      position[r][4] = frame_one[r] && !period_late[r];
-+      position[r][5] = frame_one[r] && period_late[r];
-+    end
-+  end
-+
-+  // Choose, for each partition and each possible reference, the positions
-+  // of the reference at which the partition takes frame 0 or frame 1
-+  // A near pair's counts step within a few cycles of each other, so the
-+  // reference's frame that starts with the partition's is the one in
-+  // progress when it is early in it and the next one when it is late. The
-+  // partition takes that frame plus the count difference. A far pair takes
-+  // the reference's frame in progress when the reference leads, and the next
-+  // one when it lags.
-+  always_comb begin
-+    for (int p = 0; p < 4; p++) begin
-+      for (int r = 0; r < 4; r++) begin
-+        logic pair_near;
-+        logic pair_lag;
-+        logic pair_lag_known;
-+        logic pair_ahead;
-+        logic pair_behind;
-+        logic pair_count_known;
-+
-+        if (p < r) begin
-+          pair_near = near[p][r];
-+          pair_lag = lag[p][r];
-+          pair_lag_known = lag_known[p][r];
-+          pair_ahead = ahead[p][r];
-+          pair_behind = behind[p][r];
-+          pair_count_known = count_known[p][r];
-+        end else begin
-+          pair_near = near[r][p];
-+          pair_lag = !lag[r][p];
-+          pair_lag_known = lag_known[r][p];
-+          pair_ahead = behind[r][p];
-+          pair_behind = ahead[r][p];
-+          pair_count_known = count_known[r][p];
-+        end
-+
-+        known[p][r] = pair_near ? pair_count_known : pair_lag_known;
-+        if (pair_near && pair_ahead) begin
-+          take_zero_at[p][r] = 6'b011000;
-+          take_one_at[p][r] = 6'b100000;
-+        end else if (pair_near && pair_behind) begin
-+          take_zero_at[p][r] = 6'b000001;
-+          take_one_at[p][r] = 6'b000110;
-+        end else if (pair_near) begin
-+          take_zero_at[p][r] = 6'b000110;
-+          take_one_at[p][r] = 6'b011000;
-+        end else if (pair_lag) begin
-+          take_zero_at[p][r] = 6'b000011;
-+          take_one_at[p][r] = 6'b001100;
-+        end else begin
-+          take_zero_at[p][r] = 6'b001100;
-+          take_one_at[p][r] = 6'b110000;
-+        end
-+      end
-+    end
-+  end
-+
-+  // Register each partition's reference and the positions at which it
-+  // takes frame 0 or 1
-+  // These follow the eligibility, the near flags and the relations one cycle
-+  // late, which keeps the reference's own bits one gate level from the
-+  // reference registers, as in release 1.0.1. The near flags still hold every
-+  // frame start up to 2 cycles after the partition's own.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      chosen <= '0;
-+      chosen_found <= '0;
-+      chosen_lone <= '0;
-+      chosen_known <= '0;
-+      chosen_zero_at <= '0;
-+      chosen_one_at <= '0;
-+    end else begin
-+      for (int p = 0; p < 4; p++) begin
-+        chosen[p] <= select[p];
-+        chosen_found[p] <= found[p];
-+        chosen_lone[p] <= lone[p];
-+        chosen_known[p] <= |(select[p] & known[p]);
-+        chosen_zero_at[p] <= '0;
-+        chosen_one_at[p] <= '0;
-+        for (int r = 0; r < 4; r++) begin
-+          if (select[p][r]) begin
-+            chosen_zero_at[p] <= take_zero_at[p][r];
-+            chosen_one_at[p] <= take_one_at[p][r];
-+          end
-+        end
-+      end
-+    end
-+  end
-+
-+  // Send the chosen reference's bits, a command that keeps the relation, or
-+  // hold the partition waiting until the first partition runs
-+  // With a remembered relation the bits are a command: zero alone takes
-+  // frame 0, zero and late take frame 1, and neither waits for the next
-+  // sample of channel 0. Without one they are the reference's own, which
-+  // take its nearest frame start.
-+  always_comb begin
-+    for (int p = 0; p < 4; p++) begin
-+      logic [5:0] at;
-+      logic       own_zero;
-+      logic       own_last;
-+      logic       own_late;
-+      logic       take_zero;
-+      logic       take_one;
-+      at = '0;
-+      own_zero = 1'b0;
-+      own_last = 1'b0;
-+      own_late = 1'b0;
-+      for (int r = 0; r < 4; r++) begin
-+        at = at | (position[r] & {6{chosen[p][r]}});
-+        own_zero = own_zero | (period_zero[r] & chosen[p][r]);
-+        own_last = own_last | (period_last[r] & chosen[p][r]);
-+        own_late = own_late | (period_late[r] & chosen[p][r]);
-+      end
-+      take_zero = |(at & chosen_zero_at[p]);
-+      take_one = |(at & chosen_one_at[p]);
-+      ref_valid_next[p] = chosen_found[p] || !chosen_lone[p];
-+      ref_zero_next[p] = chosen_known[p] ? (take_zero || take_one) : own_zero;
-+      ref_last_next[p] = !chosen_known[p] && own_last;
-+      ref_late_next[p] = chosen_known[p] ? take_one : own_late;
-+    end
-+  end
-+
-+endmodule
