@@ -57,7 +57,8 @@ sim-scan-timed:
 
 # Release reset on the chip's RTL in four states with every partition clock
 # stopped, and look for X in the registers on both sides of each partition
-# port, the SRAM controls and the clock gates. RESET_SOURCES can swap a file.
+# port, the SRAM controls, the clock gates and the pair relation.
+# RESET_SOURCES can swap a file.
 RESET_OUT = $(CHIP_RTL_BUILD)/reset_registers
 RESET_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHIP_RTL_DESIGN)'))['files']))")
 KIT_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -69,7 +70,8 @@ sim-reset-registers:
 	rm -rf $(RESET_OUT) && mkdir -p $(RESET_OUT)
 	@echo "reset: $(words $(RESET_SOURCES)) sources of $(CHIP_RTL_DESIGN), log in $(RESET_OUT)/sim.log"
 	$(SIM_KIT_RUN) --top ecd_chip_reset_tb $(KIT_SRAM_MODELS) $(KIT_PAD_MODELS) $(CHIP_RTL_TREE)/tb/models/kit_cells.sv \
-	  $(RESET_SOURCES) $(CHIP_RTL_TREE)/tests/netlist/ecd_xcheck_probe.sv $(CHIP_RTL_TREE)/tb/chip/ecd_chip_reset_tb.sv \
+	  $(RESET_SOURCES) $(CHIP_RTL_TREE)/tests/netlist/ecd_xcheck_probe.sv $(CHIP_RTL_TREE)/tests/netlist/ecd_relation_probe.sv \
+	  $(CHIP_RTL_TREE)/tb/chip/ecd_chip_reset_tb.sv \
 	  > $(RESET_OUT)/sim.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|xcheck: cycle)' $(RESET_OUT)/sim.log | head -n 12; \
 	  [ $$status -eq 0 ] && grep -q '^PASS:' $(RESET_OUT)/sim.log
@@ -92,7 +94,8 @@ IDLE_PART_MODELS = $(KIT_SRAM_MODELS) tb/models/kit_cells.sv
 .PHONY: sim-idle sim-idle-chip sim-idle-part
 sim-idle: sim-idle-chip sim-idle-part
 sim-idle-chip: IDLE_TESTS = $(IDLE_CHIP_TESTS)
-sim-idle-chip: IDLE_FILES = $(IDLE_CHIP_MODELS) $(IDLE_CHIP_SOURCES) $(IDLE_CHIP_BENCH)
+sim-idle-chip: IDLE_FILES = $(IDLE_CHIP_MODELS) $(IDLE_CHIP_SOURCES) $(IDLE_CHIP_BENCH) \
+                             $(CHIP_RTL_TREE)/tb/chip/ecd_relation_gate_watch.sv
 sim-idle-chip: IDLE_TREE = $(CHIP_RTL_TREE)
 sim-idle-chip: IDLE_LEVEL_OUT = $(CHIP_RTL_BUILD)/idle/chip
 sim-idle-part: IDLE_TESTS = $(IDLE_PART_TESTS)
@@ -106,16 +109,44 @@ sim-idle-chip sim-idle-part: sim-idle-%:
 	  $(SIM_KIT_RUN) --top ecd_$*_tb $(IDLE_FILES) $(IDLE_TREE)/tb/part/ecd_idle_watch.sv $(IDLE_TREE)/tb/$*/ecd_$*_idle_judge.sv \
 	    +test=$$test +period_ns=6.4 > $$log 2>&1; \
 	  run=$$?; \
-	  grep -E '^(BENCH|\[[0-9]+\] idle watch)' $$log | sed "s/^/idle: $* $$test: /"; \
+	  grep -E '^(BENCH|\[[0-9]+\] (idle watch|relation gate))' $$log | sed "s/^/idle: $* $$test: /"; \
 	  if [ $$run -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log \
-	      || ! grep -q 'idle watch .* 0 gated clock edges, 0 SRAM enable cycles' $$log; then \
+	      || ! grep -q 'idle watch .* 0 gated clock edges, 0 SRAM enable cycles' $$log \
+	      || { [ $* = chip ] && ! grep -q '\] relation gate .*: 0 gated clock edges' $$log; }; then \
 	    echo "FAIL: $* $$test, see $$log"; status=1; \
 	  fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "PASS: every $* run closes its idle windows with no gated clock edge or SRAM enable"
+
+# Run the chip tests with the relation gate watch bound into the top. No frame
+# error event may find the gate closed, and the gated relation must match a
+# copy on the free core clock.
+RELATION_GATE_OUT = $(CHIP_RTL_BUILD)/relation_gate
+RELATION_GATE_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(CHIP_RTL_DESIGN)'))['bench']['plusargs']))")
+
+.PHONY: sim-relation-gate
+sim-relation-gate:
+	rm -rf $(RELATION_GATE_OUT) && mkdir -p $(RELATION_GATE_OUT)
+	status=0; for test in $(RELATION_GATE_TESTS); do \
+	  log=$(RELATION_GATE_OUT)/$$test.log; \
+	  $(SIM_KIT_RUN) --top ecd_chip_tb $(IDLE_CHIP_MODELS) $(IDLE_CHIP_SOURCES) $(IDLE_CHIP_BENCH) \
+	    $(CHIP_RTL_TREE)/tb/chip/ecd_relation_gate_watch.sv +test=$$test +period_ns=6.4 > $$log 2>&1; \
+	  run=$$?; \
+	  grep -E '^(BENCH|relation gate:)' $$log | sed "s/^/relation gate: $$test: /"; \
+	  if [ $$run -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log \
+	      || ! grep -Eq '^relation gate: [1-9][0-9]* cycles closed, 0 faults' $$log; then \
+	    echo "FAIL: relation gate in $$test, see $$log"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS: every run keeps the relation's registers with its gate and no frame error finds it closed"
 
 # See the idle watch and the reset register check fail on RTL with a mutation
 .PHONY: sim-watch-cases
 sim-watch-cases:
 	SIM_BUILD=$(SIM_BUILD) bash tests/cases/idle_watch.sh
 	SIM_BUILD=$(SIM_BUILD) bash tests/cases/reset_registers.sh
+
+# See the chip testbench's relation checks fail on RTL that breaks the rule
+.PHONY: check-bench-cases
+check-bench-cases:
+	SIM_BUILD=$(SIM_BUILD) SIM_KIT_RUN='$(SIM_KIT_RUN)' bash tests/cases/bench_checks.sh

@@ -697,8 +697,10 @@ module ecd_core (
   // Open the relation's clock while any port is enabled and for 64 cycles
   // after
   // With every port disabled its inputs settle within the tail (the FIFOs
-  // drain, the sample timers and the frame error events run out), so its
-  // registers hold the values that a running clock would keep.
+  // drain, the sample timers and the frame error events run out). Only the
+  // copies of the period bits then go stale, when a BIST or a partition
+  // reset moves the bits, and they reload before any partition can qualify
+  // as a reference again.
   assign relation_active = |port_enable;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

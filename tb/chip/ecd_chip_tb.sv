@@ -316,6 +316,11 @@ module ecd_chip_tb;
   int  accepted [4];
   int  frame_errors_model [4];
 
+  // Unfollowed partitions whose count the bench still feeds, without judging their values, and
+  // those whose count it lost that restart at their next frame start
+  bit  counted [4];
+  bit  restart_pending [4];
+
   // Per-plane probe values of the current window
   longint probe_z [4][8];
   longint probe_ideal [4][8];
@@ -340,7 +345,7 @@ module ecd_chip_tb;
   realtime       other_start_at [4];
   int            other_start_number [4];
 
-  // Value that each outcome takes for a relation the bench lost, as 8 * reference + value, or -1.
+  // Value that each outcome takes for a relation lost at a tie, as 8 * reference + value, or -1.
   // The top holds one value, so every later decision of the same outcome must take it too.
   int            assumed_relation [4] = '{-1, -1, -1, -1};
   int            other_assumed_relation [4];
@@ -402,6 +407,7 @@ module ecd_chip_tb;
 
   task automatic clear_partition_expectations(int p);
     forked[p] = 0;
+    counted[p] = 0;
     assumed_relation[p] = -1;
     decision_due[p] = 0;
     for (int a = 4 * p; a < 4 * p + 4; a++) begin
@@ -430,8 +436,8 @@ module ecd_chip_tb;
       while (pop_sample(p, sample)) begin
         if (feed_active[p]) begin
           port_rules(p, sample);
-        end else if (sample.marker && control_value[p] && !control_value[4 + p] && !control_value[8 + p]) begin
-          unfollowed_frame(p, sample.launched - launch_delay(p));
+        end else begin
+          unfollowed_rules(p, sample);
         end
       end
     end
@@ -468,6 +474,66 @@ module ecd_chip_tb;
     accepted[p]++;
     partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
   endtask
+
+  // Port rules of a port whose partition the bench does not follow. Its frame errors clear the
+  // relations of its partition, as in the top, and a counted partition takes its samples on.
+  task automatic unfollowed_rules(int p, adc_sample_t sample);
+    realtime     clock_edge;
+    logic [31:0] control;
+    int          channel;
+    bit          gap;
+    clock_edge = sample.launched - launch_delay(p);
+    control = control_at(clock_edge);
+    if (!control[p] || control[4 + p]) begin
+      waiting_marker[p] = 1;
+      expect_slot[p] = 0;
+      gap_pending[p] = 1;
+      return;
+    end
+    if (waiting_marker[p]) begin
+      if (!sample.marker) begin
+        return;
+      end
+      waiting_marker[p] = 0;
+      channel = 0;
+    end else if (sample.marker) begin
+      if (expect_slot[p] != 0) begin
+        unfollowed_error(p);
+      end
+      channel = 0;
+    end else if (expect_slot[p] == 0) begin
+      unfollowed_error(p);
+      waiting_marker[p] = 1;
+      return;
+    end else begin
+      channel = expect_slot[p];
+    end
+    gap = gap_pending[p];
+    gap_pending[p] = 0;
+    expect_slot[p] = (channel + 1) % 8;
+
+    // Drop the count of a partition in reset, which restarts it with registers the model lacks
+    if (control[8 + p]) begin
+      counted[p] = 0;
+      restart_pending[p] = 1;
+      return;
+    end
+    if (counted[p]) begin
+      partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
+      return;
+    end
+    restart_pending[p] |= gap;
+    if (channel == 0) begin
+      unfollowed_frame(p, clock_edge);
+    end
+  endtask
+
+  function automatic void unfollowed_error(int p);
+    frame_errors_model[p]++;
+    gap_pending[p] = 1;
+    clear_partition_relations(p);
+    $display("[%0t] frame error of port %0d, not followed, clears the relations of partition %0d", $time, p, p);
+  endfunction
 
   function automatic real launch_delay(int p);
     case (p)
@@ -543,7 +609,7 @@ module ecd_chip_tb;
     logic [31:0] control;
     control = control_at(clock_edge);
     return control[r] && !control[4 + r] && !control[8 + r] && reference_flag[r] && !model[r].waiting
-           && feed_active[r] && clock_edge - last_accept_at[r] < 8.0 * period_ns;
+           && (feed_active[r] || counted[r]) && clock_edge - last_accept_at[r] < 8.0 * period_ns;
   endfunction
 
   // Period reference bits that partition p sees 5 cycles after its sample of channel 0 at ADC
@@ -589,8 +655,8 @@ module ecd_chip_tb;
   endfunction
 
   // Relations of each pair i < j that the top keeps: whether j starts its frames later than i
-  // (far), and the count of j less that of i (near). A lost relation was taken while the bench
-  // did not follow one of the two, so it holds one value that the bench does not know.
+  // (far), and the count of j less that of i (near). A lost relation was taken after a half-frame
+  // tie that the bench followed both ways, so it holds one value that the bench does not know.
   typedef struct {
     bit lag_known;
     bit lag;
@@ -635,33 +701,33 @@ module ecd_chip_tb;
     relation[i][j].count_lost = 1;
   endfunction
 
-  // Frame marker of a port whose partition the bench does not follow. The partition can restart
-  // unseen. It then aligns on the lowest-numbered eligible partition by their relation, or starts
-  // alone where no count with samples runs and the others align on it, so every relation holds.
-  // Only an alignment on an unknown or lost relation moves it. The reference is not known here,
-  // so any other enabled partition can be it.
-  function automatic void unfollowed_frame(int p, realtime clock_edge);
-    bit moved;
-    int kind;
+  // Frame start of a partition whose count the bench lost. A restart aligns it on its reference
+  // by their relation, or starts it alone where no count with samples runs and the others align
+  // on it, so every relation that the top holds is kept, a lost one with its unknown value too.
+  // Without a relation it would take the nearest frame start of a count the bench does not know,
+  // which no check could then predict, so that fails the run. Any enabled partition can be the
+  // reference here.
+  task automatic unfollowed_frame(int p, realtime clock_edge);
     start_arrival[p] = core_edge_after(clock_edge + FIFO_WRITE_NS);
-    moved = 0;
+    if (!restart_pending[p]) begin
+      return;
+    end
+    restart_pending[p] = 0;
+    unseen_restart(p, clock_edge);
+  endtask
+
+  task automatic unseen_restart(int p, realtime clock_edge);
+    logic [31:0] control;
+    control = control_at(clock_edge);
     for (int q = 0; q < 4; q++) begin
-      if (q != p && (reference_eligible(q, clock_edge)
-                     || !feed_active[q] && control_value[q] && !control_value[4 + q] && !control_value[8 + q])) begin
-        kind = relation_kind(p, q);
-        if (kind == RELATION_OWN || kind == RELATION_LOST) begin
-          moved = 1;
-        end
+      if (q != p && control[q] && !control[4 + q] && !control[8 + q]
+          && (!(feed_active[q] || counted[q]) || reference_eligible(q, clock_edge))
+          && relation_kind(p, q) == RELATION_OWN) begin
+        fail($sformatf("partition %0d restarts unseen with no relation to partition %0d, so the bench cannot predict it",
+                       p, q));
       end
     end
-    if (moved) begin
-      for (int q = 0; q < 4; q++) begin
-        if (q != p) begin
-          lose_relations((q < p) ? q : p, (q < p) ? p : q);
-        end
-      end
-    end
-  endfunction
+  endtask
 
   // Take the relations of partition i to the higher-numbered ones, the far one at a counted start
   // of frame 0 and the near one in its middle, where both are eligible as a reference. Each
@@ -784,13 +850,13 @@ module ecd_chip_tb;
     realtime choice_edge;
     choice_edge = clock_edge - period_ns;
     for (int q = 0; q < 4; q++) begin
-      if (q != p && feed_active[q] && !model[q].waiting && count_running(q, clock_edge, 0)
+      if (q != p && (feed_active[q] || counted[q]) && !model[q].waiting && count_running(q, clock_edge, 0)
           && choice_edge - last_accept_at[q] < 8.0 * period_ns) begin
         return -1;
       end
     end
     for (int q = 0; q < 4; q++) begin
-      if (q == p || feed_active[q] && (model[q].waiting || !count_running(q, clock_edge, 0))
+      if (q == p || (feed_active[q] || counted[q]) && (model[q].waiting || !count_running(q, clock_edge, 0))
                     && choice_edge - last_accept_at[q] < 8.0 * period_ns) begin
         return q;
       end
@@ -850,7 +916,8 @@ module ecd_chip_tb;
       starts[0] = relation_start(p, reference, frame, channel, assumed_pair(p, reference, assumed_relation[p] % 8));
       return;
     end
-    // A frame error of a port that the bench did not follow can also have cleared it
+    // A relation lost at a half-frame tie holds one of its values, or none where the take
+    // that the tie decided found the other count in another frame
     if (kind == RELATION_LOST) begin
       values = pair_near(p, reference) ? 3 : 2;
       for (int value = 0; value < 4; value++) begin
@@ -915,11 +982,31 @@ module ecd_chip_tb;
     int starts [2];
     int outcomes;
     int assumed [2];
+    bit seen;
     if (!decision_due[p]) begin
       return;
     end
     decision_due[p] = 0;
+    if (!feed_active[p]) begin
+      counted_decision(p, seen);
+      if (!seen) begin
+        return;
+      end
+    end
     period_starts(p, decision_clock[p], starts, outcomes, assumed);
+
+    // A counted partition at a half-frame tie keeps one of the two relations, which the bench
+    // follows as lost from here on
+    if (outcomes > 1 && !feed_active[p]) begin
+      for (int q = 0; q < 4; q++) begin
+        if (q != p) begin
+          lose_relations((q < p) ? q : p, (q < p) ? p : q);
+        end
+      end
+      counted[p] = 0;
+      $display("[%0t] partition %0d, not followed, aligns at a half-frame tie, both relations followed", $time, p);
+      return;
+    end
     if (outcomes > 1 && !forked[p]) begin
       fork_partition(p, assumed[0] >= 0);
       decide_hypothesis(p, starts[0]);
@@ -946,6 +1033,29 @@ module ecd_chip_tb;
       decide_hypothesis(p, starts[0]);
       hypothesis_other = 0;
       swap_hypothesis(p);
+    end
+  endtask
+
+  // Check that the bench sees the reference of a counted partition's decision. Where it does not,
+  // the count is dropped, and the decision must keep a relation that the top holds.
+  task automatic counted_decision(int p, output bit seen);
+    bit          found;
+    int          reference;
+    int          frame;
+    int          channel;
+    logic [31:0] control;
+    seen = reference_seen(p, decision_clock[p], 0, found, reference, frame, channel);
+    control = control_at(decision_clock[p]);
+    for (int q = 0; q < 4; q++) begin
+      if (q != p && !feed_active[q] && !counted[q] && control[q] && !control[4 + q] && !control[8 + q]
+          && (!found || q < reference)) begin
+        seen = 0;
+      end
+    end
+    if (!seen) begin
+      counted[p] = 0;
+      $display("[%0t] partition %0d, not followed, aligns on a count that the bench lost", $time, p);
+      unseen_restart(p, decision_clock[p]);
     end
   endtask
 
@@ -1052,8 +1162,7 @@ module ecd_chip_tb;
       other_queue[a] = expect_queue[a];
     end
     if (relation_unseen) begin
-      $display("[%0t] partition %0d aligns on a relation taken while the bench did not follow, both values followed",
-               $time, p);
+      $display("[%0t] partition %0d aligns on a relation taken at a half-frame tie, both values followed", $time, p);
     end else begin
       $display("[%0t] partition %0d sees the period reference at a boundary, both alignments followed", $time, p);
     end
@@ -2153,6 +2262,8 @@ module ecd_chip_tb;
   endtask
 
   // Reset several partitions together and set them up again
+  // The ports are disabled before their markers stop, so that no frame error clears the
+  // relations, and the partitions align again by the relations they held.
   task automatic renew_partitions(logic [3:0] mask, int mode);
     for (int p = 0; p < 4; p++) begin
       if (mask[p]) begin
@@ -2160,11 +2271,15 @@ module ecd_chip_tb;
         feed_active[p] = 0;
         clear_partition_expectations(p);
         control_value[p] = 1'b0;
-        set_markers(p, 0);
       end
     end
     control_value[11:8] = mask;
     control_write(control_value);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        set_markers(p, 0);
+      end
+    end
     control_value[11:8] = 4'h0;
     control_write(control_value);
     #(2000.0);
@@ -2854,6 +2969,7 @@ module ecd_chip_tb;
       check_mode[p] = MODE_IGNORE;
       feed_active[p] = 0;
       clear_partition_expectations(p);
+      counted[p] = 1;
       control_value[4 + p] = 1'b1;
       control_write(control_value);
       control_value[4 + p] = 1'b0;
@@ -3236,12 +3352,16 @@ module ecd_chip_tb;
     expect_seen(2, 1, "after the half-frame shift");
 
     // Early marker on port 3: whether its cut frame counts is left open, so values are not judged
+    // The marker moves port 3 from 20 ns after port 0 to 20 ns before it. The frame error
+    // clears its relations, so it takes the nearest frame start, not the relation it had, and
+    // the bench counts its frames on to compare the relations that it takes.
     $display("[%0t] early marker on port 3", $time);
     check_mode[3] = MODE_IGNORE;
     feed_active[3] = 0;
     clear_partition_expectations(3);
+    counted[3] = 1;
     take_snapshot();
-    u_adc3.early_slot = 5;
+    u_adc3.early_slot = 4;
     stream(2500.0, "after the early marker");
     expect_seen(3, 0, "after the early marker");
     take_snapshot();
@@ -3252,13 +3372,20 @@ module ecd_chip_tb;
     renew_partition(3, MODE_EXACT);
     stream(3000.0, "port 3 compared again");
 
-    // Port 0 disabled and enabled again in mid-traffic
+    // Port 0 disabled and enabled again in mid-traffic, its frames moved 40 ns later meanwhile
+    // A disable keeps the relations, so partition 0 aligns on partition 1 by their relation,
+    // which then stands one frame from the nearest frame start. The FIFO overflow and the
+    // partition resets below must keep it.
     $display("[%0t] port 0 disabled and enabled again", $time);
     check_mode[0] = MODE_IGNORE;
     feed_active[0] = 0;
     clear_partition_expectations(0);
+    counted[0] = 1;
     control_value[0] = 1'b0;
     control_write(control_value);
+    shift_frames(0, 4);
+    set_logging(0, 1);
+    set_markers(0, 1);
     #(1500.0);
     take_snapshot();
     control_value[0] = 1'b1;

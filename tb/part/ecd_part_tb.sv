@@ -465,6 +465,11 @@ module ecd_part_tb;
         end
       end
       BIST_RUNNING: begin
+        // The count stops in the cycle of the start at the ports, so the period outputs fall as
+        // they follow a decision
+        if (cycle >= bist_start_edge + PERIOD_LAG && period_valid) begin
+          fail($sformatf("period_valid high %0d cycles after the BIST start", cycle - bist_start_edge));
+        end
         if (cycle > bist_start_edge + 2 && bist_done) begin
           if (cycle < bist_start_edge + 2560) begin
             fail($sformatf("BIST done after %0d cycles, shorter than one March C- pass", cycle - bist_start_edge));

@@ -23,6 +23,10 @@ expect() {
     sources=${chip_sources/$original/$copy}
     make -s sim-idle-chip SIM_BUILD="$out/$name" IDLE_CHIP_TESTS="$test" IDLE_CHIP_SOURCES="$sources" \
       > "$out/$name.log" 2>&1
+  elif [ "$level" = gate ]; then
+    sources=${chip_sources/$original/$copy}
+    make -s sim-relation-gate SIM_BUILD="$out/$name" RELATION_GATE_TESTS="$test" IDLE_CHIP_SOURCES="$sources" \
+      > "$out/$name.log" 2>&1
   else
     sources=${part_sources/$original/$copy}
     make -s sim-idle-part SIM_BUILD="$out/$name" IDLE_PART_TESTS="$test" IDLE_PART_SOURCES="$sources" \
@@ -60,12 +64,30 @@ PYTHON
 
 expect chip_good pass "^PASS: every chip run" chip idle rtl/chip/ecd_core.sv rtl/chip/ecd_core.sv
 expect part_good pass "^PASS: every part run" part registers rtl/part/ecd_part.sv rtl/part/ecd_part.sv
+expect gate_good pass "^PASS: every run keeps the relation" gate frame rtl/chip/ecd_core.sv rtl/chip/ecd_core.sv
 
 # The transform's clock gate held on
 replace rtl/chip/ecd_transform.sv "assign enable_next = (res_valid != '0)" "assign enable_next = 1'b1 | (res_valid != '0)" \
   "$out/rtl/ecd_transform.sv"
 expect transform_gate_on fail "gated clock edges .* first clock edge at ecd_chip_tb\.dut\.u_core\.u_transform_gate\." \
   chip idle rtl/chip/ecd_transform.sv "$out/rtl/ecd_transform.sv"
+
+# The relation's clock gate enable held on
+replace rtl/chip/ecd_core.sv "    .enable      (relation_enable_q)," "    .enable      (1'b1)," "$out/rtl/ecd_core_gate_on.sv"
+expect relation_gate_on fail "gated clock edges .* first clock edge at ecd_chip_tb\.dut\.u_core\.u_relation_gate\." \
+  chip idle rtl/chip/ecd_core.sv "$out/rtl/ecd_core_gate_on.sv"
+
+# The relation's clock gate closed in every cycle with a frame error event
+replace rtl/chip/ecd_core.sv "    .enable      (relation_enable_q)," \
+  "    .enable      (relation_enable_q && frame_error_event == 4'd0)," "$out/rtl/ecd_core_gate_event.sv"
+expect relation_gate_event fail "relation gate: frame error event [01]{4} reaches the relation while its clock gate is closed" \
+  gate frame rtl/chip/ecd_core.sv "$out/rtl/ecd_core_gate_event.sv"
+
+# The relation's clock gate open only while port 0 is enabled
+replace rtl/chip/ecd_core.sv "  assign relation_active = |port_enable;" "  assign relation_active = port_enable[0];" \
+  "$out/rtl/ecd_core_gate_port0.sv"
+expect relation_gate_port0 fail "relation gate: (registers|reference bits) .* free-running clock" \
+  gate frame rtl/chip/ecd_core.sv "$out/rtl/ecd_core_gate_port0.sv"
 
 # The temperature table's bus read grant held on
 replace rtl/part/ecd_part_cfg.sv "assign temperature_read_grant = read_grant && sel_temperature;" \

@@ -52,5 +52,10 @@ expect carrier_enable_unreset fail "u_carrier_table\..*\(MEN,WEN,REN,BIST_EN,BIS
 drop_reset rtl/part/ecd_part.sv "      ref_zero_r <= 1'b0;" "$out/rtl/ecd_part.sv"
 expect ref_zero_unreset fail "u_reset_inputs .* = 0{32}x0{49}$" rtl/part/ecd_part.sv "$out/rtl/ecd_part.sv"
 
+# The near flags of the pair relation without their reset
+drop_reset rtl/chip/ecd_period_relation.sv "      near <= '0;" "$out/rtl/ecd_period_relation.sv"
+expect near_unreset fail "u_period_relation\.u_reset_relation \(start_history,near,.*\) = 0{8}x{16}0+$" \
+  rtl/chip/ecd_period_relation.sv "$out/rtl/ecd_period_relation.sv"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

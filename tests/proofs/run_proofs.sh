@@ -12,26 +12,9 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-# Read the RTL of another tree when PROOF_ROOT names one
-# The proof files are copied beside the runs and their source paths are
-# pointed at that tree, since sby takes them relative to the .sby file.
 proofs=$root/tests/proofs
-sources=$root
-if [ -n "${PROOF_ROOT:-}" ]; then
-  sources=$(cd "$PROOF_ROOT" 2> /dev/null && pwd) || { echo "FAIL: no tree at $PROOF_ROOT"; exit 1; }
-fi
-if [ "$sources" != "$root" ]; then
-  proofs=$out/sources
-  mkdir -p "$proofs"
-  cp tests/proofs/*.sby tests/proofs/*.sv "$proofs"/
-  sed -i "s|^\.\./\.\./|$sources/|" "$proofs"/*.sby
-  for file in $(grep -h "^$sources/" "$proofs"/*.sby | sort -u); do
-    [ -f "$file" ] || { echo "FAIL: $file is missing"; exit 1; }
-  done
-fi
-echo "proofs: RTL from $sources"
 
-for tool in yosys yosys-abc sby; do
+for tool in yosys yosys-abc sby z3; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL: $tool is not installed"
     exit 1
