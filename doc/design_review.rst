@@ -495,3 +495,85 @@ split of the drop between the levels.
        and the ECO's setup goal is the worst over every mode.
      - the ECO's sign-off run, goal ``setup_slack_ns``
 
+
+Sixth review
+------------
+
+Release 1.2 joins every core supply pad to its own ring, gives the north
+strip a VDD TopMetal2 strap, and cuts the top's rows from the repair share
+of a routed top of the same RTL (see the specification's Power and Die and
+floorplan sections). One reviewer with no part in these changes read the
+requirements, those sections, the grid and floorplan scripts and the
+floorplan check, and measured the joins and rows in a routed top of the
+candidate tree. The join geometry (no crossing of the other net's ring, 5 um
+between strips and from other nets, no merged shape over 30 um), the current
+density beside each pad recomputed from the pad currents, the pad balance
+and the split of the drop between the levels were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The spine and the strips at the core's full width held at most
+       761,340 um2 of rows. The estimate of 494,981 um2 of cells needed
+       773,407 um2 at 64%, the floorplan only warned, and the routed top
+       stood at 65.2%, outside 64% +- 1.
+     - high
+     - The strips' rows keep 6 um from the partitions' north and south
+       edges, which hold no ports, so each strip takes 13 rows and the rows
+       can reach 777,590 um2. The floorplan stops when the rows cannot hold
+       the estimate at 64%.
+     - ``make check-chip-floorplan`` on the release run's routed top; run
+       chip-r12-1
+   * - W2
+     - Two routed tops of the same netlist took 486,439 and 496,151 um2 of
+       cells, 1.28 points apart on the same rows, more than the check's
+       window of 1 point. A share read on one layout does not hold the next.
+     - medium
+     - The share is read from a layout with the final repair settings, and
+       the next layout on the rows so cut routed at 63.6%. The specification
+       gives the spread of the share that was seen while the settings moved,
+       and what change of share calls for new rows.
+     - ``make check-chip-floorplan`` in CI and in the release run; run
+       chip-r12-1
+   * - W3
+     - The Sizes section quoted a share that the floorplan script and its
+       run did not give, cited a run record that did not exist, and kept
+       the top's table from release 1.0.
+     - medium
+     - The table and the text come from release 1.2's netlist and routed
+       top, and run chip-r12-1 records the layouts that set the share.
+     - the release run's floorplan log
+   * - W4
+     - ``make report-ir-pads`` read density at the slow corner, whose
+       current is 0.834 times the fast corner's, so a rail at 80% of the
+       limit in the bound would read 66.7% there and pass.
+     - low
+     - The report runs on the bound as well as on the slow corner, and the
+       specification's table names the case of each figure.
+     - ``make report-ir-pads``
+   * - W5
+     - The plan said that each pad is joined over the width of its
+       core-side pin, while the joins keep 47.80 to 59.00 um of the VSS
+       pads' 80 um and 54.99 um of the VDD pads' 65 um, and the 40 um floor
+       of the script was not stated.
+     - low
+     - The Power section gives the width joined for each kind of pad and
+       the 40 um floor.
+     - the grid stage's log (``pdn: ... joined``)
+   * - W6
+     - The floorplan cuts rows 15 um around the weight SRAM, while the
+       floorplan check kept only 10 um, and neither the 15 um, the pin band
+       nor the SRAM's place was in the plan. The clock tree estimate takes
+       a buffer for every seven sinks, the plan said fanout 8.
+     - low
+     - The check keeps 15 um from the SRAM, and the plan gives the SRAM's
+       place, its halo, the pin band and the clock tree estimate as the
+       script makes them.
+     - ``make check-chip-floorplan``

@@ -13,11 +13,10 @@ Hand-off views
 
 You build the views from the routed layouts with ``make handoff``. It redoes
 a layout stage only when the stage's inputs have changed, so the views belong
-to the layouts in ``build/part`` and ``build/chip_eco``. The chip is handed
-off as the ECO of release 1.1 left it (specification, Release 1.1 ECO), and
-every chip view is written from the ECO's routed database. ``make handoff HANDOFF_THREADS=2`` writes the views on
-fewer threads than the build used, without redoing its stages. Every file
-lands in ``build/handoff``.
+to the layouts in ``build/part`` and ``build/chip``, and every chip view is
+written from the chip's final database. ``make handoff HANDOFF_THREADS=2``
+writes the views on fewer threads than the build used, without redoing its
+stages. Every file lands in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +46,13 @@ lands in ``build/handoff``.
      - ``ecd_part_pins.csv``, every pin and bus with its layer and box
      - ``ecd_chip_pads.csv``, every pad with its side, order and centre
 
-The partition's views are those of release 1.0.1, because the ECO does not
-touch the partition. The released chip's views are no longer handed off.
+The partition's views are those of release 1.0.1, because release 1.2
+rebuilds only the top.
 
 ``MANIFEST`` lists each file with its size and SHA-256, the database that it
 was written from, the commit of the checkout and whether the tree was clean.
 It also gives the SHA-256 of each database (``build/part/6_final.odb`` and
-``build/chip_eco/6_final.odb``). Take a hand-off only from a clean tree,
+``build/chip/6_final.odb``). Take a hand-off only from a clean tree,
 because a modified tree can hold scripts other than the commit's.
 
 ``make check-chip-views`` holds the chip's abstract and timing models to its
@@ -465,10 +464,10 @@ Scan
 The chip has eight scan chains. Chain k is a top segment followed by chain
 k%2 of partition k/2. Each partition scan input is driven by an AND gate
 with ``scan_en``, so the partitions see constant scan inputs in function
-mode. The lengths below come from the scan trace of the ECO's netlist of
-release 1.1.1 (``make sim-scan-eco`` prints them), whose top segments hold the
-135 registers of the pair relation as well. The chains are within one flop
-of each other. Every top flop passes the chain on from its inverted output,
+mode. The lengths below come from the scan trace of the final netlist of
+release 1.2 (``make sim-scan-chip`` prints them), whose top segments hold the
+135 registers of the pair relation among the rest, stitched by place. The
+chains are of equal length. Every top flop passes the chain on from its inverted output,
 so a chain whose top segment has an odd number of flops inverts its data.
 
 .. list-table::
@@ -482,23 +481,23 @@ so a chain whose top segment has an odd number of flops inverts its data.
    * - 0
      - ``adc0_data[0]``
      - ``out_data[0]``
-     - 2,110 (487, 1,623)
-     - yes
+     - 2,111 (488, 1,623)
+     - no
    * - 1
      - ``adc0_data[1]``
      - ``out_data[1]``
-     - 2,110 (487, 1,623)
-     - yes
+     - 2,111 (488, 1,623)
+     - no
    * - 2
      - ``adc1_data[0]``
      - ``out_data[2]``
-     - 2,110 (487, 1,623)
-     - yes
+     - 2,111 (488, 1,623)
+     - no
    * - 3
      - ``adc1_data[1]``
      - ``out_data[3]``
-     - 2,110 (487, 1,623)
-     - yes
+     - 2,111 (488, 1,623)
+     - no
    * - 4
      - ``adc2_data[0]``
      - ``out_data[4]``
@@ -507,23 +506,22 @@ so a chain whose top segment has an odd number of flops inverts its data.
    * - 5
      - ``adc2_data[1]``
      - ``out_data[5]``
-     - 2,110 (487, 1,623)
-     - yes
+     - 2,111 (488, 1,623)
+     - no
    * - 6
      - ``adc3_data[0]``
      - ``out_data[6]``
-     - 2,110 (487, 1,623)
-     - yes
+     - 2,111 (488, 1,623)
+     - no
    * - 7
      - ``adc3_data[1]``
      - ``out_data[7]``
-     - 2,110 (487, 1,623)
-     - yes
+     - 2,111 (488, 1,623)
+     - no
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` high and
 ``spi_cs_n`` low, and run ``core_clk`` at 25 MHz. ``spi_cs_n`` resets the SPI
-shift register directly in every mode, and that register lies on chains 6
-and 7. Drive the unused ADC and SPI inputs low. Each bit leaves its chain's
+shift register directly in every mode, and that register lies on chain 6. Drive the unused ADC and SPI inputs low. Each bit leaves its chain's
 ``out_data`` pin after as many ``core_clk`` edges as the chain has flops.
 
 To capture, keep ``test_mode`` high and pulse ``core_clk`` with ``scan_en``

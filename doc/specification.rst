@@ -528,8 +528,8 @@ The rule has these limits:
   and the latency bound need every running partition at one M.
 
 Release 1.0.1 took the nearest frame start in every case and started every
-partition alone while no other was eligible. The pair relation was added as
-an ECO on its layout (see `Release 1.1 ECO`_).
+partition alone while no other was eligible. Release 1.1 added the pair
+relation as an ECO on that layout, and release 1.2 builds it from the RTL.
 
 Linearizer
 ----------
@@ -632,7 +632,9 @@ framer's datapath. Each is enabled while there is work, one cycle ahead of it:
 * a partition while its port is enabled, while a ``cfg_*`` access to it is in
   progress, during its BIST, and for 64 cycles after any of these,
 * the transform while a plane is queued or being read,
-* the framer while its FIFO holds a word or a packet is leaving.
+* the framer while its FIFO holds a word or a packet is leaving,
+* the pair relation's registers while any port is enabled, and for 64 cycles
+  after.
 
 Each enable register sits beside its gate on the root branch, because the
 gate's clock arrives early. Inside a partition, each unit and each channel's
@@ -932,9 +934,12 @@ its edge of the core. Partition k takes ADC port k (NW port 0, NE port 1, SE
 port 2, SW port 3). The channel between the two partitions of a column is at
 most 30 um. The spine holds the partition interface registers, the FIFO read
 sides, the transform and the SPI registers. The weight SRAM stands R90 in
-the north part of the spine with its pins facing the transform, and the
-framer lies at the spine's north end. The clock root, the reset synchronizers
-and the PWM phase lie at the south end.
+the north part of the spine with its pins facing the transform, 10 um from
+the west column and 150 um below the core's top edge, and the framer lies at
+the spine's north end. Rows keep 15 um from the SRAM, and a band of 20 um
+beside its pin edge takes cells at half density, because global routing
+overflowed where the transform's nets meet its 200 pins. The clock root, the
+reset synchronizers and the PWM phase lie at the south end.
 
 In a partition, the segment SRAM lies along the north edge (R0) and the two
 256x32 SRAMs along the south edge (MX), so every SRAM's pins face the logic
@@ -963,16 +968,24 @@ rows. A partition W wide has rows W - 6.72 um long in a height of
 1.1 W - 6.72 um, less about 219,400 um2 under the three SRAMs and their
 halos. W = 911.04 um (1,898 sites) gives 679,614 um2. The partition is then
 911.04 x 1,002.145 um, and a column with its 30 um channel is 2,034.29 um
-tall. Strips of 46.38 um of rows remain north and south of the columns,
-outside the partitions' 10 um halos. The spine is 327.36 um wide, and its
-rows keep the same 10 um from the partitions.
+tall. Strips of 50.38 um of rows remain north and south of the columns, 6 um
+from the partitions' north and south edges. The spine is 327.36 um wide, and
+its rows keep 10 um from the partitions' port edges.
 
 The top's rows lie in the spine and in the two strips, and are cut about the
 spine's middle to hold the top's estimated routed cells at 64%. The estimate
 adds to the synthesized logic its scan flops, the scan-enable tree, hold
-cells at the SRAM inputs, a clock tree of fanout 8 and 14% of the logic for
-repair, which is what repair, antenna diodes, hold buffers and the ECO took
-in an earlier routed top on this floorplan.
+cells at the SRAM inputs, a clock buffer for every seven sinks and a share of the logic
+for repair. The share is read from a routed top of the same RTL and flow, as
+the partition's W is read from a routed partition: repair, the timing ECO,
+antenna diodes and hold buffers took 13.3% of the logic in a routed top of
+release 1.2 (run chip-r12-1), and 12.5% in the next layout on the rows so
+cut. The share moved between 12.5% and 17.5% with the flow's repair
+settings while they were being set, because hold cells on the ADC inputs
+and at the weight SRAM come and go with the clock tree. The strips' rows
+keep 6 um from the partitions' north and south edges, which hold no ports,
+so each strip holds 13 rows, and the spine and the strips at the core's full
+width give 777,590 um2 of rows.
 
 .. list-table::
    :header-rows: 1
@@ -982,37 +995,37 @@ in an earlier routed top on this floorplan.
      - Top
    * - Logic as synthesized
      - 341,165 um2
-     - 343,059 um2
+     - 354,597 um2
    * - Cells, floorplan estimate
      - 427,350 um2
-     - 467,701 um2
+     - 481,151 um2
    * - Rows at the target
      - 679,614 um2 (62%)
-     - 730,858 um2 (64%)
-   * - Routed cells (release, commit aad8308)
+     - 751,869 um2 (64%)
+   * - Routed cells (release 1.2)
      - 427,516 um2
-     - 463,530 um2
+     - 478,180 um2
    * - Routed utilization
      - 62.9%
-     - 63.4%
+     - 63.6%
 
 The requirements estimate 26,000 cells for the partition and 18,000 for the
 top. The partition holds about 23,000 cells as synthesized and 26,000 as
-routed, as planned. The top holds 20,913 as synthesized and about 25,600 as
-routed (run chip-scan-1), because of the transform. It takes 13,043 cells at
-synthesis (1,668 flops and 11,373 gates for the four products and the sum of
-each axis), against 3,434 for the ADC ports and FIFOs, 2,284 for the framer,
-1,198 for SPI and 954 for the rest. Routing adds repair buffers (3,756), the
-clock tree (758), antenna diodes at the partition pins (652) and hold cells
-(584). You should therefore plan the top at 21,000 cells as synthesized and
-26,000 as routed.
+routed, as planned. The top holds 21,680 cells as synthesized and 26,580 as
+routed in release 1.2, because of the transform. In run chip-scan-1 the
+transform took 13,043 of the top's 20,913 cells at synthesis (1,668 flops
+and 11,373 gates for the four products and the sum of each axis), against
+3,434 for the ADC ports and FIFOs, 2,284 for the framer, 1,198 for SPI and
+954 for the rest. Routing adds repair and hold buffers, the clock tree and
+antenna diodes at the partition pins. You should therefore plan the top at
+22,000 cells as synthesized and 27,000 as routed.
 
 The partition's rows are set by W, which the floorplan takes as given, so its
 utilization moves only with its cells. The top's rows are cut before its
-cells exist, and its utilization moves with the estimate's error, which has
-been up to 2.9% of the routed cells. The floorplan checks therefore hold the
-routed partition within 1 point of 62% and the routed top within 2 points of
-64%.
+cells exist, from the repair share of a routed top. The floorplan checks
+hold the routed partition within 1 point of 62% and the routed top within 1
+point of 64%, so a change of RTL or flow that moves the share by more than
+about 2% of the logic needs a new share.
 
 .. list-table::
    :header-rows: 1
@@ -1032,7 +1045,7 @@ routed partition within 1 point of 62% and the routed top within 2 points of
    * - Spine
      - 327.36
    * - Strips, north and south
-     - 46.38
+     - 50.38
 
 Power
 -----
@@ -1042,9 +1055,67 @@ TopMetal2 core ring. The ring is two lines of 10 um, 5 um apart, and its
 outer line (VDD) starts 10 um inside the pad cells, so it lies over the
 core's outer 30 um. Its TopMetal2 sides run east-west over the strips' rows
 and meet only TopMetal1, so they put no via down to the cells. Its TopMetal1
-sides run north-south over the outer 30 um of each partition. The pad cells
-join the ring through TopMetal2 strips, which on the east and west sides
-cross the outer line to reach the inner one.
+sides run north-south over the outer 30 um of each partition.
+
+Each core supply pad is joined to its own ring over the width of its
+core-side pin, and no pad reaches the core through the pad ring's rails. The
+core-side pin of a VDD pad is its 65 um TopMetal2 pin, and that of a VSS pad
+is its 80 um TopMetal1 band. A join runs on the pin's layer unless the outer
+ring lies across its way on that layer, and then on the other top metal with
+TopVia2 arrays where it meets its own net. It keeps 5 um from other nets and
+is cut into strips at most 25 um wide and 5 um apart, because TopMetal1 and
+TopMetal2 wider than 30 um need slits (Slt.c.TM1, Slt.c.TM2) and TopMetal2
+strips that run side by side need 5 um (TM2.bR). Where a join covers a strap
+that already meets the ring through TopVia2, its own arrays give way to
+those vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Side
+     - Join layer
+     - TopVia2 arrays
+     - Strips
+     - Width joined
+   * - VDD
+     - north, south
+     - TopMetal2, straight into the ring's TopMetal2 side
+     - none
+     - 3 of 18.33 um
+     - 54.99 of 65 um
+   * - VDD
+     - east, west
+     - TopMetal2
+     - on the ring's TopMetal1 side
+     - 3 of 18.33 um
+     - 54.99 of 65 um
+   * - VSS
+     - north, south
+     - TopMetal1, under the VDD ring's TopMetal2 side
+     - under the VSS ring's TopMetal2 side
+     - 3 or 4, clear of the VDD TopMetal1 straps
+     - 47.80 to 52.20 of 80 um
+   * - VSS
+     - east, west
+     - TopMetal2, over the VDD ring's TopMetal1 side
+     - on the pad's TopMetal1 band and on the VSS ring's TopMetal1 side
+     - 3, clear of the VDD TopMetal2 strap
+     - 59.00 of 80 um
+
+The 5 um gaps between the strips and the keep-out from other nets take the
+rest of each pin. The script stops if a join would keep less than 40 um of
+its pin.
+
+The TopMetal2 straps start from the south, so the north strip would end
+with a VSS strap 17 um below the VSS ring and no VDD TopMetal2. A 6 um VDD
+TopMetal2 strap therefore runs in that gap (y 2,429.80 to 2,435.80 um), 5.5 um
+from the VSS strap and the ring, over the whole core width. It is tied by
+TopVia2 to every VDD TopMetal1 shape it crosses, the ring's west and east
+sides and the short TopMetal1 straps of the north strip included, so the
+north pads' current reaches the strip's Metal1 rails from above at every
+TopMetal1 strap. The grid script adds this strap wherever the TopMetal2 strap
+nearest a side of the VSS ring is a VSS one and the gap holds it.
 
 A partition's first TopMetal1 strap (VSS) lies 41.36 to 45.36 um from its
 outer edge, clear of the ring. The ring is cut wherever a partition strap
@@ -1062,6 +1133,66 @@ The drop budget is 2% at 1.25 times peak power, which is 1.6% at peak. The top
 takes 1.0% and the partition 0.6%, since their drops add. The supply current
 in the ring, the straps and the vias must stay under 70% of the technology
 LEF's DC limit at 1.25 times peak power.
+
+Five pads per rail feed the whole core, so the ring and strap current peaks
+beside each pad, where the ADC buses enter. ``make report-ir-pads`` gives
+each pad's current at 1.25 times peak at the slow corner, its share of its
+rail's mean pad current, and the worst current density of the supply grid
+within 150 um of the pad cell. Every pad must deliver at least half of its
+rail's mean. A pad's current is the current in the solver's wires that leave
+its bond pad, and the pads of a rail must add up to the rail's current
+within 1%. The table below comes from the grid as built, solved on release
+1.1.1's routed layout with its sign-off activity at the typical corner.
+
+.. list-table:: Pad currents at 1.25 times peak, typical corner
+   :header-rows: 1
+
+   * - Pad
+     - VDD (mA)
+     - Share
+     - Worst density near the pad
+     - VSS (mA)
+     - Share
+     - Worst density near the pad
+   * - North
+     - 35.83
+     - 145%
+     - 54.6% (Metal1 rail, north strip)
+     - 33.91
+     - 138%
+     - 47.2% (Metal1 rail, north strip)
+   * - South, under the spine
+     - 33.16
+     - 135%
+     - 34.6% (Metal1 rail at a strap foot)
+     - 30.70
+     - 125%
+     - 35.6% (Metal1 rail at a strap foot)
+   * - South, west
+     - 23.89
+     - 97%
+     - 7.9%
+     - 25.09
+     - 102%
+     - 13.7%
+   * - East
+     - 16.40
+     - 67%
+     - 6.7% (TopMetal1 ring)
+     - 17.73
+     - 72%
+     - 6.5% (TopMetal1 ring)
+   * - West
+     - 13.89
+     - 56%
+     - 6.0% (TopMetal1 ring)
+     - 15.72
+     - 64%
+     - 5.4% (TopMetal1 ring)
+
+The east and west pads deliver least because their rings' TopMetal1 sides
+feed the partitions' outer edges only, while the north and south pads stand
+at the ends of the spine, which draws the top's own current.
 
 Drop over corners
 ~~~~~~~~~~~~~~~~~
@@ -1214,97 +1345,7 @@ location. Each partition scan input is driven by an AND gate with
 ``scan_en``, so it stays low outside scan shift, and the top segment ends on
 that gate's other input. In scan shift every clock runs at 25 MHz. Hold ``rst_n`` high and
 ``spi_cs_n`` low while shifting, because ``spi_cs_n`` resets the SPI shift
-register, whose flops are on chains 6 and 7.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 adds the pair relation of the period reference to the chip top
-as an ECO on the routed layout of release 1.0.1. The change lies in the
-top's choice of reference bits, so the top takes an ECO of its own, and the
-partition does not change: its layout, abstract and timing views stay as
-released, and the chip's floorplan, pads and partition pins stay too.
-
-The RTL and test change stands in ``eco/`` as patches, which ``make eco``
-applies in order to a copy of the sources in ``build/eco/src``. The released
-sources and scripts are not touched, so ``make`` still builds the layout of
-release 1.0.1, which is the ECO's start.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Result
-   * - synthesis of the changed top, as the released one
-     - ``build/chip_eco/1_synth.v``
-   * - cones of the changed registers, copied from that netlist
-     - ``build/chip_eco/eco_cells.tcl``
-   * - cells added, placed among the released cells, routed
-     - ``build/chip_eco/6_3_eco.odb``
-   * - fill, checks and views by the released final stage
-     - ``build/chip_eco/6_final.odb`` and GDS
-
-Synthesis maps unchanged logic differently once anything changes, so only
-the registers that the change touches are carried: the sixteen ``ref_*``
-registers and the new relation registers (``eco/ecd_chip_relation.carry``).
-The equivalence proof of the ECO's netlist against the changed RTL shows
-that nothing else changed. The new cells are placed by timing among the
-released cells, which are held fixed, and then legalized alone. Once the new
-cells are placed, their registers are split by place into groups of at most
-six, and each group gets a new clock leaf buffer (``sg13g2_buf_8``) at the
-tree depth of the nearest released leaves, because every released leaf
-already drives eight sinks. Groups of up to eight new leaves hang on new
-branch buffers, copies of the released leaves' parent drivers, on
-grandparent nets with room, so that no released parent takes more leaves,
-which would clock the transform's registers later. Six registers a leaf,
-not eight, keep the clock slew under the 150 ps limit. Timing is repaired
-on the extracted wires to 0.2 ns of setup and 0.1 ns of hold, above the released
-layout's own margins, because the sign-off extraction read the transform's
-hold paths up to 0.05 ns below the flow's on the ECO's layout. Design repair
-works only on the new nets. A released buffer or inverter whose net the new
-wires push over its slew limit is sized up. Only the nets of new, resized,
-moved or rewired cells are routed again.
-
-From release 1.1.1 the new registers are scan registers on the eight chains.
-Each takes its scan twin with an inverted output (``sg13g2_sdfrbp_1`` for
-``sg13g2_dfrbpq_1``) before placement, so that placement sees its real
-width, and passes the chain on from that output as the released flops do.
-Its scan enable hangs on the nearest net of the released scan-enable tree
-that has fewer than eight loads, the new ones counted. The new registers are clocked
-from the core clock's free-running branch, and only chains 4 to 6 have links
-between two flops of that branch. Those chains take new registers into the
-links of the least detour, with no lockup latch. Chains 0 to 3 and 7 each
-take one run of new registers after the released lockup latch of the chain
-nearest to the centre of all new registers, ended by a new lockup latch. Each chain takes as many as keeps the
-eight lengths within one flop of each other (2,110 or 2,111). A latch
-launches on the falling edge, and the scan pins are timed in function mode
-too, so a run wire over 400 um gets ``sg13g2_buf_4`` repeaters, which timing
-repair may resize. Hold in scan
-shift is repaired with the rest, since the ECO's repair sees the shift
-scenes.
-
-Legalization moves about 150 new cells several hundred um from where
-placement put them, because the spine's rows beside their logic are full.
-Setup repair does not buffer such a net while the weight SRAM's read paths,
-which stay plain wires, stand worst, so design repair gives every new wire
-over 500 um repeaters.
-
-The released grid joins the west and east supply pads to the core ring, but
-the south and north VDD pads reach it only through the pad ring's own rails,
-so the pad under the spine delivered 5 of 92 mA at the slow corner and the
-top's drop there read 1.258% against its share of 1.25%. Release 1.1.1 joins
-each south VDD pad's TopMetal2 pin to the ring's TopMetal2 side with two
-strips of 21.25 by 58.5 um, 5 um apart and kept 5 um from the VSS stub beside
-them, because TopMetal2 wider than 30 um needs slits. The VDD ring is
-the outer one, so the plates cross no other ring, and they are drawn after
-the last routing step. The north VDD pad stays as released, because joining
-it moved 55% of the DC limit onto a Metal1 rail of the north strip, where no
-VDD strap passes over the weight SRAM.
-
-The ECO's own sign-off configuration holds the released pins, port order,
-outline and placement, apart from the cells it lists with their reason, and
-its own targets: cells added, removed and moved, nets rerouted, and setup
-and hold margins no smaller than those of release 1.0.1.
+register, whose flops are on chain 6.
 
 Verification
 ------------
@@ -1321,11 +1362,10 @@ that the axes of every partition keep their spacing, and both fail on
 release 1.0.1. A third scenario, choice, starts partition 3 alone, aligns
 partition 2 on it, and then realigns partitions 1 and 2 in turn while two
 other partitions qualify as references, where each must take the
-lower-numbered one. ``make eco-latency`` runs every latency case, the four
-tie cases included, on the changed RTL, and ``make eco-defect`` runs the tie
-cases on a copy of the released sources with only the test patch applied,
-and fails unless they fail there. The planes run (``+test=planes``) ends every partition's windows in frame 7, so
-that the planes of all four fill the transform's probe store together and
+lower-numbered one. ``make sim-latency`` runs every latency case, the four
+tie cases included. Release 1.1 showed that the tie cases fail on the RTL of
+release 1.0.1 (run eco-defect-1). The planes run (``+test=planes``) ends
+every partition's windows in frame 7, so that the planes of all four fill the transform's probe store together and
 queue. Both compare every axis word exactly.
 
 The idle windows of both testbenches are judged by ``make sim-idle``, which
@@ -1336,6 +1376,6 @@ each partition run. The sign-off bench only marks these windows, because it
 may not reach inside the design. ``make sim-reset-registers`` releases the
 chip reset with every partition clock stopped and requires every register
 on both sides of the partition ports, and every SRAM control, to be known.
-On the changed RTL it also probes every register of the pair relation.
+It also probes every register of the pair relation.
 ``make check-proofs`` proves that the surviving mutants that no pin can
 show change no output, with the assumptions named in each proof.
