@@ -93,13 +93,14 @@ report-ir-worst:
 	python3 scripts/ir_image.py $(IR_WORST)/bound/ecd_chip $(IR_WORST)/ecd_chip_ir.png --block ecd_part \
 	  $(addprefix --macro-lef ,$(IR_LEFS)) 2>&1 | tee $(IR_WORST)/ir_image_chip.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory report-ir-pads || status=1; \
 	exit $$status
 
 # Report each core supply pad's current, and the density near it, at the slow
 # corner and at the bound
-# The analyses of report-ir-worst are read, so run that first. The bound
-# carries the highest current in the hottest metal, so it gives the worst
-# density beside each pad.
+# The analyses of report-ir-worst are read, and report-ir-worst ends with
+# this report. The bound carries the highest current in the hottest metal,
+# so it gives the worst density beside each pad.
 IR_PADS_CASES ?= slow_1p08V_125C bound
 IR_PADS_REACH ?= 150
 report-ir-pads:
@@ -116,8 +117,8 @@ report-ir-pads:
 # The chip's floorplan and slack are read on its routed layout. The longest
 # checks come first, since several run side by side.
 OWN_RELEASE_CHECKS = check-idle-power check-mutants sim-scan-timed check-handoff-sdc sim-taps check-proofs \
-  report-ir-worst report-ir-pads check-clock-slew check-flow-prediction sim-latency eq-chip eq-part sim-scan-part sim-scan-chip \
-  sim-bist-part sim-bist-chip check-flat-timing=flat-timing-goal check-flat-timing-signoff=flat-timing-goal check-part-floorplan \
+  report-ir-worst check-clock-slew check-flow-prediction sim-latency eq-chip eq-part sim-scan-part sim-scan-chip \
+  sim-bist-part sim-bist-chip check-flat-timing=flat-timing-goal check-flat-timing-signoff check-part-floorplan \
   check-chip-floorplan check-slack sim-xcheck sim-idle sim-reset-registers check-tm2-spacing \
   check-current-density report-ir report-weight-sram check-chip-views=chip-views
 OWN_RELEASE_JOBS ?= 3

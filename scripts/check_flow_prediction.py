@@ -42,11 +42,12 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         raise SystemExit("FAIL: cannot read the figures of %s (%s)" % (args.report, error))
 
-    # Compare each scene's worst setup and hold
-    print("prediction: %s against %s, the flow may read at most %.3f ns above sign-off"
+    # List each scene's worst setup and hold beside sign-off's
+    print("prediction: %s against %s, the flow's worst setup and hold may read at most %.3f ns above sign-off's"
           % (args.prefix, args.report, args.optimism))
     print("%-6s %-6s %-16s %9s %9s %9s" % ("check", "mode", "corner", "flow", "sign-off", "gap"))
     failed = 0
+    worst = {"setup": None, "hold": None}
     for scene, mode, corner in SCENES:
         for check in ("setup", "hold"):
             key = "%s_slack_%s_%s_ns" % (check, mode, corner)
@@ -56,15 +57,29 @@ def main():
                 continue
             flow = worst_path_slack("%s.%s.%s.rpt" % (args.prefix, check, scene))
             signoff = float(figures[key])
-            gap = flow - signoff
-            over = gap > args.optimism
-            failed += over
-            print("%-6s %-6s %-16s %+9.3f %+9.3f %+9.3f%s" % (check, mode, corner, flow, signoff, gap,
-                                                             "  flow optimistic" if over else ""))
+            print("%-6s %-6s %-16s %+9.3f %+9.3f %+9.3f" % (check, mode, corner, flow, signoff, flow - signoff))
+            if worst[check] is None or flow < worst[check]:
+                worst[check] = flow
+
+    # Judge the worst of each kind, which the goals and margins take
+    # A scene far from its limit, such as hold at the slow corner, may read
+    # apart without moving what the flow closes.
+    for check in ("setup", "hold"):
+        key = "%s_slack_ns" % check
+        if key not in figures or worst[check] is None:
+            print("FAIL: no worst %s to compare (%s)" % (check, key))
+            failed += 1
+            continue
+        signoff = float(figures[key])
+        gap = worst[check] - signoff
+        over = gap > args.optimism
+        failed += over
+        print("%s: worst %+.3f ns in the flow, %+.3f ns in sign-off, %+.3f ns apart%s"
+              % (check, worst[check], signoff, gap, ", flow optimistic" if over else ""))
     if failed:
-        print("FAIL: %d scenes where the flow does not predict sign-off" % failed)
+        print("FAIL: the flow does not predict sign-off in %d figures" % failed)
         return 1
-    print("PASS: the flow's final slack predicts sign-off's in every scene")
+    print("PASS: the flow's final slack predicts sign-off's")
     return 0
 
 

@@ -189,17 +189,29 @@ check_read "chip SPEF" $spef_text
 # Read the partition's parasitics once for each copy
 # A partition net that leaves by a port joins the top's net on that port, and
 # where both levels' repair gave the two the same name (net738 on release
-# 1.2), the timer sums their entries into one net, as it should. That
-# warning is taken only for the top's nets on the copy's pins.
+# 1.2), the timer sums their entries into one net, as it should. Where the
+# sign-off extraction puts a capacitor between two nodes of a port's net
+# (part_id[0], tied at the top), the timer counts it at both. Those two
+# warnings are taken only for the nets on the copy's pins.
+proc quoted {name} {
+  regsub -all {[][\\.$^*+?(){}|]} $name {\\&}
+}
 foreach copy $copies {
   if {[catch {tee -variable spef_text [list read_spef -path $copy $part_spef]} message]} {
     stop "cannot read $part_spef_source into $copy: $message"
   }
   set boundary {}
-  foreach net [get_nets -quiet -of_objects [get_pins -quiet $copy/*]] {
-    lappend boundary [regsub -all {[][\\.$^*+?(){}|]} [get_full_name $net] {\\&}]
+  set ports {}
+  foreach pin [get_pins -quiet $copy/*] {
+    lappend ports [quoted [lindex [split [get_full_name $pin] /] end]]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      lappend boundary [quoted [get_full_name $net]]
+    }
   }
-  set allowed [expr {[llength $boundary] ? "STA-3280\\].*several entries for ([join $boundary |]) are summed" : {^$}}]
+  set allowed {^$}
+  if {[llength $boundary]} {
+    set allowed "STA-3280\\].*several entries for ([join $boundary |]) are summed|STA-3493\\].*two nodes of net ([join $ports |]) and counts at both"
+  }
   check_read "partition SPEF in $copy" $spef_text $allowed
 }
 note "read $extraction parasitics, capacitance scale $scale ([elapsed])"

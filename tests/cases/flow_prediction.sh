@@ -34,14 +34,14 @@ expect() {
 # Check the layout as it stands
 expect as_built pass "^PASS: the flow's final slack predicts" "$prefix" "$run/report.json"
 
-# Lower sign-off's fast hold by 50 ps, which leaves the flow optimistic
+# Lower sign-off's worst hold by 50 ps, which leaves the flow optimistic
 python3 - "$run/report.json" "$out/lower_hold.json" << 'PYTHON'
 import json, sys
 report = json.load(open(sys.argv[1]))
-report["figures"]["hold_slack_func_fast_1p32V_m40C_ns"] -= 0.050
+report["figures"]["hold_slack_ns"] -= 0.050
 json.dump(report, open(sys.argv[2], "w"))
 PYTHON
-expect lower_hold fail "^hold +func +fast_1p32V_m40C .* flow optimistic" "$prefix" "$out/lower_hold.json"
+expect lower_hold fail "^hold: worst .* flow optimistic" "$prefix" "$out/lower_hold.json"
 
 # Drop a figure from the report
 python3 - "$run/report.json" "$out/no_figure.json" << 'PYTHON'
