@@ -1,6 +1,119 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit e92fd9e. It carries the pair relation of
+release 1.1 in the chip's RTL and builds the top from synthesis, where
+release 1.1.1 carried it as an ECO on release 1.0.1's routed top. The
+partition is unchanged. Its layouts and figures come from one
+``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=12`` run on a
+clean checkout of that commit with ``build/`` empty, which ran every
+sign-off and own check through without a restart in 99 minutes. It exited
+2, because two own checks missed for faults of the checks (the pad report
+read a drop analysis still being written beside it, and the flow's
+prediction check judged scenes far from their limits). Commit f25ef69
+mends them, and they pass on the release run's build (run
+release-checks-1). Release 1.1.1 stays buildable from commit 85b28c6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``ecd_part``
+     - part-signoff-8
+     - ``SIGNOFF PASS``, 29 checks passed
+   * - ``ecd_chip``
+     - chip-signoff-6
+     - ``SIGNOFF OPEN``, 29 checks passed, the outline goal open
+
+What changed since release 1.1.1:
+
+- The ECO's RTL and test patches are part of the sources, and its patches,
+  scripts and sign-off configuration are gone. ``make`` builds the revision
+  from its own RTL, and ``make signoff`` signs off the partition and the
+  rebuilt chip, whose sign-off configuration holds release 1.0.1's setup
+  and hold slack as goals.
+- The relation's registers are clocked through a root gate of their own,
+  open while any port is enabled and for 64 cycles after.
+- The chip bench predicts the relations after every restart of the
+  partitions, clears them after a frame error of a port that it does not
+  follow, and takes either outcome only at a half-frame tie. Mutants are
+  drawn from the revision's RTL, and chip mutant 92 is caught by a test in
+  place of an argument (run mutants-1).
+- The grid joins every core supply pad to its own ring, and a VDD
+  TopMetal2 strap in the north strip carries the north pads' current
+  (run ir-grid-1).
+- The chip's extraction takes the technology LEF's via resistance and
+  leaves the bond pads out, which closed a gap of 35 to 63 ps between the
+  flow's and sign-off's worst paths. The timing ECO trims hold cells that
+  setup paths need back, repairs hold only where it misses, and takes a
+  second round where the first leaves a miss (run chip-r12-1).
+- The strips' rows keep 6 um from the partitions' north and south edges,
+  and the top's rows are cut from a routed top's repair share. The
+  floorplan stops when the rows cannot reach 64%.
+- New own checks: the clock slew at every pin of the tree in every mode
+  and corner, each supply pad's current and the density beside it, and the
+  flow's final slack against sign-off's.
+- A review of the grid and the row plan found one high, two medium and
+  three low faults, each fixed (design review, sixth review).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1
+     - Release 1.2
+   * - chip setup slack, slow corner
+     - +0.172 ns
+     - +0.336 ns
+   * - chip hold slack, fast corner
+     - +0.102 ns
+     - +0.106 ns
+   * - flow's worst setup against sign-off's
+     - 35 ps above it
+     - 50 ps below it (setup), 2 ps below (hold)
+   * - top's utilization
+     - 67.4%
+     - 63.6%
+   * - idle ratio, typical corner
+     - 8.05%
+     - 6.97%
+   * - scan chain lengths
+     - 2,110 or 2,111
+     - 2,111
+   * - top's worst drop at the slow corner, 1.25 times peak
+     - 0.934% (VSS)
+     - 0.568% (VDD)
+   * - both levels' worst drop over corners, 1.25 times peak
+     - 1.045% (VDD, slow)
+     - 0.786% (VDD, slow)
+   * - current density at the bound
+     - 31.9% of the limit
+     - 37.8% of the limit
+   * - least pad current over its rail's mean, slow corner
+     - 38% (north VDD pad, release 1.1.1's grid, typical corner)
+     - 70% (south-west VDD pad)
+   * - chip mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 17 of 20
+   * - cells of the top, synthesized and routed
+     - 21,646 and 28,000
+     - 21,680 and 26,580
+   * - CI wall time
+     - 27 min 49 s, 26 steps
+     - 57 min 43 s, 21 steps, beside the release run
+
+Open items: the die area, as in release 1.0.1; the flat timing's setup
+on the flow's extraction against release 1.0.1's +0.236 ns, which the
+worst path inside the unchanged partition misses at +0.179 ns, while the
+sign-off extraction reads +0.270 ns; the chip's own views, which the
+sign-off command does not judge; a whole release run of the mended own
+checks, and CI alone within 30 minutes.
+
 Release 1.1.1
 -------------
 

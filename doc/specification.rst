@@ -1136,15 +1136,17 @@ LEF's DC limit at 1.25 times peak power.
 
 Five pads per rail feed the whole core, so the ring and strap current peaks
 beside each pad, where the ADC buses enter. ``make report-ir-pads`` gives
-each pad's current at 1.25 times peak at the slow corner, its share of its
-rail's mean pad current, and the worst current density of the supply grid
-within 150 um of the pad cell. Every pad must deliver at least half of its
-rail's mean. A pad's current is the current in the solver's wires that leave
-its bond pad, and the pads of a rail must add up to the rail's current
-within 1%. The table below comes from the grid as built, solved on release
-1.1.1's routed layout with its sign-off activity at the typical corner.
+each pad's current at 1.25 times peak, its share of its rail's mean pad
+current, and the worst current density of the supply grid within 150 um of
+the pad cell, at the slow corner and at the bound, which carries the
+highest current in the hottest metal. Every pad must deliver at least half
+of its rail's mean. A pad's current is the current in the solver's wires
+that leave its bond pad, and the pads of a rail must add up to the rail's
+current within 1%. The table below comes from the routed top of release
+1.2 with its sign-off activity: currents at the slow corner, densities at
+the bound.
 
-.. list-table:: Pad currents at 1.25 times peak, typical corner
+.. list-table:: Pad currents at 1.25 times peak, slow corner, and the worst density near each pad at the bound
    :header-rows: 1
 
    * - Pad
@@ -1155,44 +1157,45 @@ within 1%. The table below comes from the grid as built, solved on release
      - Share
      - Worst density near the pad
    * - North
-     - 35.83
-     - 145%
-     - 54.6% (Metal1 rail, north strip)
-     - 33.91
-     - 138%
-     - 47.2% (Metal1 rail, north strip)
+     - 24.70
+     - 110%
+     - 34.8% (Metal1 rail, north strip)
+     - 20.89
+     - 93%
+     - 26.2% (Metal1 rail, north strip)
    * - South, under the spine
-     - 33.16
-     - 135%
-     - 34.6% (Metal1 rail at a strap foot)
-     - 30.70
-     - 125%
-     - 35.6% (Metal1 rail at a strap foot)
+     - 21.20
+     - 94%
+     - 31.6% (Metal1 rail)
+     - 20.98
+     - 93%
+     - 29.5% (Metal1 rail)
    * - South, west
-     - 23.89
-     - 97%
-     - 7.9%
-     - 25.09
-     - 102%
-     - 13.7%
+     - 15.75
+     - 70%
+     - 6.8% (Metal1 rail)
+     - 17.20
+     - 76%
+     - 10.7% (Metal1 rail)
    * - East
-     - 16.40
-     - 67%
-     - 6.7% (TopMetal1 ring)
-     - 17.73
-     - 72%
-     - 6.5% (TopMetal1 ring)
+     - 27.31
+     - 121%
+     - 13.3% (TopMetal2 strap)
+     - 27.64
+     - 123%
+     - 14.6% (TopMetal2 strap)
    * - West
-     - 13.89
-     - 56%
-     - 6.0% (TopMetal1 ring)
-     - 15.72
-     - 64%
-     - 5.4% (TopMetal1 ring)
+     - 23.61
+     - 105%
+     - 10.8% (TopMetal2 strap)
+     - 25.89
+     - 115%
+     - 15.1% (TopMetal2 strap)
 
-The east and west pads deliver least because their rings' TopMetal1 sides
-feed the partitions' outer edges only, while the north and south pads stand
-at the ends of the spine, which draws the top's own current.
+The south-west pair delivers least, because the spine, which draws the
+top's own current, lies nearer the pads under it and at the north end. The
+worst density anywhere in the bound is 37.8% of the limit, on a VDD Metal1
+rail of the north strip.
 
 Drop over corners
 ~~~~~~~~~~~~~~~~~
@@ -1320,11 +1323,11 @@ corner's.
 Judge each corner in percent of its own supply, and the bound in percent of
 the fast corner's 1.32 V, whose current it carries. The slow corner draws the
 most current per volt of supply, so its own drop in percent is the highest of
-the real corners and lies just above the bound's (for the top's VSS at 1.25
-times peak in release 1.1.1, 0.934% against 0.912%). Both are judged. In
+the real corners and lies just above the bound's (for the top's VDD at 1.25
+times peak in release 1.2, 0.568% against 0.557%). Both are judged. In
 percent of 1.08 V, a combination of the fast corner's current with the slow
-corner's supply, the bound gives 1.115% for the top's VSS, within the top's
-share of 1.25%, while both levels together stay at 1.254% (VDD) of the 2%
+corner's supply, the bound gives 0.681% for the top's VDD, within the top's
+share of 1.25%, while both levels together stay at 0.943% (VDD) of the 2%
 limit.
 
 Current density does not depend on the metal's temperature, because one

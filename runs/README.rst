@@ -438,3 +438,73 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - 0
      - 492,827
      - :doc:`chip-eco-signoff-3`
+   * - ir-grid-1
+     - chip
+     - grid from all ten core supply pads and the north strip's VDD strap, solved on release 1.1.1's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ir-grid-1`
+   * - mutants-1
+     - both
+     - mutants and coverage of release 1.2's RTL, the chip bench's relation checks, every survivor answered
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants-1`
+   * - chip-r12-1
+     - chip
+     - release 1.2's top from synthesis, 13 layouts: extraction, timing ECO, clock tree and rows
+     - +0.286 (flow), +0.336 (sign-off)
+     - 0
+     - +0.104 (flow), +0.106 (sign-off)
+     - 0
+     - 0
+     - 478,180
+     - :doc:`chip-r12-1`
+   * - part-signoff-8
+     - partition
+     - release 1.2, full sign-off of commit e92fd9e, SIGNOFF PASS
+     - +0.270
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 427,516
+     - :doc:`part-signoff-8`
+   * - chip-signoff-6
+     - chip
+     - release 1.2, full sign-off of the rebuilt top at commit e92fd9e, SIGNOFF OPEN on the die area
+     - +0.336
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 478,180
+     - :doc:`chip-signoff-6`
+   * - release-checks-1
+     - both
+     - three own checks of the release run mended and run again on its build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release-checks-1`
+   * - ci-4
+     - both
+     - CI of release 1.2 on commit e92fd9e, 21 of 21 steps in 57 min 43 s beside the release run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ci-4`

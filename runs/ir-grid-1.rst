@@ -167,6 +167,57 @@ TopVia2 7.3%.
      - 6.45
      - 5.10
 
+On the routed top of release 1.2
+-------------------------------
+
+The grid was then solved on the routed top of release 1.2 (run chip-r12-1,
+layout 13) with that layout's own sign-off activity, a full sign-off run of
+the chip, by ``make report-ir-worst``, ``make report-ir-pads`` and ``make
+check-current-density``. Every pad delivers at least 70% of its rail's mean
+at the slow corner, the least being the south-west pair, and the north
+strip's worst Metal1 rail reads 34.8% of the DC limit within 150 um of the
+north VDD pad in the bound, against the 54.6% of the trial above, because
+the rebuilt top draws less current at the spine's north end.
+
+.. code-block:: text
+
+   VDD  u_pad_south_vdd_1  south   15.75    70%     5.8%  rails Metal1 (702.22, 370.44)-(705.12, 370.44)
+   VDD  all pads                  112.57  mean 22.51 mA at 1.08 V
+   PASS: 10 pads, each at least 50% of its rail's mean and under 70% of the DC limit within 150 um
+   PASS: 0 items over 70% of the DC limit; worst 37.8% on VDD Metal1 (1626.74, 2426.76)-(1627.00, 2426.76)
+
+.. list-table:: Drop at 1.25 times peak, percent of each case's supply
+   :header-rows: 1
+
+   * - Case
+     - Top VDD
+     - Top VSS
+     - Both VDD
+     - Both VSS
+   * - Slow (1.08 V, 125 C)
+     - 0.568
+     - 0.540
+     - 0.786
+     - 0.617
+   * - Typical (1.20 V, 25 C)
+     - 0.412
+     - 0.391
+     - 0.569
+     - 0.447
+   * - Fast (1.32 V, -40 C)
+     - 0.319
+     - 0.304
+     - 0.441
+     - 0.347
+   * - Bound (1.32 V)
+     - 0.557
+     - 0.530
+     - 0.771
+     - 0.605
+
+The top's share is 1.25% and both levels' limit 2%. Release 1.1.1 read
+0.934% for the top (VSS, slow) and 1.045% for both levels (VDD, slow).
+
 Not run or not checked
 ----------------------
 

@@ -5,20 +5,20 @@ ecd_chip,bench_busy_end_ns,906679
 ecd_chip,bench_busy_start_ns,844911
 ecd_chip,bench_idle_end_ns,87907.2
 ecd_chip,bench_idle_start_ns,6307.2
-ecd_chip,cell_area_um2,470017
-ecd_chip,core_area_um2,3.89353e+06
+ecd_chip,cell_area_um2,478180
+ecd_chip,core_area_um2,4.10377e+06
 ecd_chip,die_area_um2,7.79861e+06
-ecd_chip,excepted_endpoints,1716
+ecd_chip,excepted_endpoints,1732
 ecd_chip,exceptions,19
-ecd_chip,hold_slack_ns,0.083788
+ecd_chip,hold_slack_ns,0.105606
 ecd_chip,max_delays_ns,118.8
 ecd_chip,multicycles,3
 ecd_chip,period_ns,6.4
-ecd_chip,power_mw,122.859
-ecd_chip,setup_slack_ns,0.236543
-ecd_chip,synth_cells,21031
-ecd_chip,timed_endpoints,35200
-ecd_chip,wire_length_um,1.73136e+06
+ecd_chip,power_mw,123.094
+ecd_chip,setup_slack_ns,0.335756
+ecd_chip,synth_cells,21680
+ecd_chip,timed_endpoints,36448
+ecd_chip,wire_length_um,1.72186e+06
 ecd_chip-eco,bench_axis_rate_m24_pct,100
 ecd_chip-eco,bench_axis_rate_pct,100
 ecd_chip-eco,bench_busy_end_ns,906679
