@@ -656,6 +656,16 @@ give it up, and input hold gains it. The transform's product and sum
 registers keep their own clocks, so the change takes nothing from the
 multiply and sum stages.
 
+The constraints set no slew limit on clock paths. ``make
+check-clock-slew`` reads the slew at every pin of the routed chip's tree,
+in every mode at each corner, and holds the clock pins of registers,
+macros and partitions under 150 ps, the sign-off command's bound at the
+typical corner, at every corner. The first buffer of each ADC and SPI clock
+takes about 1 mm of wire from its side pad, where no row lies, so its
+input reads up to 342 ps at the slow corner. The inputs of tree cells are
+reported, not judged, because buffering those wires delayed the ADC
+capture clocks and cost the ADC inputs their setup (run chip-r12-1).
+
 Clock-domain crossings
 ----------------------
 
@@ -1382,3 +1392,10 @@ on both sides of the partition ports, and every SRAM control, to be known.
 It also probes every register of the pair relation.
 ``make check-proofs`` proves that the surviving mutants that no pin can
 show change no output, with the assumptions named in each proof.
+
+The chip's flow closes timing on its own extraction, so that extraction
+must read as sign-off's does. It takes the technology LEF's via resistance,
+which the platform's wire values cut to a tenth, and it leaves the bond
+pads out, as the final layout does. ``make check-flow-prediction`` holds
+the flow's worst final setup and hold to at most 10 ps above the sign-off
+command's on the same layout.
