@@ -105,14 +105,14 @@ What changed since release 1.1.1:
      - 21,680 and 26,580
    * - CI wall time
      - 27 min 49 s, 26 steps
-     - 57 min 43 s, 21 steps, beside the release run
+     - 48 min 21 s alone, 21 steps (57 min 43 s beside the release run)
 
 Open items: the die area, as in release 1.0.1; the flat timing's setup
 on the flow's extraction against release 1.0.1's +0.236 ns, which the
 worst path inside the unchanged partition misses at +0.179 ns, while the
 sign-off extraction reads +0.270 ns; the chip's own views, which the
 sign-off command does not judge; a whole release run of the mended own
-checks, and CI alone within 30 minutes.
+checks, and CI within 30 minutes (48 min 21 s alone).
 
 Release 1.1.1
 -------------

@@ -500,7 +500,7 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - :doc:`release-checks-1`
    * - ci-4
      - both
-     - CI of release 1.2 on commit e92fd9e, 21 of 21 steps in 57 min 43 s beside the release run
+     - CI of release 1.2, 21 of 21 steps: e92fd9e in 57 min 43 s beside the release run, 7e04c13 alone in 48 min 21 s
      - n/a
      - n/a
      - n/a

@@ -15,7 +15,21 @@ commit, whose chip sign-off and own checks were then running with 12 jobs.
    failed steps: none
    21 passed, 0 failed
 
-All 21 steps passed in 57 min 43 s. That is over the 30 minutes that CI
-aims at: the machine carried the release run beside it, and a dry run of
-commit abcef1a beside a full chip sign-off took 53 min 42 s as well. A run
-alone was not made before the release was recorded.
+All 21 steps passed in 57 min 43 s, with the machine carrying the release
+run beside it. A second run on commit 7e04c13, which holds the mended own
+checks and the release's records, ran alone and passed all 21 steps in
+48 min 21 s:
+
+.. code-block:: text
+
+   === pass: chip_function (2901 s)
+   wall time: 2901 s
+   failed steps: none
+   21 passed, 0 failed
+
+Both are over the 30 minutes that CI aims at, and under its limit of 180.
+The chip's function step sets the time: its sign-off bench took 22
+minutes, most of it in compiling one large generated file, and the mutants
+followed on eight jobs, for 48 minutes in all. Release 1.1.1 ran the same
+step in 21 minutes with its bench, before the relation's checks were added
+to it. The other steps ended within 20 minutes of the start.

@@ -79,7 +79,7 @@ places the chip, so `make check-chip-views` stands in (a row of
 | Cells | about 26,000 / 18,000 | 23,010 synthesized, 27,022 routed | 21,680 synthesized, 26,580 routed | top above plan (transform) |
 | Canceller taps | 2 to 10 | 2 built; every count passes its test | | closed (`make sim-taps`) |
 | Chip views (abstract, timing models) | true of the netlist, die and corners | judged by the chip's sign-off | pins, directions, size, corners and output arcs hold | closed by an own check (`make check-chip-views`); the sign-off command does not judge them (`tool:` row in `signoff/pending`) |
-| CI wall time on a clean clone | aim 30 minutes | | 57 min 43 s, 21 of 21 steps passed at e92fd9e, beside the release run (run ci-4) | open on the aim: a run alone was not made |
+| CI wall time on a clean clone | aim 30 minutes | | 48 min 21 s alone at 7e04c13, 21 of 21 steps passed; 57 min 43 s at e92fd9e beside the release run (run ci-4) | open on the aim: the chip's sign-off bench takes 22 minutes to build |
 
 The top is built from synthesis with scan, clock tree, routing, a timing
 ECO on the extracted routes and GDS. The grid joins every one of the ten
