@@ -66,9 +66,10 @@ $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,ecd_chip_$(corner).spef,$(HANDOFF_CHIP_BUILD)/ecd_chip_$(corner).spef,$(CHIP_DB))))
 
 # Kit views of each corner, as the hand-off is read
-# These are the views that sign-off reads: the flow platform's cells and
-# SRAMs, the kit's where the platform has none (the 256x32 SRAM), and the
-# kit's pads. The platform's pad views stop the open timer with a crash.
+# These are the views that sign-off reads: the flow platform's cells, and the
+# kit's SRAMs and pads. The platform's SRAM views state the read-data pins'
+# capacitance limit in the wrong unit, and its pad views stop the open timer
+# with a crash.
 STA ?= sta
 HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -82,8 +83,7 @@ HANDOFF_PADS_slow := slow_1p08V_3p0V_125C
 HANDOFF_PADS_typ := typ_1p2V_3p3V_25C
 HANDOFF_PADS_fast := fast_1p32V_3p6V_m40C
 handoff_cells = $(HANDOFF_PLATFORM)/sg13g2_stdcell_$(HANDOFF_CELLS_$(1)).lib
-handoff_sram = $(firstword $(wildcard $(HANDOFF_PLATFORM)/RM_IHPSG13_1P_$(2)_c2_bm_bist_$(HANDOFF_SRAMS_$(1)).lib) \
-                 $(HANDOFF_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(2)_c2_bm_bist_$(HANDOFF_SRAMS_$(1)).lib)
+handoff_sram = $(HANDOFF_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(2)_c2_bm_bist_$(HANDOFF_SRAMS_$(1)).lib
 
 # Liberty files of a level at a corner, with the partition's own for the chip
 handoff_libs_ecd_part = $(call handoff_cells,$(1)) $(call handoff_sram,$(1),256x32) $(call handoff_sram,$(1),256x64)

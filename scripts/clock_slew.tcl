@@ -12,7 +12,7 @@ set corner_libs [dict merge $chip_corner_libs {
 }]
 set libs {}
 foreach name [dict get $corner_libs $corner] {
-  lappend libs $platform/lib/$name.lib
+  lappend libs [chip_lib $name]
 }
 lappend libs $::env(SLEW_PART_LIB)
 if {$corner ne "slow"} {

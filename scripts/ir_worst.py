@@ -65,9 +65,7 @@ def liberty(corner, level, part_views):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
     files = [os.path.join(platform, f"sg13g2_stdcell_{corner}.lib")]
     for sram in SRAMS:
-        name = f"{sram}_{SRAM_CORNERS[corner]}.lib"
-        choices = [os.path.join(platform, name), os.path.join(kit, "sg13g2_sram/lib", name)]
-        files.append(next((path for path in choices if os.path.isfile(path)), choices[-1]))
+        files.append(os.path.join(kit, "sg13g2_sram/lib", f"{sram}_{SRAM_CORNERS[corner]}.lib"))
     if level == "ecd_chip":
         files.append(os.path.join(kit, "sg13g2_io/lib", f"sg13g2_io_{IO_CORNERS[corner]}.lib"))
         files.append(os.path.join(part_views, f"{BLOCK}_{PART_VIEWS[corner]}.lib"))

@@ -8,7 +8,7 @@ set corner $::env(WEIGHT_CORNER)
 set mode $::env(WEIGHT_MODE)
 set libs {}
 foreach name [dict get $chip_corner_libs $corner] {
-  lappend libs $platform/lib/$name.lib
+  lappend libs [chip_lib $name]
 }
 lappend libs [dict get $chip_part_libs $corner]
 if {$corner ne "slow"} {

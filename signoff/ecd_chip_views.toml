@@ -32,9 +32,12 @@ gds = "build/part/6_final.gds"
 lib = { slow = "build/part/ecd_part_slow.lib", typical = "build/part/ecd_part_typ.lib", fast = "build/part/ecd_part_fast.lib" }
 
 # The SRAMs take the kit's core model behind an own wrapper, which can break
-# one word so that the bench sees BIST find it.
+# one word so that the bench sees BIST find it. The weight SRAM takes the
+# kit's own Liberty, since the platform's copy gives its read-data pins a
+# capacitance limit of 6.4e-14 in units of pF, where the kit's gives 0.064 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/ecd_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]

@@ -32,14 +32,12 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The kit's own Liberty of the segment SRAM: the platform's copy gives its
+# read-data pins a capacitance limit of 6.4e-14 in units of pF, where the
+# kit's gives 0.064 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# The slow view of the 256x64 SRAM gives its read-data pins a capacitance
-# limit of 6.4e-14 in units of pF, which the timer reads as zero.
-[[timing.macro_pin]]
-name = ["u_segment_table.u_macro/A_DOUT*"]
-reason = "the SRAM's slow view states a zero capacitance limit on its read-data pins"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Scan flops are swapped in after the floorplan and stitched after a first
 # global placement, so only the layout has the chains.

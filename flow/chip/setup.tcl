@@ -14,9 +14,20 @@ read_lef $platform/lef/bondpad_70x70.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $::env(PART_LEF)
 
+# Take the kit's own Liberty of the weight SRAM. The platform's copy gives
+# its read-data pins a capacitance limit of 6.4e-14 in units of pF, where the
+# kit's gives 0.064 pF.
+proc chip_lib {name} {
+  global platform
+  if {[string match RM_* $name]} {
+    return $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$name.lib
+  }
+  return $platform/lib/$name.lib
+}
+
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty [chip_lib RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C]
 read_liberty $::env(PART_LIB)
 
 # Load a checkpoint, or start from the netlist

@@ -16,7 +16,9 @@ read_lef $platform/lef/bondpad_70x70.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $::env(PART_LEF)
 
-# Read the Liberty views of this corner alone
+# Read the Liberty views of this corner alone, the kit's own for the weight
+# SRAM, whose platform copy states its read-data pins' capacitance limit in
+# the wrong unit
 set corner_libs {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
   typ  {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C}
@@ -24,7 +26,11 @@ set corner_libs {
 }
 if {$view ne "lef"} {
   foreach name [dict get $corner_libs $view] {
-    read_liberty $platform/lib/$name.lib
+    if {[string match RM_* $name]} {
+      read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$name.lib
+    } else {
+      read_liberty $platform/lib/$name.lib
+    }
   }
   read_liberty $::env(PART_VIEW_LIB)
 }

@@ -82,7 +82,7 @@ proc chip_define_scenes {corners} {
   foreach corner $corners {
     set libs($corner) {}
     foreach name [dict get $chip_corner_libs $corner] {
-      lappend libs($corner) $platform/lib/$name.lib
+      lappend libs($corner) [chip_lib $name]
     }
     lappend libs($corner) [dict get $chip_part_libs $corner]
     if {$corner ne "slow"} {

@@ -13,20 +13,22 @@ set kit_srams {
   RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 
-# Take the flow platform's views, as sign-off does, and the kit's where the
-# platform has none
+# Take the flow platform's views, as sign-off does, but the kit's own Liberty
+# of every SRAM. The platform's copies give the read-data pins a capacitance
+# limit of 6.4e-14 in units of pF, where the kit's give 0.064 pF.
 set kit_tech_lef $kit_platform/lef/sg13g2_tech.lef
 set kit_lefs [list $kit_platform/lef/sg13g2_stdcell.lef]
 set kit_libs [list $kit_platform/lib/sg13g2_stdcell_[dict get $kit_corner_names $kit_corner].lib]
+set kit_sram_libs $kit_dir/sg13g2_sram/lib
 foreach sram $kit_srams {
   set corner [dict get $kit_sram_corner_names $kit_corner]
   foreach folder [list $kit_platform $kit_dir/sg13g2_sram] {
     if {[file exists $folder/lef/$sram.lef]} {
       lappend kit_lefs $folder/lef/$sram.lef
-      lappend kit_libs $folder/lib/${sram}_$corner.lib
       break
     }
   }
+  lappend kit_libs $kit_sram_libs/${sram}_$corner.lib
 }
 
 # Read the views

@@ -34,16 +34,10 @@ set part_view_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Liberty files of one corner, macros last
 proc part_corner_libs {corner} {
-  global kit_platform kit_dir kit_srams kit_corner_names kit_sram_corner_names
+  global kit_platform kit_sram_libs kit_srams kit_corner_names kit_sram_corner_names
   set libs [list $kit_platform/lib/sg13g2_stdcell_[dict get $kit_corner_names $corner].lib]
   foreach sram $kit_srams {
-    set name ${sram}_[dict get $kit_sram_corner_names $corner].lib
-    foreach folder [list $kit_platform $kit_dir/sg13g2_sram] {
-      if {[file exists $folder/lib/$name]} {
-        lappend libs $folder/lib/$name
-        break
-      }
-    }
+    lappend libs $kit_sram_libs/${sram}_[dict get $kit_sram_corner_names $corner].lib
   }
   return $libs
 }
