@@ -128,13 +128,13 @@ A session of the partition at the slow corner reads as follows.
    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
    read_liberty $platform/sg13g2_stdcell_slow_1p08V_125C.lib
    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-   read_liberty $platform/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
    read_verilog ecd_part.v
    link_design ecd_part
    read_spef ecd_part_slow.spef
    read_sdc ecd_part_func.sdc
 
-For the chip, read the platform's cells and 64x64 SRAM, the kit's pads (``sg13g2_io``),
+For the chip, read the platform's cells, the kit's 64x64 SRAM and pads (``sg13g2_io``),
 and ``ecd_part_slow.lib`` for the four partitions, then ``ecd_chip.v``,
 ``ecd_chip_slow.spef`` and a chip mode. The pad ring's corner and filler
 cells have no timing view and are linked as empty boxes. Load one corner per
@@ -153,9 +153,10 @@ by up to a few picoseconds (2.4 ps on the build of run handoff-sdc-1).
 sessions, once with the hand-off constraints and once with the project's. It
 fails when the worst setup or hold slack, of all paths or of the port paths,
 differs by more than 1 ps, or when a port or endpoint is left unconstrained.
-It reads the Liberty views that sign-off reads: the flow platform's cells
-and SRAMs, the kit's 256x32 SRAM, which the platform lacks, and the kit's
-pads. The kit's own standard-cell views in ``$PDK_ROOT`` are a
+It reads the Liberty views that sign-off reads: the flow platform's cells,
+and the kit's SRAMs and pads. The platform's copies of the SRAM views give
+the read-data pins a capacitance limit of 6.4e-14 in units of pF, where the
+kit's give 0.064 pF. The kit's own standard-cell views in ``$PDK_ROOT`` are a
 later revision and give other delays. ``make check-handoff-sdc-cases`` runs
 the check on bad inputs.
 
@@ -431,7 +432,9 @@ The exceptions of the mission constraints each carry their reason in
    * - ``spi_cs_n`` to ``core_clk``
      - 22.4 ns without clock latency
    * - ``core_clk`` to ``spi_miso``
-     - 40 ns without clock latency
+     - 54.4 ns with clock latency, the output delay included, because the
+       response can change up to 25.6 ns after ``spi_cs_n`` falls and the
+       master samples the first bit 80 ns after the fall
    * - ``adcN_data[0]``, ``adcN_data[1]`` to the scan data pins
      - 10 ns without clock latency
    * - ``rst_n``, ``pwm_sync``

@@ -92,7 +92,8 @@ seven samples after it are channels 1 to 7.
    * - port enabled
      - samples are dropped until the first marker, which is channel 0
    * - marker while the port expects channel 1 to 7 (early)
-     - frame error bit set; the marker's sample is taken as channel 0
+     - frame error bit set; the marker's sample and the samples after it
+       are dropped up to the next marker
    * - no marker where channel 0 is expected (missing or late)
      - frame error bit set; samples are dropped up to the next marker
    * - FIFO full
@@ -100,10 +101,17 @@ seven samples after it are channels 1 to 7.
        samples up to the next marker
    * - first sample sent after any of the drops above
      - sent with ``smp_gap`` high
+   * - sample of channel 0 next in the FIFO fewer than 8 - c core cycles
+       after the last sample sent, which was of channel c
+     - held in the FIFO until then, so every sample reaches the partition at
+       least 8 core cycles after the previous sample of its channel
 
 The frame error and overflow bits are sticky and are cleared by writing 1.
-The core side reads one sample per core cycle, so the FIFO fills only while
-the core clock is stopped.
+The core side reads one sample per core cycle apart from that hold, so the
+FIFO fills only while the core clock is stopped. With a marker every eight
+samples, a sample is held only while the FIFO drains after such a stop, and
+the hold can then fill the FIFO again, which is reported and handled as an
+overflow.
 
 SPI
 ---
@@ -150,8 +158,8 @@ error clear and data zero.
 
 Between frames, ``spi_cs_n`` must stay high for at least two SPI periods
 (80 ns), and from the falling edge of ``spi_cs_n`` to the first rising edge of
-``spi_sclk`` at least one SPI period, because the response is updated only
-while ``spi_cs_n`` is high.
+``spi_sclk`` at least two SPI periods (80 ns), because the response is
+updated until 3 core cycles after ``spi_cs_n`` falls.
 
 Address map
 ~~~~~~~~~~~
@@ -264,19 +272,21 @@ Outcomes of colliding requests
    * - coefficient or phase write with no update in flight
      - applied at once
    * - weight set changed during a period
-     - taken at the next read of plane 0, so one period uses one set
+     - taken at the next read of a plane that was read before, or that finds
+       no lower-numbered plane read, since the last take (every read of
+       plane 0 takes it), so one period uses one set
    * - access to a partition in reset
      - completes at once with the error bit, the write dropped, reads
        0xDEAD0000
-   * - access to a partition during BIST
-     - the partition answers at once with ``cfg_error``; the write is dropped
-       and reads return 0xDEAD0000
+   * - access to a partition while ``STATUS`` bit 16 (BIST busy) is set
+     - completes at once with the error bit, the write dropped, reads
+       0xDEAD0000
    * - BIST start while a port is enabled, a sample is in flight, BIST is
        busy or a partition is in reset
      - refused, ``STATUS`` bit 9 set, nothing else changes
    * - partition reset during BIST
      - that partition's BIST ends with its three fail bits set
-   * - weight-memory access during BIST
+   * - weight-memory access while ``STATUS`` bit 16 (BIST busy) is set
      - completes at once with the error bit, write dropped, reads 0xDEAD0000
    * - weight-memory read while a posted write is pending
      - waits for the write, at most 256 cycles, then completes with the error
@@ -518,12 +528,16 @@ Partition registers
 
 Addresses not listed read 0 and ignore writes. A write of ``P_PERIOD`` or
 ``P_WINDOW_END`` stops the frame count at 0 until it is aligned again to the
-period reference, and marks every channel's window broken. A write of
+period reference, and breaks the window in progress of every channel, as the
+specification's demodulator section gives. A write of
 ``P_PERIOD`` completes after the partition has derived q and rm, about 20
 cycles, and the count waits at least that long. It also loads
 ``P_WINDOW_END`` with its default for the new M, and a later write of
 ``P_WINDOW_END`` overrides it. ``P_WINDOW_END`` reads back the value loaded,
-and a value of M or more acts as M-1. A read of ``P_SEGMENT_HI`` returns the upper
+and a value of M or more acts as M-1. A write of ``P_LOOP_GAIN`` takes effect
+between two phase updates, never inside one. A dump uses the new g when its
+sample is at the ports no earlier than 5 cycles before the first cycle of the
+write's ``cfg_valid``, and the old g otherwise. A read of ``P_SEGMENT_HI`` returns the upper
 half of the stored word, not the holding register, and one holding register
 serves every segment address. A table read that times out returns 0 with
 ``cfg_error``. A BIST start drops a pending table write without setting the

@@ -21,7 +21,9 @@ Data flow
 ---------
 
 Every unit accepts one sample per core cycle without a stall, so no unit has a
-ready signal and no sample is ever held back inside the chip.
+ready signal. Only the ADC port holds a sample back, and only to keep two
+samples of one channel at least 8 core cycles apart (see
+`Per-channel state`_).
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +68,8 @@ ready signal and no sample is ever held back inside the chip.
      - March C- on every SRAM at core clock, started and read over SPI.
 
 Channels reach a partition in the order 0 to 7. A frame is one sample of each
-channel, and the carrier period is M frames, so every integration window holds
-exactly M samples of each channel.
+channel, and the carrier period is M frames, so every integration window that
+is not broken (see `Demodulator`_) holds exactly M samples of each channel.
 
 Number formats
 --------------
@@ -335,23 +337,32 @@ added, and then the channel is dumped:
    In      = sat27(I(c) << s)
    Qn      = sat27(Q(c) << s)
    th(c)  -= sym(Qn, g)              wraps at 16 bits; when tracking, whole windows only
-   th(c)  += 32768                   when tracking, whole windows only, and In < 0
+   th(c)  += 32768                   when tracking, whole windows only, In < 0 and |In| > |Qn|
    I(c) = Q(c) = 0
 
 g is the loop gain shift (0 to 31). The shift s scales I for the period
 length, so a probe signal gives about the same In at every M, and all 32
 segments of the linearizer are usable at every M. ``In`` goes to the
 linearizer. The half-turn step returns a loop that has locked on the wrong
-sign of the carrier to positive I. A window is whole when it was not broken
-by a reset, a write of M or E, or a sample gap. The dump of a broken window
-leaves th(c) as it is, because such a window can hold up to about three
-carrier periods of samples and its I and Q can wrap.
+sign of the carrier to positive I. It is not taken where ``|Qn|`` is at
+least ``|In|``, because a quarter turn off lock a half turn would mirror the
+state and the next step would undo it, so the phase would alternate between
+two values. The magnitudes are those of the 27-bit values, with
+``|-2^26| = 2^26``. A window
+is whole when it was not broken by a reset, BIST, a write of M or E, or a
+sample gap. The dump of a broken window leaves th(c) as it is, because such a
+window can hold up to about three carrier periods of samples and its I and Q
+can wrap.
 
 A dumped channel is *good* when all of these hold: the partition's
-tables-loaded bit is set, the window had no sample gap (``smp_gap``), the
-window was not broken by a reset or a write of M or E, ``In >= 0`` and
+tables-loaded bit is set, the window is whole, ``In >= 0`` and
 ``|Qn| < 256 * L``, where L is the lock limit register. The first window of
-every channel after reset is therefore never good.
+every channel after reset is therefore never good. A write of M or E comes
+between the samples that are at the partition ports up to the first cycle of
+its ``cfg_valid`` and the later ones, so a window that ends with an earlier
+sample is judged as usual, and in every channel the first window that ends
+with a later sample is broken and not good. BIST comes in the same way just
+before a sample that is at the ports in the cycle of ``bist_start``.
 
 Period reference
 ~~~~~~~~~~~~~~~~
@@ -386,11 +397,15 @@ a reference while all of these hold:
   drops out (at the ADC rate samples come at most about 2 cycles apart).
 
 The flag is cleared while the partition's ADC port is disabled or in reset,
-while the partition is in reset or in BIST, and when the top sends it a
-sample with ``smp_gap``. It is set again once the boundary ``period_valid``
-has been seen low after the clear and then high. A count that stands still
-with ``period_valid`` high therefore never serves as a reference. Each
-partition gets the bits of the lowest-numbered eligible partition other than
+while the partition is in reset or in BIST, in the cycle in which the port
+reports a frame error or an overflow (the events that set its ``STATUS``
+bits), and when the top sends it a sample with ``smp_gap``. After either
+event the port drops samples up to its next marker, and the count stands
+still meanwhile. The flag is set again once the boundary ``period_valid`` has
+been seen low after the clear and then high. A count that stands still with
+``period_valid`` high can therefore serve as a reference only where its ADC
+has stopped without a frame error, and only for the 8 cycles before it drops
+out. Each partition gets the bits of the lowest-numbered eligible partition other than
 itself, registered once more. All four ``ref_*`` bits are low when no other
 partition is eligible.
 
@@ -465,14 +480,15 @@ pair's at a frame start, where the other count is never at a frame edge.
      - i's ``period_late`` rises in frame 0
      - ``period_last``: -1; ``period_zero``: 0; frame 1: +1
 
-Both are taken only while both partitions are eligible as a reference, so a
-stalled count and an alignment in progress are never read. A take that finds
-j in another frame leaves the relation as it was. The top follows frame 1 of
-every count itself, from the cycle its boundary ``period_zero`` falls until
-its ``period_late`` falls next. Chip reset clears every relation, and a frame
-error of a port, which moves its marker, clears the relations of its
-partition. A port or partition reset, a port disable, a FIFO overflow, BIST
-and a write of M or E leave them.
+Both are taken only while both partitions are eligible as a reference, so an
+alignment in progress and a count stopped by a frame error or an overflow are
+never read. A count whose ADC stops without a frame error can still be read in
+the 8 cycles before it drops out. A take that finds j in another frame leaves
+the relation as it was. The top follows frame 1 of every count itself, from
+the cycle its boundary ``period_zero`` falls until its ``period_late`` falls
+next. Chip reset clears every relation, and a frame error of a port, which
+moves its marker, clears the relations of its partition. A port or partition
+reset, a port disable, a FIFO overflow, BIST and a write of M or E leave them.
 
 With a relation known, the top sends partition p a command in place of its
 reference r's bits, and otherwise r's own bits, as before. A command is
@@ -567,9 +583,16 @@ two axes. The word holds the weight of probe j of the plane in bits
 An axis is valid when all four probes were good, each has arrived since the
 plane was last transformed, and the weight memory's tables-loaded bit is set.
 Planes wait in a queue, oldest first, and planes that complete in the same
-cycle go in plane order. The weight set in use is taken from the register
-once per carrier period, when plane 0 is read, so the 16 axes of one period
-use one set.
+cycle go in plane order.
+
+The weight set in use is taken from ``CONTROL`` bits 14:13 at a plane read
+that finds the same plane, or no lower-numbered plane, read since the last
+take. After reset no plane counts as read, and a read of plane 0 always takes
+the set. No plane is therefore read twice between two takes. While the same
+partitions run, each of their planes is read once per carrier period and the
+set is taken at every read of the lowest-numbered running plane, so a new set
+is in use within one period of the write and all axes of a period use one set,
+whichever ports are enabled.
 
 Framer
 ------
@@ -686,7 +709,7 @@ Clock-domain crossings
      - request toggle through a synchronizer, address and data held
    * - ``core_clk``
      - ``spi_sclk``
-     - response held, updated only while ``spi_cs_n`` is high
+     - response held, updated until 3 core cycles after ``spi_cs_n`` falls
    * - ``pwm_sync`` pad
      - ``core_clk``
      - two-stage synchronizer
@@ -786,13 +809,15 @@ Per-channel state
 
 Every read-modify-write of per-channel state (coefficients, I and Q, phase)
 completes within 8 cycles, the shortest distance between two samples of one
-channel. An SPI write to a coefficient or a phase is applied at once when no
-update of that channel is in flight. Otherwise it is applied in place of that
-update's result, at most 8 cycles later, and the other taps of the update keep
-their computed values. Either way the pipeline never overwrites the written
-value, and the access completes once the value is in place, at most 12 cycles
-after the request. A read returns the
-value before or after a concurrent update, and the order is free.
+channel at a partition input. The ADC port keeps that distance after a restart
+of its channel numbering by holding back the first sample of channel 0, as ADC
+ports in :doc:`interface` gives. An SPI write to a coefficient or a phase is
+applied at once when no update of that channel is in flight. Otherwise it is
+applied in place of that update's result, at most 8 cycles later, and the
+other taps of the update keep their computed values. Either way the pipeline
+never overwrites the written value, and the access completes once the value is
+in place, at most 12 cycles after the request. A read returns the value before
+or after a concurrent update, and the order is free.
 
 Sample gaps
 -----------
@@ -1380,6 +1405,21 @@ tie cases included. Release 1.1 showed that the tie cases fail on the RTL of
 release 1.0.1 (run eco-defect-1). The planes run (``+test=planes``) ends
 every partition's windows in frame 7, so that the planes of all four fill the transform's probe store together and
 queue. Both compare every axis word exactly.
+
+The chip's frame run also sends early markers at every position and reads
+the canceller's coefficients back against the model, leaves out markers
+with the ADC clock 200 ppm slow, and stops the core clock so that every
+FIFO overflows, and it requires every realigned partition at its nearest or
+its former frame start. The weights run switches the weight set with port
+0, ports 0 and 1, and ports 0 to 2 disabled. The bist run accesses the
+weight memory and a partition for as long as ``STATUS`` bit 16 is set. ``make
+sim-sample-spacing`` binds a watch into every partition that fails where
+two samples of one channel arrive less than 8 cycles apart. In the partition
+testbench the periods run writes M and E in every cycle around a window end
+and checks the next window of every channel, the gaps_lock run starts the
+phase loop from 66 start phases at gain 10 and 32 at gain 12, among them
+start phases a quarter turn off lock, and the state_writes run writes the
+loop gain in every cycle around a dump.
 
 The idle windows of both testbenches are judged by ``make sim-idle``, which
 binds a watch into every clock gate and every SRAM in four-state

@@ -140,6 +140,27 @@ sim-relation-gate:
 	done; \
 	[ $$status -eq 0 ] && echo "PASS: every run keeps the relation's registers with its gate and no frame error finds it closed"
 
+# Run the chip tests with the sample spacing watch bound into every
+# partition. Two samples of one channel may not reach a partition less than
+# 8 cycles apart.
+SAMPLE_SPACING_OUT = $(CHIP_RTL_BUILD)/sample_spacing
+
+.PHONY: sim-sample-spacing
+sim-sample-spacing:
+	rm -rf $(SAMPLE_SPACING_OUT) && mkdir -p $(SAMPLE_SPACING_OUT)
+	status=0; for test in $(RELATION_GATE_TESTS); do \
+	  log=$(SAMPLE_SPACING_OUT)/$$test.log; \
+	  $(SIM_KIT_RUN) --top ecd_chip_tb $(IDLE_CHIP_MODELS) $(IDLE_CHIP_SOURCES) $(IDLE_CHIP_BENCH) \
+	    $(CHIP_RTL_TREE)/tb/chip/ecd_sample_spacing_watch.sv +test=$$test +period_ns=6.4 > $$log 2>&1; \
+	  run=$$?; \
+	  grep -E '^(BENCH|spacing watch:)' $$log | sed "s/^/sample spacing: $$test: /"; \
+	  if [ $$run -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log \
+	      || [ $$(grep -Ec '^spacing watch: partition [0-3], [0-9]+ samples, closest [0-9]+ cycles, 0 faults' $$log) -ne 4 ]; then \
+	    echo "FAIL: sample spacing in $$test, see $$log"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS: every run keeps two samples of one channel at least 8 cycles apart at every partition"
+
 # See the idle watch and the reset register check fail on RTL with a mutation
 .PHONY: sim-watch-cases
 sim-watch-cases:

@@ -229,6 +229,37 @@ package ecd_model_pkg;
     return sat(rnd(sum, 14), 24);
   endfunction
 
+  // Weight set of the transform's plane reads. A read takes the set from CONTROL when it finds
+  // the same plane, or no lower-numbered plane, read since the last take.
+  class ecd_weight_set_model;
+    bit [7:0] read_since_take;
+    int       set_in_use;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      read_since_take = '0;
+      set_in_use = 0;
+    endfunction
+
+    // Read of a plane with CONTROL bits 14:13 at that cycle; returns the set its two axes use
+    function int plane_read(int plane, int control_set);
+      bit lower_read;
+      lower_read = 0;
+      for (int i = 0; i < plane; i++) begin
+        lower_read |= read_since_take[i];
+      end
+      if (read_since_take[plane] || !lower_read) begin
+        set_in_use = control_set;
+        read_since_take = '0;
+      end
+      read_since_take[plane] = 1'b1;
+      return set_in_use;
+    endfunction
+  endclass
+
   // Framer packet byte n (0 header, 1 to 4 data)
   function automatic logic [7:0] packet_byte(int axis, bit valid, longint a, int n);
     logic [27:0] wide;
@@ -434,9 +465,10 @@ package ecd_model_pkg;
       deriving = 0;
     endfunction
 
-    // BIST leaves zeros, clears the tables-loaded bit and stops the count
+    // BIST leaves zeros, clears the tables-loaded bit, stops the count and breaks the windows
     function void bist();
       restart_frames();
+      broken = '{default: 1'b1};
       for (int a = 0; a < 256; a++) begin
         carrier[a] = '0;
         segment[a] = '0;
@@ -590,7 +622,8 @@ package ecd_model_pkg;
         result.qn_value = sat(acc_q[channel] <<< s, 27);
         if (control[1] && !broken[channel]) begin
           theta[channel] = int'((longint'(theta[channel]) - sym(result.qn_value, loop_gain)) & 16'hFFFF);
-          if (result.in_value < 0) begin
+          if (result.in_value < 0
+              && -result.in_value > (result.qn_value < 0 ? -result.qn_value : result.qn_value)) begin
             theta[channel] = (theta[channel] + 32768) & 16'hFFFF;
           end
         end

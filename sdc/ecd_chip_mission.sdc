@@ -58,10 +58,14 @@ foreach clock {adc0_clk adc1_clk adc2_clk adc3_clk spi_sclk} {
 # after the SPI edge, so the crossing gets one core period on top of that.
 set_max_delay 22.4 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
-# The response that drives spi_miso changes only while spi_cs_n is high, and the
-# first SPI edge comes at least one SPI period after spi_cs_n falls, so that path
-# is bounded by one SPI period, output budget included.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports spi_miso]
+# The response that drives spi_miso loads until spi_cs_n has passed its
+# synchronizer, at most one core period from the pad and three at the
+# synchronizer, so it can change 25.6 ns after spi_cs_n falls. The master
+# samples the first bit at least two SPI periods (80 ns) after the fall, with
+# 16 ns of output budget, which leaves 80 - 16 - 25.6 = 38.4 ns from the core
+# clock's edge, its latency included. The output delay counts against the
+# bound, so the bound is 38.4 + 16 ns.
+set_max_delay 54.4 -from [get_clocks core_clk] -to [get_ports spi_miso]
 
 # Scan inputs
 # adcN_data[0] and adcN_data[1] also feed the first scan flop of chains 2N and 2N+1,

@@ -43,6 +43,8 @@ module ecd_adc_port (
   logic [1:0]           event_seen;
   logic [1:0]           event_acked;
   logic                 reset_gap;
+  logic [2:0]           start_wait;
+  logic                 start_held;
 
   // Bring the port enable into the ADC domain on the ungated clock
   ecd_sync2 u_enable_sync (
@@ -79,17 +81,20 @@ module ecd_adc_port (
     end
   end
 
-  // Number the channels from the frame marker
+  // Number the channels from the frame marker. An early marker starts no
+  // frame and is dropped like a missing one, because a frame started right
+  // behind a partial one would have to be held back to keep each channel's
+  // samples 8 cycles apart, and that hold could fill the FIFO.
   always_comb begin
     sample_take = 1'b0;
     frame_error = 1'b0;
     sample_channel = expected_channel;
-    if (capture_frame) begin
+    if (synced && (expected_channel != 3'd0)) begin
+      sample_take = !capture_frame;
+      frame_error = capture_frame;
+    end else if (capture_frame) begin
       sample_take = 1'b1;
       sample_channel = 3'd0;
-      frame_error = synced && (expected_channel != 3'd0);
-    end else if (synced && (expected_channel != 3'd0)) begin
-      sample_take = 1'b1;
     end else if (synced) begin
       frame_error = 1'b1;
     end
@@ -100,7 +105,7 @@ module ecd_adc_port (
   // instead of taking it.
   assign fifo_write = enable_delayed && sample_take;
   assign overflow = fifo_write && fifo_full;
-  assign fifo_write_word = {gap_pending || frame_error, sample_channel, capture_data};
+  assign fifo_write_word = {gap_pending, sample_channel, capture_data};
 
   always_ff @(posedge capture_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
@@ -149,10 +154,16 @@ module ecd_adc_port (
     .write_full     (fifo_full),
     .read_clk       (core_clk),
     .read_rst_n     (core_rst_n),
-    .read_enable    (1'b1),
+    .read_enable    (!start_held),
     .read_data      (fifo_read_word),
     .read_empty     (fifo_empty)
   );
+
+  // Hold a sample of channel 0 in the FIFO until 8 - c cycles after the last
+  // sample sent, of channel c. After a restart of the numbering behind a
+  // backlog, this keeps every sample 8 cycles behind the previous one of its
+  // channel, which the partition's read-modify-write of channel state needs.
+  assign start_held = fifo_read_word[16:14] == 3'd0 && start_wait != 3'd0 && !partition_in_reset;
 
   // Send one sample per core cycle, dropping them while the partition is in reset
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -162,17 +173,23 @@ module ecd_adc_port (
       smp_data <= '0;
       smp_gap <= 1'b0;
       reset_gap <= 1'b0;
+      start_wait <= 3'd0;
     end else begin
-      smp_valid <= !fifo_empty && !partition_in_reset;
-      if (!fifo_empty) begin
+      smp_valid <= !fifo_empty && !partition_in_reset && !start_held;
+      if (!fifo_empty && !start_held) begin
         smp_gap <= fifo_read_word[17] || reset_gap;
         smp_channel <= fifo_read_word[16:14];
         smp_data <= fifo_read_word[13:0];
       end
       if (partition_in_reset) begin
         reset_gap <= 1'b1;
-      end else if (!fifo_empty) begin
+      end else if (!fifo_empty && !start_held) begin
         reset_gap <= 1'b0;
+      end
+      if (!fifo_empty && !partition_in_reset && !start_held) begin
+        start_wait <= 3'd7 - fifo_read_word[16:14];
+      end else if (start_wait != 3'd0) begin
+        start_wait <= start_wait - 3'd1;
       end
     end
   end

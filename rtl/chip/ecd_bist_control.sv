@@ -16,7 +16,6 @@ module ecd_bist_control (
   input  logic [11:0] part_bist_fail,
 
   output logic        weight_bist_start,
-  output logic        weight_running,
   input  logic        weight_bist_done,
   input  logic        weight_bist_fail,
 
@@ -116,6 +115,5 @@ module ecd_bist_control (
   assign part_bist_start = {4{start_pulse}};
   assign weight_bist_start = start_pulse;
   assign part_running = running[3:0];
-  assign weight_running = running[4];
 
 endmodule

@@ -117,7 +117,6 @@ module ecd_core (
   logic [11:0]      part_bist_fail;
   logic [3:0]       part_bist_running;
   logic             weight_bist_start;
-  logic             weight_bist_running;
   logic             weight_bist_done;
   logic             weight_bist_fail;
   logic             bist_busy;
@@ -648,9 +647,12 @@ module ecd_core (
     end
   end
 
-  // Clear a partition's eligibility while its samples cannot be trusted
+  // Clear a partition's eligibility while its samples cannot be trusted.
+  // After a frame error or an overflow the port drops samples up to its next
+  // marker and the count stands still, so the events clear it at once rather
+  // than waiting for the gap that follows.
   assign eligible_clear = ~port_enable | port_in_reset | part_in_reset | part_bist_running
-                        | (smp_valid & smp_gap);
+                        | frame_error_event | overflow_event | (smp_valid & smp_gap);
 
   // Make it eligible again once its count has been seen stopped and then running
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -785,7 +787,9 @@ module ecd_core (
     .gated_clk   (transform_clk)
   );
 
-  // Transform
+  // Transform. It refuses weight accesses while the whole BIST is busy, as
+  // STATUS shows it, since the weight memory's March ends well before the
+  // partitions' longer ones.
   ecd_transform u_transform (
     .clk               (core_clk),
     .transform_clk     (transform_clk),
@@ -811,7 +815,7 @@ module ecd_core (
     .weight_error      (weight_error),
     .weight_rdata      (weight_rdata),
     .weight_drop_event (weight_drop_event),
-    .bist_running      (weight_bist_running),
+    .bist_running      (bist_busy),
     .bist_start        (weight_bist_start),
     .bist_done         (weight_bist_done),
     .bist_fail         (weight_bist_fail)
@@ -900,6 +904,7 @@ module ecd_core (
     .weight_error       (weight_error),
     .weight_rdata       (weight_rdata),
     .part_in_reset      (part_in_reset),
+    .bist_busy          (bist_busy),
     .cfg_busy           (cfg_busy),
     .cfg_valid          (cfg_valid),
     .cfg_write          (cfg_write),
@@ -955,7 +960,6 @@ module ecd_core (
     .part_bist_done    (part_bist_done),
     .part_bist_fail    (part_bist_fail),
     .weight_bist_start (weight_bist_start),
-    .weight_running    (weight_bist_running),
     .weight_bist_done  (weight_bist_done),
     .weight_bist_fail  (weight_bist_fail),
     .busy              (bist_busy),

@@ -28,6 +28,7 @@ module ecd_spi_access (
   input  logic [31:0]      weight_rdata,
 
   input  logic [3:0]       part_in_reset,
+  input  logic             bist_busy,
   output logic [3:0]       cfg_busy,
   output logic [3:0]       cfg_valid,
   output logic             cfg_write,
@@ -135,7 +136,9 @@ module ecd_spi_access (
     end
   end
 
-  // Find the completion of the running access
+  // Find the completion of the running access. A partition access fails at
+  // once for as long as BIST is busy, because a partition reset during BIST
+  // ends its own March early and would otherwise take accesses again.
   always_comb begin
     complete = 1'b0;
     complete_error = 1'b0;
@@ -146,7 +149,7 @@ module ecd_spi_access (
         complete_rdata = access_write ? 32'd0 : reg_rdata;
       end else if (target_weight) begin
         complete = 1'b0;
-      end else if (target_part == 4'd0 || part_held_in_reset) begin
+      end else if (target_part == 4'd0 || part_held_in_reset || bist_busy) begin
         complete = 1'b1;
         complete_error = 1'b1;
         complete_rdata = access_write ? 32'd0 : ERROR_DATA;

@@ -69,6 +69,10 @@ module ecd_transform (
   logic [2:0]                    grant_plane;
   logic                          grant_valid;
   logic                          second_due;
+  logic [PLANES-1:0]             read_since_take;
+  logic [PLANES-1:0]             take_at;
+  logic [PLANES-1:0][1:0]        plane_set;
+  logic                          grant_take;
   logic [1:0]                    set_in_use;
   logic [1:0]                    grant_set;
 
@@ -217,13 +221,39 @@ module ecd_transform (
   assign second_due = issue_valid && !issue_second;
   assign grant_valid = plane_candidate != '0 && !second_due;
 
-  // Take the weight set once per carrier period, at plane 0
-  assign grant_set = (grant_plane == 3'd0) ? weight_set : set_in_use;
+  // Take the weight set at a plane read that finds the same plane, or no
+  // lower-numbered plane, read since the last take. No plane is then read
+  // twice under one set, and while the same partitions run, the take falls
+  // once per period on the lowest-numbered running plane, whichever ports
+  // are enabled.
+  always_comb begin
+    for (int j = 0; j < PLANES; j++) begin
+      logic lower_read;
+      lower_read = 1'b0;
+      for (int i = 0; i < j; i++) begin
+        lower_read = lower_read || read_since_take[i];
+      end
+      take_at[j] = read_since_take[j] || !lower_read;
+      plane_set[j] = take_at[j] ? weight_set : set_in_use;
+    end
+  end
+
+  // Select by the candidates, which are one-hot, so that the set waits on no
+  // priority encoder on its way to the SRAM address
+  always_comb begin
+    grant_set = '0;
+    for (int j = 0; j < PLANES; j++) begin
+      grant_set = grant_set | (plane_set[j] & {2{plane_candidate[j]}});
+    end
+  end
+
+  assign grant_take = (take_at & plane_candidate) != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plane_pending <= '0;
       plane_order <= '0;
+      read_since_take <= '0;
       set_in_use <= 2'd0;
     end else begin
       plane_pending <= (plane_pending | plane_arrive) & ~(grant_valid ? plane_candidate : '0);
@@ -236,8 +266,11 @@ module ecd_transform (
           end
         end
       end
-      if (grant_valid && grant_plane == 3'd0) begin
+      if (grant_valid && grant_take) begin
         set_in_use <= weight_set;
+        read_since_take <= plane_candidate;
+      end else if (grant_valid) begin
+        read_since_take <= read_since_take | plane_candidate;
       end
     end
   end

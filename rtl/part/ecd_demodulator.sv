@@ -64,6 +64,7 @@ module ecd_demodulator (
 
   localparam int CHANNELS = ecd_pkg::CHANNELS;
   localparam int ALIGN_LAG = 5;
+  localparam int BREAK_LAG = 7;
 
   logic unit_clk;
   logic unit_enable;
@@ -91,6 +92,8 @@ module ecd_demodulator (
   logic signed [26:0] last_in [CHANNELS];
   logic signed [26:0] last_qn [CHANNELS];
   logic [CHANNELS-1:0] window_whole;
+  logic [2:0]          break_delay;
+  logic                window_break;
 
   // Side pipeline beside the canceller
   logic       demod_valid_s1;
@@ -152,6 +155,9 @@ module ecd_demodulator (
   logic signed [31:0] loop_half;
   logic signed [31:0] loop_sum;
   logic signed [31:0] dump_loop_sum;
+  logic        [4:0]  dump_loop_gain;
+  logic               half_turn;
+  logic               dump_half_turn;
   // The phase wraps at 16 bits, so the upper bits of the step drop out
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [31:0] loop_step;
@@ -168,7 +174,7 @@ module ecd_demodulator (
   // reset, so that a simulation that starts in reset still applies it.
   assign unit_enable = in_valid | demod_valid_s1 | demod_valid_s2 | demod_valid_s3 | demod_valid_s4
                      | mix_valid_s1 | mix_valid_s2 | integ_valid | dump_valid | phase_write | restart
-                     | (|align_delay) | !rst_n;
+                     | (|align_delay) | (|break_delay) | !rst_n;
 
   ecd_clock_gate u_unit_gate (
     .clk         (clk),
@@ -422,6 +428,12 @@ module ecd_demodulator (
   assign loop_half = (loop_gain == 5'd0) ? 32'sd0 : $signed(32'd1 << (loop_gain - 5'd1));
   assign loop_sum = 32'(scaled_q) + loop_half - 32'(scaled_q[26] && (loop_gain != 5'd0));
 
+  // Allow the half turn only where In < 0 and |In| > |Qn|. A quarter turn off
+  // lock, where |Qn| is the larger, a half turn would mirror the state and the
+  // next step would undo it. The test is registered to keep it off the phase
+  // update path.
+  assign half_turn = scaled_q[26] ? (scaled_i < scaled_q) : (scaled_i < -scaled_q);
+
   assign dump_next_valid = integ_valid && integ_dump;
   assign dump_next_channel = integ_channel;
   assign dump_next_in = scaled_i;
@@ -433,6 +445,8 @@ module ecd_demodulator (
       dump_in <= '0;
       dump_qn <= '0;
       dump_loop_sum <= '0;
+      dump_loop_gain <= '0;
+      dump_half_turn <= 1'b0;
       dump_whole <= 1'b0;
     end else begin
       dump_valid <= dump_next_valid;
@@ -440,15 +454,34 @@ module ecd_demodulator (
       dump_in <= scaled_i;
       dump_qn <= scaled_q;
       dump_loop_sum <= loop_sum;
+      dump_loop_gain <= loop_gain;
+      dump_half_turn <= half_turn;
       dump_whole <= window_whole[integ_channel] && !integ_gap;
     end
   end
+
+  // Break the windows once the samples taken before a restart have passed the
+  // integrator. A sample at the input register in a restart cycle is already
+  // outside the count and reaches the integrator BREAK_LAG cycles later. The
+  // dumps ahead of it close windows that began before the restart, so they are
+  // judged as usual, and only the windows after them are broken.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_delay <= '0;
+    end else if (restart) begin
+      break_delay <= 3'(BREAK_LAG);
+    end else if (break_delay != 3'd0) begin
+      break_delay <= break_delay - 3'd1;
+    end
+  end
+
+  assign window_break = (break_delay == 3'd1);
 
   // Mark windows whole at their dump and broken by a gap or a restart
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_whole <= '0;
-    end else if (restart) begin
+    end else if (window_break) begin
       window_whole <= '0;
     end else if (integ_valid) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -461,9 +494,10 @@ module ecd_demodulator (
     end
   end
 
-  // Track the phase: th -= sym(Qn, g), and a half turn when In < 0, on whole windows only
-  assign loop_step = dump_loop_sum >>> loop_gain;
-  assign phase_next = channel_phase[dump_channel] - loop_step[15:0] + {dump_in[26], 15'd0};
+  // Track the phase on whole windows only: th -= sym(Qn, g), then the half turn.
+  // The gain is taken with the rounding, so that a write never splits them.
+  assign loop_step = dump_loop_sum >>> dump_loop_gain;
+  assign phase_next = channel_phase[dump_channel] - loop_step[15:0] + {dump_half_turn, 15'd0};
 
   // Find the channels whose phase update is between read and write-back
   always_comb begin

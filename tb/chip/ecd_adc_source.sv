@@ -10,9 +10,12 @@ module ecd_adc_source
 );
 
   // Clock and launch timing
-  real clock_phase_ns = 0.0;
-  real launch_ns = 2.5;
-  bit  clock_running = 0;
+  real     clock_phase_ns = 0.0;
+  real     clock_period_ns = 10.0;
+  real     clock_shift_ns = 0.0;
+  realtime last_rise_ns = 0.0;
+  real     launch_ns = 2.5;
+  bit      clock_running = 0;
 
   // Signal per channel
   int  amplitude [8];
@@ -69,11 +72,23 @@ module ecd_adc_source
     #(clock_phase_ns);
     forever begin
       adc_clk = 1'b1;
-      #5.0;
+      last_rise_ns = $realtime;
+      #(clock_period_ns / 2.0);
       adc_clk = 1'b0;
-      #5.0;
+      #(clock_period_ns / 2.0 + clock_shift_ns);
+      clock_shift_ns = 0.0;
     end
   end
+
+  // Move the rising edges to offset_ns after a reference edge, by a longer low phase
+  task automatic place_edges(input realtime reference_edge, input real offset_ns);
+    real shift;
+    @(posedge adc_clk);
+    shift = reference_edge + offset_ns - $realtime;
+    shift -= clock_period_ns * $floor(shift / clock_period_ns);
+    clock_shift_ns = shift;
+    @(posedge adc_clk);
+  endtask
 
   // Form one sample of the waveform
   function automatic int triangle(input real position);
@@ -116,7 +131,7 @@ module ecd_adc_source
 
   // Rising clock edge of the next sample of slot 0, with markers on
   function automatic realtime next_frame_edge();
-    return last_launch_ns - launch_ns + 10.0 * $itor((8 - slot) % 8 + 1);
+    return last_launch_ns - launch_ns + clock_period_ns * $itor((8 - slot) % 8 + 1);
   endfunction
 
   // Launch the next sample after each rising edge

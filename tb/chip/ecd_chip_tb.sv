@@ -52,6 +52,7 @@ module ecd_chip_tb;
   // Pins
   logic       core_clk = 1'b0;
   bit         core_clock_hold = 0;
+  int         core_skip_cycles = 0;
   // Start high so that the first reset is a falling edge, which asynchronous resets need in simulation
   logic       rst_n_drive = 1'b1;
   logic       test_mode_drive = 1'b0;
@@ -227,6 +228,12 @@ module ecd_chip_tb;
           #(1.0);
         end
       end
+
+      // Stop for whole cycles, which keeps the phase of the edges
+      if (core_skip_cycles > 0 && core_clk == 1'b0) begin
+        #(period_ns * core_skip_cycles);
+        core_skip_cycles = 0;
+      end
       core_clk = ~core_clk;
     end
   end
@@ -258,9 +265,10 @@ module ecd_chip_tb;
     logic [31:0] value;
   } control_change_t;
 
-  weight_commit_t  weight_history [$];
-  control_change_t control_history [$];
-  realtime         plane0_reads [$];
+  weight_commit_t      weight_history [$];
+  control_change_t     control_history [$];
+  realtime             take_reads [$];
+  ecd_weight_set_model set_rule = new();
 
   // Axis expectations. The weights-loaded bit, the weight set and the word are taken when the
   // plane is read, which comes after the dump, so they are looked up only when the word arrives.
@@ -304,8 +312,8 @@ module ecd_chip_tb;
   // Latency from the launch of a plane's last sample to its weight read
   real plane_delay_ns = 175.0;
 
-  // Reads of other partitions this close to a plane-0 read can go either side of it, because
-  // each port crosses into the core clock through its own synchronizers
+  // Reads of other planes this close to a read that takes the weight set can go either side of
+  // it, because each port crosses into the core clock through its own synchronizers
   real read_order_ns = 20.0;
 
   // Port acceptance state
@@ -395,7 +403,8 @@ module ecd_chip_tb;
     control_value = '0;
     pwm_step_value = '0;
     control_history.push_back('{$realtime, 32'h0});
-    plane0_reads.push_back($realtime);
+    take_reads.push_back($realtime);
+    set_rule.reset();
     clear_expectations();
   endtask
 
@@ -454,15 +463,13 @@ module ecd_chip_tb;
       channel = 0;
     end else if (sample.marker) begin
       if (expect_slot[p] != 0) begin
-        frame_errors_model[p]++;
-        clear_partition_relations(p);
-        gap_pending[p] = 1;
+        frame_error(p);
+        waiting_marker[p] = 1;
+        return;
       end
       channel = 0;
     end else if (expect_slot[p] == 0) begin
-      frame_errors_model[p]++;
-      clear_partition_relations(p);
-      gap_pending[p] = 1;
+      frame_error(p);
       waiting_marker[p] = 1;
       return;
     end else begin
@@ -472,8 +479,20 @@ module ecd_chip_tb;
     gap_pending[p] = 0;
     expect_slot[p] = (channel + 1) % 8;
     accepted[p]++;
+    feed_canceller(p, channel, sample.data);
     partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
   endtask
+
+  // Canceller of one partition fed with every sample that its port takes, for coefficient checks
+  // that hold while the bench does not follow the partition's count
+  ecd_part_model canceller;
+  int            canceller_port = -1;
+
+  function automatic void feed_canceller(int p, int channel, logic [13:0] data);
+    if (p == canceller_port) begin
+      void'(canceller.cancel(channel, longint'($signed(data)), 0));
+    end
+  endfunction
 
   // Port rules of a port whose partition the bench does not follow. Its frame errors clear the
   // relations of its partition, as in the top, and a counted partition takes its samples on.
@@ -499,6 +518,8 @@ module ecd_chip_tb;
     end else if (sample.marker) begin
       if (expect_slot[p] != 0) begin
         unfollowed_error(p);
+        waiting_marker[p] = 1;
+        return;
       end
       channel = 0;
     end else if (expect_slot[p] == 0) begin
@@ -518,6 +539,7 @@ module ecd_chip_tb;
       restart_pending[p] = 1;
       return;
     end
+    feed_canceller(p, channel, sample.data);
     if (counted[p]) begin
       partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
       return;
@@ -529,10 +551,17 @@ module ecd_chip_tb;
   endtask
 
   function automatic void unfollowed_error(int p);
+    frame_error(p);
+    $display("[%0t] frame error of port %0d, not followed, clears the relations of partition %0d", $time, p, p);
+  endfunction
+
+  // A frame error moves the marker, so it clears the relations of the partition, and the
+  // partition is no reference until it has realigned
+  function automatic void frame_error(int p);
     frame_errors_model[p]++;
     gap_pending[p] = 1;
     clear_partition_relations(p);
-    $display("[%0t] frame error of port %0d, not followed, clears the relations of partition %0d", $time, p, p);
+    clear_reference_flag(p);
   endfunction
 
   function automatic real launch_delay(int p);
@@ -545,10 +574,12 @@ module ecd_chip_tb;
   endfunction
 
   // Core clock edges, for the cycle in which each ADC sample reaches its partition. A sample
-  // launched on ADC clock edge x is captured at x + 10 ns and written to its FIFO at x + 20 ns,
-  // and every port crosses through the same logic, so it reaches its partition a fixed number
-  // of cycles after the first core edge past x + 20 ns.
-  localparam real FIFO_WRITE_NS = 20.0;
+  // launched on ADC clock edge x is captured one ADC period later and written to its FIFO two
+  // periods later, and every port crosses through the same logic, so it reaches its partition
+  // a fixed number of cycles after the first core edge past the write. Every ADC clock runs at
+  // the same period.
+  real     adc_period_ns = 10.0;
+  real     fifo_write_ns = 20.0;
   realtime core_edges [$];
 
   always @(posedge core_clk) begin
@@ -589,7 +620,7 @@ module ecd_chip_tb;
   realtime other_running_from [4];
 
   function automatic bit count_running(int q, realtime clock_edge, int cycles);
-    return core_edge_after(clock_edge + FIFO_WRITE_NS) >= running_from[q] + $itor(cycles) * period_ns - 0.001;
+    return core_edge_after(clock_edge + fifo_write_ns) >= running_from[q] + $itor(cycles) * period_ns - 0.001;
   endfunction
 
   function automatic void clear_reference_flag(int p);
@@ -646,8 +677,8 @@ module ecd_chip_tb;
     if (clock_edge - frame_start_at[r] > 80.0 * $itor(model[r].period)) begin
       return 0;
     end
-    arrival = core_edge_after(clock_edge + FIFO_WRITE_NS) - FIFO_WRITE_NS + $itor(shift) * period_ns;
-    position = longint'($ceil((arrival - frame_start_at[r]) / 10.0 - 1.0e-6)) - 1;
+    arrival = core_edge_after(clock_edge + fifo_write_ns) - fifo_write_ns + $itor(shift) * period_ns;
+    position = longint'($ceil((arrival - frame_start_at[r]) / adc_period_ns - 1.0e-6)) - 1;
     frame = int'(((longint'(frame_start_number[r]) + (position >>> 3)) % longint'(model[r].period)
                   + longint'(model[r].period)) % longint'(model[r].period));
     channel = int'(position & 7);
@@ -708,7 +739,7 @@ module ecd_chip_tb;
   // which no check could then predict, so that fails the run. Any enabled partition can be the
   // reference here.
   task automatic unfollowed_frame(int p, realtime clock_edge);
-    start_arrival[p] = core_edge_after(clock_edge + FIFO_WRITE_NS);
+    start_arrival[p] = core_edge_after(clock_edge + fifo_write_ns);
     if (!restart_pending[p]) begin
       return;
     end
@@ -857,11 +888,27 @@ module ecd_chip_tb;
     end
     for (int q = 0; q < 4; q++) begin
       if (q == p || (feed_active[q] || counted[q]) && (model[q].waiting || !count_running(q, clock_edge, 0))
-                    && choice_edge - last_accept_at[q] < 8.0 * period_ns) begin
+                    && sent_for_choice(q, clock_edge)) begin
         return q;
       end
     end
     return p;
+  endfunction
+
+  // Whether partition q had a sample in the 8 cycles that the lone choice seen by a decision
+  // covers: from 4 cycles before the noted sample of channel 0 at clock_edge reaches its
+  // partition to 3 cycles after. A sample that arrives later enters the choice too late.
+  realtime arrivals [4][$];
+
+  function automatic bit sent_for_choice(int q, realtime clock_edge);
+    realtime noted;
+    noted = core_edge_after(clock_edge + fifo_write_ns);
+    foreach (arrivals[q][i]) begin
+      if (arrivals[q][i] > noted - 4.5 * period_ns && arrivals[q][i] < noted + 3.5 * period_ns) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic int table_start(bit found, int reference, int frame, int channel, int late = -1);
@@ -1076,7 +1123,11 @@ module ecd_chip_tb;
     if (!model[p].waiting) begin
       frame_start_at[p] = decision_clock[p];
       frame_start_number[p] = model[p].frame;
-      running_from[p] = core_edge_after(decision_clock[p] + FIFO_WRITE_NS) + 6.0 * period_ns;
+      running_from[p] = core_edge_after(decision_clock[p] + fifo_write_ns) + 6.0 * period_ns;
+    end
+    if (model_trace) begin
+      $display("[%0t] partition %0d decides %0d for its sample of channel 0 at %0.1f ns", $time, p, start,
+               decision_clock[p]);
     end
     watch_reference_flag(p);
   endtask
@@ -1201,12 +1252,16 @@ module ecd_chip_tb;
                                   realtime launched);
     realtime clock_edge;
     clock_edge = launched - launch_delay(p);
-    if (decision_due[p] && core_edge_after(clock_edge + FIFO_WRITE_NS) >= decision_edge[p] - 0.001) begin
+    if (decision_due[p] && core_edge_after(clock_edge + fifo_write_ns) >= decision_edge[p] - 0.001) begin
       resolve_decision(p);
     end
     last_accept_at[p] = clock_edge;
+    arrivals[p].push_back(core_edge_after(clock_edge + fifo_write_ns));
+    if (arrivals[p].size() > 8) begin
+      void'(arrivals[p].pop_front());
+    end
     if (channel == 0) begin
-      start_arrival[p] = core_edge_after(clock_edge + FIFO_WRITE_NS);
+      start_arrival[p] = core_edge_after(clock_edge + fifo_write_ns);
     end
     if (gap) begin
       clear_reference_flag(p);
@@ -1222,7 +1277,7 @@ module ecd_chip_tb;
     if (channel == 0 && (model[p].noted || forked[p] && other_model[p].noted)) begin
       decision_due[p] = 1;
       decision_clock[p] = clock_edge;
-      decision_edge[p] = core_edge_after(clock_edge + FIFO_WRITE_NS) + 5.0 * period_ns;
+      decision_edge[p] = core_edge_after(clock_edge + fifo_write_ns) + 5.0 * period_ns;
     end
   endtask
 
@@ -1269,8 +1324,8 @@ module ecd_chip_tb;
     if (half == 0) begin
       plane_last[p] = estimate;
     end
-    if (plane == 0 && !hypothesis_other) begin
-      plane0_reads.push_back(estimate);
+    if (!hypothesis_other) begin
+      note_plane_read(plane, estimate);
     end
     if (model_trace) begin
       $display("[%0t] plane %0d read estimated at %0.1f ns", $time, plane, estimate);
@@ -1304,13 +1359,31 @@ module ecd_chip_tb;
     end
   endtask
 
-  // Weight set in use at a plane read: the one taken at the latest read of plane 0
+  // Reads that take the weight set from CONTROL, by the model's rule. The rule is given the
+  // number of the take in place of the set, because the set is looked up from CONTROL only when
+  // the word arrives.
+  function automatic void note_plane_read(int plane, realtime at);
+    if (set_rule.plane_read(plane, take_reads.size()) == take_reads.size()) begin
+      take_reads.push_back(at);
+    end
+  endfunction
+
+  function automatic bit take_read(realtime at);
+    foreach (take_reads[i]) begin
+      if (take_reads[i] > at - 0.01 && take_reads[i] < at + 0.01) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Weight set in use at a plane read: the one taken at the latest take
   function automatic int set_at(realtime at);
     realtime taken;
     taken = -1.0;
-    foreach (plane0_reads[i]) begin
-      if (plane0_reads[i] <= at) begin
-        taken = plane0_reads[i];
+    foreach (take_reads[i]) begin
+      if (take_reads[i] <= at) begin
+        taken = take_reads[i];
       end
     end
     if (taken < 0.0) begin
@@ -1330,7 +1403,7 @@ module ecd_chip_tb;
     control = control_at(entry.estimate);
     set = set_at(entry.estimate);
     other_set = set;
-    if (entry.axis >= 4) begin
+    if (!take_read(entry.estimate)) begin
       set = set_at(entry.estimate + read_order_ns);
       other_set = set_at(entry.estimate - read_order_ns);
     end
@@ -1346,8 +1419,8 @@ module ecd_chip_tb;
     entry.other_ideal = axis_value(ideal_z, word);
     entry.either_set = other_set != set;
     entry.valid = control[12] && (entry.mode == MODE_LOOSE ? entry.ideal_probes_good : entry.probes_good);
-    if (model_trace && entry.axis == 0) begin
-      $display("[%0t] plane 0 read estimated at %0.1f ns, set %0d", $time, entry.estimate, set);
+    if (model_trace && entry.axis % 4 == 0) begin
+      $display("[%0t] plane %0d read estimated at %0.1f ns, set %0d", $time, entry.axis / 2, entry.estimate, set);
     end
     return entry;
   endfunction
@@ -1423,6 +1496,9 @@ module ecd_chip_tb;
       if (matched_recent.size() > 256) begin
         void'(matched_recent.pop_front());
       end
+      if (entry.mode == MODE_EXACT && set_watch) begin
+        note_set_used(packet, entry);
+      end
       if (entry.mode == MODE_EXACT) begin
         exact_compared++;
         if (entry.either_set && longint'(packet.value) == entry.other_value) begin
@@ -1458,6 +1534,31 @@ module ecd_chip_tb;
         end
       end
     end
+  endtask
+
+  // Weight set of each exact axis word, from the two sets of a switch: the set, -1 where both
+  // give the word's value and -2 where neither does
+  typedef struct {
+    realtime estimate;
+    int      axis;
+    int      set;
+  } set_used_t;
+
+  bit        set_watch = 0;
+  int        watched_sets [2];
+  set_used_t sets_used [$];
+
+  task automatic note_set_used(out_packet_t packet, axis_expect_t entry);
+    longint z [4];
+    bit     fits [2];
+    for (int j = 0; j < 4; j++) begin
+      z[j] = longint'($signed(entry.z[j]));
+    end
+    for (int i = 0; i < 2; i++) begin
+      fits[i] = axis_value(z, weight_at(16 * watched_sets[i] + entry.axis, entry.estimate)) == longint'(packet.value);
+    end
+    sets_used.push_back('{entry.estimate, entry.axis, (fits[0] && fits[1]) ? -1 : fits[0] ? watched_sets[0]
+                                                      : fits[1] ? watched_sets[1] : -2});
   endtask
 
   // Every window older than the margin must have reached the bus
@@ -1515,9 +1616,10 @@ module ecd_chip_tb;
   } journal_entry_t;
 
   spi_expect_t    spi_pending = '{default: 0};
+  realtime        bist_issued = 0.0;
   logic [47:0]    spi_response;
   realtime        spi_issued = -1.0e9;
-  real            spi_lead_ns = 40.0;
+  real            spi_lead_ns = 80.0;
   int             spi_retries = 0;
   journal_entry_t spi_journal [$];
   spi_op_t        spi_queue [$];
@@ -1591,6 +1693,9 @@ module ecd_chip_tb;
     // Record a CONTROL write at its issue, unless the frame found the previous access running
     if (write && addr == REG_CONTROL && spi_response[47]) begin
       control_history.push_back('{spi_issued, data});
+    end
+    if (write && addr == REG_BIST_START && spi_response[47]) begin
+      bist_issued = spi_issued;
     end
     if (spi_trace) begin
       $display("[%0t] spi %s 0x%04h 0x%08h -> done %0d error %0d data 0x%08h", $time, write ? "write" : "read ",
@@ -2156,6 +2261,42 @@ module ecd_chip_tb;
     u_adc3.start_clock(phase[3], launch[3]);
   endtask
 
+  // Run every ADC clock at one period from its next edge, as on a shared ADC clock
+  task automatic set_adc_period(real ns);
+    adc_period_ns = ns;
+    fifo_write_ns = 2.0 * ns;
+    u_adc0.clock_period_ns = ns;
+    u_adc1.clock_period_ns = ns;
+    u_adc2.clock_period_ns = ns;
+    u_adc3.clock_period_ns = ns;
+  endtask
+
+  // Place the frames of port p offset_ns after those of port 0, while the port is closed. The
+  // rising edges of ADC clock p move first, then the slot that its next sample takes.
+  task automatic place_frames(int p, real offset_ns);
+    realtime next_launch;
+    int      slot;
+    case (p)
+      1: u_adc1.place_edges(u_adc0.last_rise_ns, offset_ns);
+      2: u_adc2.place_edges(u_adc0.last_rise_ns, offset_ns);
+      3: u_adc3.place_edges(u_adc0.last_rise_ns, offset_ns);
+      default: ;
+    endcase
+    @(posedge core_clk);
+    case (p)
+      1: next_launch = u_adc1.last_launch_ns - u_adc1.launch_ns;
+      2: next_launch = u_adc2.last_launch_ns - u_adc2.launch_ns;
+      default: next_launch = u_adc3.last_launch_ns - u_adc3.launch_ns;
+    endcase
+    next_launch += adc_period_ns - (u_adc0.last_launch_ns - u_adc0.launch_ns + adc_period_ns) - offset_ns;
+    slot = (u_adc0.slot + 64 + $rtoi($floor(next_launch / adc_period_ns + 0.5))) % 8;
+    case (p)
+      1: u_adc1.slot = slot;
+      2: u_adc2.slot = slot;
+      default: u_adc3.slot = slot;
+    endcase
+  endtask
+
   // Partition settings used by the value checks
   typedef struct {
     int period;
@@ -2492,6 +2633,21 @@ module ecd_chip_tb;
     $display("[%0t] %0d of %0d axis words of completed periods received", $time, rate_matched, rate_expected);
   endtask
 
+  // Count the axis rate from here, over the windows still to be read. A window read earlier
+  // whose word is still on its way counts neither as expected nor as received.
+  task automatic start_rate();
+    rate_from = $realtime;
+    rate_expected = 0;
+    rate_matched = 0;
+    for (int a = 0; a < 16; a++) begin
+      foreach (expect_queue[a][i]) begin
+        if (expect_queue[a][i].estimate >= rate_from) begin
+          rate_expected++;
+        end
+      end
+    end
+  endtask
+
   // Close the rate count: windows younger than the cut have not had time to reach the bus
   task automatic close_rate();
     realtime cut;
@@ -2548,13 +2704,14 @@ module ecd_chip_tb;
     $display("[%0t] streaming: partitions 0 to 2 adapt against the ripple, 3 is compared bit for bit", $time);
     for (int p = 0; p < 3; p++) begin
       open_mode[p] = MODE_LOOSE;
+      settle_until[p] = 1.0e12;
     end
     start_all(16, MODE_EXACT);
     for (int p = 0; p < 3; p++) begin
       settle_until[p] = $realtime + 25000.0;
     end
     busy_start = $realtime;
-    rate_from = $realtime;
+    start_rate();
     $display("FIGURE busy_start_ns %0.1f", busy_start);
     stream_polling(workload_ns, REG_STATUS, status_base, "workload");
     close_rate();
@@ -3179,10 +3336,9 @@ module ecd_chip_tb;
   // BIST
 
   task automatic test_bist();
-    logic [31:0] status;
-    bit          error;
     longint      valid_before;
     realtime     started;
+    logic [31:0] landed;
     watchdog_ns = 3.0e6;
     default_setup(64);
     bring_up(64, -1, 1, 0, 1'b1);
@@ -3214,13 +3370,7 @@ module ecd_chip_tb;
     spi_check(REG_STATUS, 32'h0001_0000, 1'b0);
     spi_check(15'(part_base(1) + P_ID), DEAD, 1'b1);
     spi_expect_write_error(15'(part_base(2) + P_CARRIER), 32'h5555_5555);
-    do begin
-      spi_read(REG_STATUS, status, error);
-      if ($realtime - started > 400000.0) begin
-        fail("BIST did not finish within 400 us");
-        break;
-      end
-    end while (!status[17]);
+    probe_during_bist(landed);
     $display("[%0t] BIST took %0.1f us", $time, ($realtime - started) / 1000.0);
     spi_check(REG_STATUS, 32'h0002_0400, 1'b0);
     status_clear(32'h0000_0400);
@@ -3246,6 +3396,7 @@ module ecd_chip_tb;
     end
     spi_check(WEIGHT_BASE + 15'd1, 32'h0, 1'b0);
     spi_check(WEIGHT_BASE + 15'd0, 32'h0, 1'b0);
+    check_probed_zeros(landed);
 
     // No valid axis end_time the tables-loaded bits are set again
     $display("[%0t] reloading with the tables-loaded bits clear", $time);
@@ -3286,6 +3437,122 @@ module ecd_chip_tb;
       run_bist(broken);
     end
     break_srams('0);
+  endtask
+
+  // Probe the weight memory, and partition 2, until BIST is done, with a STATUS read after each
+  // access. An access whose STATUS read still shows BIST busy was made during BIST, so it must
+  // fail at once: a write with the error bit and dropped, a read with the error bit and
+  // 0xDEAD0000. The access after the STATUS read that shows the end is not judged, and a write
+  // then can land (returned in landed, else 0).
+  task automatic probe_during_bist(output logic [31:0] landed);
+    logic [47:0] access;
+    logic [47:0] previous;
+    logic [47:0] result;
+    logic [47:0] status;
+    realtime     issued;
+    realtime     previous_issued;
+    int          count;
+    int          judged;
+    landed = '0;
+    count = 0;
+    judged = 0;
+    previous = '0;
+    previous_issued = 0.0;
+    while (1) begin
+      case (count % 4)
+        0, 2: access = {1'b1, WEIGHT_BASE + 15'h012, 32'h5A5A_0001 + 32'(count << 8)};
+        1: access = {1'b0, WEIGHT_BASE + 15'h014, 32'h0};
+        default: access = {1'b0, 15'(part_base(2) + P_CARRIER + 5), 32'h0};
+      endcase
+      #(fast_gap_cycles * period_ns);
+      spi_transfer(access, status);
+      issued = u_spi.issue_time;
+      if (count == 0) begin
+        check_response(status);
+        spi_pending.valid = 0;
+      end else begin
+        judge_bist_access(previous, previous_issued, result, status);
+        judged += status[16];
+        if (!status[16]) begin
+          break;
+        end
+      end
+      #(fast_gap_cycles * period_ns);
+      spi_transfer({1'b0, REG_STATUS, 32'h0}, result);
+      if (!result[47]) begin
+        fail($sformatf("access 0x%012h during BIST not done at the next frame", access));
+      end
+      previous = access;
+      previous_issued = issued;
+      count++;
+      if ($realtime - bist_issued > 400000.0) begin
+        fail("BIST did not finish within 400 us");
+        break;
+      end
+    end
+
+    // Fetch the outcome of the access that met the end
+    #(fast_gap_cycles * period_ns);
+    spi_transfer({1'b0, REG_SCRATCH, 32'h0}, result);
+    if (access[47] && !result[46]) begin
+      landed = access[31:0];
+    end
+    u_spi.issued_previous = 1;
+    spi_issued = u_spi.issue_time;
+    $display("[%0t] %0d accesses during BIST judged, STATUS 0x%08h at the end", $time, judged, status[31:0]);
+    if (!status[17]) begin
+      fail($sformatf("STATUS 0x%08h after BIST busy fell, expected BIST done", status[31:0]));
+    end
+  endtask
+
+  task automatic judge_bist_access(input logic [47:0] access, input realtime issued, input logic [47:0] result,
+                                   input logic [47:0] status);
+    string what;
+    what = $sformatf("%s of 0x%04h %0.1f us after BIST_START", access[47] ? "write" : "read", access[46:32],
+                     (issued - bist_issued) / 1000.0);
+    if (model_trace) begin
+      $display("[%0t] %s: data 0x%08h error %0d, then STATUS 0x%08h", $time, what, result[31:0], result[46],
+               status[31:0]);
+    end
+    if (status[16] && (!result[46] || !access[47] && result[31:0] != DEAD)) begin
+      fail($sformatf("%s gave 0x%08h error %0d with STATUS 0x%08h read after it, expected the error bit%s",
+                     what, result[31:0], result[46], status[31:0], access[47] ? "" : " and 0xDEAD0000"));
+    end
+  endtask
+
+  // Words that the probes reached hold zeros after BIST, unless a write after the end landed
+  task automatic check_probed_zeros(input logic [31:0] landed);
+    spi_check(WEIGHT_BASE + 15'h014, 32'h0, 1'b0);
+    spi_check(WEIGHT_BASE + 15'h015, 32'h0, 1'b0);
+    spi_check(15'(part_base(2) + P_CARRIER + 5), 32'h0, 1'b0);
+    if (landed == '0) begin
+      spi_check(WEIGHT_BASE + 15'h012, 32'h0, 1'b0);
+      spi_check(WEIGHT_BASE + 15'h013, 32'h0, 1'b0);
+    end else begin
+      spi_check(WEIGHT_BASE + 15'h012, landed, 1'b0);
+      $display("[%0t] write 0x%08h to weight word 9 landed after BIST", $time, landed);
+    end
+  endtask
+
+  // Weight memory accesses for the whole of BIST, on words that hold data before it
+  task automatic test_bist_busy();
+    logic [31:0] landed;
+    watchdog_ns = 1.0e6;
+    chip_reset(320.0);
+    spi_expect(REG_ID, CHIP_ID, 1'b0, "ID after reset");
+    weight_write(9, 64'h1357_9BDF_2468_ACE0);
+    weight_write(10, 64'h0F1E_2D3C_4B5A_6978);
+    part_write(2, P_CARRIER + 5, 32'h0BAD_CAFE);
+    spi_check(WEIGHT_BASE + 15'h012, 32'h2468_ACE0, 1'b0);
+    spi_check(WEIGHT_BASE + 15'h015, 32'h0F1E_2D3C, 1'b0);
+    $display("[%0t] BIST with the weight memory probed until it is done", $time);
+    spi_write(REG_BIST_START, 32'h1);
+    probe_during_bist(landed);
+    $display("[%0t] BIST took %0.1f us", $time, ($realtime - bist_issued) / 1000.0);
+    spi_check(REG_BIST_RESULT, 32'h0, 1'b0);
+    check_probed_zeros(landed);
+    spi_check(REG_STATUS, 32'h0002_0400, 1'b0);
+    spi_flush(spi_response);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3564,6 +3831,122 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Weight set switches with port 0 disabled, ports 0 and 1 disabled, port 3 alone enabled and
+  // every port enabled. The running planes must take each new set within two periods, starting
+  // with the lowest-numbered running plane, so that no period mixes the sets.
+
+  // Issue time a fraction of a period after a read that takes the weight set, after the given time
+  function automatic realtime between_takes(realtime after, real fraction);
+    realtime t;
+    t = take_reads[$] + plane0_period_ns() * fraction;
+    while (t < after) begin
+      t += plane0_period_ns();
+    end
+    return t;
+  endfunction
+
+  // Close port p at a frame start, so that its partition takes no sample that the model lacks
+  task automatic close_at_frame(int p);
+    set_markers(p, 0);
+    #(400.0);
+    close_port(p);
+  endtask
+
+  task automatic judge_switch(realtime written, int old_set, int new_set, int first_plane, string what);
+    realtime first;
+    int      first_axis;
+    first = -1.0;
+    first_axis = -1;
+    foreach (sets_used[i]) begin
+      if (sets_used[i].set == new_set && (first < 0.0 || sets_used[i].estimate < first)) begin
+        first = sets_used[i].estimate;
+        first_axis = sets_used[i].axis;
+      end
+    end
+    foreach (sets_used[i]) begin
+      if (sets_used[i].set == new_set && sets_used[i].estimate < written) begin
+        fail($sformatf("%s: axis %0d read at %0.1f ns in set %0d before the write at %0.1f ns", what,
+                       sets_used[i].axis, sets_used[i].estimate, new_set, written));
+        return;
+      end
+    end
+    if (first < 0.0) begin
+      fail($sformatf("%s: no axis word in set %0d after the write at %0.1f ns, %0d words in set %0d", what,
+                     new_set, written, sets_used.size(), old_set));
+      return;
+    end
+    $display("[%0t] %s: set %0d written at %0.1f ns, first read by plane %0d at %0.1f ns", $time, what, new_set,
+             written, first_axis / 2, first);
+    if (first - written > 2.0 * plane0_period_ns()) begin
+      fail($sformatf("%s: set %0d first read at %0.1f ns, more than two periods after the write at %0.1f ns",
+                     what, new_set, first, written));
+    end
+    if (first_axis / 2 != first_plane) begin
+      fail($sformatf("%s: set %0d first read by plane %0d, inside a period that starts at plane %0d", what,
+                     new_set, first_axis / 2, first_plane));
+    end
+    foreach (sets_used[i]) begin
+      if (sets_used[i].set == old_set && sets_used[i].estimate > first) begin
+        fail($sformatf("%s: axis %0d read at %0.1f ns in set %0d, after axis %0d read at %0.1f ns in set %0d",
+                       what, sets_used[i].axis, sets_used[i].estimate, old_set, first_axis, first, new_set));
+      end
+    end
+  endtask
+
+  task automatic run_weight_sets();
+    logic [3:0] configs [4] = '{4'hE, 4'hC, 4'h8, 4'hF};
+    logic [3:0] running;
+    watchdog_ns = $realtime + 1.5e6;
+    default_setup(16);
+    status_clear(32'h0000_07FF);
+    for (int p = 0; p < 4; p++) begin
+      configure_partition(p);
+    end
+    control_value[12] = 1'b1;
+    control_value[14:13] = 2'd0;
+    control_write(control_value);
+    set_watch = 1;
+    watched_sets = '{0, 1};
+    running = 4'h0;
+    foreach (configs[i]) begin
+      int lowest;
+      lowest = 0;
+      while (!configs[i][lowest]) begin
+        lowest++;
+      end
+      $display("[%0t] ports 0x%01h enabled", $time, configs[i]);
+      for (int p = 0; p < 4; p++) begin
+        if (running[p] && !configs[i][p]) begin
+          close_at_frame(p);
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (!running[p] && configs[i][p]) begin
+          open_port(p, MODE_EXACT);
+        end
+      end
+      running = configs[i];
+      stream(3000.0, "ports settled");
+
+      // Switch to the other set and back
+      for (int switches = 0; switches < 2; switches++) begin
+        int old_set;
+        old_set = control_value[13];
+        control_value[14:13] = 2'(1 - old_set);
+        sets_used.delete();
+        control_write_at(between_takes($realtime + 2200.0, 0.3 + 0.1 * $itor($urandom_range(4))), control_value);
+        stream(4000.0, $sformatf("set %0d", 1 - old_set));
+        judge_switch(control_history[$].at, old_set, 1 - old_set, 2 * lowest,
+                     $sformatf("ports 0x%01h enabled", configs[i]));
+      end
+    end
+    set_watch = 0;
+    stop_all();
+    status_clear(32'h0000_07FF);
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Ports 2 and 3 on one clock with one signal, stopped together in the
   // middle of a frame. Both partitions adapt from zero, so every sample that
   // a port takes moves a coefficient, and the two banks must read the same.
@@ -3644,7 +4027,7 @@ module ecd_chip_tb;
     end
     bring_up(24, 0, 2, 1, 1'b1);
     start_all(24, MODE_EXACT);
-    rate_from = $realtime;
+    start_rate();
     stream(50000.0, "M = 24");
     close_rate();
     print_rate("axis_rate_m24_pct");
@@ -3726,7 +4109,7 @@ module ecd_chip_tb;
     for (int p = 0; p < 4; p++) begin
       open_port(p, MODE_EXACT);
     end
-    rate_from = $realtime;
+    start_rate();
     stream(9000.0, "windows ending together");
     close_rate();
     $display("[%0t] %0d of %0d axis words of completed periods received", $time, rate_matched, rate_expected);
@@ -3902,6 +4285,269 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Early markers at every position of a frame on port 3, three rounds at random phases of the
+  // ADC clock against the core clock. The port drops each early marker with the samples up to
+  // the next marker, so every channel's samples stay 8 cycles apart at the partition. The
+  // markers stop right after each early one, and the canceller of partition 3, adapting at
+  // the largest step, must then read as the model gives it sample by sample. Each early marker
+  // at position k moves port 3 by 10k ns, and the order of the positions keeps its frames 50
+  // to 20 ns after port 0's, clear of the point where its alignment on partition 0 meets
+  // channels 3 and 4 of the reference.
+
+  task automatic run_early_markers();
+    int order [3][7] = '{'{1, 2, 4, 3, 6, 7, 5}, '{3, 1, 2, 5, 4, 6, 7}, '{1, 2, 4, 3, 6, 7, 5}};
+    watchdog_ns = $realtime + 1.0e6;
+    default_setup(16);
+    status_clear(32'h0000_07FF);
+    set_adc_period(10.0);
+    place_frames(1, 10.0);
+    place_frames(2, 20.0);
+    place_frames(3, 60.0);
+    setup[3].adapt = 1;
+    setup[3].mu = 0;
+    $display("[%0t] early markers on port 3, partition 3 adapting at mu = 0", $time);
+    start_all(16, MODE_EXACT);
+    stream(3000.0, "all four ports");
+
+    // Follow partition 3 by its canceller alone, since an early marker breaks its count
+    check_mode[3] = MODE_IGNORE;
+    feed_active[3] = 0;
+    clear_partition_expectations(3);
+    counted[3] = 1;
+    canceller = model[3].copy();
+    canceller_port = 3;
+    foreach (order[round, i]) begin
+      #($itor($urandom_range(1600)) / 10.0);
+      u_adc3.early_slot = order[round][i];
+      while (u_adc3.early_slot != 0) begin
+        @(posedge core_clk);
+      end
+      set_markers(3, 0);
+      #(200.0);
+      spi_check(15'(part_base(3) + P_COEF), canceller.read_reg(P_COEF), 1'b0);
+      set_markers(3, 1);
+      #(300.0);
+    end
+    report_progress("21 early markers");
+
+    // Stop port 3 at a frame start and compare both taps of two channels
+    stop_port(3);
+    canceller_port = -1;
+    for (int c = 0; c < 8; c += 7) begin
+      for (int k = 0; k < CANCEL_TAPS; k++) begin
+        part_expect(3, P_COEF + 16 * c + k, canceller.read_reg(P_COEF + 16 * c + k),
+                    $sformatf("P_COEF of channel %0d tap %0d after the early markers", c, k));
+      end
+    end
+    spi_check(REG_STATUS, status_base | 32'h0000_0008, 1'b0);
+    status_clear(32'h0000_0008);
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Realignment after a missing marker. Port 1 runs a little ahead of port 0 and port 3 as
+  // far behind it, on one ADC clock that is slow against the core clock, so the crossing
+  // phase moves. Ports 1 and 3 in turn leave out the marker where their counts would step
+  // into frame 0, and each partition must then take the nearest frame start again.
+
+  // Frame and next slot of ADC source p
+  function automatic longint source_frame(int p, output int slot);
+    case (p)
+      0: begin slot = u_adc0.slot; return u_adc0.frame; end
+      1: begin slot = u_adc1.slot; return u_adc1.frame; end
+      2: begin slot = u_adc2.slot; return u_adc2.frame; end
+      default: begin slot = u_adc3.slot; return u_adc3.frame; end
+    endcase
+  endfunction
+
+  // Leave out the marker of port p where the count of its partition, which the bench follows,
+  // would step into frame 0
+  task automatic miss_frame_zero(int p);
+    int slot;
+    do begin
+      @(posedge core_clk);
+      void'(source_frame(p, slot));
+    end while (model[p].waiting || model[p].frame != setup[p].period - 1 || slot < 3 || slot > 6);
+    case (p)
+      0: u_adc0.missing_next = 1;
+      1: u_adc1.missing_next = 1;
+      2: u_adc2.missing_next = 1;
+      default: u_adc3.missing_next = 1;
+    endcase
+  endtask
+
+  localparam real LEAD_NS = 15.0;
+  localparam int  REALIGNMENTS = 20;
+
+  task automatic run_realign_missing();
+    real     spacing [4];
+    real     shift;
+    realtime since;
+    int      moved [4];
+    watchdog_ns = $realtime + 1.5e6;
+    default_setup(16);
+    status_clear(32'h0000_07FF);
+
+    // Run the shared ADC clock 200 ppm slow, its edges on odd picoseconds and the core clock's on
+    // even ones, so that the two never meet as the phase moves
+    set_adc_period(10.002);
+    u_adc0.place_edges(u_adc0.last_rise_ns, 0.001);
+    u_adc1.launch_ns = u_adc0.launch_ns;
+    u_adc2.launch_ns = u_adc0.launch_ns;
+    u_adc3.launch_ns = u_adc0.launch_ns;
+    place_frames(1, -LEAD_NS);
+    place_frames(2, 0.0);
+    place_frames(3, LEAD_NS);
+    $display("[%0t] port 1 leads port 0 by %0.1f ns and port 3 trails it as much, ADC clock %0.3f ns", $time,
+             LEAD_NS, adc_period_ns);
+    start_all(16, MODE_EXACT);
+    stream(4000.0, "all four ports");
+    for (int p = 0; p < 4; p++) begin
+      spacing[p] = axis_spacing(p, 0);
+      moved[p] = 0;
+    end
+
+    // Realign partitions 1 and 3 in turn, each compared with where it started on the output bus
+    for (int round = 0; round < 2 * REALIGNMENTS; round++) begin
+      int p;
+      p = (round % 2 == 0) ? 1 : 3;
+      since = $realtime;
+      miss_frame_zero(p);
+      stream(3000.0, $sformatf("partition %0d realigned after a missing marker", p));
+      if (axis_arrival[4 * p] < since + 1000.0 || axis_arrival[0] < since + 1000.0) begin
+        fail($sformatf("no axis word of partition %0d or 0 after realignment %0d", p, round));
+        continue;
+      end
+      shift = axis_spacing(p, 0) - spacing[p];
+      shift -= 80.0 * $itor(setup[p].period) * $floor(shift / (80.0 * $itor(setup[p].period)) + 0.5);
+      $display("[%0t] realignment %0d of partition %0d moved its axis words by %0.1f ns", $time, round / 2, p,
+               shift);
+      if (shift > 2.5 * period_ns || shift < -2.5 * period_ns) begin
+        moved[p]++;
+        fail($sformatf("realignment %0d put partition %0d %0.1f ns from the nearest frame start", round / 2, p,
+                       shift));
+      end
+    end
+    $display("[%0t] %0d of %0d realignments of partition 1 and %0d of %0d of partition 3 off the nearest frame start",
+             $time, moved[1], REALIGNMENTS, moved[3], REALIGNMENTS);
+    spi_check(REG_STATUS, status_base | 32'h0000_000A, 1'b0);
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Realignment after a FIFO overflow. Every port runs on the shared ADC clock of the missing
+  // marker test, its frames within half a frame of the others. The core clock stops for 7 to
+  // 9 cycles, which overflows every FIFO, so every partition waits for its next marker and
+  // realigns by the relations it held. Each stop starts 16 to 44 ns before partition 1 steps
+  // into frame 0, where the counts that have stopped at the drained samples still stand near
+  // a frame edge. Every partition must return to its former offset.
+
+  localparam int STOPS = 20;
+
+  // Frame of port 1's source in which partition 1 counts frame 0. A restart can move the
+  // counts against the sources, so it is found from where axis 4 leaves on the output bus
+  // against where it left when the two agreed.
+  function automatic int count_zero_frame(realtime agreed_arrival);
+    real carrier;
+    real shift;
+    carrier = 128.0 * adc_period_ns;
+    shift = axis_arrival[4] - agreed_arrival;
+    shift -= carrier * $floor(shift / carrier);
+    return $rtoi($floor(shift / (8.0 * adc_period_ns) + 0.5)) % 16;
+  endfunction
+
+  task automatic run_realign_overflow();
+    real     spacing [4];
+    real     offsets [4];
+    real     shift;
+    realtime agreed_arrival;
+    realtime since;
+    int      moved;
+    string   shifts;
+    watchdog_ns = $realtime + 1.5e6;
+    default_setup(16);
+    status_clear(32'h0000_07FF);
+
+    // Run the shared ADC clock 200 ppm slow, the frames within half a frame of each other
+    set_adc_period(10.002);
+    u_adc0.place_edges(u_adc0.last_rise_ns, 0.001);
+    u_adc1.launch_ns = u_adc0.launch_ns;
+    u_adc2.launch_ns = u_adc0.launch_ns;
+    u_adc3.launch_ns = u_adc0.launch_ns;
+    offsets = '{0.0, -13.0, 13.0, 20.0};
+    for (int p = 1; p < 4; p++) begin
+      place_frames(p, offsets[p]);
+    end
+    $display("[%0t] ports 1 to 3 at %0.1f, %0.1f and %0.1f ns from port 0", $time, offsets[1], offsets[2],
+             offsets[3]);
+    start_all(16, MODE_EXACT);
+    stream(4000.0, "all four ports");
+
+    // Time the axis words alone from here, as the bench does not follow overflows
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = MODE_IGNORE;
+      feed_active[p] = 0;
+      clear_partition_expectations(p);
+    end
+    stream(2000.0, "axis words timed alone");
+    for (int p = 0; p < 4; p++) begin
+      spacing[p] = axis_spacing(p, 0);
+    end
+    agreed_arrival = axis_arrival[4];
+
+    moved = 0;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      real    ahead;
+      int     cycles;
+      int     zero_frame;
+      longint frame;
+      int     slot;
+      ahead = 16.0 + $itor($urandom_range(280)) / 10.0;
+      cycles = 7 + $urandom_range(2);
+
+      // Stop the core clock for whole cycles, so that its edges keep their phase
+      zero_frame = count_zero_frame(agreed_arrival);
+      do begin
+        @(posedge core_clk);
+        frame = source_frame(1, slot);
+      end while ((frame + 32 - zero_frame) % 16 != 14 || slot != 1);
+      #(u_adc1.next_frame_edge() + 8.0 * adc_period_ns - ahead - $realtime);
+      @(posedge core_clk);
+      since = $realtime;
+      core_skip_cycles = cycles;
+      #(1000.0);
+      spi_check(REG_STATUS, status_base | 32'h0000_00F0, 1'b0);
+      status_clear(32'h0000_00F0);
+
+      // Compare each partition's axis words with where they left before the stop. A move of one
+      // frame can show as little as a third of a frame where two partitions' words queue.
+      shifts = "";
+      for (int p = 1; p < 4; p++) begin
+        if (axis_arrival[4 * p] < since + 1000.0 || axis_arrival[0] < since + 1000.0) begin
+          fail($sformatf("no axis word of partition %0d or 0 after core clock stop %0d", p, stop));
+          continue;
+        end
+        shift = axis_spacing(p, 0) - spacing[p];
+        shift -= 1280.0 * $floor(shift / 1280.0 + 0.5);
+        shifts = {shifts, $sformatf(" %0.1f", shift)};
+        if (shift > 2.5 * period_ns || shift < -2.5 * period_ns) begin
+          moved++;
+          fail($sformatf("core clock stop %0d of %0d cycles at %0.1f ns moved partition %0d by %0.1f ns against partition 0",
+                         stop, cycles, since, p, shift));
+          spacing[p] = axis_spacing(p, 0);
+        end
+      end
+      $display("[%0t] core clock stop %0d of %0d cycles, %0.1f ns before partition 1 steps into frame 0, partitions 1 to 3 moved by (ns):%s",
+               $time, stop, cycles, ahead, shifts);
+    end
+    $display("[%0t] %0d partitions moved in %0d core clock stops", $time, moved, STOPS);
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Reference run with both tie scenarios
 
   // Move the frames of port p later by whole ADC periods, with its markers and log off
@@ -3993,6 +4639,7 @@ module ecd_chip_tb;
     end
     void'($urandom(seed));
     u_spi.done_deadline_ns = deadline_ns();
+    u_spi.response_settle_ns = 3.0 * period_ns;
     start_adc_clocks();
     for (int p = 0; p < 4; p++) begin
       fork
@@ -4011,9 +4658,33 @@ module ecd_chip_tb;
       "resets": test_resets();
       "sweep": test_sweep();
       "bist": test_bist();
-      "frame": test_frame();
+      "frame": begin
+        test_frame();
+        run_early_markers();
+        run_realign_missing();
+        run_realign_overflow();
+      end
       "pwm": test_pwm();
-      "weights": test_weights();
+      "weights": begin
+        test_weights();
+        run_weight_sets();
+      end
+      "bist_busy": test_bist_busy();
+      "weight_sets": begin
+        default_setup(16);
+        bring_up(16, -1, 1, 0, 1'b1);
+        load_weights(1);
+        run_weight_sets();
+      end
+      "early_markers", "realign_missing", "realign_overflow": begin
+        default_setup(16);
+        bring_up(16, -1, 1, 0, 1'b1);
+        case (test_name)
+          "early_markers": run_early_markers();
+          "realign_missing": run_realign_missing();
+          default: run_realign_overflow();
+        endcase
+      end
       "period": test_period();
       "reference": test_reference_run();
       "planes": test_planes();

@@ -10,7 +10,11 @@ module ecd_spi_master (
 
   real period_ns = 40.0;
   real min_deselect_ns = 80.0;
-  real min_lead_ns = 40.0;
+  real min_lead_ns = 80.0;
+
+  // Time after the falling edge of spi_cs_n in which the response can still change, set from
+  // the core period
+  real response_settle_ns = 19.2;
 
   // Done deadline after the issue, set from the core period
   real done_deadline_ns = 2022.4;
@@ -45,10 +49,11 @@ module ecd_spi_master (
     if (!$test$plusargs("keep_going")) $error("spi: %s", reason);
   endtask
 
-  // Check that MISO moves only on a rising sclk edge or the falling cs_n edge
+  // Check that MISO moves only on a rising sclk edge, or while the response settles after the
+  // falling cs_n edge
   always @(spi_miso) begin
     if (check_enable && spi_cs_n === 1'b0) begin
-      if ($realtime != rise_time && $realtime != select_time) begin
+      if ($realtime != rise_time && $realtime > select_time + response_settle_ns) begin
         fail($sformatf("spi_miso changed at %0.3f ns, away from a rising sclk edge", $realtime));
       end
     end

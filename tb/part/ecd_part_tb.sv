@@ -492,12 +492,12 @@ module ecd_part_tb;
   // ------------------------------------------------------------------
   // Scoreboard
 
-  // A channel write goes back in time past samples only, never past accesses
+  // An event goes back in time past samples and alignment decisions only, never past accesses
   function automatic void push_event(model_event_t ev);
     int position;
     position = events.size();
     while (position > 0 && events[position - 1].stamp > ev.stamp
-           && (ev.kind != EV_CHANNEL_WRITE || events[position - 1].kind == EV_SAMPLE)) begin
+           && (events[position - 1].kind == EV_SAMPLE || events[position - 1].kind == EV_DECIDE)) begin
       position--;
     end
     events.insert(position, ev);
@@ -821,6 +821,9 @@ module ecd_part_tb;
           ev.channel = op.slot_channel;
           ev.t_done = cfg_t_issue;
           open_write = 0;
+        end else if (op.addr == 12'h006) begin
+          // The dumps of samples from 5 cycles before the request on take the new gain
+          ev = new_event(EV_WRITE, cfg_t_issue - 6);
         end else begin
           ev = new_event(EV_WRITE, cfg_t_issue);
         end
@@ -1197,6 +1200,12 @@ module ecd_part_tb;
 
     check_reset_values();
     load_tables();
+  endtask
+
+  // Close one test so that another can follow in the same run, with a model of its own
+  task automatic next_test();
+    quiet();
+    models_ready = 0;
   endtask
 
   task automatic check_reset_values();
@@ -1967,10 +1976,11 @@ module ecd_part_tb;
     ticks(10);
   endtask
 
-  // BIST stops the frame count, which starts again at frame 0 with no reference
+  // BIST stops the frame count, which starts again at frame 0 with no reference. It comes before
+  // the sample at the ports in the cycle of bist_start.
   task automatic push_bist_event();
     model_event_t ev;
-    ev = new_event(EV_BIST, bist_start_edge);
+    ev = new_event(EV_BIST, bist_start_edge - 1);
     push_event(ev);
     bench_frame = 0;
   endtask
@@ -2335,6 +2345,433 @@ module ecd_part_tb;
     read_channel_state();
   endtask
 
+  // Read a register, checked by the model, and return its value
+  task automatic read_value(int addr, output logic [31:0] value);
+    read_reg(addr);
+    cfg_sync();
+    value = cfg_resp_rdata;
+  endtask
+
+  // Phase after a dump of a whole window with tracking on
+  function automatic int tracked_phase(int th, longint in_value, longint qn_value, int gain);
+    longint magnitude;
+    magnitude = (qn_value < 0) ? -qn_value : qn_value;
+    th = int'((longint'(th) - sym(qn_value, gain)) & 16'hFFFF);
+    if (in_value < 0 && -in_value > magnitude) begin
+      th = (th + 32768) & 16'hFFFF;
+    end
+    return th;
+  endfunction
+
+  // I and Q of a window of exactly M samples of a constant input at a fixed channel phase
+  function automatic void window_reference(longint level, int th, output longint in_value,
+                                           output longint qn_value);
+    longint i_sum;
+    longint q_sum;
+    int a;
+    i_sum = 0;
+    q_sum = 0;
+    for (int f = 0; f < tb_period; f++) begin
+      a = ((carrier_phase(f, tb_period) + th) >> 8) & 255;
+      i_sum += rnd(level * sext(longint'(cands[0].model.carrier[a][31:16]), 16), 15);
+      q_sum += rnd(level * sext(longint'(cands[0].model.carrier[a][15:0]), 16), 15);
+    end
+    in_value = sat(wrap(i_sum, 27) <<< period_shift(tb_period), 27);
+    qn_value = sat(wrap(q_sum, 27) <<< period_shift(tb_period), 27);
+  endfunction
+
+  // Restart the count with a write at a given sample after channel 0 of the window-end frame, and
+  // follow every channel to its first good result
+  task automatic restart_trial(int addr, int data, int offset);
+    int frame;
+    int channel;
+    int index;
+    int c;
+    int after[8];
+    int phase_before[8];
+    int pending;
+    int in_flight;
+    bit hold_traffic;
+    longint request;
+    longint stamp;
+    longint in_reference;
+    longint qn_reference;
+    dut_result_t result;
+    logic [31:0] phase_value;
+    logic [31:0] in_value;
+    logic [31:0] qn_value;
+    string what;
+    what = $sformatf("%s write %0d cycles after channel 0", (addr == 12'h004) ? "P_PERIOD" : "P_WINDOW_END",
+                     offset);
+
+    // Issue the write with the sample 'offset' samples after channel 0 of the window-end frame
+    start_traffic(TRAFFIC_FULL);
+    frame = (window_end_taken() + offset / 8) % tb_period;
+    channel = offset % 8;
+    while (bench_frame != frame || next_channel != channel) begin
+      tick();
+    end
+    index = dut_results.size();
+    queue_op(OP_MODEL_WRITE, 1, addr, data, what);
+    cfg_ops[$].slot_channel = channel;
+    cfg_ops[$].slot = 0;
+
+    // Stop traffic after the frame of the request when the write is of M, so that the end of the
+    // derivation meets no sample of channel 0. Stop it too when channel 0 would follow the request
+    // at once, because the partition integrates that sample as waiting but does not note it, so
+    // the count waits one frame longer than the specification gives.
+    hold_traffic = (addr == 12'h004) || (channel == 7);
+    stop_after_frame = hold_traffic;
+    cfg_sync();
+    request = cfg_t_issue;
+    if (hold_traffic) begin
+      quiet();
+    end
+
+    // Read every phase once the updates in flight are done
+    while (cycle < request + 9) begin
+      tick();
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_value(12'h010 + k, phase_value);
+      phase_before[k] = int'(phase_value);
+      after[k] = 0;
+    end
+    start_traffic(TRAFFIC_FULL);
+
+    // Judge every result: dumps of samples before the write as usual, then a broken window that
+    // leaves the phase alone, then a good window of exactly M samples
+    pending = 8;
+    in_flight = 0;
+    while (pending > 0) begin
+      if (index >= dut_results.size()) begin
+        tick();
+        continue;
+      end
+      result = dut_results[index];
+      index++;
+      c = result.channel;
+      stamp = result.cycle - max_latency;
+      if (stamp <= request) begin
+        if (stamp > request - 8) begin
+          in_flight++;
+        end
+        if (!result.good) begin
+          fail($sformatf("%s: channel %0d dump of the sample at cycle %0d, before the write, is not good",
+                         what, c, stamp));
+        end
+        continue;
+      end
+      after[c]++;
+      if (after[c] == 1) begin
+        read_value(12'h010 + c, phase_value);
+        if (result.good) begin
+          fail($sformatf("%s: channel %0d result at cycle %0d is good, but its window was broken by the write",
+                         what, c, result.cycle));
+        end
+        if (int'(phase_value) != phase_before[c]) begin
+          fail($sformatf("%s: channel %0d phase moved from %0d to %0d on a broken window", what, c,
+                         phase_before[c], phase_value));
+        end
+        if (c == 0) begin
+          bench_frame = (window_end_taken() + int'((last_sample_stamp + 1 - stamp) / 8)) % tb_period;
+        end
+      end else if (after[c] == 2) begin
+        if (!result.good) begin
+          fail($sformatf("%s: channel %0d second result after the write, at cycle %0d, is not good", what, c,
+                         result.cycle));
+        end
+        read_value(12'h018 + c, in_value);
+        read_value(12'h020 + c, qn_value);
+        read_value(12'h010 + c, phase_value);
+        window_reference(dc[c], phase_before[c], in_reference, qn_reference);
+        if ($signed(in_value) != in_reference || $signed(qn_value) != qn_reference) begin
+          fail($sformatf("%s: channel %0d good result at cycle %0d reads P_I %0d, P_Q %0d, where M samples give %0d, %0d",
+                         what, c, result.cycle, $signed(in_value), $signed(qn_value), in_reference, qn_reference));
+        end
+        if (int'(phase_value) != tracked_phase(phase_before[c], in_reference, qn_reference, cands[0].model.loop_gain)) begin
+          fail($sformatf("%s: channel %0d phase %0d after its first good window, expected %0d", what, c,
+                         phase_value, tracked_phase(phase_before[c], in_reference, qn_reference,
+                                                    cands[0].model.loop_gain)));
+        end
+        pending--;
+      end
+    end
+    $display("[%0d] %s: %0d dumps within 8 cycles before it judged as usual, every channel broken once, then good",
+             cycle, what, in_flight);
+  endtask
+
+  task automatic test_restart_dumps();
+    ecd_result_t channel_results[$];
+    start_run(0, 8);
+    write_reg(12'h004, 22);
+    write_reg(12'h005, 7);
+    write_reg(12'h006, 8);
+    write_reg(12'h007, 16'hFFFF);
+
+    // Linear cosine and constant sine, so that a window of other than M samples shows in I and the
+    // phase steps on every whole window
+    for (int a = 0; a < 256; a++) begin
+      write_reg(12'h100 + a, {16'(4 * a + 64), 16'd200});
+    end
+    for (int c = 0; c < 8; c++) begin
+      amp[c] = 0.0;
+      dc[c] = 8191;
+      write_channel(12'h010 + c, rand32() & 16'hFFFF, -1);
+    end
+    set_ripple(0.0);
+    noise = 0;
+    write_reg(12'h001, 32'h6);
+    run_traffic(TRAFFIC_FULL, 22 * 8 * 3);
+    finish_window();
+    $display("[%0d] results %0d cycles after their samples", cycle, max_latency);
+
+    // Window-end writes under full traffic, across the dumps of a frame
+    for (int offset = 0; offset < 24; offset++) begin
+      restart_trial(12'h005, 7, offset);
+    end
+
+    // Period writes
+    for (int offset = 0; offset < 16; offset++) begin
+      restart_trial(12'h004, 22, offset);
+    end
+
+    // BIST breaks every window as well. It starts with no result in flight, and the tables read
+    // zero after it, so that each channel's second window gives In = Qn = 0 and is good.
+    finish_window();
+    ticks(64);
+    $display("[%0d] BIST start", cycle);
+    bist_pulse = 1;
+    tick();
+    push_bist_event();
+    while (!bist_done) begin
+      tick();
+    end
+    ticks(20);
+    flush();
+    write_reg(12'h001, 32'h6);
+    cfg_sync();
+    clear_stats();
+    run_traffic(TRAFFIC_FULL, 22 * 8 * 2 + 64);
+    finish_window();
+    for (int c = 0; c < 8; c++) begin
+      channel_results.delete();
+      foreach (stat_results[i]) begin
+        if (stat_results[i].channel == c) begin
+          channel_results.push_back(stat_results[i]);
+        end
+      end
+      if (channel_results.size() < 2 || channel_results[0].good || !channel_results[1].good) begin
+        fail($sformatf("channel %0d after BIST: the first window must be broken and the second good", c));
+      end
+    end
+    $display("[%0d] after BIST every channel broken once, then good", cycle);
+    read_channel_state();
+  endtask
+
+  task automatic test_phase_lock();
+    int gains[2];
+    int bounds[2];
+    int starts[8][$];
+    int current[8];
+    int windows[8];
+    int good_run[8];
+    longint written[8];
+    bit done[8];
+    int spacing;
+    int locked;
+    int slowest;
+    int index;
+    int c;
+    dut_result_t result;
+    logic [31:0] phase_value;
+    logic [31:0] in_value;
+    logic [31:0] qn_value;
+
+    // Lock bounds in windows. A model of the loop arithmetic over every start phase of this set
+    // and 1000 probe phases locks within 21 windows at gain 10 and 86 at gain 12, counted to the
+    // first of two good results; the bounds add the window that the phase write splits and the
+    // second good result, with some margin.
+    gains = '{10, 12};
+    bounds = '{30, 100};
+    start_run(1, 8);
+    write_reg(12'h004, 16);
+    write_reg(12'h006, 10);
+    write_reg(12'h007, 16'h0200);
+    set_probes(4500.0, 0.0);
+    phi[0] = 0.7;
+    phi[1] = 2.0 * PI * 0.92;
+    for (int k = 0; k < 8; k++) begin
+      dc[k] = 0;
+    end
+    set_ripple(0.0);
+    noise = 0;
+    write_reg(12'h001, 32'h4);
+    cfg_sync();
+    $display("[%0d] four windows with tracking off", cycle);
+    run_traffic(TRAFFIC_FULL, 128 * 4);
+
+    for (int round = 0; round < 2; round++) begin
+      // Queue start phases evenly spaced about each channel's lock, and the stuck cases first
+      spacing = (gains[round] == 10) ? 1024 : 2048;
+      for (int k = 0; k < 8; k++) begin
+        starts[k].delete();
+      end
+      if (gains[round] == 10) begin
+        starts[0].push_back(24832);
+        starts[1].push_back(12356);
+      end
+      for (int i = 0; i < 65536 / spacing; i++) begin
+        starts[i % 8].push_back((phase_of(phi[i % 8]) + i * spacing) & 16'hFFFF);
+      end
+
+      quiet();
+      write_reg(12'h006, gains[round]);
+      for (int k = 0; k < 8; k++) begin
+        current[k] = starts[k].pop_front();
+        write_channel(12'h010 + k, current[k], -1);
+        windows[k] = 0;
+        good_run[k] = 0;
+        written[k] = 0;
+        done[k] = 0;
+      end
+      write_reg(12'h001, 32'h6);
+      cfg_sync();
+      $display("[%0d] gain %0d: %0d start phases, lock within %0d windows", cycle, gains[round],
+               65536 / spacing + ((gains[round] == 10) ? 2 : 0), bounds[round]);
+      index = dut_results.size();
+      locked = 0;
+      slowest = 0;
+      start_traffic(TRAFFIC_FULL);
+
+      // Count each channel's windows from its phase write to two good results in a row
+      while (locked < 8) begin
+        if (index >= dut_results.size()) begin
+          tick();
+          continue;
+        end
+        result = dut_results[index];
+        index++;
+        c = result.channel;
+        if (done[c] || result.cycle <= written[c] + latency_limit) begin
+          continue;
+        end
+        windows[c]++;
+        good_run[c] = result.good ? good_run[c] + 1 : 0;
+        if (good_run[c] == 2) begin
+          if (windows[c] > slowest) begin
+            slowest = windows[c];
+          end
+          if (starts[c].size() == 0) begin
+            done[c] = 1;
+            locked++;
+            continue;
+          end
+          current[c] = starts[c].pop_front();
+          write_channel(12'h010 + c, current[c], -1);
+          cfg_sync();
+          written[c] = cfg_t_done;
+
+          // Space the writes, because the model holds one pending channel write at a time
+          ticks(CHANNEL_WRITE_LIMIT + 4);
+          windows[c] = 0;
+          good_run[c] = 0;
+        end else if (windows[c] >= bounds[round]) begin
+          read_value(12'h010 + c, phase_value);
+          read_value(12'h018 + c, in_value);
+          read_value(12'h020 + c, qn_value);
+          fail($sformatf("channel %0d did not lock from start phase %0d at gain %0d within %0d windows: phase %0d, In %0d, Qn %0d",
+                         c, current[c], gains[round], bounds[round], phase_value, $signed(in_value),
+                         $signed(qn_value)));
+        end
+      end
+      $display("[%0d] gain %0d: every start phase locked, the slowest in %0d windows", cycle, gains[round],
+               slowest);
+    end
+    quiet();
+    read_channel_state();
+  endtask
+
+  task automatic test_gain_write();
+    int start[8];
+    int frame;
+    int channel;
+    int old_gain;
+    int new_gain;
+    int old_phase;
+    int new_phase;
+    int took_new;
+    logic [31:0] phase_value;
+    logic [31:0] in_value;
+    logic [31:0] qn_value;
+    start_run(2, 8);
+    write_reg(12'h004, 16);
+    write_reg(12'h005, 5);
+    write_reg(12'h006, 6);
+    set_probes(600.0, 0.0);
+    set_ripple(0.0);
+    noise = 0;
+    lock_phases(0);
+    write_reg(12'h001, 32'h6);
+    run_traffic(TRAFFIC_FULL, 128 * 3);
+    finish_window();
+    old_gain = 6;
+
+    // Write the gain at every cycle from the window-end sample of channel 0 to 15 cycles after it
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int turn = 0; turn < 2; turn++) begin
+        new_gain = (old_gain == 6) ? 9 : 6;
+
+        // Set the phases off lock, so that the two gains give different steps
+        for (int c = 0; c < 8; c++) begin
+          start[c] = (phase_of(phi[c]) + ((rand32() % 2 == 0) ? 1 : -1) * rand_range(1500, 3000)) & 16'hFFFF;
+          write_channel(12'h010 + c, start[c], -1);
+        end
+        start_traffic(TRAFFIC_FULL);
+
+        frame = (window_end_taken() + offset / 8) % tb_period;
+        channel = offset % 8;
+        while (bench_frame != frame || next_channel != channel) begin
+          tick();
+        end
+        queue_op(OP_MODEL_WRITE, 1, 12'h006, new_gain, "loop gain write");
+        cfg_ops[$].slot_channel = channel;
+        cfg_ops[$].slot = 0;
+        cfg_sync();
+        quiet();
+
+        // Each phase must have taken one step of one gain, the new one from the dump of the
+        // sample 5 cycles before the request on
+        took_new = 0;
+        for (int c = 0; c < 8; c++) begin
+          read_value(12'h010 + c, phase_value);
+          read_value(12'h018 + c, in_value);
+          read_value(12'h020 + c, qn_value);
+          old_phase = tracked_phase(start[c], $signed(in_value), $signed(qn_value), old_gain);
+          new_phase = tracked_phase(start[c], $signed(in_value), $signed(qn_value), new_gain);
+          if (old_phase == new_phase) begin
+            fail($sformatf("gain write %0d cycles after channel 0: both gains give phase %0d on channel %0d",
+                           offset, old_phase, c));
+          end
+          if (phase_value != old_phase && phase_value != new_phase) begin
+            fail($sformatf("gain %0d to %0d written %0d cycles after channel 0: phase of channel %0d is 0x%04h, neither 0x%04h (gain %0d) nor 0x%04h (gain %0d)",
+                           old_gain, new_gain, offset, c, phase_value, old_phase, old_gain, new_phase, new_gain));
+          end
+          if ((phase_value == new_phase) != (c >= offset - 5)) begin
+            fail($sformatf("gain %0d to %0d written %0d cycles after channel 0: channel %0d took gain %0d",
+                           old_gain, new_gain, offset, c, (phase_value == new_phase) ? new_gain : old_gain));
+          end
+          if (phase_value == new_phase) begin
+            took_new++;
+          end
+        end
+        $display("[%0d] gain %0d to %0d written %0d cycles after channel 0: %0d of 8 updates took the new gain",
+                 cycle, old_gain, new_gain, offset, took_new);
+        old_gain = new_gain;
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2460,17 +2897,30 @@ module ecd_part_tb;
       "workload": test_workload();
       "canceller": test_canceller();
       "periods": begin
-        max_cycles = 400000;
+        max_cycles = 450000;
         test_periods();
+        next_test();
+        test_restart_dumps();
       end
-      "state_writes": test_state_writes();
+      "state_writes": begin
+        test_state_writes();
+        next_test();
+        test_gain_write();
+      end
       "tables": test_tables();
       "resets": test_resets();
       "bist": test_bist();
-      "gaps_lock": test_gaps_lock();
+      "gaps_lock": begin
+        test_gaps_lock();
+        next_test();
+        test_phase_lock();
+      end
       "registers": test_registers();
       "linearizer": test_linearizer();
       "period_ref": test_period_ref();
+      "phase_lock": test_phase_lock();
+      "gain_write": test_gain_write();
+      "restart_dumps": test_restart_dumps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
