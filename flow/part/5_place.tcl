@@ -11,8 +11,10 @@ tee -file $reports.sdc.rpt [list read_sdc $part_sdc]
 set_dont_use $kit_dont_use
 set_routing_layers -signal $part_min_layer-$part_max_layer
 
-# Place for timing
-global_placement -timing_driven -density $part_density -random_seed $part_seed
+# Place for timing and routing
+# Without the routing mode the logic beside the spine-edge ports packs to full
+# density, and the global routes overflowed Metal4 there.
+global_placement -timing_driven -routability_driven -density $part_density -random_seed $part_seed
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
