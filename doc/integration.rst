@@ -436,7 +436,8 @@ The exceptions of the mission constraints each carry their reason in
        response can change up to 25.6 ns after ``spi_cs_n`` falls and the
        master samples the first bit 80 ns after the fall
    * - ``adcN_data[0]``, ``adcN_data[1]`` to the scan data pins
-     - 10 ns without clock latency
+     - 40 ns without clock latency, because the scan data pin counts only in
+       shift, whose period is 40 ns
    * - ``rst_n``, ``pwm_sync``
      - 6.4 ns without clock latency, no hold check
 
@@ -550,8 +551,8 @@ the read data. While done is clear, repeat the frame.
    after the last sample, so that no result is in flight.
 2. Write 1 to bit 0 of ``BIST_START`` (0x005).
 3. Poll ``STATUS`` (0x002) until bit 17 (done) is set. Bit 16 is set while
-   BIST runs. Bit 9 set means the start was refused and nothing ran. Write 1
-   to bit 9 to clear it.
+   BIST runs. BIST takes about 2,600 core cycles (17 us). Bit 9 set means
+   the start was refused and nothing ran. Write 1 to bit 9 to clear it.
 4. Read ``BIST_RESULT`` (0x006). Bit 3j+s is set when SRAM s of partition j
    failed (s = 0 carrier, 1 segment, 2 temperature), and bit 12 when the
    weight memory failed. A value of 0 means every SRAM passed.

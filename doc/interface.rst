@@ -107,11 +107,12 @@ seven samples after it are channels 1 to 7.
        least 8 core cycles after the previous sample of its channel
 
 The frame error and overflow bits are sticky and are cleared by writing 1.
-The core side reads one sample per core cycle apart from that hold, so the
-FIFO fills only while the core clock is stopped. With a marker every eight
-samples, a sample is held only while the FIFO drains after such a stop, and
-the hold can then fill the FIFO again, which is reported and handled as an
-overflow.
+A sample enters the FIFO on the next edge of ``adcN_clk``, so the last sample
+before the clock stops waits until it resumes. The core side reads one sample
+per core cycle apart from that hold, so the FIFO fills only while the core
+clock is stopped. With a marker every eight samples, a sample is held only
+while the FIFO drains after such a stop, and the hold can then fill the FIFO
+again, which is reported and handled as an overflow.
 
 SPI
 ---
@@ -153,8 +154,9 @@ response of a frame belongs to the access of the frame before it. When done
 is clear, the access is still running, and the frame that read that response
 issues nothing, so a running access is never overwritten. You then repeat the
 frame to fetch the response and to issue your access. Every access completes
-within 300 core cycles (about 2 us). After reset the response reads done set,
-error clear and data zero.
+within 300 core cycles (about 2 us). Keep ``core_clk`` running while you send
+frames, because the response is updated on it. After reset the response
+reads done set, error clear and data zero.
 
 Between frames, ``spi_cs_n`` must stay high for at least two SPI periods
 (80 ns), and from the falling edge of ``spi_cs_n`` to the first rising edge of
@@ -202,7 +204,8 @@ Top registers
      - ``STATUS``
      - RO, W1C
      - 3:0 frame error N, 7:4 overflow N, 8 weight write dropped, 9 BIST
-       refused, 10 access error (sticky, write 1 to clear); 16 BIST busy, 17
+       refused, 10 an access completed with the error bit (sticky, write 1 to
+       clear); 16 BIST busy, 17
        BIST done (read only)
    * - 0x003
      - ``PWM_STEP``
@@ -212,7 +215,10 @@ Top registers
    * - 0x004
      - ``PWM_PHASE``
      - RO
-     - 23:0 phase accumulator, 24 late (held at full scale)
+     - 23:0 phase accumulator, 24 late. The accumulator restarts at 0
+       within 3 core cycles of each rising edge of ``pwm_sync`` and adds
+       ``PWM_STEP`` every core cycle. Where it would pass full scale it holds
+       0xFFFFFF with bit 24 (late) set until the next edge.
    * - 0x005
      - ``BIST_START``
      - WO
@@ -231,8 +237,9 @@ Top registers
      - RW
      - 31:0 free for software, reset 0
 
-A write to a read-only register is ignored and completes without error.
-Unlisted top registers read 0 and ignore writes. A port reset also clears
+Bits outside the listed fields read 0 and ignore writes. A write to a
+read-only register is ignored and completes without error. Unlisted top
+registers read 0 and ignore writes. A port reset also clears
 that port's frame error and overflow bits. In ``test_mode`` the port and
 partition resets of ``CONTROL`` are blocked, so that shifting the register
 cannot reset a domain.
@@ -243,10 +250,11 @@ Weight memory
 Word i (i = 0 to 63) is at ``{set[1:0], axis[3:0]}``. A write of the upper
 half (odd address) goes to a holding register. A write of the lower half (even
 address) commits the holding register and the lower half as one 64-bit word,
-so an axis never reads a torn word. The write is posted: it completes at once
-and reaches the SRAM in the first cycle in which the transform does not read.
-If no such cycle comes within 256 cycles, the write is dropped and ``STATUS``
-bit 8 is set. A read waits for a free cycle in the same way.
+so an axis never reads a torn word. A read of an upper half returns the stored
+word, not the holding register. The write is posted: it completes at once and
+reaches the SRAM in the first cycle in which the transform does not read. If
+no such cycle comes within 256 cycles, the write is dropped and ``STATUS`` bit
+8 is set. A read waits for a free cycle in the same way.
 
 Outcomes of colliding requests
 ------------------------------
@@ -262,7 +270,7 @@ Outcomes of colliding requests
        bit set
    * - carrier-table write while samples arrive every cycle
      - dropped after 256 cycles with ``P_STATUS`` bit 0 set
-   * - second table write while one is pending
+   * - second write to the same table while one is pending
      - the access waits for the first to be written or dropped, then posts
    * - upper half written, then a pipeline read, then lower half
      - the pipeline reads the old whole word until the lower-half write lands
@@ -427,16 +435,18 @@ The ``period_*`` outputs show the effect of a sample on the frame count three
 cycles after the sample is at the ports. A sample of channel 0 that finds the
 count waiting, or that carries ``smp_gap``, is aligned with the ``ref_*``
 inputs at the ports 5 cycles after the sample, as the specification's period
-reference section gives. The top drives each partition's ``ref_*`` from
-registers, with the bits of the lowest-numbered other partition that is
-eligible as a reference. The 5 cycles count the registers on both sides of
-the ports, so the top must pass the bits through exactly its boundary and
-reference registers. From release 1.1 the top sends a command in place of
-the reference's bits where it knows the pair's relation: ``ref_zero`` alone takes frame 0,
-``ref_zero`` with ``ref_late`` takes frame 1, and neither waits, always with
-``ref_valid`` high and ``ref_last`` low. It also holds a waiting partition
-with ``ref_valid`` high and the other bits low while another one starts
-alone. The partition decides from the four bits as before.
+reference section gives. A decision that starts the count raises
+``period_valid`` 8 cycles after the noted sample. The top drives each
+partition's ``ref_*`` from registers, with the bits of the lowest-numbered
+other partition that is eligible as a reference. The 5 cycles count the
+registers on both sides of the ports, so the top must pass the bits through
+exactly its boundary and reference registers. From release 1.1 the top sends a
+command in place of the reference's bits where it knows the pair's relation:
+``ref_zero`` alone takes frame 0, ``ref_zero`` with ``ref_late`` takes frame
+1, and neither waits, always with ``ref_valid`` high and ``ref_last`` low. It
+also holds a waiting partition with ``ref_valid`` high and the other bits low
+while another one starts alone. The partition decides from the four bits as
+before.
 
 Between results, ``res_channel``, ``res_data`` and ``res_good`` hold the last
 result, and ``cfg_rdata`` and ``cfg_error`` hold the last response. Every
@@ -526,21 +536,29 @@ Partition registers
      - RW
      - temperature table word a
 
-Addresses not listed read 0 and ignore writes. A write of ``P_PERIOD`` or
-``P_WINDOW_END`` stops the frame count at 0 until it is aligned again to the
-period reference, and breaks the window in progress of every channel, as the
-specification's demodulator section gives. A write of
-``P_PERIOD`` completes after the partition has derived q and rm, about 20
-cycles, and the count waits at least that long. It also loads
-``P_WINDOW_END`` with its default for the new M, and a later write of
-``P_WINDOW_END`` overrides it. ``P_WINDOW_END`` reads back the value loaded,
-and a value of M or more acts as M-1. A write of ``P_LOOP_GAIN`` takes effect
+Bits outside the listed fields read 0 and ignore writes. Addresses not
+listed read 0 and ignore writes. A write of ``P_PERIOD`` or ``P_WINDOW_END``
+stops the frame count at 0 until it is aligned again to the period
+reference, and breaks the window in progress of every channel, as the
+specification's demodulator section gives. A write of ``P_PERIOD`` completes
+after the partition has derived q and rm, about 20 cycles, and the count
+waits at least that long. It also loads ``P_WINDOW_END`` with its default for
+the new M, and a later write of ``P_WINDOW_END`` overrides it. After a write
+of ``P_PERIOD`` or ``P_WINDOW_END``, no sample of channel 0 is noted until
+the write completes. ``P_WINDOW_END`` reads back the value loaded, and a
+value of M or more acts as M-1. A write of ``P_LOOP_GAIN`` takes effect
 between two phase updates, never inside one. A dump uses the new g when its
 sample is at the ports no earlier than 5 cycles before the first cycle of the
-write's ``cfg_valid``, and the old g otherwise. A read of ``P_SEGMENT_HI`` returns the upper
-half of the stored word, not the holding register, and one holding register
-serves every segment address. A table read that times out returns 0 with
-``cfg_error``. A BIST start drops a pending table write without setting the
+write's ``cfg_valid``, and the old g otherwise. Samples in the pipeline when
+``P_CONTROL`` is written may see the old or the new value of each bit.
+
+A read of ``P_SEGMENT_HI`` returns the upper half of the stored word, not the
+holding register, and one holding register serves every segment address. A
+table write is posted and completes within 3 cycles at the partition ports.
+A table read that times out returns 0 with ``cfg_error``. During the
+partition's BIST a ``cfg_*`` access completes within 3 cycles at the
+partition ports with ``cfg_error``, the write dropped and a read returning
+0xDEAD0000. A BIST start drops a pending table write without setting the
 error bit, and clears the tables-loaded bit at once. ``bist_fail`` reads 0
 until ``bist_done`` is high. The test inputs ``test_mode``, ``scan_en`` and
 ``scan_in`` are not registered, because ``test_mode`` drives the clock gates

@@ -21,9 +21,9 @@ Data flow
 ---------
 
 Every unit accepts one sample per core cycle without a stall, so no unit has a
-ready signal. Only the ADC port holds a sample back, and only to keep two
-samples of one channel at least 8 core cycles apart (see
-`Per-channel state`_).
+ready signal. While the clocks run, only the ADC port holds a sample back,
+and only to keep two samples of one channel at least 8 core cycles apart
+(see `Per-channel state`_).
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +319,9 @@ A frame starts with the sample of channel 0, and every sample belongs to
 the frame that the count holds once the sample is taken. The count therefore
 steps at each sample of channel 0 and holds through channels 1 to 7. After
 reset, BIST, a write of M or E, or a sample gap (see `Sample gaps`_), the
-count stops at 0 and waits. I and Q are not cleared then, and the window in
-progress is marked broken. While the count waits, samples are still
+count stops at 0 and waits, and the window in progress is marked broken. A
+reset clears I and Q. After BIST, a write of M or E or a sample gap they are
+not cleared. While the count waits, samples are still
 integrated, but no channel is dumped. The count starts again at a later
 sample of channel 0, aligned to the period reference as given below. After a
 write of M, the count waits at least until q and rm of the new M are in
@@ -352,7 +353,7 @@ two values. The magnitudes are those of the 27-bit values, with
 is whole when it was not broken by a reset, BIST, a write of M or E, or a
 sample gap. The dump of a broken window leaves th(c) as it is, because such a
 window can hold up to about three carrier periods of samples and its I and Q
-can wrap.
+can wrap. The In, Qn and z of a broken window are free.
 
 A dumped channel is *good* when all of these hold: the partition's
 tables-loaded bit is set, the window is whole, ``In >= 0`` and
@@ -441,9 +442,10 @@ noted sample:
      - none, the count waits for the next sample of channel 0
      - held at 0, 0
 
-The partition thus takes the reference's nearest frame start. Samples that
-arrive between the noted sample and the decision belong to the broken
-window. The reference passes through frames M-1 and 0 once per carrier
+The partition thus takes the reference's nearest frame start. The nearest
+frame start is judged from the arrival of the samples at the partition ports.
+Samples that arrive between the noted sample and the decision belong to the
+broken window. The reference passes through frames M-1 and 0 once per carrier
 period, so the wait lasts at most one carrier period. A waiting partition
 dumps nothing and is never a reference.
 
@@ -458,8 +460,9 @@ alternate realignments of such a pair would then move both by one frame
 each time against the other partitions. The top therefore remembers, for
 each pair of partitions, how their counts stand, and a realigning partition
 restores that relation with its reference. A relation that every decision
-restores cannot walk, and the relations are taken from the running counts,
-so they agree with each other.
+restores cannot walk while the relations agree with each other, as they do
+when they are taken from counts that run together. The limits below give the
+cases in which they do not.
 
 The pair is *near* when the latest samples of channel 0 that the top sends
 to the two partitions lie within 2 core cycles of each other. The flag is
@@ -528,13 +531,32 @@ The rule has these limits:
 
 * A pair's first alignment after chip reset or after a frame error, before a
   relation is taken, takes the nearest frame start. At a half-frame tie that
-  first decision can go either way, once, and later realignments keep it.
+  first decision can go either way, once, and later realignments of the pair
+  keep it while its relation stands.
 * A relation is within one frame, so the latency bound's rule of E values at
-  least two frames apart modulo M still covers every aligned pair. Two
+  least two frames apart modulo M covers every pair that has one. Two
   partitions' window ends can fall into one frame, which queues one plane,
   and the bound's spare cycles cover that.
-* A relation is not the nearest frame start where it came from a chain of
-  alignments. A partition can then be up to one frame from its reference.
+* After chip reset, ports enabled one at a time can chain up to three first
+  alignments, each up to half a frame and one core cycle from its reference,
+  so two partitions can lie up to one and a half frames (12 ADC samples) and
+  three core cycles apart. With E values two frames apart their window ends
+  still lie at least half a frame less three core cycles apart, which queues
+  at most one plane, and the bound's spare cycles cover that. A pair more
+  than a frame apart never takes a relation, so a later realignment of the
+  partition at the end of such a chain can move it by up to two frames
+  against the others, and a frame error in the chain can leave two
+  partitions two frames apart.
+* Relations taken at different times, each while a third partition was
+  down, can disagree. Ports disabled and enabled in turn then restore them in
+  turn, and each realignment can move the partitions one frame against a
+  partition that stays up, without limit. With ports 0 to 3 at 0, 30, 60 and
+  15 ns, enable 0, 1 and 3, disable 0, enable 2, disable 1, enable 0, and
+  then repeat disable 2 and enable 1, disable 0 and enable 2, disable 1 and
+  enable 0: partitions 0, 1 and 2 move one frame against partition 3 at each
+  step. Window ends can then meet, and the latency bound is not kept. Enable
+  the ports together, or reset the chip before you enable them again in
+  another order.
 * A port whose ADC clock stops and resumes without a frame error sends no
   gap, and its partition's count resumes late. That count is then the
   reference of others until its port is disabled or reset (as in release
@@ -789,8 +811,9 @@ a whole word, the bit masks are tied high.
      - {set, axis}
      - w3, w2, w1, w0
 
-Pipeline reads take every cycle they need. A table write from SPI is posted
-into a one-word buffer, so the access completes at once. The buffer writes the
+Pipeline reads take every cycle they need. Each table has its own one-word
+buffer. A table write from SPI is posted into it, so the access completes
+within 3 cycles at the partition ports. The buffer writes the
 SRAM in the first cycle with no pipeline read and shows pending until then. If
 no such cycle comes within 256 cycles, the write is dropped and a sticky error
 bit is set. This happens to the carrier table at one sample every cycle. A
@@ -880,7 +903,8 @@ queue for the weight memory. A write of M sets E to
 quarter period apart (the reset values M = 64 and E = 16p + 15 follow the
 same rule), and a later write of E overrides it. The spacing survives a
 reset, a restart and a sample gap of any partition, because the partition
-realigns its frame count to the period reference (see `Period reference`_).
+realigns its frame count to the period reference (see `Period reference`_),
+except where the pair relations disagree (see `Pair relation`_).
 The bound holds when every running partition has the same M and the E
 values stay at least two frames apart modulo M, since an aligned count can
 be one frame off its reference's. A partition that waits for alignment sends
