@@ -53,7 +53,10 @@ set part_scan_chains 2
 
 # Placement
 set part_density 0.70
-set part_hold_margin 0.1
+# The flow's wire values give each via a tenth of the technology LEF's
+# resistance, so its hold at the SRAM inputs reads about 30 ps above
+# sign-off's, where long clock wires feed the SRAMs. The margin covers that.
+set part_hold_margin 0.14
 set part_seed 1
 
 # Ports on the spine edge, south to north, grouped by interface; a bus
