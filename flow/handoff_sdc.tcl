@@ -213,7 +213,7 @@ proc source_of {clock} {
 set sections {clocks {} cases {} exceptions {} board {} rules {} other {}}
 set delays {}
 foreach command $commands {
-  set name [lindex [split $command] 0]
+  regexp {^[a-z_]+} $command name
   switch -- $name {
     current_design continue
     create_clock - create_generated_clock - set_clock_uncertainty - set_propagated_clock {
