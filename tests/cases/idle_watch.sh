@@ -27,6 +27,10 @@ expect() {
     sources=${chip_sources/$original/$copy}
     make -s sim-relation-gate SIM_BUILD="$out/$name" RELATION_GATE_TESTS="$test" IDLE_CHIP_SOURCES="$sources" \
       > "$out/$name.log" 2>&1
+  elif [ "$level" = spacing ]; then
+    sources=${chip_sources/$original/$copy}
+    make -s sim-sample-spacing SIM_BUILD="$out/$name" RELATION_GATE_TESTS="$test" IDLE_CHIP_SOURCES="$sources" \
+      > "$out/$name.log" 2>&1
   else
     sources=${part_sources/$original/$copy}
     make -s sim-idle-part SIM_BUILD="$out/$name" IDLE_PART_TESTS="$test" IDLE_PART_SOURCES="$sources" \
@@ -65,6 +69,17 @@ PYTHON
 expect chip_good pass "^PASS: every chip run" chip idle rtl/chip/ecd_core.sv rtl/chip/ecd_core.sv
 expect part_good pass "^PASS: every part run" part registers rtl/part/ecd_part.sv rtl/part/ecd_part.sv
 expect gate_good pass "^PASS: every run keeps the relation" gate frame rtl/chip/ecd_core.sv rtl/chip/ecd_core.sv
+expect spacing_good pass "^PASS: every run keeps two samples" spacing frame rtl/chip/ecd_adc_port.sv rtl/chip/ecd_adc_port.sv
+
+# An early marker taken as channel 0, and no hold behind it
+replace rtl/chip/ecd_adc_port.sv "      sample_take = !capture_frame;
+      frame_error = capture_frame;" "      sample_take = 1'b1;
+      sample_channel = capture_frame ? 3'd0 : expected_channel;
+      frame_error = capture_frame;" "$out/rtl/ecd_adc_port_early.sv"
+replace "$out/rtl/ecd_adc_port_early.sv" "assign start_held = fifo_read_word[16:14] == 3'd0 && start_wait != 3'd0 && !partition_in_reset;" \
+  "assign start_held = 1'b0;" "$out/rtl/ecd_adc_port.sv"
+expect spacing_early_marker fail "spacing watch: samples of channel 0 reach partition [0-3] [1-7] cycles apart" \
+  spacing frame rtl/chip/ecd_adc_port.sv "$out/rtl/ecd_adc_port.sv"
 
 # The transform's clock gate held on
 replace rtl/chip/ecd_transform.sv "assign enable_next = (res_valid != '0)" "assign enable_next = 1'b1 | (res_valid != '0)" \
