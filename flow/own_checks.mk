@@ -118,7 +118,7 @@ report-ir-pads:
 # checks come first, since several run side by side.
 OWN_RELEASE_CHECKS = check-idle-power check-mutants sim-scan-timed check-handoff-sdc sim-taps check-proofs \
   report-ir-worst check-clock-slew check-flow-prediction sim-latency eq-chip eq-part sim-scan-part sim-scan-chip \
-  sim-bist-part sim-bist-chip check-flat-timing=flat-timing-goal check-flat-timing-signoff check-part-floorplan \
+  sim-bist-part sim-bist-chip check-flat-timing check-flat-timing-signoff check-part-floorplan \
   check-chip-floorplan check-slack sim-xcheck sim-idle sim-sample-spacing sim-reset-registers check-tm2-spacing \
   check-current-density report-ir report-weight-sram check-chip-views=chip-views
 OWN_RELEASE_JOBS ?= 3
