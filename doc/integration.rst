@@ -46,9 +46,6 @@ stages. Every file lands in ``build/handoff``.
      - ``ecd_part_pins.csv``, every pin and bus with its layer and box
      - ``ecd_chip_pads.csv``, every pad with its side, order and centre
 
-The partition's views are those of release 1.0.1, because release 1.2
-rebuilds only the top.
-
 ``MANIFEST`` lists each file with its size and SHA-256, the database that it
 was written from, the commit of the checkout and whether the tree was clean.
 It also gives the SHA-256 of each database (``build/part/6_final.odb`` and
@@ -469,10 +466,11 @@ The chip has eight scan chains. Chain k is a top segment followed by chain
 k%2 of partition k/2. Each partition scan input is driven by an AND gate
 with ``scan_en``, so the partitions see constant scan inputs in function
 mode. The lengths below come from the scan trace of the final netlist of
-release 1.2 (``make sim-scan-chip`` prints them), whose top segments hold the
-135 registers of the pair relation among the rest, stitched by place. The
-chains are of equal length. Every top flop passes the chain on from its inverted output,
-so a chain whose top segment has an odd number of flops inverts its data.
+release 1.2.1 (``make sim-scan-chip`` prints them), whose top segments hold
+the 135 registers of the pair relation among the rest, stitched by place. The
+chains differ by at most 2 flops. Every top flop passes the chain on from its
+inverted output, so a chain whose top segment has an odd number of flops
+inverts its data.
 
 .. list-table::
    :header-rows: 1
@@ -485,43 +483,43 @@ so a chain whose top segment has an odd number of flops inverts its data.
    * - 0
      - ``adc0_data[0]``
      - ``out_data[0]``
-     - 2,111 (488, 1,623)
+     - 2,117 (490, 1,627)
      - no
    * - 1
      - ``adc0_data[1]``
      - ``out_data[1]``
-     - 2,111 (488, 1,623)
-     - no
+     - 2,119 (491, 1,628)
+     - yes
    * - 2
      - ``adc1_data[0]``
      - ``out_data[2]``
-     - 2,111 (488, 1,623)
+     - 2,117 (490, 1,627)
      - no
    * - 3
      - ``adc1_data[1]``
      - ``out_data[3]``
-     - 2,111 (488, 1,623)
-     - no
+     - 2,119 (491, 1,628)
+     - yes
    * - 4
      - ``adc2_data[0]``
      - ``out_data[4]``
-     - 2,111 (488, 1,623)
+     - 2,117 (490, 1,627)
      - no
    * - 5
      - ``adc2_data[1]``
      - ``out_data[5]``
-     - 2,111 (488, 1,623)
-     - no
+     - 2,119 (491, 1,628)
+     - yes
    * - 6
      - ``adc3_data[0]``
      - ``out_data[6]``
-     - 2,111 (488, 1,623)
+     - 2,117 (490, 1,627)
      - no
    * - 7
      - ``adc3_data[1]``
      - ``out_data[7]``
-     - 2,111 (488, 1,623)
-     - no
+     - 2,119 (491, 1,628)
+     - yes
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` high and
 ``spi_cs_n`` low, and run ``core_clk`` at 25 MHz. ``spi_cs_n`` resets the SPI
@@ -578,8 +576,8 @@ top's grid. Core supply enters through five VDD and five VSS pads.
 Known limits
 ------------
 
-The release is not signed off as a whole. Both levels give ``SIGNOFF PASS``,
-but four targets that the project measures itself are missed.
+The release is not signed off as a whole. The partition gives ``SIGNOFF
+PASS``, and the chip gives ``SIGNOFF OPEN`` on one target alone.
 
 .. list-table::
    :header-rows: 1
@@ -587,31 +585,32 @@ but four targets that the project measures itself are missed.
    * - Target
      - Result
    * - Die area under 7 mm2
-     - 7.84 mm2, because the north side needs 27 pads (ADC port 0, the output
-       bus and a supply pair)
-   * - Partition utilization 62%
-     - 64.5% as placed, about 67% with the clock tree and hold cells, since
-       W is set so that the top's rows hold 64% in the fixed die
+     - 7.80 mm2 (2,792.6 um square), because the north side needs 27 pads
+       (ADC port 0, the output bus and a supply pair)
    * - Latency of at most 33 cycles
-     - holds only while the partitions' window ends stay apart. A lone
-       partition reset or separate port enables can line them up, and eight
-       queued planes then take 34 or 35 cycles. Enable the ports together.
-   * - Canceller at 8 and 10 taps
-     - leaves 0.208 and 0.235 of the ripple against 0.2. The built design has
-       2 taps and leaves 0.25 against 0.3.
+     - holds while the partitions' window ends stay apart: 29 cycles at
+       worst in the tie cases. Relations taken at different times can
+       disagree, and ports disabled and enabled in turn can then line the
+       window ends up (specification, Pair relation). Enable the ports
+       together, or reset the chip before you enable them again in another
+       order.
 
 Note also these limits of the release and its views:
 
-* The chip's setup margin is +0.051 ns at the slow corner.
-* Four of the chip's 30 mutants survive, and none changes what the pins
-  show.
-* The idle power ratio (5.65%) is measured at the typical corner only,
-  without glitch power.
-* Flat timing across both levels reads the layout flow's extraction, and
-  the typical corner was not run.
 * The chip's timing models leave out path exceptions given with
-  ``-through`` or ``-to``, among them the two-cycle setup of ``out_data`` and the bounds on
-  the ADC scan inputs, so the chip's model can be tighter than its layout.
+  ``-through`` or ``-to``, among them the two-cycle setup of ``out_data``
+  and the bounds on the ADC scan inputs, so the chip's model can be tighter
+  than its layout.
 * Each corner's SPEF scales only the capacitance. Resistance stays nominal.
-* The chip's SPEF counts the bond pad and its joining metal on each signal
-  net, about 2 fF more than the layout flow's own extraction.
+* The partition's layout flow gives a via a tenth of the technology LEF's
+  resistance, so its own figures and its SPEF read the wires slightly
+  optimistically; its hold margin of 0.14 ns covers the 30 ps that this
+  takes at the SRAM inputs.
+* The idle power ratio (7.19% typical, 7.23% slow) leaves out glitch power
+  and the configuration toggles at idle.
+* Seven of the chip's 50 mutants and two of the partition's 50 survive.
+  Each is answered by a test or by a proof that no output sees it
+  (``make check-mutants``).
+* The sign-off command does not judge the chip's own abstract and timing
+  models; ``make check-chip-views`` holds them to the netlist, die and
+  corners only.

@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit ffcedd2. It repairs seven faults of release 1.2's
+RTL, holds the response path to ``spi_miso`` and the SRAMs' read-data pins
+to the limits that the protocol and the kit give, and lays out both levels
+again. Its layouts and figures come from one
+``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=12`` run on a
+clean checkout of that commit with ``build/`` empty, which ran every
+sign-off and own check in 134 minutes beside a CI run and exited 0. The
+lock check judged nothing there, since no ``../shared/lock`` lay beside
+that checkout; it passes in CI. The commits after it add a test case for
+the sample spacing watch, records and documents, and drop the flat timing's
+row of ``signoff/pending``, which the release run no longer needed. Release
+1.2 stays buildable from commit af0831e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``ecd_part``
+     - part-signoff-9
+     - ``SIGNOFF PASS``, 28 checks passed
+   * - ``ecd_chip``
+     - chip-signoff-7
+     - ``SIGNOFF OPEN``, 28 checks passed, the outline goal open
+
+What changed since release 1.2:
+
+- A write of M or E breaks the window after a dump still in the pipeline,
+  and judges that dump as usual.
+- The phase loop takes the half turn only where ``|In| > |Qn|``, so it locks
+  from every start phase.
+- A write of the loop gain takes effect between two phase updates.
+- The weight set is taken at the lowest-numbered running plane, so it
+  changes with any port disabled.
+- A port's frame error or overflow ends its partition's eligibility as a
+  reference at once.
+- The weight memory and the partitions refuse accesses for as long as
+  ``STATUS`` shows BIST busy.
+- An early marker is dropped with the samples up to the next marker, and
+  the port holds a sample of channel 0 back where needed, so two samples of
+  one channel reach a partition at least 8 cycles apart.
+- The interface asks for 80 ns from the fall of ``spi_cs_n`` to the first
+  rising edge of ``spi_sclk``, and the response path is bounded with its
+  clock latency.
+- Sign-off, the flows and the hand-off read the kit's own Liberty of every
+  SRAM, so the read-data pins are held to 64 fF.
+- The partition is placed for routing as well as timing, and its hold is
+  repaired with a margin of 0.14 ns (run part-route-2).
+- ``make sim-sample-spacing`` joins CI and the release checks.
+- The chip bench's reference run passes with ``+seed=2``; the bench had
+  counted a partition's first sample one cycle too late.
+
+Open items: the die area (pad-limited); the pair relation's walk when
+ports are disabled and enabled in turn, and a chain end's later
+realignment, which the specification now lists as limits but the RTL does
+not prevent; CI's time against its 30-minute aim.
+
 Release 1.2
 -----------
 

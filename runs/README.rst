@@ -508,3 +508,53 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`ci-4`
+   * - repairs-1
+     - both
+     - seven RTL faults of release 1.2, each check failing on release 1.2 and passing on b2d9951
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`repairs-1`
+   * - part-route-2
+     - partition, chip
+     - GDS three times: release 1.2's flow stopped at global routing (1 gcell over); routing mode; hold margin 0.14 ns
+     - +0.415 (sign-off slack check, last)
+     - 0
+     - +0.098 (sign-off slack check, last)
+     - 0
+     - 0
+     - 427,469
+     - :doc:`part-route-2`
+   * - part-signoff-9
+     - partition
+     - full sign-off of release 1.2.1, SIGNOFF PASS
+     - +0.415 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 427,469
+     - :doc:`part-signoff-9`
+   * - chip-signoff-7
+     - chip
+     - full sign-off of release 1.2.1, SIGNOFF OPEN on the die area
+     - +0.356 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - 0
+     - 0
+     - 489,266
+     - :doc:`chip-signoff-7`
+   * - ci-5
+     - both
+     - CI of c062c7a beside the release run, 22 of 22 steps in 92 min 8 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ci-5`

@@ -1,24 +1,24 @@
 name,figure,value
 ecd_chip,bench_axis_rate_m24_pct,100
 ecd_chip,bench_axis_rate_pct,100
-ecd_chip,bench_busy_end_ns,906679
-ecd_chip,bench_busy_start_ns,844911
-ecd_chip,bench_idle_end_ns,87907.2
-ecd_chip,bench_idle_start_ns,6307.2
-ecd_chip,cell_area_um2,478180
-ecd_chip,core_area_um2,4.10377e+06
+ecd_chip,bench_busy_end_ns,906879
+ecd_chip,bench_busy_start_ns,845071
+ecd_chip,bench_idle_end_ns,89547.2
+ecd_chip,bench_idle_start_ns,6347.2
+ecd_chip,cell_area_um2,489266
+ecd_chip,core_area_um2,4.22744e+06
 ecd_chip,die_area_um2,7.79861e+06
-ecd_chip,excepted_endpoints,1732
+ecd_chip,excepted_endpoints,1940
 ecd_chip,exceptions,19
-ecd_chip,hold_slack_ns,0.105606
-ecd_chip,max_delays_ns,118.8
+ecd_chip,hold_slack_ns,0.108961
+ecd_chip,max_delays_ns,173.2
 ecd_chip,multicycles,3
 ecd_chip,period_ns,6.4
-ecd_chip,power_mw,123.094
-ecd_chip,setup_slack_ns,0.335756
-ecd_chip,synth_cells,21680
-ecd_chip,timed_endpoints,36448
-ecd_chip,wire_length_um,1.72186e+06
+ecd_chip,power_mw,125.348
+ecd_chip,setup_slack_ns,0.355512
+ecd_chip,synth_cells,21930
+ecd_chip,timed_endpoints,36628
+ecd_chip,wire_length_um,1.79045e+06
 ecd_chip-eco,bench_axis_rate_m24_pct,100
 ecd_chip-eco,bench_axis_rate_pct,100
 ecd_chip-eco,bench_busy_end_ns,906679
@@ -44,15 +44,15 @@ ecd_part,bench_result_latency_cycles,19
 ecd_part,bench_result_rate_pct,100
 ecd_part,bench_workload_end_ns,89312
 ecd_part,bench_workload_start_ns,27872
-ecd_part,cell_area_um2,427516
+ecd_part,cell_area_um2,427469
 ecd_part,core_area_um2,899021
 ecd_part,die_area_um2,912994
 ecd_part,excepted_endpoints,0
 ecd_part,exceptions,4
-ecd_part,hold_slack_ns,0.087496
+ecd_part,hold_slack_ns,0.097695
 ecd_part,period_ns,6.4
-ecd_part,power_mw,26.2976
-ecd_part,setup_slack_ns,0.269978
-ecd_part,synth_cells,23010
-ecd_part,timed_endpoints,36540
-ecd_part,wire_length_um,1.23594e+06
+ecd_part,power_mw,26.7629
+ecd_part,setup_slack_ns,0.41468
+ecd_part,synth_cells,23138
+ecd_part,timed_endpoints,36639
+ecd_part,wire_length_um,1.24174e+06
