@@ -29,4 +29,6 @@ build. Every other step ended within 16 minutes of the start. The new step
 ``sample_spacing`` runs ``make sim-sample-spacing``. Its mutants reached 26
 of 30 and 17 of 20, with the survivors of the release run.
 
-Not run: CI alone on an idle machine, which release 1.2 timed at 48 minutes.
+A second run on a clean clone of fd266ca, alone on the machine, passed 22
+of 22 steps in 4,798 s (80 min). Its chip bench build alone took 2,463 s,
+where release 1.2's took 22 minutes, and the mutants followed.

@@ -77,7 +77,7 @@ whose reason starts with `tool:`; sign-off 1.6d's help still says so).
 | Cells | about 26,000 / 18,000 | 23,138 synthesized, 26,445 placed | 21,930 synthesized, 27,326 placed | top above plan (transform) |
 | Canceller taps | 2 to 10 | 2 built; every count passes its test, residual at most 0.150 | | closed (`make sim-taps`) |
 | Chip views (abstract, timing models) | true of the netlist, die and corners | judged by the chip's sign-off | pins, directions, size, corners and output arcs hold | closed by an own check (`make check-chip-views`); the sign-off command does not judge them (`tool:` row in `signoff/pending`) |
-| CI wall time on a clean clone | aim 30 minutes | | 92 min 8 s at c062c7a beside the release run, 22 of 22 steps passed (run ci-5) | open on the aim: the chip's sign-off bench compiles a 22 MB C++ file, about 45 minutes under that load |
+| CI wall time on a clean clone | aim 30 minutes | | 80 min alone at fd266ca and 92 min 8 s at c062c7a beside the release run, 22 of 22 steps passed each time (run ci-5) | open on the aim: the chip's sign-off bench compiles a 22 MB C++ file, 41 minutes alone |
 
 The release repairs the RTL faults named in its notes, each with a check in
 the testbenches that fails on release 1.2 and passes now (run repairs-1).
@@ -170,7 +170,8 @@ supply pads to its own ring (run ir-grid-1).
   the chip's hand-off constraints are written at the slow corner.
 - The kit's stricter antenna deck that the sign-off command's closing notes
   give was not run on this release's GDS.
-- CI takes 92 minutes beside a release run, against an aim of 30.
+- CI takes 80 minutes alone and 92 beside a release run, against an aim of
+  30.
 
 ## Documents
 
