@@ -568,7 +568,8 @@ bit, and then enables the port.
 Output bus
 ----------
 
-``out_clk`` runs at half the core clock whenever ``core_clk`` runs. Every
-``out_clk`` period carries one byte. Packets are as the specification's
+``out_clk`` runs at half the core clock whenever ``core_clk`` runs and the
+chip is out of reset. It is low while ``rst_n`` is low and starts within 3
+core cycles after ``rst_n`` rises. Every ``out_clk`` period carries one byte. Packets are as the specification's
 framer section gives them, and idle bytes are 0x00. A receiver takes a byte
 with bit 7 set as a header and the next four bytes as its data.
