@@ -34,9 +34,10 @@ if {$overflow > 0} {
 # Repair what the global routes took from setup and from the hold margin
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-if {$setup < $chip_setup_margin || $hold < $chip_hold_margin} {
+if {$setup < $chip_route_setup_margin || $hold < $chip_hold_margin} {
   global_route -start_incremental
-  repair_timing -setup_margin $chip_setup_margin -hold_margin $chip_hold_margin
+  repair_timing -setup -setup_margin $chip_route_setup_margin -skip_buffering
+  repair_timing -hold -hold_margin $chip_hold_margin
   chip_protect_partitions
   global_connect
   detailed_placement

@@ -50,6 +50,14 @@ set chip_dont_use {
 set chip_setup_margin 0.0
 set chip_hold_margin 0.12
 
+# The global routes are repaired to more setup than the ECO's margin below,
+# because detailed routing can take 0.09 ns from a transform product path,
+# and the ECO's repair on the extracted wires then finds no move that pays
+# for its area and reroutes some 900 nets for nothing. The repair skips
+# buffering, which otherwise added some 1,050 buffers and took the rows past
+# 65% (run chip-r122-1).
+set chip_route_setup_margin 0.35
+
 # The ECO on the routed layout repairs the extracted wires to these margins.
 # The top keeps release 1.0.1's slack, +0.236 ns of setup and +0.083 ns of
 # hold in sign-off. With the LEF's via resistance the flow reads hold as
