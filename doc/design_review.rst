@@ -577,3 +577,73 @@ and the split of the drop between the levels were found sound.
        place, its halo, the pin band and the clock tree estimate as the
        script makes them.
      - ``make check-chip-floorplan``
+
+Seventh review
+--------------
+
+The pair relation's second set of rules (the elder as reference, related
+partitions first, and forgetting, see the specification's Pair relation
+section) was reviewed by one reviewer with no part in it, from the
+requirements and the changed plan, with a scratch testbench on the RTL and
+a model of the rules with relations taken once a carrier period. Holding up
+were the rotation of disables and enables with ports 0, 20, 40 and 60 ns
+apart, three ports with no near pair and no tie, the latency arithmetic, and
+the spacing of three window ends at two and a half frames. BIST, overflows,
+writes of M or E, stopped ADC clocks, resets and several ports enabled in
+one write were not tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Markers at 0, 30, 60 and 10 ns, M = 64, writes 0x2, 0x6, 0x7, 0xD,
+       0x9, 0xA, 0xB a carrier period apart. Partitions 0 and 3 are a near
+       pair one frame apart, with only the near relation. When port 0 is
+       disabled, its last samples are still counted as recent, partition
+       3's next frame start renews the near flag as far, the pair reads as
+       unrelated, and partition 0 forgets its relations. Enabled again, it
+       comes back one frame off against partition 3, which never stopped.
+       The flag also read far for 1 to 2 cycles at every frame start of a
+       near pair.
+     - high
+     - The near flag is judged 2 cycles after each frame start, set where
+       the other start came within 2 cycles, cleared only where the other
+       started 3 to 7 cycles before, and kept otherwise, so it never drops
+       between the two starts of a near pair and keeps its value while a
+       partition is down.
+     - the scratch testbench's run: partition 0 returns at +89.6 ns against
+       partition 3, as before the disable; ``make sim-reset-registers`` and
+       the relation gate watch follow the new registers
+   * - X2
+     - The same markers, one write of ``CONTROL`` bits 3:0 every carrier
+       period, each 1/16 of a period after frame 0: relations are taken only
+       at frame 0 of the lower-numbered partition, so a pair that a later
+       write splits is left unrelated, and the partitions reach 166.4 ns
+       apart (141 ns with the near flag of X1). A model of the rules with
+       takes once a period has no limit.
+     - high
+     - None in the RTL: relations can only be taken at frame 0, the one
+       frame that the top can tell. The plan asks you to wait after each
+       change of the port enables until every running plane gives valid
+       axis words again, which takes longer than the takes, and says that
+       quicker changes can move partitions further.
+     - the specification's Pair relation section; the enable_order
+       scenario of the chip testbench waits so between writes
+   * - X3
+     - The relation search took a relation only within one frame, took
+       ties only at exactly half a frame, and left a frame error's marker in
+       place. With the near pair's range of one frame and 2 core cycles it
+       gives 13/8 frames, above the plan's one and a half.
+     - medium
+     - The search takes the near range, ties within a step, and moves the
+       marker at a frame error. In twelfths of a frame it gives 2 1/6 frames
+       without frame errors, and in quarter frames 2.5 after one, and the
+       plan states these and shows that at most two window ends then share
+       a frame.
+     - ``make relation-search``

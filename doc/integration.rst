@@ -285,9 +285,9 @@ partitions' clock pins by the insertion delay that the timing models give.
 ``part_id`` is tied at the top and sets the partition's default window end.
 The ``period_*`` outputs and ``ref_*`` inputs carry the common period
 reference. Give each partition's ``ref_*`` inputs the ``period_*`` outputs
-of the lowest-numbered other partition that is eligible, registered at the
-boundary and once more after the choice, as the specification's Period
-reference section describes. A partition's decision is timed to exactly
+of its reference, or the command that keeps the pair's relation, registered
+at the boundary and once more after the choice, as the specification's
+Period reference and Pair relation sections describe. A partition's decision is timed to exactly
 these two registers, so a different number of registers moves its rounding
 point, and window ends can then line up.
 
@@ -588,12 +588,12 @@ PASS``, and the chip gives ``SIGNOFF OPEN`` on one target alone.
      - 7.80 mm2 (2,792.6 um square), because the north side needs 27 pads
        (ADC port 0, the output bus and a supply pair)
    * - Latency of at most 33 cycles
-     - holds while the partitions' window ends stay apart: 29 cycles at
-       worst in the tie cases. Relations taken at different times can
-       disagree, and ports disabled and enabled in turn can then line the
-       window ends up (specification, Pair relation). Enable the ports
-       together, or reset the chip before you enable them again in another
-       order.
+     - holds after any order of port enables and disables, where each
+       change of ``CONTROL`` bits 3:0 waits until every running plane gives
+       valid axis words again: 29 cycles at worst in the tie cases. Quicker
+       changes, and frame errors repeated on ports that lie half a frame
+       apart, can move the partitions' window ends together, and the bound
+       then holds again after a chip reset (specification, Pair relation).
 
 Note also these limits of the release and its views:
 

@@ -437,11 +437,11 @@ count waiting, or that carries ``smp_gap``, is aligned with the ``ref_*``
 inputs at the ports 5 cycles after the sample, as the specification's period
 reference section gives. A decision that starts the count raises
 ``period_valid`` 8 cycles after the noted sample. The top drives each
-partition's ``ref_*`` from registers, with the bits of the lowest-numbered
-other partition that is eligible as a reference. The 5 cycles count the
+partition's ``ref_*`` from registers, with the bits of its reference, which
+the specification's Pair relation section chooses. The 5 cycles count the
 registers on both sides of the ports, so the top must pass the bits through
-exactly its boundary and reference registers. From release 1.1 the top sends a
-command in place of the reference's bits where it knows the pair's relation:
+exactly its boundary and reference registers. The top sends a command in
+place of the reference's bits where it knows the pair's relation:
 ``ref_zero`` alone takes frame 0, ``ref_zero`` with ``ref_late`` takes frame
 1, and neither waits, always with ``ref_valid`` high and ``ref_last`` low. It
 also holds a waiting partition with ``ref_valid`` high and the other bits low

@@ -406,9 +406,9 @@ still meanwhile. The flag is set again once the boundary ``period_valid`` has
 been seen low after the clear and then high. A count that stands still with
 ``period_valid`` high can therefore serve as a reference only where its ADC
 has stopped without a frame error, and only for the 8 cycles before it drops
-out. Each partition gets the bits of the lowest-numbered eligible partition other than
-itself, registered once more. All four ``ref_*`` bits are low when no other
-partition is eligible.
+out. Each partition gets the bits of its reference, an eligible partition
+other than itself that `Pair relation`_ chooses, registered once more. All
+four ``ref_*`` bits are low when no other partition is eligible.
 
 A waiting partition notes its next sample of channel 0. A sample with
 ``smp_gap`` that is of channel 0 is noted in the same way, even if the count
@@ -459,16 +459,26 @@ clock-domain crossing moves each sample by up to one core cycle, and
 alternate realignments of such a pair would then move both by one frame
 each time against the other partitions. The top therefore remembers, for
 each pair of partitions, how their counts stand, and a realigning partition
-restores that relation with its reference. A relation that every decision
-restores cannot walk while the relations agree with each other, as they do
-when they are taken from counts that run together. The limits below give the
-cases in which they do not.
+restores that relation with its reference. The relations of any three
+partitions must agree, or partitions that are disabled and enabled in turn
+restore them in turn and move a frame against the others at each step. The
+top keeps them in agreement with two rules, given below: a realigning
+partition takes a related reference wherever one is eligible, and a
+partition that can only take a nearest frame start forgets its relations
+first. Every relation is then taken from counts that ran together, and a
+partition that is enabled again returns to the frame start that it had
+against every partition that stayed up.
 
-The pair is *near* when the latest samples of channel 0 that the top sends
-to the two partitions lie within 2 core cycles of each other. The flag is
-renewed at each such sample of either partition. A near pair's frame edges
-coincide, so its relation is taken in the middle of a frame, and a far
-pair's at a frame start, where the other count is never at a frame edge.
+The pair is *near* when the samples of channel 0 that the top sends to the
+two partitions lie within 2 core cycles of each other. The flag is judged 2
+cycles after each such sample of either partition: it is set where the
+other partition's sample came within 2 cycles of it, cleared where the
+other's came 3 to 7 cycles before it, and kept otherwise. It therefore
+stays set between the two samples of a near pair, and a partition that
+stops keeps the flags of its pairs, so its remembered relations are judged
+as they will be used. A near pair's frame edges coincide, so its relation is
+taken in the middle of a frame, and a far pair's at a frame start, where the
+other count is never at a frame edge.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +499,29 @@ never read. A count whose ADC stops without a frame error can still be read in
 the 8 cycles before it drops out. A take that finds j in another frame leaves
 the relation as it was. The top follows frame 1 of every count itself, from
 the cycle its boundary ``period_zero`` falls until its ``period_late`` falls
-next. Chip reset clears every relation, and a frame error of a port, which
-moves its marker, clears the relations of its partition. A port or partition
-reset, a port disable, a FIFO overflow, BIST and a write of M or E leave them.
+next. A pair is *related* when the relation that its near flag selects (the
+near one for a near pair, the far one otherwise) is known.
+
+The reference of partition p is chosen from the eligible partitions other
+than p that are related to p, or from all eligible partitions other than p
+where none is related. Of these, p takes the elder, the one that became
+eligible in the earliest cycle, and of several that became eligible in the
+same cycle the lowest-numbered. Related partitions agree, so any of them
+restores the same frame start. Without a relation, the elder gives a base
+that has not just moved, so that a partition aligned at a half-frame tie
+does not pass its choice on to the next one.
+
+A partition that is not eligible while another partition is eligible and no
+eligible partition is related to it forgets every relation that it has. Its
+next alignment takes a nearest frame start, and relations kept from its
+former frame start would disagree with that. Chip reset clears every
+relation, and a frame error of a port, which moves its marker, clears the
+relations of its partition. A port or partition reset, a port disable, a
+FIFO overflow, BIST and a write of M or E leave them, apart from the rule
+above.
 
 With a relation known, the top sends partition p a command in place of its
-reference r's bits, and otherwise r's own bits, as before. A command is
+reference r's bits, and otherwise r's own bits. A command is
 ``ref_zero`` high to take frame 0, ``ref_zero`` and ``ref_late`` high to
 take frame 1, and both low to wait for the next sample of channel 0, always
 with ``ref_valid`` high and ``ref_last`` low. The partition's own decision
@@ -516,10 +543,15 @@ A near reference's coincident frame is its frame in progress while it shows
 channels 0 to 3, and the next one while it shows channels 4 to 7. Where the
 frame to take is not 0 or 1, p waits, at most one carrier period. The top
 registers its choice of reference, the near flags and relations that go with
-it, and whether to start alone, so these follow by one cycle. The near flag
-still holds every frame start up to 2 cycles after p's own, and the
+it, and whether to start alone, so these follow by one cycle. The order of
+the eligible partitions is used in the cycle in which one becomes eligible,
+so that partition is never taken as the elder. A near flag is set by the
+decision for every frame start up to 2 cycles after p's own, and the
 reference's own bits enter as before, so the decision sees them at the age
-that the period reference section gives.
+that the period reference section gives. A flag is cleared up to 7 cycles
+after a decision, but only where the pair's spacing has moved from 2 to 3
+cycles since its last start, and the near command serves a pair up to 5
+cycles apart as well.
 
 While no other partition is eligible, the lowest-numbered waiting partition
 with a sample in the last 8 cycles starts alone (``ref_valid`` low), and
@@ -527,47 +559,53 @@ only while no count with samples runs. Every other waiting partition waits,
 and aligns to the first one once it is eligible, so after a start of every
 port at once the relations are kept too.
 
-The rule has these limits:
+Relations are taken once a carrier period, at frame 0 of the
+lower-numbered partition, so they are complete only a carrier period after
+an alignment. After each change of the port enables (``CONTROL`` bits 3:0),
+wait until every running plane gives valid axis words again before the
+next change, which takes longer than that. Quicker changes can leave a pair
+unrelated, and partitions can then move further apart than the limits below.
 
-* A pair's first alignment after chip reset or after a frame error, before a
-  relation is taken, takes the nearest frame start. At a half-frame tie that
-  first decision can go either way, once, and later realignments of the pair
-  keep it while its relation stands.
-* A relation is within one frame, so the latency bound's rule of E values at
-  least two frames apart modulo M covers every pair that has one. Two
-  partitions' window ends can fall into one frame, which queues one plane,
-  and the bound's spare cycles cover that.
-* After chip reset, ports enabled one at a time can chain up to three first
-  alignments, each up to half a frame and one core cycle from its reference,
-  so two partitions can lie up to one and a half frames (12 ADC samples) and
-  three core cycles apart. With E values two frames apart their window ends
-  still lie at least half a frame less three core cycles apart, which queues
-  at most one plane, and the bound's spare cycles cover that. A pair more
-  than a frame apart never takes a relation, so a later realignment of the
-  partition at the end of such a chain can move it by up to two frames
-  against the others, and a frame error in the chain can leave two
-  partitions two frames apart.
-* Relations taken at different times, each while a third partition was
-  down, can disagree. Ports disabled and enabled in turn then restore them in
-  turn, and each realignment can move the partitions one frame against a
-  partition that stays up, without limit. With ports 0 to 3 at 0, 30, 60 and
-  15 ns, enable 0, 1 and 3, disable 0, enable 2, disable 1, enable 0, and
-  then repeat disable 2 and enable 1, disable 0 and enable 2, disable 1 and
-  enable 0: partitions 0, 1 and 2 move one frame against partition 3 at each
-  step. Window ends can then meet, and the latency bound is not kept. Enable
-  the ports together, or reset the chip before you enable them again in
-  another order.
+The rules have these limits:
+
+* A partition that aligns without a related reference (after chip reset,
+  after a frame error of its port, or after it has forgotten its relations)
+  takes the nearest frame start of the elder. Within about one core cycle of
+  a half-frame tie that decision can go either way.
+* A relation is within one frame, or one frame and 2 core cycles for a near
+  pair, so the latency bound's rule of E values at least two frames apart
+  modulo M covers every pair that has one.
+* Ports enabled and disabled in any order, with no frame error, keep every
+  two running partitions within 2 1/6 frames and a few core cycles of each
+  other, through chains of nearest frame starts at ties. Ports enabled one
+  at a time after chip reset stay within one and a half frames and three
+  core cycles. Three window ends with E values two frames apart can only
+  meet in one frame when two partitions lie more than three frames apart,
+  so at most two window ends share a frame. That queues at most one plane,
+  and the bound's spare cycles cover it.
+* A frame error moves its port's marker, and its partition aligns without a
+  relation. After one frame error the search below gives two and a half
+  frames with markers in quarter frames, which still keeps three window
+  ends apart, but a finer search did not finish. Each further frame error
+  on ports that lie half a frame apart can add half a frame, without limit,
+  and the latency bound is then kept again only after a chip reset.
 * A port whose ADC clock stops and resumes without a frame error sends no
   gap, and its partition's count resumes late. That count is then the
-  reference of others until its port is disabled or reset (as in release
-  1.0.1).
+  reference of others until its port is disabled or reset.
 * Partitions with different M align to the reference's period start too, but
   their window ends drift against each other. The spacing of the window ends
   and the latency bound need every running partition at one M.
 
-Release 1.0.1 took the nearest frame start in every case and started every
-partition alone while no other was eligible. Release 1.1 added the pair
-relation as an ECO on that layout, and release 1.2 builds it from the RTL.
+``scripts/relation_search.py`` (``make relation-search``) gives these
+figures. It visits every order of single port enables, disables and frame
+errors under these rules, with either outcome of every nearest frame start
+within a step of a half-frame tie, until no new state is left. Without
+frame errors the markers lie in steps of a twelfth of a frame (one core
+cycle), and with one frame error, which moves its marker to any step, in
+quarter frames. Relations are taken at once after each change,
+as the spacing above gives them time to be. The search fails where the
+reference is always the lowest-numbered eligible partition and no relation
+is forgotten, because the partitions then walk.
 
 Linearizer
 ----------
@@ -903,8 +941,8 @@ queue for the weight memory. A write of M sets E to
 quarter period apart (the reset values M = 64 and E = 16p + 15 follow the
 same rule), and a later write of E overrides it. The spacing survives a
 reset, a restart and a sample gap of any partition, because the partition
-realigns its frame count to the period reference (see `Period reference`_),
-except where the pair relations disagree (see `Pair relation`_).
+realigns its frame count to the period reference (see `Period reference`_
+and the limits in `Pair relation`_).
 The bound holds when every running partition has the same M and the E
 values stay at least two frames apart modulo M, since an aligned count can
 be one frame off its reference's. A partition that waits for alignment sends
@@ -1421,11 +1459,23 @@ and 1 are reset and reopened in turn, six times, and then every partition
 is reset and every port enabled at once, four times. The tie_near scenario
 repeats it with port 2 in phase with port 0. Both check from the output bus
 that the axes of every partition keep their spacing, and both fail on
-release 1.0.1. A third scenario, choice, starts partition 3 alone, aligns
-partition 2 on it, and then realigns partitions 1 and 2 in turn while two
-other partitions qualify as references, where each must take the
-lower-numbered one. ``make sim-latency`` runs every latency case, the four
-tie cases included. Release 1.1 showed that the tie cases fail on the RTL of
+release 1.0.1. The choice scenario places ports 1 to 3 at 0, 53 and 27 ns
+from port 0 after a chip reset. A partition without a relation must take
+the elder eligible partition rather than the lowest-numbered one, a
+related partition the elder of its related ones, and partitions that are
+down while an unrelated one starts alone must forget their relations. The
+enable_order scenario (also ``+test=enable_order``) places ports 0 to 3 at
+0, 30, 60 and 15 ns, with port 3's clock 5 ns late, and enables and
+disables single ports, first in a fixed order that takes ports 0, 1 and 2
+down and up in turn around port 3, and then in a seeded random order. It
+fails where a partition enabled again leaves its former offset from a
+partition that stayed up, or where two running partitions lie more than one
+and a half frames and three core cycles apart. The near_return scenario
+(also ``+test=near_return``) runs M = 64 with ports 0 to 3 at 0, 30, 60 and
+10 ns, and writes the port enables 0x2, 0x6, 0x7, 0xD, 0x9, 0xA and 0xB.
+Partition 0, one frame from partition 3 in a near pair, must come back to
+its former offset from partition 3 after it was down. ``make sim-latency``
+runs every latency case, the four tie cases included. Release 1.1 showed that the tie cases fail on the RTL of
 release 1.0.1 (run eco-defect-1). The planes run (``+test=planes``) ends
 every partition's windows in frame 7, so that the planes of all four fill the transform's probe store together and
 queue. Both compare every axis word exactly.

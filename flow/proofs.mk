@@ -12,3 +12,15 @@ check-proofs:
 # Catch or prove each survivor of the sign-off's mutants on a copy of the tree
 check-mutants:
 	SIM_BUILD=$(SIM_BUILD) SIM_KIT_RUN='$(SIM_KIT_RUN)' PROOF_SECONDS=$(PROOF_SECONDS) bash tests/cases/mutants.sh
+
+# Search the pair relation's rules over every order of port enables,
+# disables and frame errors, and see the search fail on the former rules
+.PHONY: relation-search
+relation-search:
+	mkdir -p $(PROOF_OUT)
+	python3 scripts/relation_search.py --steps 12 --tie 1/12 --depth 400 --bound 13/6
+	python3 scripts/relation_search.py --steps 4 --depth 400 --frame-errors 1 --bound 5/2
+	python3 scripts/relation_search.py --steps 4 --depth 40 --rules former --bound 3/2 \
+	  > $(PROOF_OUT)/relation_search_former.log; \
+	  status=$$?; tail -n 1 $(PROOF_OUT)/relation_search_former.log; \
+	  [ $$status -eq 1 ] && grep -q '^FAIL: running partitions lie further apart' $(PROOF_OUT)/relation_search_former.log

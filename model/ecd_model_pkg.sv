@@ -123,6 +123,37 @@ package ecd_model_pkg;
     return reference_lower ? !lag : lag;
   endfunction
 
+  // Reference of partition p: the elder of the eligible others related to p, or of all eligible
+  // others where none is related, or -1 where no other is eligible. became[q] is the core cycle
+  // in which q became eligible, and of equal cycles the lower number is the elder.
+  function automatic int reference_choice(int p, bit [3:0] eligible, bit [3:0] related,
+                                          longint became [4]);
+    bit [3:0] candidates;
+    int       elder;
+    candidates = eligible & related;
+    candidates[p] = 1'b0;
+    if (candidates == '0) begin
+      candidates = eligible;
+      candidates[p] = 1'b0;
+    end
+    elder = -1;
+    for (int q = 0; q < 4; q++) begin
+      if (candidates[q] && (elder < 0 || became[q] < became[elder])) begin
+        elder = q;
+      end
+    end
+    return elder;
+  endfunction
+
+  // Whether partition p forgets its relations: it is not eligible, another partition is, and no
+  // eligible partition is related to it
+  function automatic bit relations_forgotten(int p, bit [3:0] eligible, bit [3:0] related);
+    bit [3:0] others;
+    others = eligible;
+    others[p] = 1'b0;
+    return !eligible[p] && others != '0 && (others & related) == '0;
+  endfunction
+
   // Frame of the reference that coincides with the deciding partition's frame, from the
   // reference's bits: -1 stands for M-1, and -2 for none
   function automatic int coincident_frame(bit zero, bit last, bit one, bit late);

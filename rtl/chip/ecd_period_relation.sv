@@ -1,8 +1,6 @@
 // Period reference relation
 
-module ecd_period_relation #(
-  parameter int NEAR_CYCLES = 2
-) (
+module ecd_period_relation (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [3:0]      smp_valid,
@@ -21,8 +19,10 @@ module ecd_period_relation #(
 );
 
   logic [3:0]                  frame_start;
-  logic [3:0][NEAR_CYCLES-1:0] start_history;
-  logic [3:0]                  start_recent;
+  logic [3:0][8:0]             start_history;
+  logic [3:0]                  start_settled;
+  logic [3:0]                  start_close;
+  logic [3:0]                  start_before;
   logic [3:0]                  zero_seen;
   logic [3:0]                  last_seen;
   logic [3:0]                  late_seen;
@@ -37,6 +37,13 @@ module ecd_period_relation #(
   logic [3:0][3:0]             ahead;
   logic [3:0][3:0]             behind;
   logic [3:0][3:0]             count_known;
+  logic [3:0]                  eligible_seen;
+  logic [3:0]                  eligible_rise;
+  logic [3:0][3:0]             elder;
+  logic [3:0][3:0]             elder_next;
+  logic [3:0][3:0]             related;
+  logic [3:0][3:0]             candidate;
+  logic [3:0]                  forget;
   logic [3:0][3:0]             select;
   logic [3:0]                  found;
   logic [3:0][5:0]             position;
@@ -51,10 +58,15 @@ module ecd_period_relation #(
   logic [3:0][5:0]             chosen_one_at;
 
   // Note each partition's samples of channel 0 as they leave for it
+  // Bit k of the history is the start k + 1 cycles ago. Two cycles after
+  // each start the other partition's starts up to 2 cycles either side of it
+  // (close) or 3 to 7 cycles before it (before) are known.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       frame_start[p] = smp_valid[p] && (smp_channel[p] == 3'd0);
-      start_recent[p] = frame_start[p] || (|start_history[p]);
+      start_settled[p] = start_history[p][1];
+      start_close[p] = frame_start[p] || (|start_history[p][3:0]);
+      start_before[p] = |start_history[p][8:4];
     end
   end
 
@@ -63,22 +75,30 @@ module ecd_period_relation #(
       start_history <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        start_history[p] <= {start_history[p][NEAR_CYCLES-2:0], frame_start[p]};
+        start_history[p] <= {start_history[p][7:0], frame_start[p]};
       end
     end
   end
 
-  // Mark a pair near when their frame starts lie within NEAR_CYCLES
-  // The flag is renewed at each frame start of either partition, so it holds
-  // the spacing of the latest pair of starts.
+  // Mark a pair near when their frame starts lie within 2 cycles
+  // The flag is judged 2 cycles after each start of either partition: set
+  // where the other started within 2 cycles of it, cleared where the other
+  // started 3 to 7 cycles before it, and kept otherwise. It therefore never
+  // drops between the two starts of a near pair, and a partition that stops
+  // keeps the flags of its pairs, so its remembered relations are judged as
+  // they will be used. A far pair is only cleared once its later start has
+  // settled, up to 7 cycles after a decision, but the near command serves a
+  // pair up to 5 cycles apart as well.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       near <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int j = i + 1; j < 4; j++) begin
-          if (frame_start[i] || frame_start[j]) begin
-            near[i][j] <= start_recent[i] && start_recent[j];
+          if ((start_settled[i] && start_close[j]) || (start_settled[j] && start_close[i])) begin
+            near[i][j] <= 1'b1;
+          end else if ((start_settled[i] && start_before[j]) || (start_settled[j] && start_before[i])) begin
+            near[i][j] <= 1'b0;
           end
         end
       end
@@ -121,7 +141,9 @@ module ecd_period_relation #(
   // edge of the other. Near pairs take the count difference in the middle of
   // that frame for the same reason. A take that finds the other count in no
   // frame near frame 0 leaves the relation as it was. A frame error moves a
-  // port's marker, so it clears the relations of that partition.
+  // port's marker, so it clears the relations of that partition, and so does
+  // a partition that is down while no eligible partition is related to it,
+  // since it can then only take a nearest frame start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lag <= '0;
@@ -132,7 +154,7 @@ module ecd_period_relation #(
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int j = i + 1; j < 4; j++) begin
-          if (frame_error_event[i] || frame_error_event[j]) begin
+          if (frame_error_event[i] || frame_error_event[j] || forget[i] || forget[j]) begin
             lag_known[i][j] <= 1'b0;
             count_known[i][j] <= 1'b0;
           end else begin
@@ -168,16 +190,62 @@ module ecd_period_relation #(
     end
   end
 
-  // Find each partition's reference: the lowest-numbered eligible other one
+  // Order the eligible partitions by the cycle in which they became eligible
+  // elder[i][j] (i < j) is set when i became eligible before j, or in the
+  // same cycle. The order of this cycle is used at once, so that a partition
+  // that has just become eligible is never taken as the elder.
+  assign eligible_rise = period_eligible & ~eligible_seen;
+
+  always_comb begin
+    elder_next = elder;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (eligible_rise[i] && !eligible_rise[j]) begin
+          elder_next[i][j] = 1'b0;
+        end else if (eligible_rise[j]) begin
+          elder_next[i][j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eligible_seen <= '0;
+      elder <= '0;
+    end else begin
+      eligible_seen <= period_eligible;
+      elder <= elder_next;
+    end
+  end
+
+  // Find each partition's reference: the elder of the eligible partitions
+  // related to it, or of all eligible others where none is related
+  // Related partitions agree, so any of them restores the same frame start.
+  // Taking the elder where none is related keeps a partition that has just
+  // moved from serving as the base of the next nearest frame start.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic taken;
-      taken = 1'b0;
       for (int r = 0; r < 4; r++) begin
-        select[p][r] = period_eligible[r] && (r != p) && !taken;
-        taken = taken || select[p][r];
+        related[p][r] = period_eligible[r] && (r != p) && known[p][r];
       end
-      found[p] = taken;
+      if (|related[p]) begin
+        candidate[p] = related[p];
+      end else begin
+        for (int r = 0; r < 4; r++) begin
+          candidate[p][r] = period_eligible[r] && (r != p);
+        end
+      end
+      for (int r = 0; r < 4; r++) begin
+        select[p][r] = candidate[p][r];
+        for (int q = 0; q < 4; q++) begin
+          if (q != r && candidate[p][q]) begin
+            select[p][r] = select[p][r] && ((r < q) ? elder_next[r][q] : !elder_next[q][r]);
+          end
+        end
+      end
+      found[p] = |candidate[p];
+      forget[p] = !period_eligible[p] && found[p] && !(|related[p]);
     end
   end
 

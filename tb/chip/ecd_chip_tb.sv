@@ -286,6 +286,7 @@ module ecd_chip_tb;
     longint           other_ideal;
     realtime          estimate;
     int               mode;
+    bit               free;
   } axis_expect_t;
 
   axis_expect_t expect_queue [16][$];
@@ -335,6 +336,11 @@ module ecd_chip_tb;
   bit     probe_good [4][8];
   bit     probe_ideal_good [4][8];
 
+  // A port enabled again without a partition reset leaves sums in I and Q that the bench did not
+  // see, so the window it breaks has a free value, and its words are judged by validity alone
+  bit     sums_unknown [4];
+  bit     probe_free [4][8];
+
   // Last frame start of each fed partition, at its ADC clock edge
   realtime frame_start_at [4];
   int      frame_start_number [4];
@@ -349,6 +355,7 @@ module ecd_chip_tb;
   longint        other_probe_ideal [4][8];
   bit            other_probe_good [4][8];
   bit            other_probe_ideal_good [4][8];
+  bit            other_probe_free [4][8];
   realtime       other_plane_last [4];
   realtime       other_start_at [4];
   int            other_start_number [4];
@@ -363,15 +370,14 @@ module ecd_chip_tb;
     return 32'h1000 * (p + 1);
   endfunction
 
+  // Search from the latest write, since the relation watch asks at every core clock edge
   function automatic logic [31:0] control_at(realtime at);
-    logic [31:0] value;
-    value = '0;
-    foreach (control_history[i]) begin
+    for (int i = control_history.size() - 1; i >= 0; i--) begin
       if (control_history[i].at <= at) begin
-        value = control_history[i].value;
+        return control_history[i].value;
       end
     end
-    return value;
+    return '0;
   endfunction
 
   function automatic logic [63:0] weight_at(int index, realtime at);
@@ -398,6 +404,7 @@ module ecd_chip_tb;
       check_mode[p] = MODE_IGNORE;
     end
     clear_relations();
+    relations_followed = 1;
     weight_hold = '0;
     scratch_value = '0;
     control_value = '0;
@@ -533,7 +540,8 @@ module ecd_chip_tb;
     gap_pending[p] = 0;
     expect_slot[p] = (channel + 1) % 8;
 
-    // Drop the count of a partition in reset, which restarts it with registers the model lacks
+    // Drop the count of a partition in reset, which restarts it with registers the model lacks.
+    // The port drops the sample as well, so it reaches no partition.
     if (control[8 + p]) begin
       counted[p] = 0;
       restart_pending[p] = 1;
@@ -544,6 +552,7 @@ module ecd_chip_tb;
       partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
       return;
     end
+    note_arrival(p, clock_edge, channel);
     restart_pending[p] |= gap;
     if (channel == 0) begin
       unfollowed_frame(p, clock_edge);
@@ -647,24 +656,51 @@ module ecd_chip_tb;
   // clock edge clock_edge: those of its reference after the reference's last sample that reached
   // its ports no later, shifted by 'shift' core cycles. Returns 0 when the bench does not follow
   // the reference. The top registers its choice of reference, so the choice follows eligibility
-  // one core cycle late, while the reference's own bits are those of the cycle itself.
+  // one core cycle late, while the reference's own bits are those of the cycle itself. A choice
+  // ahead of the samples is made with the eligibility of the latest ones.
   function automatic bit reference_seen(int p, realtime clock_edge, int shift, output bit found,
-                                        output int reference, output int frame, output int channel);
-    found = 0;
-    reference = -1;
+                                        output int reference, output int frame, output int channel,
+                                        input realtime choice_edge = -1.0);
     frame = 0;
     channel = 0;
-    for (int r = 0; r < 4; r++) begin
-      if (r != p && reference_eligible(r, clock_edge - period_ns) && count_running(r, clock_edge, 1)) begin
-        found = 1;
-        reference = r;
-        break;
-      end
-    end
+    reference = chosen_reference(p, (choice_edge < 0.0) ? clock_edge : choice_edge);
+    found = reference >= 0;
     if (!found) begin
       return 1;
     end
     return partition_seen(reference, clock_edge, shift, frame, channel);
+  endfunction
+
+  // Partitions other than p that its choice at a sample of channel 0 at clock_edge finds eligible
+  function automatic bit [3:0] eligible_others(int p, realtime clock_edge);
+    bit [3:0] eligible;
+    eligible = '0;
+    for (int r = 0; r < 4; r++) begin
+      eligible[r] = r != p && reference_eligible(r, clock_edge - period_ns) && count_running(r, clock_edge, 1);
+    end
+    return eligible;
+  endfunction
+
+  // Partitions whose relation with p, the one that the pair's near flag selects, the top holds
+  function automatic bit [3:0] related_to(int p);
+    bit [3:0] related;
+    related = '0;
+    for (int r = 0; r < 4; r++) begin
+      related[r] = r != p && relation_kind(p, r) != RELATION_OWN;
+    end
+    return related;
+  endfunction
+
+  // Reference of partition p: the elder of the eligible partitions related to it, or of all
+  // eligible ones where none is related, or -1 where none is eligible. A count becomes eligible
+  // a fixed number of cycles after it starts to run, so the start orders them, taken in
+  // picoseconds so that two starts on one core clock edge compare equal.
+  function automatic int chosen_reference(int p, realtime clock_edge);
+    longint became [4];
+    for (int q = 0; q < 4; q++) begin
+      became[q] = longint'($floor(running_from[q] * 1000.0 + 0.5));
+    end
+    return reference_choice(p, eligible_others(p, clock_edge), related_to(p), became);
   endfunction
 
   // Frame and channel of partition r's last sample at its ports no later than a sample of another
@@ -699,7 +735,12 @@ module ecd_chip_tb;
 
   pair_relation_t relation [4][4];
   pair_relation_t other_relation [4][4];
-  realtime        start_arrival [4];
+  bit             relations_followed = 1;
+  bit             near_flag [4][4];
+  realtime        near_folded = -1.0e9;
+  realtime        near_view = -1.0;
+  realtime        start_times [4][$];
+  realtime        arrivals [4][$];
 
   // Which relation decides: the near one, the far one, r's own bits or a lost one
   localparam int RELATION_OWN = 0;
@@ -708,11 +749,13 @@ module ecd_chip_tb;
   localparam int RELATION_LOST = 3;
 
   function automatic void clear_relations();
+    near_folded = -1.0e9;
     for (int i = 0; i < 4; i++) begin
-      start_arrival[i] = -1.0e9;
+      start_times[i].delete();
       for (int j = 0; j < 4; j++) begin
         relation[i][j] = '{default: 0};
         other_relation[i][j] = '{default: 0};
+        near_flag[i][j] = 0;
       end
     end
   endfunction
@@ -732,14 +775,82 @@ module ecd_chip_tb;
     relation[i][j].count_lost = 1;
   endfunction
 
-  // Frame start of a partition whose count the bench lost. A restart aligns it on its reference
-  // by their relation, or starts it alone where no count with samples runs and the others align
-  // on it, so every relation that the top holds is kept, a lost one with its unknown value too.
-  // Without a relation it would take the nearest frame start of a count the bench does not know,
-  // which no check could then predict, so that fails the run. Any enabled partition can be the
-  // reference here.
+  function automatic bit holds_relations(int p);
+    pair_relation_t pair;
+    for (int q = 0; q < 4; q++) begin
+      if (q != p) begin
+        pair = relation[(p < q) ? p : q][(p < q) ? q : p];
+        if (pair.lag_known || pair.lag_lost || pair.count_known || pair.count_lost) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Forgetting of relations
+  // Eligibility is judged when the samples reach the bench, as the relation takes judge it, so
+  // that a relation just taken is not forgotten. An enabled partition that the bench does not
+  // follow may be eligible. It counts as related where it is, and never as the eligible other.
+  int forgotten [4] = '{0, 0, 0, 0};
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      forget_unrelated(p);
+      if (forked[p]) begin
+        forget_in_second_outcome(p);
+      end
+    end
+  end
+
+  task automatic forget_in_second_outcome(int p);
+    swap_hypothesis(p);
+    hypothesis_other = 1;
+    forget_unrelated(p);
+    hypothesis_other = 0;
+    swap_hypothesis(p);
+  endtask
+
+  task automatic forget_unrelated(int p);
+    logic [31:0] control;
+    realtime     clock_edge;
+    bit [3:0]    eligible;
+    bit [3:0]    possible;
+    bit [3:0]    related;
+    if (!holds_relations(p)) begin
+      return;
+    end
+    clock_edge = $realtime - fifo_write_ns;
+    control = control_at(clock_edge);
+    for (int r = 0; r < 4; r++) begin
+      eligible[r] = reference_eligible(r, clock_edge);
+      possible[r] = eligible[r] || !(feed_active[r] || counted[r]) && control[r] && !control[4 + r]
+                    && !control[8 + r];
+    end
+    related = related_to(p);
+    if (possible[p] || !relations_forgotten(p, eligible, related) || (possible & related) != '0) begin
+      return;
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (q != p) begin
+        relation[(p < q) ? p : q][(p < q) ? q : p] = '{default: 0};
+        if (!forked[p]) begin
+          other_relation[(p < q) ? p : q][(p < q) ? q : p] = '{default: 0};
+        end
+      end
+    end
+    forgotten[p]++;
+    $display("[%0t] partition %0d%s is down with no related partition eligible and forgets its relations",
+             $time, p, hypothesis_other ? ", second outcome," : "");
+  endtask
+
+  // Frame start of a partition whose count the bench lost. A restart aligns it on a related
+  // reference by their relation, or starts it alone where no count with samples runs and the
+  // others align on it, so every relation that the top holds is kept, a lost one with its
+  // unknown value too. Without a relation it would take the nearest frame start of a count the
+  // bench does not know, which no check could then predict, so that fails the run. Any enabled
+  // partition that the bench does not follow can be eligible here.
   task automatic unfollowed_frame(int p, realtime clock_edge);
-    start_arrival[p] = core_edge_after(clock_edge + fifo_write_ns);
     if (!restart_pending[p]) begin
       return;
     end
@@ -749,11 +860,23 @@ module ecd_chip_tb;
 
   task automatic unseen_restart(int p, realtime clock_edge);
     logic [31:0] control;
+    bit [3:0]    related;
+    bit          anchored;
+    if (!relations_followed) begin
+      return;
+    end
     control = control_at(clock_edge);
+    related = related_to(p);
+    anchored = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (q != p && (feed_active[q] || counted[q]) && reference_eligible(q, clock_edge) && related[q]) begin
+        anchored = 1;
+      end
+    end
     for (int q = 0; q < 4; q++) begin
       if (q != p && control[q] && !control[4 + q] && !control[8 + q]
           && (!(feed_active[q] || counted[q]) || reference_eligible(q, clock_edge))
-          && relation_kind(p, q) == RELATION_OWN) begin
+          && !related[q] && !anchored) begin
         fail($sformatf("partition %0d restarts unseen with no relation to partition %0d, so the bench cannot predict it",
                        p, q));
       end
@@ -820,11 +943,99 @@ module ecd_chip_tb;
     end
   endfunction
 
-  // The near relation serves where the latest frame starts of the two ports lie within 2 core
-  // cycles, the far one elsewhere, and r's own bits where that relation is unknown
+  // The near relation serves where the pair's near flag is set, the far one elsewhere, and r's
+  // own bits where that relation is unknown. A decision sees the flags as judged up to its noted
+  // sample of channel 0, everything else as judged up to the current cycle.
   function automatic bit pair_near(int p, int r);
-    return start_arrival[p] - start_arrival[r] <= 2.5 * period_ns
-           && start_arrival[r] - start_arrival[p] <= 2.5 * period_ns;
+    return near_at((p < r) ? p : r, (p < r) ? r : p, (near_view >= 0.0) ? near_view : $realtime);
+  endfunction
+
+  // Judgment of a near flag 2 cycles after partition p's frame start at 'start': 1 to set it
+  // where q started within 2 cycles of it, 0 to clear it where q started 3 to 7 cycles before,
+  // and -1 to keep it
+  function automatic int near_judgment(int p, int q, realtime start);
+    real cycles;
+    int  verdict;
+    verdict = -1;
+    for (int k = 0; k < start_times[q].size(); k++) begin
+      cycles = (start - start_times[q][k]) / period_ns;
+      if (cycles > -2.5 && cycles < 2.5) begin
+        return 1;
+      end
+      if (cycles > 2.5 && cycles < 7.5) begin
+        verdict = 0;
+      end
+    end
+    return verdict;
+  endfunction
+
+  // Near flag of pair i < j with the judgments of every frame start up to 'last_start' applied,
+  // in the order of the starts, on the flag folded from the older ones
+  function automatic bit near_at(int i, int j, realtime last_start);
+    bit      flag;
+    int      a;
+    int      b;
+    int      verdict;
+    bit      from_i;
+    realtime last;
+    flag = near_flag[i][j];
+    last = last_start + 0.5 * period_ns;
+    a = 0;
+    b = 0;
+    while (a < start_times[i].size() && start_times[i][a] < near_folded + 0.5 * period_ns) begin
+      a++;
+    end
+    while (b < start_times[j].size() && start_times[j][b] < near_folded + 0.5 * period_ns) begin
+      b++;
+    end
+    while (a < start_times[i].size() && start_times[i][a] < last
+           || b < start_times[j].size() && start_times[j][b] < last) begin
+      from_i = a < start_times[i].size() && start_times[i][a] < last
+               && (b >= start_times[j].size() || start_times[i][a] <= start_times[j][b]);
+      if (from_i) begin
+        verdict = near_judgment(i, j, start_times[i][a]);
+        a++;
+      end else begin
+        verdict = near_judgment(j, i, start_times[j][b]);
+        b++;
+      end
+      if (verdict >= 0) begin
+        flag = verdict[0];
+      end
+    end
+    return flag;
+  endfunction
+
+  // Arrival of a sample at partition p, and of a frame start for the near flags. Starts well
+  // behind the latest are folded into the flags, since no query reaches back that far, and
+  // those that no later judgment can see are dropped.
+  function automatic void note_arrival(int p, realtime clock_edge, int channel);
+    realtime arrival;
+    realtime horizon;
+    arrival = core_edge_after(clock_edge + fifo_write_ns);
+    arrivals[p].push_back(arrival);
+    if (arrivals[p].size() > 8) begin
+      void'(arrivals[p].pop_front());
+    end
+    if (channel != 0) begin
+      return;
+    end
+    start_times[p].push_back(arrival);
+    horizon = arrival - 24.0 * period_ns;
+    if (horizon <= near_folded) begin
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        near_flag[i][j] = near_at(i, j, horizon);
+      end
+    end
+    near_folded = horizon;
+    for (int q = 0; q < 4; q++) begin
+      while (start_times[q].size() > 0 && start_times[q][0] < horizon - 8.5 * period_ns) begin
+        void'(start_times[q].pop_front());
+      end
+    end
   endfunction
 
   function automatic int relation_kind(int p, int r);
@@ -898,8 +1109,6 @@ module ecd_chip_tb;
   // Whether partition q had a sample in the 8 cycles that the lone choice seen by a decision
   // covers: from 4 cycles before the noted sample of channel 0 at clock_edge reaches its
   // partition to 3 cycles after. A sample that arrives later enters the choice too late.
-  realtime arrivals [4][$];
-
   function automatic bit sent_for_choice(int q, realtime clock_edge);
     realtime noted;
     noted = core_edge_after(clock_edge + fifo_write_ns);
@@ -1008,14 +1217,7 @@ module ecd_chip_tb;
   int      crowded_alignments [4] = '{0, 0, 0, 0};
 
   function automatic int eligible_references(int p, realtime clock_edge);
-    int count;
-    count = 0;
-    for (int r = 0; r < 4; r++) begin
-      if (r != p && reference_eligible(r, clock_edge - period_ns) && count_running(r, clock_edge, 1)) begin
-        count++;
-      end
-    end
-    return count;
+    return $countones(eligible_others(p, clock_edge));
   endfunction
 
   // Noted sample of channel 0 whose decision is still to come
@@ -1026,14 +1228,20 @@ module ecd_chip_tb;
   // Decide for partition p before its first sample that reaches it 5 or more cycles after the
   // noted one, or before anything else that needs its count
   task automatic resolve_decision(int p);
-    int starts [2];
-    int outcomes;
-    int assumed [2];
-    bit seen;
     if (!decision_due[p]) begin
       return;
     end
     decision_due[p] = 0;
+    near_view = core_edge_after(decision_clock[p] + fifo_write_ns);
+    decide_partition(p);
+    near_view = -1.0;
+  endtask
+
+  task automatic decide_partition(int p);
+    int starts [2];
+    int outcomes;
+    int assumed [2];
+    bit seen;
     if (!feed_active[p]) begin
       counted_decision(p, seen);
       if (!seen) begin
@@ -1084,18 +1292,22 @@ module ecd_chip_tb;
   endtask
 
   // Check that the bench sees the reference of a counted partition's decision. Where it does not,
-  // the count is dropped, and the decision must keep a relation that the top holds.
+  // the count is dropped, and the decision must keep a relation that the top holds. An enabled
+  // partition that the bench does not follow can be the elder, unless the reference found is
+  // related and that one is not.
   task automatic counted_decision(int p, output bit seen);
     bit          found;
     int          reference;
     int          frame;
     int          channel;
     logic [31:0] control;
+    bit [3:0]    related;
     seen = reference_seen(p, decision_clock[p], 0, found, reference, frame, channel);
     control = control_at(decision_clock[p]);
+    related = related_to(p);
     for (int q = 0; q < 4; q++) begin
       if (q != p && !feed_active[q] && !counted[q] && control[q] && !control[4 + q] && !control[8 + q]
-          && (!found || q < reference)) begin
+          && (!found || !related[reference] || related[q])) begin
         seen = 0;
       end
     end
@@ -1159,6 +1371,9 @@ module ecd_chip_tb;
       good = probe_ideal_good[p][c];
       probe_ideal_good[p][c] = other_probe_ideal_good[p][c];
       other_probe_ideal_good[p][c] = good;
+      good = probe_free[p][c];
+      probe_free[p][c] = other_probe_free[p][c];
+      other_probe_free[p][c] = good;
     end
     at = plane_last[p];
     plane_last[p] = other_plane_last[p];
@@ -1192,6 +1407,7 @@ module ecd_chip_tb;
     other_probe_ideal[p] = probe_ideal[p];
     other_probe_good[p] = probe_good[p];
     other_probe_ideal_good[p] = probe_ideal_good[p];
+    other_probe_free[p] = probe_free[p];
     other_plane_last[p] = plane_last[p];
     other_start_at[p] = frame_start_at[p];
     other_running_from[p] = running_from[p];
@@ -1256,13 +1472,7 @@ module ecd_chip_tb;
       resolve_decision(p);
     end
     last_accept_at[p] = clock_edge;
-    arrivals[p].push_back(core_edge_after(clock_edge + fifo_write_ns));
-    if (arrivals[p].size() > 8) begin
-      void'(arrivals[p].pop_front());
-    end
-    if (channel == 0) begin
-      start_arrival[p] = core_edge_after(clock_edge + fifo_write_ns);
-    end
+    note_arrival(p, clock_edge, channel);
     if (gap) begin
       clear_reference_flag(p);
     end
@@ -1286,6 +1496,8 @@ module ecd_chip_tb;
     ecd_result_t result;
     ecd_result_t ideal_result;
     bit          dumped;
+    bit          broken;
+    broken = model[p].broken[channel] || gap;
     dumped = model[p].sample(channel, longint'($signed(data)), gap, 0, result);
     void'(ideal[p].sample(channel, longint'($signed(clean)), gap, 0, ideal_result));
     if (channel == 0 && !model[p].waiting) begin
@@ -1309,6 +1521,7 @@ module ecd_chip_tb;
       probe_good[p][channel] = result.good;
       probe_ideal[p][channel] = ideal_result.z;
       probe_ideal_good[p][channel] = ideal_result.good;
+      probe_free[p][channel] = sums_unknown[p] && broken;
       if (channel == 3 || channel == 7) begin
         plane_ready(p, channel / 4, launched + plane_delay_ns);
       end
@@ -1347,6 +1560,10 @@ module ecd_chip_tb;
       entry.ideal_probes_good = ideal_good;
       entry.estimate = estimate;
       entry.mode = check_mode[p];
+      entry.free = 0;
+      for (int j = 0; j < 4; j++) begin
+        entry.free |= probe_free[p][4 * half + j];
+      end
       if (entry.mode != MODE_IGNORE) begin
         expect_queue[entry.axis].push_back(entry);
         if (!hypothesis_other) begin
@@ -1434,7 +1651,7 @@ module ecd_chip_tb;
     longint other_deviation;
     entry = resolved(entry);
     if (entry.mode == MODE_EXACT) begin
-      return packet.valid == entry.valid && (longint'(packet.value) == entry.value
+      return packet.valid == entry.valid && (entry.free || longint'(packet.value) == entry.value
              || entry.either_set && longint'(packet.value) == entry.other_value);
     end
     if (packet.received < settle_until[p]) begin
@@ -1471,6 +1688,7 @@ module ecd_chip_tb;
       p = packet.axis / 4;
       axis_arrival[packet.axis] = packet.received;
       if (packet.valid) begin
+        valid_arrival[packet.axis] = packet.received;
         valid_seen[packet.axis]++;
       end else begin
         invalid_seen[packet.axis]++;
@@ -1504,9 +1722,10 @@ module ecd_chip_tb;
         if (entry.either_set && longint'(packet.value) == entry.other_value) begin
           entry.value = entry.other_value;
         end
-        if (packet.valid != entry.valid || longint'(packet.value) != entry.value) begin
-          fail($sformatf("axis %0d at %0.1f ns: got valid %0d value %0d, model valid %0d value %0d",
-                         packet.axis, packet.received, packet.valid, packet.value, entry.valid, entry.value));
+        if (packet.valid != entry.valid || longint'(packet.value) != entry.value && !entry.free) begin
+          fail($sformatf("axis %0d at %0.1f ns: got valid %0d value %0d, model valid %0d value %0d%s",
+                         packet.axis, packet.received, packet.valid, packet.value, entry.valid, entry.value,
+                         entry.free ? " (value free)" : ""));
         end
       end else if (entry.mode == MODE_LOOSE && packet.received >= settle_until[p]) begin
         longint deviation;
@@ -2297,6 +2516,55 @@ module ecd_chip_tb;
     endcase
   endtask
 
+  function automatic realtime frame_edge(int p);
+    case (p)
+      0: return u_adc0.next_frame_edge();
+      1: return u_adc1.next_frame_edge();
+      2: return u_adc2.next_frame_edge();
+      default: return u_adc3.next_frame_edge();
+    endcase
+  endfunction
+
+  // Place the frames of port p offset_ns after those of port 0, with port 0's launch delay,
+  // while the port is closed. The slot is set only after a sample has left on the moved edges,
+  // since the next frame edge of a port is known from its last launch.
+  task automatic place_port(int p, real offset_ns);
+    realtime last_edge;
+    int      ahead;
+    case (p)
+      1: begin u_adc1.launch_ns = u_adc0.launch_ns; u_adc1.place_edges(u_adc0.last_rise_ns, offset_ns); end
+      2: begin u_adc2.launch_ns = u_adc0.launch_ns; u_adc2.place_edges(u_adc0.last_rise_ns, offset_ns); end
+      default: begin u_adc3.launch_ns = u_adc0.launch_ns; u_adc3.place_edges(u_adc0.last_rise_ns, offset_ns); end
+    endcase
+    #(u_adc0.launch_ns + 0.5);
+    case (p)
+      1: last_edge = u_adc1.last_launch_ns - u_adc1.launch_ns;
+      2: last_edge = u_adc2.last_launch_ns - u_adc2.launch_ns;
+      default: last_edge = u_adc3.last_launch_ns - u_adc3.launch_ns;
+    endcase
+
+    // Samples from the last edge to the first one in place for slot 0, 1 to 8
+    ahead = (($rtoi($floor((frame_edge(0) + offset_ns - last_edge) / adc_period_ns + 0.5)) - 1) % 8 + 8) % 8 + 1;
+    case (p)
+      1: u_adc1.slot = (9 - ahead) % 8;
+      2: u_adc2.slot = (9 - ahead) % 8;
+      default: u_adc3.slot = (9 - ahead) % 8;
+    endcase
+  endtask
+
+  // Frame positions of ports 1 to 3 after port 0, within one frame
+  function automatic string frame_positions();
+    string line;
+    real   offset;
+    line = "";
+    for (int p = 1; p < 4; p++) begin
+      offset = frame_edge(p) - frame_edge(0);
+      offset -= 8.0 * adc_period_ns * $floor(offset / (8.0 * adc_period_ns) + 0.001);
+      line = {line, $sformatf(" %0.1f", offset)};
+    end
+    return line;
+  endfunction
+
   // Partition settings used by the value checks
   typedef struct {
     int period;
@@ -2343,6 +2611,7 @@ module ecd_chip_tb;
   task automatic open_port(int p, int mode);
     set_markers(p, 0);
     feed_active[p] = 0;
+    sums_unknown[p] = 0;
     control_value[p] = 1'b1;
     control_write(control_value);
     core_cycles(2);
@@ -2357,24 +2626,65 @@ module ecd_chip_tb;
     set_markers(p, 1);
   endtask
 
+  // Frame that partition p's count holds from a frame start at which its reference r shows the
+  // given frame and channel, by their relation where the top holds one, and by the nearest
+  // frame start elsewhere. A count that waits for frame 0 or 1 then holds the same frame.
+  function automatic int aligned_frame(int p, int r, int frame, int channel);
+    pair_relation_t pair;
+    int             first;
+    pair = relation[(p < r) ? p : r][(p < r) ? r : p];
+    first = (channel >= 4) ? frame + 1 : frame;
+    case (relation_kind(p, r))
+      RELATION_NEAR: first += (p < r) ? -pair.difference : pair.difference;
+      RELATION_FAR: first = reference_lags(pair.lag, p > r) ? frame + 1 : frame;
+      default: ;
+    endcase
+    return (first + model[r].period) % model[r].period;
+  endfunction
+
   // Number the first signal frame as the count will, so that the carrier phases of the tests
-  // hold whichever frame of the period reference the partition aligns to
+  // hold whichever frame of the period reference the partition aligns to. One process numbers
+  // every port, so that the choice of reference is elaborated once and not at each of the many
+  // places that open a port.
+  int   align_queue [$];
+  int   align_requested = 0;
+  int   align_completed = 0;
+  event align_kick;
+  event align_done;
+
   task automatic align_signal(int p);
+    int ticket;
+    align_queue.push_back(p);
+    align_requested++;
+    ticket = align_requested;
+    -> align_kick;
+    while (align_completed < ticket) begin
+      @(align_done);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      while (align_queue.size() == 0) begin
+        @(align_kick);
+      end
+      number_first_frame(align_queue.pop_front());
+      align_completed++;
+      -> align_done;
+    end
+  end
+
+  function automatic void number_first_frame(int p);
     realtime clock_edge;
     bit      found;
     int      reference;
     int      frame;
     int      channel;
     longint  first;
-    case (p)
-      0: clock_edge = u_adc0.next_frame_edge();
-      1: clock_edge = u_adc1.next_frame_edge();
-      2: clock_edge = u_adc2.next_frame_edge();
-      default: clock_edge = u_adc3.next_frame_edge();
-    endcase
+    clock_edge = frame_edge(p);
     first = 0;
-    if (reference_seen(p, clock_edge, 0, found, reference, frame, channel) && found) begin
-      first = (channel >= 4) ? (frame + 1) % model[reference].period : frame;
+    if (reference_seen(p, clock_edge, 0, found, reference, frame, channel, $realtime) && found) begin
+      first = aligned_frame(p, reference, frame, channel);
     end
     case (p)
       0: u_adc0.first_frame = first;
@@ -2382,7 +2692,7 @@ module ecd_chip_tb;
       2: u_adc2.first_frame = first;
       default: u_adc3.first_frame = first;
     endcase
-  endtask
+  endfunction
 
   // Stop a port and let its last words drain
   task automatic close_port(int p);
@@ -4125,6 +4435,7 @@ module ecd_chip_tb;
   // Partitions 0 and 1 realigned in turn, on ports half a frame apart
 
   realtime axis_arrival [16];
+  realtime valid_arrival [16];
 
   // Arrival of partition p's first axis word after partition q's, within one carrier period
   function automatic real axis_spacing(int p, int q);
@@ -4247,37 +4558,89 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Choice of reference. Partition 3 starts alone and partition 2 aligns on
-  // it, then partitions 1 and 2 are realigned in turn while two others are
-  // eligible, where each must take the lower-numbered one.
+  // Choice of reference, after a chip reset that clears every relation. Port 3 starts alone and
+  // port 2 aligns on it. Port 1, with no relation, must take the elder partition 3 and not
+  // partition 2, whose nearest frame start is a frame from partition 3's as port 1 sees them.
+  // Partition 2 then realigns, related to both, and must again take partition 3. Last, port 0
+  // starts alone while the others are down, so that they forget their relations, and
+  // partition 3 must align on the elder partition 0 by its nearest frame start, a frame from
+  // where its former relation to partition 2 would put it.
+
+  // Reference decisions of each partition since a snapshot
+  function automatic int taken_since(int p, int r, int snapshot [4][4]);
+    return references_taken[p][r] - snapshot[p][r];
+  endfunction
 
   task automatic test_choice();
-    int taken [4][4];
+    int snapshot [4][4];
+    int unrelated;
+    int related;
+    int after_forgetting;
     int crowded;
+    int forgot;
+    int remembered;
     watchdog_ns = $realtime + 1.0e6;
-    taken = references_taken;
-    crowded = crowded_alignments[1] + crowded_alignments[2];
-    $display("[%0t] port 3 alone", $time);
-    for (int p = 0; p < 3; p++) begin
+    for (int p = 0; p < 4; p++) begin
       close_port(p);
     end
-    renew_partition(3, MODE_EXACT);
-    stream(3000.0, "partition 3 alone");
-    renew_partition(2, MODE_EXACT);
-    stream(4000.0, "partition 2 on partition 3");
-    renew_partition(1, MODE_EXACT);
-    stream(4000.0, "partition 1 on partitions 2 and 3");
-    renew_partition(2, MODE_EXACT);
-    stream(4000.0, "partition 2 on partitions 1 and 3");
+
+    // Place ports 1 to 3 at 0, 53 and 27 ns after port 0. Every alignment of the scenario then
+    // compares its sample of channel 0 with a reference's sample of channel 4 at least 13 ns
+    // away, two core cycles, so that none of them meets the crossing.
+    place_port(1, 0.0);
+    place_port(2, 53.0);
+    place_port(3, 27.0);
+    $display("[%0t] frames of ports 1 to 3 at%s ns from port 0", $time, frame_positions());
+    chip_reset(320.0);
     for (int p = 0; p < 4; p++) begin
-      for (int r = 0; r < 4; r++) begin
-        taken[p][r] = references_taken[p][r] - taken[p][r];
-      end
+      configure_partition(p);
     end
-    crowded = crowded_alignments[1] + crowded_alignments[2] - crowded;
-    $display("[%0t] decisions of 2 on 3: %0d, of 1 on 2: %0d, of 2 on 1: %0d, with two references eligible: %0d",
-             $time, taken[2][3], taken[1][2], taken[2][1], crowded);
-    if (taken[2][3] < 1 || taken[1][2] < 1 || taken[2][1] < 1 || crowded < 2) begin
+    control_value[12] = 1'b1;
+    control_write(control_value);
+    crowded = crowded_alignments[1] + crowded_alignments[2] + crowded_alignments[3];
+    forgot = forgotten[1] + forgotten[2] + forgotten[3];
+
+    open_port(3, MODE_EXACT);
+    stream(3000.0, "partition 3 alone");
+    open_port(2, MODE_EXACT);
+    stream(4000.0, "partition 2 on partition 3");
+
+    // Elder of the eligible partitions, none related
+    snapshot = references_taken;
+    open_port(1, MODE_EXACT);
+    stream(4000.0, "partition 1, unrelated, on partitions 2 and 3");
+    unrelated = taken_since(1, 3, snapshot);
+
+    // Elder of the related partitions
+    snapshot = references_taken;
+    renew_partition(2, MODE_EXACT);
+    stream(4000.0, "partition 2, related, on partitions 1 and 3");
+    related = taken_since(2, 3, snapshot);
+
+    // Relations forgotten while an unrelated partition runs alone
+    for (int p = 1; p < 4; p++) begin
+      close_port(p);
+    end
+    #(1000.0);
+    open_port(0, MODE_EXACT);
+    stream(3000.0, "partition 0 alone, the others down");
+    remembered = 0;
+    for (int p = 1; p < 4; p++) begin
+      remembered += holds_relations(p);
+    end
+    renew_partition(2, MODE_EXACT);
+    stream(4000.0, "partition 2 on partition 0");
+    snapshot = references_taken;
+    renew_partition(3, MODE_EXACT);
+    stream(4000.0, "partition 3, its relations forgotten, on partitions 0 and 2");
+    after_forgetting = taken_since(3, 0, snapshot);
+
+    crowded = crowded_alignments[1] + crowded_alignments[2] + crowded_alignments[3] - crowded;
+    forgot = forgotten[1] + forgotten[2] + forgotten[3] - forgot;
+    $display("[%0t] decisions of 1 on 3: %0d, of 2 on 3: %0d, of 3 on 0: %0d, with two references eligible: %0d",
+             $time, unrelated, related, after_forgetting, crowded);
+    $display("[%0t] %0d partitions forgot their relations, %0d kept some", $time, forgot, remembered);
+    if (unrelated < 1 || related < 1 || after_forgetting < 1 || crowded < 3 || forgot < 1 || remembered > 0) begin
       fail("the partitions did not align on the references that the scenario sets up");
     end
     stop_all();
@@ -4548,6 +4911,449 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Ports enabled and disabled one at a time, every port on the shared ADC clock with port 3's
+  // clock 5 ns late, and the frames of ports 0 to 3 at 0, 30, 60 and 15 ns. A partition that
+  // is enabled again must return to the frame start that it had against every partition that
+  // stayed up. The fixed order first moved partition 0 by a frame at each pass, while every
+  // partition took the lowest-numbered eligible one as its reference. A seeded random order
+  // follows, in which every two running partitions must also stay within the bound of
+  // one and a half frames and three core cycles.
+
+  localparam int ORDER_PASSES = 6;
+  localparam int RANDOM_WRITES = 20;
+
+  real order_baseline [4];
+  bit  order_based [4];
+  real pair_offset [4][4];
+  bit  pair_measured [4][4];
+  bit  order_timed = 0;
+  int  order_moves = 0;
+  int  order_returns = 0;
+
+  // Offset of partition p's frame starts from partition q's, from the output bus: the arrival
+  // of their first axis words less the frames between their window ends, within half a period
+  function automatic real frame_offset(int p, int q);
+    real carrier;
+    real offset;
+    carrier = 80.0 * $itor(setup[p].period);
+    offset = axis_arrival[4 * p] - axis_arrival[4 * q]
+             - 80.0 * $itor(model[p].window_end_taken() - model[q].window_end_taken());
+    return offset - carrier * $floor(offset / carrier + 0.5);
+  endfunction
+
+  // Enable or disable port p with one CONTROL write. A port enabled again after it ran leaves
+  // sums in its partition that the bench did not see.
+  task automatic toggle_port(int p, bit on, bit ran);
+    if (!on) begin
+      close_port(p);
+    end else if (order_timed) begin
+      set_markers(p, 0);
+      control_value[p] = 1'b1;
+      control_write(control_value);
+      core_cycles(2);
+      #(300.0);
+      set_markers(p, 1);
+    end else begin
+      open_port(p, MODE_EXACT);
+      sums_unknown[p] = ran;
+    end
+  endtask
+
+  // Wait up to 10 us, or the given time, for a word of every running partition from after the
+  // write
+  task automatic await_words(realtime written, string label, real limit_ns = 10000.0);
+    bit arrived;
+    do begin
+      #(100.0);
+      arrived = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (control_value[p] && axis_arrival[4 * p] <= written) begin
+          arrived = 0;
+        end
+      end
+    end while (!arrived && $realtime < written + limit_ns);
+    for (int p = 0; p < 4; p++) begin
+      if (control_value[p] && axis_arrival[4 * p] <= written) begin
+        fail($sformatf("%s: no axis word of partition %0d within %0.1f us", label, p, limit_ns / 1000.0));
+      end
+    end
+  endtask
+
+  // Wait up to 10 us, or the given time, for a valid word on every axis of the running
+  // partitions
+  task automatic await_valid(realtime written, string label, real limit_ns = 10000.0);
+    bit valid;
+    do begin
+      valid = 1;
+      for (int a = 0; a < 16; a++) begin
+        if (control_value[a / 4] && valid_arrival[a] <= written) begin
+          valid = 0;
+        end
+      end
+      if (!valid) begin
+        #(200.0);
+      end
+    end while (!valid && $realtime < written + limit_ns);
+    for (int a = 0; a < 16; a++) begin
+      if (control_value[a / 4] && valid_arrival[a] <= written) begin
+        fail($sformatf("%s: no valid word of axis %0d within %0.1f us", label, a, limit_ns / 1000.0));
+      end
+    end
+  endtask
+
+  // Leave the model after a move, since the counts no longer follow it, and time them from the
+  // output bus alone
+  task automatic leave_model();
+    if (order_timed) begin
+      return;
+    end
+    order_timed = 1;
+    relations_followed = 0;
+    $display("[%0t] the counts left the model, so they are timed from the output bus alone from here", $time);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = MODE_IGNORE;
+      feed_active[p] = 0;
+      clear_partition_expectations(p);
+    end
+  endtask
+
+  // Offsets of the running partitions from partition 3, each against the one it had when it
+  // first ran beside partition 3
+  task automatic check_on_port3(string label);
+    string line;
+    real   offset;
+    bit    moved;
+    line = "";
+    moved = 0;
+    for (int p = 0; p < 3; p++) begin
+      if (!control_value[p] || !control_value[3]) begin
+        continue;
+      end
+      offset = frame_offset(p, 3);
+      line = {line, $sformatf(" %0d %0.1f", p, offset)};
+      if (!order_based[p]) begin
+        order_baseline[p] = offset;
+        order_based[p] = 1;
+      end else if (offset - order_baseline[p] > 2.5 * period_ns || order_baseline[p] - offset > 2.5 * period_ns) begin
+        order_moves++;
+        moved = 1;
+        fail($sformatf("%s moved partition %0d by %0.1f ns against partition 3, from %0.1f to %0.1f ns",
+                       label, p, offset - order_baseline[p], order_baseline[p], offset));
+      end
+    end
+    $display("[%0t] %s, offsets from partition 3 (ns):%s", $time, label, line);
+    if (moved) begin
+      leave_model();
+    end
+  endtask
+
+  // Every two running partitions within one and a half frames and three core cycles, and the
+  // partition just enabled at its former offset from each running one that it was related to
+  task automatic check_pairs(string label, int enabled, bit [3:0] related);
+    string line;
+    real   offset;
+    real   shift;
+    bit    moved;
+    line = "";
+    moved = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int q = p + 1; q < 4; q++) begin
+        if (!control_value[p] || !control_value[q]) begin
+          continue;
+        end
+        offset = frame_offset(p, q);
+        line = {line, $sformatf(" %0d-%0d %0.1f", p, q, offset)};
+        if (offset > 120.0 + 3.0 * period_ns || offset < -120.0 - 3.0 * period_ns) begin
+          fail($sformatf("%s: partitions %0d and %0d lie %0.1f ns apart, beyond one and a half frames and three core cycles",
+                         label, p, q, offset));
+        end
+        if (pair_measured[p][q] && (p == enabled && related[q] || q == enabled && related[p])) begin
+          order_returns++;
+          shift = offset - pair_offset[p][q];
+          if (shift > 2.5 * period_ns || shift < -2.5 * period_ns) begin
+            order_moves++;
+            moved = 1;
+            fail($sformatf("%s: partition %0d returned %0.1f ns from its former offset to partition %0d, %0.1f ns",
+                           label, enabled, (p == enabled) ? shift : -shift, (p == enabled) ? q : p,
+                           (p == enabled) ? pair_offset[p][q] : -pair_offset[p][q]));
+          end
+        end
+      end
+    end
+    $display("[%0t] %s, offsets of the running pairs (ns):%s", $time, label, line);
+    if (moved) begin
+      leave_model();
+    end
+  endtask
+
+  task automatic note_pair_offsets();
+    for (int p = 0; p < 4; p++) begin
+      for (int q = p + 1; q < 4; q++) begin
+        if (control_value[p] && control_value[q]) begin
+          pair_offset[p][q] = frame_offset(p, q);
+          pair_measured[p][q] = 1;
+        end
+      end
+    end
+  endtask
+
+  // One write of CONTROL bits 3:0 that changes a single port, and the checks after it
+  task automatic order_write(logic [3:0] ports, string label, bit fixed, inout bit [3:0] ran);
+    int       p;
+    bit       on;
+    bit [3:0] related;
+    realtime  written;
+    p = -1;
+    for (int q = 0; q < 4; q++) begin
+      if (ports[q] != control_value[q]) begin
+        p = q;
+      end
+    end
+    if (p < 0 || $countones(ports ^ control_value[3:0]) != 1) begin
+      fail($sformatf("%s: 0x%h changes no single port", label, ports));
+      return;
+    end
+    on = ports[p];
+    label = $sformatf("%s (0x%h, port %0d %s)", label, ports, p, on ? "on" : "off");
+    related = related_to(p);
+    toggle_port(p, on, ran[p]);
+    ran[p] |= on;
+    written = $realtime;
+    await_words(written, label);
+    if (fixed) begin
+      check_on_port3(label);
+    end else begin
+      check_pairs(label, on ? p : -1, related);
+    end
+    if (!order_timed) begin
+      await_valid(written, label);
+    end
+    note_pair_offsets();
+  endtask
+
+  task automatic test_enable_order(bit with_tables);
+    logic [3:0] first_writes [7];
+    logic [3:0] pass_writes [6];
+    logic [3:0] writes [$];
+    logic [3:0] ports;
+    bit   [3:0] ran;
+    int         fixed_writes;
+    int         step;
+    string      label;
+    watchdog_ns = $realtime + (with_tables ? 1.6e6 : 1.2e6);
+    default_setup(16);
+    for (int p = 0; p < 4; p++) begin
+      setup[p].default_end = 1;
+      order_based[p] = 0;
+      for (int q = 0; q < 4; q++) begin
+        pair_measured[p][q] = 0;
+      end
+    end
+    order_timed = 0;
+    order_moves = 0;
+    order_returns = 0;
+
+    // Place the ports, and reset the chip to clear every relation
+    set_adc_period(10.0);
+    #(20.0);
+    place_port(1, 30.0);
+    place_port(2, 60.0);
+    place_port(3, 15.0);
+    $display("[%0t] frames of ports 1 to 3 at%s ns from port 0, port 3's clock 5 ns late", $time,
+             frame_positions());
+    if (with_tables) begin
+      bring_up(16, 0, 2, 0, 1'b1);
+    end else begin
+      chip_reset(320.0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      configure_partition(p);
+    end
+    control_value[12] = 1'b1;
+    control_write(control_value);
+
+    // Fixed order, then a random one of single ports with at least one of them up
+    first_writes = '{4'h1, 4'h3, 4'hB, 4'hA, 4'hE, 4'hC, 4'hD};
+    pass_writes = '{4'h9, 4'hB, 4'hA, 4'hE, 4'hC, 4'hD};
+    foreach (first_writes[i]) begin
+      writes.push_back(first_writes[i]);
+    end
+    for (int pass = 0; pass < ORDER_PASSES; pass++) begin
+      foreach (pass_writes[i]) begin
+        writes.push_back(pass_writes[i]);
+      end
+    end
+    fixed_writes = writes.size();
+    ports = writes[$];
+    for (int n = 0; n < RANDOM_WRITES; n++) begin
+      int p;
+      do begin
+        p = $urandom_range(3);
+      end while (ports == 4'(1 << p));
+      ports[p] = !ports[p];
+      writes.push_back(ports);
+    end
+
+    ran = '0;
+    foreach (writes[n]) begin
+      if (n < fixed_writes) begin
+        step = (n < 3) ? 1 : (n < 7) ? 2 : 3;
+        label = $sformatf("step %0d write %0d", step, n + 1);
+      end else begin
+        label = $sformatf("random write %0d", n + 1 - fixed_writes);
+      end
+      order_write(writes[n], label, n < fixed_writes, ran);
+      if (n + 1 == fixed_writes) begin
+        $display("[%0t] fixed order of %0d writes: %0d moves against partition 3", $time, fixed_writes,
+                 order_moves);
+        report_progress("fixed order");
+      end
+    end
+    $display("[%0t] random order of %0d writes: %0d returns to a former offset compared, %0d moves", $time,
+             RANDOM_WRITES, order_returns, order_moves);
+    report_progress("random order");
+    if (order_returns == 0) begin
+      fail("no partition was enabled again beside a related running one");
+    end
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A near pair's relation kept while one of the pair is down. With M = 64 and the frames of
+  // ports 0 to 3 at 0, 30, 60 and 10 ns, partition 3 aligns on partition 2 a frame behind
+  // partition 0, 1 or 2 cycles after it, so the pair holds the near relation alone. Partition
+  // 0 stays down while partition 1 forgets its relations and aligns on partition 3. Enabled
+  // again, partition 0 must keep the near flag through its first start, take partition 3 by
+  // the near relation and return to its former offset from it. A flag that reads far there
+  // leaves it unrelated, so it forgets and takes the nearest frame start, a frame off.
+
+  // Write CONTROL bits 3:0 once, whichever ports it changes, and start the value checks of the
+  // ports that it enables. A port enabled again after it ran leaves sums in its partition that
+  // the bench did not see.
+  task automatic write_ports(logic [3:0] ports, bit [3:0] ran);
+    logic [3:0] opened;
+    logic [3:0] closed;
+    opened = ports & ~control_value[3:0];
+    closed = ~ports & control_value[3:0];
+    for (int p = 0; p < 4; p++) begin
+      if (closed[p]) begin
+        check_mode[p] = MODE_IGNORE;
+        feed_active[p] = 0;
+        clear_partition_expectations(p);
+      end
+      if (opened[p]) begin
+        set_markers(p, 0);
+        feed_active[p] = 0;
+        sums_unknown[p] = ran[p];
+      end
+    end
+    control_value[3:0] = ports;
+    control_write(control_value);
+    for (int p = 0; p < 4; p++) begin
+      if (closed[p]) begin
+        set_markers(p, 0);
+      end
+    end
+    if (opened == 4'h0) begin
+      return;
+    end
+    core_cycles(2);
+    #(300.0);
+    for (int p = 0; p < 4; p++) begin
+      if (opened[p]) begin
+        set_logging(p, 1);
+        expect_slot[p] = 0;
+        waiting_marker[p] = 1;
+        gap_pending[p] = 1;
+        check_mode[p] = MODE_EXACT;
+        feed_active[p] = 1;
+        align_signal(p);
+        set_markers(p, 1);
+      end
+    end
+  endtask
+
+  task automatic test_near_return(bit with_tables);
+    logic [3:0] writes [7];
+    bit   [3:0] ran;
+    real        carrier;
+    real        paired;
+    real        offset;
+    realtime    written;
+    string      label;
+    string      line;
+    watchdog_ns = $realtime + (with_tables ? 1.0e6 : 0.4e6);
+    default_setup(64);
+    for (int q = 0; q < 4; q++) begin
+      setup[q].default_end = 1;
+    end
+    carrier = 80.0 * 64.0;
+    paired = 0.0;
+
+    // Place the ports on the shared clock, and reset the chip to clear every relation
+    set_adc_period(10.0);
+    #(20.0);
+    place_port(1, 30.0);
+    place_port(2, 60.0);
+    place_port(3, 10.0);
+    $display("[%0t] frames of ports 1 to 3 at%s ns from port 0", $time, frame_positions());
+    if (with_tables) begin
+      bring_up(64, 0, 2, 0, 1'b1);
+    end else begin
+      chip_reset(320.0);
+    end
+    for (int q = 0; q < 4; q++) begin
+      configure_partition(q);
+    end
+    control_value[12] = 1'b1;
+    control_write(control_value);
+
+    // Write the port enables one at a time
+    writes = '{4'h2, 4'h6, 4'h7, 4'hD, 4'h9, 4'hA, 4'hB};
+    ran = '0;
+    foreach (writes[n]) begin
+      label = $sformatf("write %0d (0x%h)", n + 1, writes[n]);
+      write_ports(writes[n], ran);
+      ran |= writes[n];
+      written = $realtime;
+
+      // Measure at the first words, ahead of any value that a move would change
+      await_words(written, label, 3.0 * carrier);
+      line = "";
+      for (int q = 0; q < 3; q++) begin
+        if (control_value[q] && control_value[3]) begin
+          line = {line, $sformatf(" %0d %0.1f", q, frame_offset(q, 3))};
+        end
+      end
+      $display("[%0t] %s, offsets from partition 3 (ns):%s", $time, label, line);
+      if (writes[n] == 4'hD) begin
+        paired = frame_offset(0, 3);
+      end
+      if (writes[n] == 4'hB) begin
+        offset = frame_offset(0, 3);
+        if (offset - paired > 2.5 * period_ns || paired - offset > 2.5 * period_ns) begin
+          fail($sformatf("%s moved partition 0 by %0.1f ns against partition 3, from %0.1f to %0.1f ns",
+                         label, offset - paired, paired, offset));
+        end
+      end
+
+      // Let every running plane give valid words again, two carrier periods at least
+      await_valid(written, label, 4.0 * carrier);
+      if ($realtime < written + 2.0 * carrier) begin
+        #(written + 2.0 * carrier - $realtime);
+      end
+      if (writes[n] == 4'hD && !(pair_near(0, 3) && relation[0][3].count_known && relation[0][3].difference == -1)) begin
+        fail($sformatf("%s: partitions 0 and 3 are not a near pair one frame apart (near %0d, known %0d, difference %0d)",
+                       label, pair_near(0, 3), relation[0][3].count_known, relation[0][3].difference));
+      end
+      report_progress(label);
+    end
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Reference run with both tie scenarios
 
   // Move the frames of port p later by whole ADC periods, with its markers and log off
@@ -4599,6 +5405,14 @@ module ecd_chip_tb;
 
     begin_scenario("choice");
     test_choice();
+    end_scenario();
+
+    begin_scenario("enable_order");
+    test_enable_order(1'b0);
+    end_scenario();
+
+    begin_scenario("near_return");
+    test_near_return(1'b0);
     end_scenario();
     scenario = "";
   endtask
@@ -4690,6 +5504,8 @@ module ecd_chip_tb;
       "planes": test_planes();
       "tie": test_tie();
       "tie_near": test_tie();
+      "enable_order": test_enable_order(1'b1);
+      "near_return": test_near_return(1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

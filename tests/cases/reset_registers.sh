@@ -54,7 +54,7 @@ expect ref_zero_unreset fail "u_reset_inputs .* = 0{32}x0{49}$" rtl/part/ecd_par
 
 # The near flags of the pair relation without their reset
 drop_reset rtl/chip/ecd_period_relation.sv "      near <= '0;" "$out/rtl/ecd_period_relation.sv"
-expect near_unreset fail "u_period_relation\.u_reset_relation \(start_history,near,.*\) = 0{8}x{16}0+$" \
+expect near_unreset fail "u_period_relation\.u_reset_relation \(eligible_seen,elder,start_history,near,.*\) = 0{56}x{16}0+$" \
   rtl/chip/ecd_period_relation.sv "$out/rtl/ecd_period_relation.sv"
 
 echo "$passed passed, $failed failed"
