@@ -74,6 +74,19 @@ while {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
   delete_net $net
   set net $upstream
 }
+
+# Drive the macro's clock pins from a buffer beside them
+# The net so found can end 100 um and more from the macro's pins and drive
+# four tree buffers besides, which left 255 ps of slew at the pins at the
+# slow corner against the limit of 150 ps (run chip-r122-1).
+set pin_box [[[[ord::get_db_block] findInst [get_full_name $weight_macro]] findITerm A_CLK] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set weight_clock_buffer [insert_buffer -buffer_cell $chip_weight_clock_buffer -load_pins $weight_clock_pins \
+  -location [list [expr {$pin_x + $chip_weight_clock_reach}] $pin_y] -buffer_name weight_clock -net_name weight_clock]
+puts [format "weight SRAM: clock pins at (%.1f, %.1f) um driven by [get_full_name $weight_clock_buffer]" $pin_x $pin_y]
+
 estimate_parasitics -placement
 puts [format "weight SRAM: macro clock now %.3f ns" [get_property [lindex $weight_clock_pins 0] arrival_max_rise]]
 

@@ -36,6 +36,8 @@ set chip_clock_max_skew 0.1
 # The weight SRAM's clock pins lead its read registers by at least this much
 # at the slow corner.
 set chip_weight_clock_lead 0.3
+set chip_weight_clock_buffer sg13g2_buf_8
+set chip_weight_clock_reach 20.0
 set chip_dont_use {
   sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
   sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
