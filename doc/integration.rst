@@ -466,8 +466,8 @@ The chip has eight scan chains. Chain k is a top segment followed by chain
 k%2 of partition k/2. Each partition scan input is driven by an AND gate
 with ``scan_en``, so the partitions see constant scan inputs in function
 mode. The lengths below come from the scan trace of the final netlist of
-release 1.2.1 (``make sim-scan-chip`` prints them), whose top segments hold
-the 135 registers of the pair relation among the rest, stitched by place. The
+release 1.2.2 (``make sim-scan-chip`` prints them), whose top segments hold
+the 173 registers of the pair relation among the rest, stitched by place. The
 chains differ by at most 2 flops. Every top flop passes the chain on from its
 inverted output, so a chain whose top segment has an odd number of flops
 inverts its data.
@@ -483,43 +483,43 @@ inverts its data.
    * - 0
      - ``adc0_data[0]``
      - ``out_data[0]``
-     - 2,117 (490, 1,627)
-     - no
+     - 2,122 (495, 1,627)
+     - yes
    * - 1
      - ``adc0_data[1]``
      - ``out_data[1]``
-     - 2,119 (491, 1,628)
+     - 2,123 (495, 1,628)
      - yes
    * - 2
      - ``adc1_data[0]``
      - ``out_data[2]``
-     - 2,117 (490, 1,627)
-     - no
+     - 2,122 (495, 1,627)
+     - yes
    * - 3
      - ``adc1_data[1]``
      - ``out_data[3]``
-     - 2,119 (491, 1,628)
-     - yes
+     - 2,124 (496, 1,628)
+     - no
    * - 4
      - ``adc2_data[0]``
      - ``out_data[4]``
-     - 2,117 (490, 1,627)
-     - no
+     - 2,122 (495, 1,627)
+     - yes
    * - 5
      - ``adc2_data[1]``
      - ``out_data[5]``
-     - 2,119 (491, 1,628)
+     - 2,123 (495, 1,628)
      - yes
    * - 6
      - ``adc3_data[0]``
      - ``out_data[6]``
-     - 2,117 (490, 1,627)
-     - no
+     - 2,122 (495, 1,627)
+     - yes
    * - 7
      - ``adc3_data[1]``
      - ``out_data[7]``
-     - 2,119 (491, 1,628)
-     - yes
+     - 2,124 (496, 1,628)
+     - no
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` high and
 ``spi_cs_n`` low, and run ``core_clk`` at 25 MHz. ``spi_cs_n`` resets the SPI
@@ -606,7 +606,7 @@ Note also these limits of the release and its views:
   resistance, so its own figures and its SPEF read the wires slightly
   optimistically; its hold margin of 0.14 ns covers the 30 ps that this
   takes at the SRAM inputs.
-* The idle power ratio (7.19% typical, 7.23% slow) leaves out glitch power
+* The idle power ratio (6.63% typical, 6.65% slow) leaves out glitch power
   and the configuration toggles at idle.
 * Seven of the chip's 50 mutants and two of the partition's 50 survive.
   Each is answered by a test or by a proof that no output sees it

@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 is commit c725747. It repairs the pair relation of the
+period reference, which walked the partitions a frame at each realignment
+where ports were disabled and enabled in turn, and lays out the chip again
+from synthesis. The partition is unchanged, and its layout and sign-off are
+those of release 1.2.1 (part-signoff-9). The chip's layout comes from
+``make chip THREADS=4`` on the tree of c725747, its sign-off from two runs
+on that layout, one of the layout checks (chip-signoff-8) and one of the
+bench, mutants and coverage on the testbench of this release (chip-bench-1),
+and the own checks from two runs on the same build. No clean
+``make signoff`` run was made of this release. The commits after it add
+records and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+   * - ``ecd_part``
+     - part-signoff-9 (release 1.2.1, unchanged)
+     - ``SIGNOFF PASS``, 28 checks passed
+   * - ``ecd_chip``
+     - chip-signoff-8 and chip-bench-1
+     - 26 layout checks passed, the goals open on the die area; bench,
+       mutants and coverage passed
+
+What changed since release 1.2.1:
+
+- A partition's reference is the elder of the eligible partitions related
+  to it, or of all eligible ones where none is related, and a partition that
+  is down while no eligible partition is related to it forgets its
+  relations, so the relations of any three partitions agree.
+- The near flag of a pair is judged 2 cycles after each frame start and
+  kept while one partition is stopped.
+- The specification asks for a wait between changes of the port enables
+  until every running plane gives valid axis words again, and gives the
+  offsets that the rules allow, from ``make relation-search``.
+- The chip bench checks the elder, the enable_order scenario (ports
+  disabled and enabled in turn around port 3) and the near_return scenario.
+- The chip's global routes are repaired to 0.35 ns of setup by sizing, and
+  a buffer beside the weight SRAM drives its clock pins (run chip-r122-1).
+- The interface states that ``out_clk`` is low in reset.
+
+Open items: the die area (pad-limited); changes of the port enables faster
+than the wait above, and repeated frame errors on ports half a frame
+apart, which can still move partitions apart; CI's time against its
+30-minute aim.
+
 Release 1.2.1
 -------------
 

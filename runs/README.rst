@@ -558,3 +558,43 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`ci-5`
+   * - chip-r122-1
+     - chip
+     - GDS four times: global-route repair to 0.35 ns of setup by sizing; a buffer drives the weight SRAM's clock pins
+     - +0.310 (flow), +0.363 (sign-off slack check)
+     - 0
+     - +0.111 (flow), +0.108 (sign-off slack check)
+     - 0
+     - 0
+     - 484,428
+     - :doc:`chip-r122-1`
+   * - repairs-2
+     - chip
+     - testbench runs on release 1.2.1's RTL and the repaired pair relation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`repairs-2`
+   * - chip-signoff-8
+     - chip
+     - layout checks of release 1.2.2, 26 passed, goals open on the die area; bench, mutants and coverage passed in chip-bench-1
+     - +0.363 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0
+     - 484,430
+     - :doc:`chip-signoff-8`
+   * - chip-bench-1
+     - chip
+     - lock, design, bench, mutants and coverage of release 1.2.2, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`chip-signoff-8`

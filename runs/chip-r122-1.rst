@@ -76,3 +76,29 @@ sized 2,486 cells, and the rows hold 64.6%.
 Not changed: the ECO still removes and reroutes nets in a round that keeps
 no move. On the kept layout it ran one round for hold at the fast corner
 (+0.081 ns routed, +0.110 ns after it) and setup stayed at +0.347 ns.
+
+The same RTL with its near flag mended (commit ea9b7e7) routed at +0.349
+ns and +0.108 ns in the flow, and sign-off's slack check read +0.389 ns and
++0.110 ns. ``make check-clock-slew`` then failed: the weight SRAM's
+``A_CLK`` and ``A_BIST_CLK`` read 255.4 ps of slew at the slow corner in
+every mode, against the limit of 150 ps. The tree step moves those pins up
+the tree until they lead the read registers by 0.3 ns, and the net so found
+(``clknet_3_4_0__00439_``, a ``sg13g2_buf_4`` at (1422.7, 1829.5) um) ends
+about 116 um east of the pins and drives four ``sg13g2_buf_8`` besides. In
+release 1.2.1 the net found lay nearer the pins. A ``sg13g2_buf_8`` 20 um
+from the pins now drives them from that net.
+
+.. code-block:: text
+
+   weight SRAM: read registers from 2.379 ns, macro clock 2.413 ns on clknet_leaf_132__00439_, moved to clknet_3_4_0__00439_ at 2.071 ns
+   weight SRAM: clock pins at (1306.9, 1920.4) um driven by weight_clock5058
+   weight SRAM: macro clock now 2.286 ns
+   clock_slew: func   slow       register, macro and partition clock pins    3992 pins, worst  102.4 ps at u_core.part_pwm_phase[12]$_DFF_PN0_/CLK, 0 over 150 ps
+   slack: final          slow       setup WNS   0.310 TNS     0.000   hold WNS   0.289 TNS     0.000
+   slack: final          fast       setup WNS   1.630 TNS     0.000   hold WNS   0.111 TNS     0.000
+   pass  routed rows at 64% +- 1            63.7% (484428 of 760832 um2)
+
+The macro's clock now leads the read registers by 0.09 ns rather than
+0.24 ns, which the read path's setup gives up. The first buffer of
+``adc1_clk`` takes its input at 286.7 ps at the slow corner, about 1 mm of
+wire from its pad, where no row lies.
