@@ -591,9 +591,9 @@ PASS``, and the chip gives ``SIGNOFF OPEN`` on one target alone.
      - holds after any order of port enables and disables, where each
        change of ``CONTROL`` bits 3:0 waits until every running plane gives
        valid axis words again: 29 cycles at worst in the tie cases. Quicker
-       changes, and frame errors repeated on ports that lie half a frame
-       apart, can move the partitions' window ends together, and the bound
-       then holds again after a chip reset (specification, Pair relation).
+       changes and repeated frame errors can bring three window ends into
+       one frame, which gives up to 31 cycles, within the bound
+       (specification, Pair relation).
 
 Note also these limits of the release and its views:
 

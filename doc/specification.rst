@@ -586,9 +586,12 @@ The rules have these limits:
 * A frame error moves its port's marker, and its partition aligns without a
   relation. After one frame error the search below gives two and a half
   frames with markers in quarter frames, which still keeps three window
-  ends apart, but a finer search did not finish. Each further frame error
-  on ports that lie half a frame apart can add half a frame, without limit,
-  and the latency bound is then kept again only after a chip reset.
+  ends apart, but a finer search did not finish. Further frame errors can
+  move the partitions apart without limit, whether or not ports lie half a
+  frame apart. Three window ends can then share a frame, which gives up to
+  31 cycles. A fourth cannot join them, since the partition that aligned
+  last lies within one frame and 2 core cycles of its reference, whose E is
+  at least two frames away, so the bound holds.
 * A port whose ADC clock stops and resumes without a frame error sends no
   gap, and its partition's count resumes late. That count is then the
   reference of others until its port is disabled or reset.
@@ -733,11 +736,12 @@ register's setup time of about 0.33 ns, which leaves about 0.7 ns for the wire
 and no room for skew against it. Its address, data and enable inputs arrive
 with over 2 ns to spare. After the tree is built, the SRAM's two clock pins
 are moved up the transform's clock branch to the first net that leads the
-earliest read register by at least 0.3 ns at the slow corner (two buffer
-stages on the present layout). The read path gains that lead, the input paths
-give it up, and input hold gains it. The transform's product and sum
-registers keep their own clocks, so the change takes nothing from the
-multiply and sum stages.
+earliest read register by at least 0.3 ns at the slow corner, and a buffer
+beside the macro drives them from that net, which leaves a lead of 0.09 ns on
+the present layout (run chip-r122-1). The read path gains that lead, the
+input paths give it up, and input hold gains it. The transform's product
+and sum registers keep their own clocks, so the change takes nothing from
+the multiply and sum stages.
 
 The constraints set no slew limit on clock paths. ``make
 check-clock-slew`` reads the slew at every pin of the routed chip's tree,

@@ -100,8 +100,9 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   running plane gives valid axis words again) can leave pairs unrelated,
   and partitions can then move apart without a bound; a scratch testbench
   that changed them once a period put two partitions 141 ns apart (run
-  repairs-2). Frame errors repeated on ports half a frame apart can add half
-  a frame each. Without either, running partitions stay within 2 1/6
+  repairs-2). Repeated frame errors can move partitions apart without a
+  bound, and three window ends can then share a frame (up to 31 cycles,
+  within the bound). Without either, running partitions stay within 2 1/6
   frames, which keeps at most two window ends in one frame; that figure
   comes from `make relation-search`, a search of the rules, not of the RTL,
   and with one frame error the search finished only in quarter frames.
