@@ -42,6 +42,27 @@ check-current-density:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
+# Run the kit's antenna deck with diodes counted only where they join
+# The router's antenna check and the kit's own deck both take a diode that
+# only a higher metal joins as protection, and the partitions' abstract
+# carries no antenna figures, so a gate at a partition's edge can pass both.
+ANTENNA_PART_GDS ?= build/part/6_final.gds
+ANTENNA_CHIP_GDS ?= build/chip/6_final.gds
+.PHONY: check-antenna-strict check-antenna-strict-cases
+check-antenna-strict:
+	@mkdir -p $(OWN_CHECKS)/antenna
+	status=0; \
+	KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' bash scripts/check_antenna_strict.sh $(ANTENNA_PART_GDS) ecd_part $(OWN_CHECKS)/antenna \
+	  2>&1 | tee $(OWN_CHECKS)/antenna_part.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' bash scripts/check_antenna_strict.sh $(ANTENNA_CHIP_GDS) ecd_chip $(OWN_CHECKS)/antenna \
+	  2>&1 | tee $(OWN_CHECKS)/antenna_chip.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
+
+check-antenna-strict-cases:
+	KLAYOUT_PYTHON='$(KLAYOUT_PYTHON)' bash tests/cases/antenna_strict.sh
+
 # Add both levels' static drop at 1.25 times peak, and draw each level's drop
 report-ir:
 	@mkdir -p $(OWN_CHECKS)
@@ -116,7 +137,7 @@ report-ir-pads:
 # Checks of a release run, each with the pending keys that may hold its miss
 # The chip's floorplan and slack are read on its routed layout. The longest
 # checks come first, since several run side by side.
-OWN_RELEASE_CHECKS = check-idle-power check-mutants sim-scan-timed check-handoff-sdc sim-taps check-proofs \
+OWN_RELEASE_CHECKS = check-idle-power check-mutants sim-scan-timed check-antenna-strict check-handoff-sdc sim-taps check-proofs \
   report-ir-worst check-clock-slew check-flow-prediction sim-latency eq-chip eq-part sim-scan-part sim-scan-chip \
   sim-bist-part sim-bist-chip check-flat-timing check-flat-timing-signoff check-part-floorplan \
   check-chip-floorplan check-slack sim-xcheck sim-idle sim-sample-spacing sim-reset-registers check-tm2-spacing \
