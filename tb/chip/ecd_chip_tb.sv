@@ -370,6 +370,76 @@ module ecd_chip_tb;
     return 32'h1000 * (p + 1);
   endfunction
 
+  // CONTROL as the top's register holds it. A write is issued after the 48th rising SCLK edge
+  // of a frame whose response shows the previous access done, and it reaches the register on
+  // the fifth core edge after that SCLK edge. It is noted at the SCLK edge, not when the frame
+  // has ended, because the ports act on it before the frame ends.
+  control_change_t top_control [$];
+  bit              control_armed = 0;
+  logic [31:0]     control_armed_value;
+  int              sclk_rises = 0;
+  bit              frame_issues = 0;
+
+  always @(negedge spi_cs_n) begin
+    sclk_rises = 0;
+  end
+
+  always @(posedge spi_sclk) begin
+    if (spi_cs_n === 1'b0) begin
+      sclk_rises++;
+      if (sclk_rises == 1) begin
+        frame_issues = spi_miso === 1'b1;
+      end
+      if (sclk_rises == 48 && control_armed && frame_issues) begin
+        note_top_control(control_armed_value);
+      end
+    end
+  end
+
+  function automatic logic [31:0] top_control_at(realtime at);
+    for (int i = top_control.size() - 1; i >= 0; i--) begin
+      if (top_control[i].at <= at) begin
+        return top_control[i].value;
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic void note_top_control(logic [31:0] value);
+    set_top_control(core_edge_after($realtime) + 4.0 * period_ns, value);
+  endfunction
+
+  // A port reset also empties the FIFO, so the samples in it never reach the partition. Those
+  // of them that the bench noted before the reset was known are withdrawn.
+  function automatic void set_top_control(realtime taken, logic [31:0] value);
+    logic [31:0] former;
+    former = top_control_at(taken);
+    top_control.push_back('{taken, value});
+    if (top_control.size() > 64) begin
+      void'(top_control.pop_front());
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (value[4 + p] && !former[4 + p]) begin
+        withdraw_arrivals(p, taken - 3.0 * period_ns);
+      end
+    end
+  endfunction
+
+  // Hold every port in reset while rst_n is low, as its port reset does, and drop the writes
+  // that the register has not yet taken
+  always @(rst_n_pin) begin
+    if (rst_n_pin === 1'b0) begin
+      sclk_rises = 0;
+      frame_issues = 0;
+      while (top_control.size() > 0 && top_control[$].at > $realtime) begin
+        void'(top_control.pop_back());
+      end
+      set_top_control($realtime, 32'h0000_00F0);
+    end else if (rst_n_pin === 1'b1) begin
+      top_control.push_back('{$realtime, 32'h0});
+    end
+  end
+
   // Search from the latest write, since the relation watch asks at every core clock edge
   function automatic logic [31:0] control_at(realtime at);
     for (int i = control_history.size() - 1; i >= 0; i--) begin
@@ -460,8 +530,16 @@ module ecd_chip_tb;
   endtask
 
   task automatic port_rules(int p, adc_sample_t sample);
-    int channel;
-    bit gap;
+    realtime clock_edge;
+    int      channel;
+    bit      gap;
+    clock_edge = sample.launched - launch_delay(p);
+    if (!port_takes(p, clock_edge)) begin
+      waiting_marker[p] = 1;
+      expect_slot[p] = 0;
+      gap_pending[p] = 1;
+      return;
+    end
     if (waiting_marker[p]) begin
       if (!sample.marker) begin
         return;
@@ -485,6 +563,9 @@ module ecd_chip_tb;
     gap = gap_pending[p];
     gap_pending[p] = 0;
     expect_slot[p] = (channel + 1) % 8;
+    if (port_flushed(p, core_edge_after(clock_edge + fifo_write_ns))) begin
+      return;
+    end
     accepted[p]++;
     feed_canceller(p, channel, sample.data);
     partition_sample(p, channel, sample.data, sample.clean, gap, sample.launched);
@@ -504,13 +585,13 @@ module ecd_chip_tb;
   // Port rules of a port whose partition the bench does not follow. Its frame errors clear the
   // relations of its partition, as in the top, and a counted partition takes its samples on.
   task automatic unfollowed_rules(int p, adc_sample_t sample);
-    realtime     clock_edge;
-    logic [31:0] control;
-    int          channel;
-    bit          gap;
+    realtime clock_edge;
+    realtime arrival;
+    int      channel;
+    bit      gap;
     clock_edge = sample.launched - launch_delay(p);
-    control = control_at(clock_edge);
-    if (!control[p] || control[4 + p]) begin
+    arrival = core_edge_after(clock_edge + fifo_write_ns);
+    if (!port_takes(p, clock_edge)) begin
       waiting_marker[p] = 1;
       expect_slot[p] = 0;
       gap_pending[p] = 1;
@@ -542,9 +623,12 @@ module ecd_chip_tb;
 
     // Drop the count of a partition in reset, which restarts it with registers the model lacks.
     // The port drops the sample as well, so it reaches no partition.
-    if (control[8 + p]) begin
+    if (partition_held(p, arrival)) begin
       counted[p] = 0;
       restart_pending[p] = 1;
+      return;
+    end
+    if (port_flushed(p, arrival)) begin
       return;
     end
     feed_canceller(p, channel, sample.data);
@@ -558,6 +642,39 @@ module ecd_chip_tb;
       unfollowed_frame(p, clock_edge);
     end
   endtask
+
+  // Whether port p writes the sample launched on ADC edge clock_edge into its FIFO. The
+  // synchronized enable opens the capture clock, which takes the sample on the next edge and
+  // writes it on the one after, so the top's enable must be set at the launch edge and at the
+  // edge before it. The synchronizers restart after a port reset, which keeps the port closed
+  // for two more edges.
+  function automatic bit port_takes(int p, realtime clock_edge);
+    logic [31:0] control;
+    for (int k = 0; k < 4; k++) begin
+      control = top_control_at(clock_edge - $itor(k) * adc_period_ns);
+      if (k < 2 && !control[p] || control[4 + p]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A sample leaves the FIFO two core cycles after its arrival. The port drops it where its
+  // partition is in reset in that cycle, which lasts 2 cycles beyond the register.
+  function automatic bit partition_held(int p, realtime arrival);
+    logic [31:0] early;
+    logic [31:0] late;
+    early = top_control_at(arrival - 0.5 * period_ns);
+    late = top_control_at(arrival + 1.5 * period_ns);
+    return early[8 + p] || late[8 + p];
+  endfunction
+
+  // A port reset empties the FIFO at once, so a sample that has not left it by then is lost
+  function automatic bit port_flushed(int p, realtime arrival);
+    logic [31:0] control;
+    control = top_control_at(arrival + 3.0 * period_ns - 0.001);
+    return control[4 + p];
+  endfunction
 
   function automatic void unfollowed_error(int p);
     frame_error(p);
@@ -645,9 +762,16 @@ module ecd_chip_tb;
     end
   endfunction
 
-  function automatic bit reference_eligible(int r, realtime clock_edge);
-    logic [31:0] control;
-    control = control_at(clock_edge);
+  // CONTROL as the top's eligibility sees it for a judgment on the sample at clock_edge. A relation
+  // take reads the eligibility that the register set up to 5 cycles after the first core edge
+  // past the sample's FIFO write, and a choice passes a clock edge one period earlier, since it
+  // reads that eligibility registered. A write issued after the sample can therefore still count.
+  // Half a cycle is added so that edge times that round apart still compare in order.
+  function automatic logic [31:0] eligibility_control(realtime clock_edge);
+    return top_control_at(core_edge_after(clock_edge + fifo_write_ns) + 5.5 * period_ns);
+  endfunction
+
+  function automatic bit reference_eligible(int r, realtime clock_edge, input logic [31:0] control);
     return control[r] && !control[4 + r] && !control[8 + r] && reference_flag[r] && !model[r].waiting
            && (feed_active[r] || counted[r]) && clock_edge - last_accept_at[r] < 8.0 * period_ns;
   endfunction
@@ -676,7 +800,8 @@ module ecd_chip_tb;
     bit [3:0] eligible;
     eligible = '0;
     for (int r = 0; r < 4; r++) begin
-      eligible[r] = r != p && reference_eligible(r, clock_edge - period_ns) && count_running(r, clock_edge, 1);
+      eligible[r] = r != p && reference_eligible(r, clock_edge - period_ns, eligibility_control(clock_edge - period_ns))
+                    && count_running(r, clock_edge, 1);
     end
     return eligible;
   endfunction
@@ -820,10 +945,12 @@ module ecd_chip_tb;
     if (!holds_relations(p)) begin
       return;
     end
+    // Read the register two cycles back, as the top's forget sees it through the registered
+    // eligibility
     clock_edge = $realtime - fifo_write_ns;
-    control = control_at(clock_edge);
+    control = top_control_at($realtime - 1.5 * period_ns);
     for (int r = 0; r < 4; r++) begin
-      eligible[r] = reference_eligible(r, clock_edge);
+      eligible[r] = reference_eligible(r, clock_edge, control);
       possible[r] = eligible[r] || !(feed_active[r] || counted[r]) && control[r] && !control[4 + r]
                     && !control[8 + r];
     end
@@ -865,17 +992,17 @@ module ecd_chip_tb;
     if (!relations_followed) begin
       return;
     end
-    control = control_at(clock_edge);
+    control = eligibility_control(clock_edge);
     related = related_to(p);
     anchored = 0;
     for (int q = 0; q < 4; q++) begin
-      if (q != p && (feed_active[q] || counted[q]) && reference_eligible(q, clock_edge) && related[q]) begin
+      if (q != p && (feed_active[q] || counted[q]) && reference_eligible(q, clock_edge, control) && related[q]) begin
         anchored = 1;
       end
     end
     for (int q = 0; q < 4; q++) begin
       if (q != p && control[q] && !control[4 + q] && !control[8 + q]
-          && (!(feed_active[q] || counted[q]) || reference_eligible(q, clock_edge))
+          && (!(feed_active[q] || counted[q]) || reference_eligible(q, clock_edge, control))
           && !related[q] && !anchored) begin
         fail($sformatf("partition %0d restarts unseen with no relation to partition %0d, so the bench cannot predict it",
                        p, q));
@@ -908,11 +1035,13 @@ module ecd_chip_tb;
 
   // A take that finds j in another frame leaves the relation as it was
   function automatic void take_relation(int i, int j, realtime clock_edge, bit middle);
-    int frame;
-    int channel;
-    bit lag;
-    int difference;
-    if (!reference_eligible(i, clock_edge) || !reference_eligible(j, clock_edge)
+    int          frame;
+    int          channel;
+    bit          lag;
+    int          difference;
+    logic [31:0] control;
+    control = eligibility_control(clock_edge);
+    if (!reference_eligible(i, clock_edge, control) || !reference_eligible(j, clock_edge, control)
         || !partition_seen(j, clock_edge, 0, frame, channel)) begin
       return;
     end
@@ -1035,6 +1164,17 @@ module ecd_chip_tb;
       while (start_times[q].size() > 0 && start_times[q][0] < horizon - 8.5 * period_ns) begin
         void'(start_times[q].pop_front());
       end
+    end
+  endfunction
+
+  function automatic void withdraw_arrivals(int p, realtime from);
+    while (start_times[p].size() > 0 && start_times[p][$] > from) begin
+      $display("[%0t] frame start of partition %0d at %0.1f ns withdrawn, its port was reset", $time, p,
+               start_times[p][$]);
+      void'(start_times[p].pop_back());
+    end
+    while (arrivals[p].size() > 0 && arrivals[p][$] > from) begin
+      void'(arrivals[p].pop_back());
     end
   endfunction
 
@@ -1906,7 +2046,10 @@ module ecd_chip_tb;
     if (wait_ns > 0.0) begin
       #(wait_ns);
     end
+    control_armed = write && addr == REG_CONTROL;
+    control_armed_value = data;
     u_spi.transfer({write, addr, data}, spi_lead_ns, spi_response);
+    control_armed = 0;
     spi_issued = u_spi.issue_time;
 
     // Record a CONTROL write at its issue, unless the frame found the previous access running
@@ -5354,6 +5497,195 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // The near flag that a partition keeps while it is down, from its last frame start. With
+  // M = 64 and the frames of ports 1 to 3 at 32, 64 and 16 ns from port 0, partition 3 aligns
+  // on partition 2 a frame behind partition 0, and their starts lie 2 and 3 cycles apart in
+  // turn. Port 0 is disabled so that its last frame start is one of 2 cycles and the sample of
+  // channel 0 after it is the first that the port no longer takes. The flag is then near and
+  // partition 0 returns to its former offset from partition 3. A flag that reads far leaves
+  // the pair unrelated, so partition 0 forgets its relations and returns a frame off. A bench
+  // that counted one more frame start than the port sends would expect the far flag.
+  //
+  // The return is timed by return_frame, the frame of partition 3 at the first start of port 0.
+  // At frame 63 the near relation takes frame 0 or 1 at once. At a frame far from 0, as in
+  // near_wait, partition 0 waits for frame 0 or 1 while the pair's starts still alternate 2 and
+  // 3 cycles apart, and it must come back to its former offset all the same.
+
+  // Frame edge of port q that follows the frame edge clock_edge of port p within a frame
+  function automatic realtime edge_after(int p, int q, realtime clock_edge);
+    real lag;
+    lag = frame_edge(q) - frame_edge(p);
+    return clock_edge + lag - 80.0 * $floor(lag / 80.0);
+  endfunction
+
+  // Core cycles between the arrivals of the frame starts of port p at clock_edge and of port q
+  // after it
+  function automatic int start_spacing(int p, int q, realtime clock_edge);
+    return $rtoi((core_edge_after(edge_after(p, q, clock_edge) + fifo_write_ns)
+                  - core_edge_after(clock_edge + fifo_write_ns)) / period_ns + 0.5);
+  endfunction
+
+  // Frame that partition q's count starts on its frame edge at clock_edge
+  function automatic int frame_at(int q, realtime clock_edge);
+    longint frames;
+    frames = longint'($floor((clock_edge - frame_start_at[q]) / 80.0 + 0.5));
+    return int'((longint'(frame_start_number[q]) + frames) % longint'(model[q].period));
+  endfunction
+
+  task automatic test_near_stop(bit with_tables, int return_frame = 63);
+    logic [3:0] writes [5];
+    bit   [3:0] ran;
+    real        carrier;
+    real        paired;
+    real        offset;
+    realtime    written;
+    realtime    last_start;
+    realtime    register_edge;
+    realtime    issue;
+    realtime    first_start;
+    int         spacing;
+    int         frame;
+    int         next_frame;
+    bit         kept;
+    string      label;
+    watchdog_ns = $realtime + (with_tables ? 1.2e6 : 0.5e6);
+    default_setup(64);
+    for (int q = 0; q < 4; q++) begin
+      setup[q].default_end = 1;
+    end
+    carrier = 80.0 * 64.0;
+
+    // Place the ports and reset the chip
+    set_adc_period(10.0);
+    #(20.0);
+    place_port(1, 32.0);
+    place_port(2, 64.0);
+    place_port(3, 16.0);
+    $display("[%0t] frames of ports 1 to 3 at%s ns from port 0", $time, frame_positions());
+    if (with_tables) begin
+      bring_up(64, 0, 2, 0, 1'b1);
+    end else begin
+      chip_reset(320.0);
+    end
+    for (int q = 0; q < 4; q++) begin
+      configure_partition(q);
+    end
+    control_value[12] = 1'b1;
+    control_write(control_value);
+
+    // Form the near pair 0 and 3 a frame apart, then leave it running alone
+    writes = '{4'h2, 4'h6, 4'h7, 4'hD, 4'h9};
+    ran = '0;
+    foreach (writes[n]) begin
+      label = $sformatf("write %0d (0x%h)", n + 1, writes[n]);
+      write_ports(writes[n], ran);
+      ran |= writes[n];
+      written = $realtime;
+      await_words(written, label, 3.0 * carrier);
+      await_valid(written, label, 4.0 * carrier);
+      if ($realtime < written + 2.0 * carrier) begin
+        #(written + 2.0 * carrier - $realtime);
+      end
+      report_progress(label);
+    end
+    paired = frame_offset(0, 3);
+    $display("[%0t] partition 0 at %0.1f ns from partition 3, starts %0d and %0d cycles apart", $time, paired,
+             start_spacing(0, 3, frame_edge(0)), start_spacing(0, 3, frame_edge(0) + 80.0));
+    if (!(relation[0][3].count_known && relation[0][3].difference == -1 && !relation[0][3].lag_known)) begin
+      fail($sformatf("partitions 0 and 3 do not hold the near relation alone (known %0d, difference %0d, far known %0d)",
+                     relation[0][3].count_known, relation[0][3].difference, relation[0][3].lag_known));
+    end
+
+    // Pick a frame start of port 0 at least 3 us ahead that follows one of 2 cycles
+    last_start = frame_edge(0) + 80.0 * $ceil(3000.0 / 80.0);
+    if (start_spacing(0, 3, last_start) != 2) begin
+      last_start += 80.0;
+    end
+
+    // Issue the disable so that the register takes it on the last core edge before the
+    // following frame start, the latest point at which the port still drops that sample.
+    // control_write_at issues half an SPI period before its target.
+    spacing = start_spacing(0, 3, last_start);
+    register_edge = core_edge_after(last_start + 80.0 - period_ns);
+    if (register_edge >= last_start + 80.0) begin
+      register_edge -= period_ns;
+    end
+    check_mode[0] = MODE_IGNORE;
+    feed_active[0] = 0;
+    clear_partition_expectations(0);
+    control_value[0] = 1'b0;
+    control_write_at(register_edge - 4.0 * period_ns - 1.0 + u_spi.period_ns / 2.0, control_value);
+    set_markers(0, 0);
+    issue = control_history[$].at;
+    $display("[%0t] port 0 disabled, issued %0.1f ns before the frame start at %0.1f ns, last start %0d cycles from partition 3's",
+             $time, last_start + 80.0 - issue, last_start + 80.0, spacing);
+    if (issue >= register_edge - 4.0 * period_ns || issue < register_edge - 5.0 * period_ns) begin
+      fail($sformatf("disable of port 0 issued at %0.1f ns, off its cycle", issue));
+    end
+
+    // Read the flag that the bench keeps for the pair
+    #(2000.0);
+    kept = pair_near(0, 3);
+    $display("[%0t] near flag of partitions 0 and 3 kept as %s, pair %srelated", $time, kept ? "near" : "far",
+             relation_kind(0, 3) == RELATION_OWN ? "un" : "");
+
+    // Enable port 0 again
+    label = "write 6 (0x9)";
+    sums_unknown[0] = 1;
+    control_value[0] = 1'b1;
+    control_write(control_value);
+    core_cycles(2);
+    #(300.0);
+
+    // Start it 2 cycles before partition 3 starts return_frame or the frame after it. Only the
+    // starts of one parity lie 2 cycles apart, so either frame is taken. The flag is set at the
+    // first start, and with return_frame 63 the near relation takes frame 0 or 1 at once rather
+    // than waiting on a flag that clears at the next start.
+    next_frame = (return_frame + 1) % 64;
+    first_start = frame_edge(0) + 80.0;
+    for (int n = 0; n < 2 * 64; n++) begin
+      frame = frame_at(3, edge_after(0, 3, first_start));
+      if (start_spacing(0, 3, first_start) == 2 && (frame == return_frame || frame == next_frame)) begin
+        break;
+      end
+      first_start += 80.0;
+    end
+    if (!(frame == return_frame || frame == next_frame)) begin
+      fail($sformatf("no frame start of port 0 found 2 cycles before partition 3 starts frame %0d or %0d",
+                     return_frame, next_frame));
+    end
+    #(first_start - 40.0 - $realtime);
+    set_logging(0, 1);
+    expect_slot[0] = 0;
+    waiting_marker[0] = 1;
+    gap_pending[0] = 1;
+    check_mode[0] = MODE_EXACT;
+    feed_active[0] = 1;
+    align_signal(0);
+    set_markers(0, 1);
+    $display("[%0t] first frame start of port 0 at %0.1f ns, where partition 3 starts frame %0d", $time,
+             first_start, frame);
+    written = $realtime;
+    await_words(written, label, 3.0 * carrier);
+    offset = frame_offset(0, 3);
+    $display("[%0t] %s, partition 0 at %0.1f ns from partition 3, %0.1f ns before", $time, label, offset, paired);
+
+    // Check the return against the kept flag
+    if (kept && (offset - paired > 2.5 * period_ns || paired - offset > 2.5 * period_ns)) begin
+      fail($sformatf("%s moved partition 0 by %0.1f ns against partition 3 with the near flag kept",
+                     label, offset - paired));
+    end
+    if (!kept && (offset - paired < 80.0 - 2.5 * period_ns && paired - offset < 80.0 - 2.5 * period_ns)) begin
+      fail($sformatf("%s returned partition 0 %0.1f ns from its former offset to partition 3 with the far flag kept, not a frame",
+                     label, offset - paired));
+    end
+    await_valid(written, label, 4.0 * carrier);
+    report_progress(label);
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Reference run with both tie scenarios
 
   // Move the frames of port p later by whole ADC periods, with its markers and log off
@@ -5413,6 +5745,10 @@ module ecd_chip_tb;
 
     begin_scenario("near_return");
     test_near_return(1'b0);
+    end_scenario();
+
+    begin_scenario("near_stop");
+    test_near_stop(1'b0);
     end_scenario();
     scenario = "";
   endtask
@@ -5506,6 +5842,8 @@ module ecd_chip_tb;
       "tie_near": test_tie();
       "enable_order": test_enable_order(1'b1);
       "near_return": test_near_return(1'b1);
+      "near_stop": test_near_stop(1'b1);
+      "near_wait": test_near_stop(1'b1, 20);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
