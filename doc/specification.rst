@@ -467,7 +467,8 @@ partition takes a related reference wherever one is eligible, and a
 partition that can only take a nearest frame start forgets its relations
 first. Every relation is then taken from counts that ran together, and a
 partition that is enabled again returns to the frame start that it had
-against every partition that stayed up.
+against every partition that stayed up, apart from one case of a near pair
+that the limits below give.
 
 The pair is *near* when the samples of channel 0 that the top sends to the
 two partitions lie within 2 core cycles of each other. The flag is judged 2
@@ -583,6 +584,15 @@ The rules have these limits:
   meet in one frame when two partitions lie more than three frames apart,
   so at most two window ends share a frame. That queues at most one plane,
   and the bound's spare cycles cover it.
+* A pair whose samples of channel 0 lie 2 and 3 cycles apart in turn reads
+  near at every other start and far at the others, and it can hold the near
+  relation alone. A partition of such a pair that is enabled again and waits
+  for its reference's frame 0 or 1 then finds the pair unrelated at a start
+  3 cycles apart, forgets its relations and takes the nearest frame start of
+  the elder, which can be a frame from its former one. The chip testbench's
+  near_wait test shows this (partition 0 back 76.8 ns from its former offset
+  to partition 3) and fails. The relation search below does not model the
+  flag's alternation, so its figures leave this case out.
 * A frame error moves its port's marker, and its partition aligns without a
   relation. After one frame error the search below gives two and a half
   frames with markers in quarter frames, which still keeps three window
@@ -1478,11 +1488,20 @@ and a half frames and three core cycles apart. The near_return scenario
 (also ``+test=near_return``) runs M = 64 with ports 0 to 3 at 0, 30, 60 and
 10 ns, and writes the port enables 0x2, 0x6, 0x7, 0xD, 0x9, 0xA and 0xB.
 Partition 0, one frame from partition 3 in a near pair, must come back to
-its former offset from partition 3 after it was down. ``make sim-latency``
-runs every latency case, the four tie cases included. Release 1.1 showed that the tie cases fail on the RTL of
-release 1.0.1 (run eco-defect-1). The planes run (``+test=planes``) ends
-every partition's windows in frame 7, so that the planes of all four fill the transform's probe store together and
-queue. Both compare every axis word exactly.
+its former offset from partition 3 after it was down. The near_stop
+scenario (also ``+test=near_stop``) runs M = 64 with ports 1 to 3 at 32, 64
+and 16 ns from port 0, so that the samples of channel 0 of partitions 0 and
+3 lie 2 and 3 cycles apart in turn. It disables port 0 just after a start 2
+cycles apart, so that the kept flag is near, and enables it again 2 cycles
+before partition 3 starts frame 63 or 0. Partition 0 must come back to its
+former offset from partition 3. The near_wait test (``+test=near_wait``,
+``make sim-near-wait``, not part of the sign-off bench) returns at frame 20
+or 21 instead and fails, as the Pair relation limits describe.
+``make sim-latency`` runs every latency case, the four tie cases included.
+Release 1.1 showed that the tie cases fail on the RTL of release 1.0.1 (run
+eco-defect-1). The planes run (``+test=planes``) ends every partition's
+windows in frame 7, so that the planes of all four fill the transform's
+probe store together and queue. Both compare every axis word exactly.
 
 The chip's frame run also sends early markers at every position and reads
 the canceller's coefficients back against the model, leaves out markers

@@ -161,6 +161,26 @@ sim-sample-spacing:
 	done; \
 	[ $$status -eq 0 ] && echo "PASS: every run keeps two samples of one channel at least 8 cycles apart at every partition"
 
+# Run the chip testbench's near_wait test
+# A partition of a near pair that waits for its reference's frame 0 or 1 on
+# its return can read the pair as unrelated, forget its relations and come
+# back a frame from its former offset. The test fails on the present rules
+# and stands as a listed miss.
+NEAR_WAIT_OUT = $(CHIP_RTL_BUILD)/near_wait
+
+.PHONY: sim-near-wait
+sim-near-wait:
+	rm -rf $(NEAR_WAIT_OUT) && mkdir -p $(NEAR_WAIT_OUT)
+	log=$(NEAR_WAIT_OUT)/near_wait.log; \
+	$(SIM_KIT_RUN) --top ecd_chip_tb $(IDLE_CHIP_MODELS) $(IDLE_CHIP_SOURCES) $(IDLE_CHIP_BENCH) \
+	  +test=near_wait +period_ns=6.4 > $$log 2>&1; \
+	run=$$?; \
+	grep -E '^BENCH' $$log | sed 's/^/near wait: /'; \
+	if [ $$run -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	  echo "FAIL: near_wait, see $$log"; exit 1; \
+	fi; \
+	echo "PASS: partition 0 returns to its former offset after waiting for its reference's frame 0 or 1"
+
 # See the idle watch and the reset register check fail on RTL with a mutation
 .PHONY: sim-watch-cases
 sim-watch-cases:
