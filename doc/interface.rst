@@ -148,8 +148,10 @@ A frame is 48 bits, most significant bit first.
    * - 31:0
      - read data of the previous access when it was a read, else zero
 
-The access is issued after the 48th rising edge of the frame. A frame with
-fewer than 48 edges issues nothing. Edges after the 48th are ignored. The
+The access is issued after the 48th rising edge of the frame. A write of
+``CONTROL`` takes effect on the fifth rising edge of ``core_clk`` after that
+edge, because the request reaches the core clock through a two-stage
+synchronizer. A frame with fewer than 48 edges issues nothing. Edges after the 48th are ignored. The
 response of a frame belongs to the access of the frame before it. When done
 is clear, the access is still running, and the frame that read that response
 issues nothing, so a running access is never overwritten. You then repeat the

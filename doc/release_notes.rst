@@ -12,9 +12,14 @@ those of release 1.2.1 (part-signoff-9). The chip's layout comes from
 ``make chip THREADS=4`` on the tree of c725747, its sign-off from two runs
 on that layout, one of the layout checks (chip-signoff-8) and one of the
 bench, mutants and coverage on the testbench of this release (chip-bench-1),
-and the own checks from two runs on the same build. No clean
-``make signoff`` run was made of this release. The commits after it add
-records and documents.
+and the own checks from two runs on the same build. A clean
+``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=12`` run was
+then made on commit f257f69, which changes only documents. It built both
+levels with the same layouts, ran every sign-off and own check, and exited
+0 in 167 minutes. The commits after f257f69 add the kit's stricter antenna
+deck as an own check, the chip testbench's corrected frame starts at a port
+stop with the near_stop scenario and the failing near_wait test, records
+and documents.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +28,11 @@ records and documents.
      - Sign-off run
      - Verdict
    * - ``ecd_part``
-     - part-signoff-9 (release 1.2.1, unchanged)
-     - ``SIGNOFF PASS``, 28 checks passed
+     - part-signoff-10 (release run of f257f69)
+     - ``SIGNOFF PASS``, 29 checks passed
    * - ``ecd_chip``
-     - chip-signoff-8 and chip-bench-1
-     - 26 layout checks passed, the goals open on the die area; bench,
-       mutants and coverage passed
+     - chip-signoff-9 (release run of f257f69)
+     - ``SIGNOFF OPEN``, 29 checks passed, the goals open on the die area
 
 What changed since release 1.2.1:
 
@@ -48,9 +52,10 @@ What changed since release 1.2.1:
 - The interface states that ``out_clk`` is low in reset.
 
 Open items: the die area (pad-limited); changes of the port enables faster
-than the wait above, and repeated frame errors on ports half a frame
-apart, which can still move partitions apart; CI's time against its
-30-minute aim.
+than the wait above, and repeated frame errors, which can still move
+partitions apart; a partition of a near pair whose starts lie 2 and 3
+cycles apart in turn, which can come back a frame off where it waits on its
+return (the near_wait test fails); CI's time against its 30-minute aim.
 
 Release 1.2.1
 -------------

@@ -598,3 +598,53 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`chip-signoff-8`
+   * - part-signoff-10
+     - partition
+     - full sign-off in the release run of f257f69 (release 1.2.2), SIGNOFF PASS
+     - +0.415 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 427,469
+     - :doc:`part-signoff-10`
+   * - chip-signoff-9
+     - chip
+     - full sign-off in the release run of f257f69 (release 1.2.2), SIGNOFF OPEN on the die area; every own check passed
+     - +0.363 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0
+     - 484,428
+     - :doc:`chip-signoff-9`
+   * - antenna-1
+     - both
+     - the kit's stricter antenna deck on the GDS of the release run, no item
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`antenna-1`
+   * - bench-near-1
+     - chip
+     - testbench runs of the corrected frame starts, near_stop passes, near_wait fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-near-1`
+   * - chip-bench-2
+     - chip
+     - lock, design, bench, mutants and coverage on the testbench of b03566a, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-near-1`

@@ -20,37 +20,40 @@ and memory BIST.
 Release 1.2.2 is commit c725747. It repairs the pair relation of the
 period reference, which walked the partitions a frame at a time when ports
 were disabled and enabled in turn, and lays out the chip again from
-synthesis; the partition is unchanged from release 1.2.1. The chip's
-figures below come from its layout that `make chip THREADS=4` builds from
-that commit, from the sign-off runs chip-signoff-8 (layout checks) and
-chip-bench-1 (bench, mutants and coverage) on it, and from the own checks
-run on the same build, unless the row names another run. The partition's
-figures are those of release 1.2.1 (run part-signoff-9), whose inputs this
-release leaves unchanged. No clean `make signoff` run was made of this
-release: the chip's bench now builds in 62 minutes, and a late change of
-the layout's clock tree left no time for one. Every own check of the
-release list passed on the same build, in three runs and two by hand (run
-chip-signoff-8 says which). The commits after c725747 add records and
-documents. Runs are recorded in [runs/](runs/README.rst), and the releases
-in [doc/release_notes.rst](doc/release_notes.rst). Release 1.2.1 stays
+synthesis; the partition is unchanged from release 1.2.1. The figures below
+come from one `make signoff SIGNOFF_FLAGS=--record THREADS=4
+SIGNOFF_JOBS=12` run on a clean checkout of commit f257f69 with `build/`
+empty, unless the row names another run. That commit holds the design,
+benches, constraints and flow of release 1.2.2 and changes only documents.
+The run built both levels from synthesis, with layouts equal to those of
+the release's earlier runs, gave `SIGNOFF PASS` for the partition (run
+part-signoff-10) and `SIGNOFF OPEN` for the chip (run chip-signoff-9),
+passed every own check of the release list, and exited 0 after 167
+minutes. The commits after f257f69 add the kit's stricter antenna deck as
+an own check (run antenna-1, on that run's GDS), the chip testbench's
+corrected frame starts at a port stop with the near_stop scenario and the
+failing near_wait test (run bench-near-1, whose bench passed the chip's
+bench, mutants and coverage checks in run chip-bench-2 with the figures
+below), and records. Runs are recorded
+in [runs/](runs/README.rst), and the releases in
+[doc/release_notes.rst](doc/release_notes.rst). Release 1.2.1 stays
 buildable from its commit: check out ffcedd2 and run `make signoff` there.
 
-The partition gave `SIGNOFF PASS` (run part-signoff-9). The chip passed 26
-checks of the sign-off command in chip-signoff-8, where the goals check
-failed on the die area and on the bench's axis rate, which that run left to
-chip-bench-1. Run chip-bench-1 passed the lock, design, bench (axis rate
-100%), mutants and coverage checks. The die is 7.80 mm2 against under 7
-mm2: the north side must hold 27 pads, and
-the kit's seal-ring and pad rules then give a die of at least 2,792.6 um
+The partition gave `SIGNOFF PASS` with 29 checks passed. The chip passed
+29 checks, and its goals check is open on the die area alone. The die is
+7.80 mm2 against under 7 mm2: the north side must hold 27 pads, and the
+kit's seal-ring and pad rules then give a die of at least 2,792.6 um
 square (the specification's Die and floorplan section derives it). The
-design is therefore not signed off as a whole. The sign-off command does
-not judge the chip's own abstract and timing models, since no level places
-the chip, so `make check-chip-views` stands in (a row of `signoff/pending`
-whose reason starts with `tool:`; sign-off 1.6d's help still says so).
+design is therefore not signed off as a whole. The chip testbench's
+near_wait test fails, and `signoff/pending` lists it. The sign-off command
+does not judge the chip's own abstract and timing models, since no level
+places the chip, so `make check-chip-views` stands in (a row of
+`signoff/pending` whose reason starts with `tool:`; sign-off 1.6d's help
+still says so).
 
 | Target | Limit | Partition | Chip | State |
 | --- | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed | 26 layout checks passed and the goals open on the die area (chip-signoff-8); bench, mutants and coverage passed (chip-bench-1) | chip open on the die area; no single full run |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 29 passed, the goals open on the die area | chip open on the die area |
 | Setup slack, slow corner, 5% OCV | >= 0 (chip margin 0.1 ns); the chip at least release 1.0.1's +0.236 ns | +0.415 ns | +0.363 ns | closed (sign-off goal `setup_slack_ns`) |
 | Hold slack, every corner | >= 0; the chip at least release 1.0.1's +0.083 ns | +0.098 ns | +0.108 ns | closed (sign-off goal `hold_slack_ns`) |
 | Flat timing across both levels, every mode and corner | setup >= 0.1 ns at the slow corner, hold >= 0; release 1.0.1's +0.236 and +0.083 ns | | +0.284 ns (slow) and +0.098 ns (fast) on the sign-off command's extraction; +0.285 ns and +0.112 ns on the flow's | closed (`make check-flat-timing-signoff`, `make check-flat-timing`) |
@@ -60,6 +63,7 @@ whose reason starts with `tool:`; sign-off 1.6d's help still says so).
 | Capacitance at SRAM read-data pins | 64 fF, the kit's Liberty | no pin over | no pin over | closed (sign-off `electrical`) |
 | Result rate at full rate | 100% | 100% | | closed |
 | Axis rate, all ports at full rate | 100% | | 100% | closed in simulation |
+| Partition enabled again, back at its former frame start | every order of port enables | | enable_order, near_return and near_stop pass; near_wait 76.8 ns off (run bench-near-1) | open (`make sim-near-wait`, row `near-wait` of `signoff/pending`) |
 | Latency, last sample to framer | <= 33 cycles | | 27 cycles in the workload and the enable and reset cases, 29 in the tie_walk case | closed in simulation (`make sim-latency`); see the pair relation's limits below |
 | Utilization, routed cells over rows | 62% / 64% | 62.9% (427,469 of 679,614 um2) | 63.7% (484,428 of 760,832 um2) | closed (`make check-part-floorplan`, `make check-chip-floorplan`, within 1 point) |
 | Channels between partitions | <= 30 um | | 30.00 um | closed |
@@ -77,17 +81,19 @@ whose reason starts with `tool:`; sign-off 1.6d's help still says so).
 | BIST on the final netlist | every SRAM | 3 SRAMs pass, broken ones found | 13 SRAMs pass, broken ones found | closed (`make sim-bist-chip`) |
 | Equivalence of each level's final netlist | with the RTL | EQUIVALENT | EQUIVALENT | closed (`make eq-part`, `make eq-chip`) |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 26 of 30, 17 of 20; every survivor answered by a test or a proof | closed (`make check-mutants`) |
+| Antennas, the kit's deck with a diode counted only where it joins | no item | no item in 31 rules | no item in 31 rules, partitions merged | closed (`make check-antenna-strict`, run antenna-1) |
 | Line and branch coverage | 90% | 96.6%, 94.6% | 95.9%, 94.0% | closed |
 | Hand-off constraints read alone | same slack as the project's, no unconstrained endpoint | every mode and corner within 1 ps | every mode and corner within 1 ps | closed (`make check-handoff-sdc`) |
 | Cells | about 26,000 / 18,000 | 23,138 synthesized, 26,445 placed | 21,971 synthesized, 26,754 placed | top above plan (transform) |
 | Canceller taps | 2 to 10 | 2 built; every count passes its test, residual at most 0.150 | | closed (`make sim-taps`) |
 | Chip views (abstract, timing models) | true of the netlist, die and corners | judged by the chip's sign-off | pins, directions, size, corners and output arcs hold | closed by an own check (`make check-chip-views`); the sign-off command does not judge them (`tool:` row in `signoff/pending`) |
-| CI wall time on a clean clone | aim 30 minutes | | not run on this release before landing; 80 min alone for release 1.2.1 (run ci-5) | open on the aim: the chip's sign-off bench now takes 62 minutes to build alone |
+| CI wall time on a clean clone | aim 30 minutes | | 122 minutes for the landing of bdd5aa0, as the landing's report gives | open on the aim: the chip's sign-off bench takes over an hour to build alone |
 
 The release keeps the pair relations in agreement, so that ports disabled
 and enabled in any order return to their former frame starts, with the
 chip testbench's enable_order and near_return scenarios failing on the
-former RTL and passing now (run repairs-2). The top is built from synthesis
+former RTL and passing now (run repairs-2). One case of a near pair still
+returns a frame off, and its test fails (known weaknesses below). The top is built from synthesis
 with scan, clock tree, routing, a timing ECO on the extracted routes and
 GDS, and the chip's extraction takes the technology LEF's via resistance,
 so that the flow's final slack predicts sign-off's. The grid joins every
@@ -111,13 +117,22 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   half-frame tie; an ADC clock that stops without a frame error is not seen
   and can be read for 8 cycles; and the spacing of window ends needs every
   running partition at one M.
-- The chip bench's model of the near flag counts one more sample than the
-  top sends at a port disable, so for a pair whose starts alternate between
-  2 and 3 cycles apart the flag it keeps while a partition is down can
-  differ from the top's; the checks still pass there. No bench run tells
-  the related-first rule from the elder of all eligible partitions, and the
-  random part of the enable_order scenario holds running pairs to one and a
-  half frames, tighter than the specification's 2 1/6 (run repairs-2).
+- A partition of a near pair whose samples of channel 0 lie 2 and 3 cycles
+  apart in turn, enabled again where it waits for its reference's frame 0
+  or 1, finds the pair unrelated at a start 3 cycles apart, forgets its
+  relations and can come back a frame from its former offset. The chip
+  testbench's near_wait test fails on it (76.8 ns, `make sim-near-wait`, a
+  row of `signoff/pending`), and the relation search does not model it
+  (run bench-near-1).
+- The chip bench's model of forgetting differs from the top's where no
+  output shows it: after near_stop's return the top forgets partition 0's
+  relations and the bench does not, the top forgets twice in the reference
+  run and three times in the frame run where the bench does not, and where
+  one write enables port 1 and disables port 0 the bench forgets 48 cycles
+  after the top (run bench-near-1). No bench run tells the related-first
+  rule from the elder of all eligible partitions, and the random part of
+  the enable_order scenario holds running pairs to one and a half frames,
+  tighter than the specification's 2 1/6 (run repairs-2).
 - The weight set is taken within one period of the write only while the
   same partitions run. Where the write also changes which ports run, the
   new set came 1.1 to 2.2 periods later in a scratch run.
@@ -186,11 +201,9 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   ([doc/integration.rst](doc/integration.rst) says what it leaves out). The
   open timer crashed on the chip's hand-off with three corners loaded, so
   the chip's hand-off constraints are written at the slow corner.
-- The kit's stricter antenna deck that the sign-off command's closing notes
-  give was not run on this release's GDS.
-- CI took 80 minutes alone for release 1.2.1, against an aim of 30, and
-  the chip's bench now builds in 62 minutes rather than 41, so it will take
-  longer. CI was not run on this release before it landed.
+- CI took 122 minutes for the landing of bdd5aa0, against an aim of 30,
+  most of them in the chip's bench, which builds in over an hour. CI was
+  not run on the commits after it before they landed.
 
 ## Documents
 
