@@ -467,19 +467,23 @@ partition takes a related reference wherever one is eligible, and a
 partition that can only take a nearest frame start forgets its relations
 first. Every relation is then taken from counts that ran together, and a
 partition that is enabled again returns to the frame start that it had
-against every partition that stayed up, apart from one case of a near pair
-that the limits below give.
+against every partition that stayed up.
 
 The pair is *near* when the samples of channel 0 that the top sends to the
 two partitions lie within 2 core cycles of each other. The flag is judged 2
 cycles after each such sample of either partition: it is set where the
 other partition's sample came within 2 cycles of it, cleared where the
-other's came 3 to 7 cycles before it, and kept otherwise. It therefore
-stays set between the two samples of a near pair, and a partition that
-stops keeps the flags of its pairs, so its remembered relations are judged
-as they will be used. A near pair's frame edges coincide, so its relation is
-taken in the middle of a frame, and a far pair's at a frame start, where the
-other count is never at a frame edge.
+other's came 5 to 7 cycles before it, and kept otherwise. Chip reset and a
+frame error of either port clear it. The clock-domain crossing moves each
+sample by up to one core cycle, so the spacing of two ports whose markers
+stay in place takes at most three adjacent values, such as 2 and 3 cycles
+in turn. A flag that such a pair has set is therefore never cleared, and
+the only change that two running counts can see is the first setting,
+after which the near relation serves a pair up to 5 cycles apart. A
+partition that stops keeps the flags of its pairs, so its remembered
+relations are judged as they will be used. A near pair's frame edges
+coincide, so its relation is taken in the middle of a frame, and a far
+pair's at a frame start, where the other count is never at a frame edge.
 
 .. list-table::
    :header-rows: 1
@@ -549,10 +553,9 @@ the eligible partitions is used in the cycle in which one becomes eligible,
 so that partition is never taken as the elder. A near flag is set by the
 decision for every frame start up to 2 cycles after p's own, and the
 reference's own bits enter as before, so the decision sees them at the age
-that the period reference section gives. A flag is cleared up to 7 cycles
-after a decision, but only where the pair's spacing has moved from 2 to 3
-cycles since its last start, and the near command serves a pair up to 5
-cycles apart as well.
+that the period reference section gives. A flag is cleared only where the
+pair's starts lie 5 cycles or more apart, so a decision can read near for a
+pair up to 5 cycles apart, which the near command serves.
 
 While no other partition is eligible, the lowest-numbered waiting partition
 with a sample in the last 8 cycles starts alone (``ref_valid`` low), and
@@ -573,7 +576,7 @@ The rules have these limits:
   after a frame error of its port, or after it has forgotten its relations)
   takes the nearest frame start of the elder. Within about one core cycle of
   a half-frame tie that decision can go either way.
-* A relation is within one frame, or one frame and 2 core cycles for a near
+* A relation is within one frame, or one frame and 3 core cycles for a near
   pair, so the latency bound's rule of E values at least two frames apart
   modulo M covers every pair that has one.
 * Ports enabled and disabled in any order, with no frame error, keep every
@@ -584,15 +587,6 @@ The rules have these limits:
   meet in one frame when two partitions lie more than three frames apart,
   so at most two window ends share a frame. That queues at most one plane,
   and the bound's spare cycles cover it.
-* A pair whose samples of channel 0 lie 2 and 3 cycles apart in turn reads
-  near at every other start and far at the others, and it can hold the near
-  relation alone. A partition of such a pair that is enabled again and waits
-  for its reference's frame 0 or 1 then finds the pair unrelated at a start
-  3 cycles apart, forgets its relations and takes the nearest frame start of
-  the elder, which can be a frame from its former one. The chip testbench's
-  near_wait test shows this (partition 0 back 76.8 ns from its former offset
-  to partition 3) and fails. The relation search below does not model the
-  flag's alternation, so its figures leave this case out.
 * A frame error moves its port's marker, and its partition aligns without a
   relation. After one frame error the search below gives two and a half
   frames with markers in quarter frames, which still keeps three window
@@ -600,7 +594,7 @@ The rules have these limits:
   move the partitions apart without limit, whether or not ports lie half a
   frame apart. Three window ends can then share a frame, which gives up to
   31 cycles. A fourth cannot join them, since the partition that aligned
-  last lies within one frame and 2 core cycles of its reference, whose E is
+  last lies within one frame and 3 core cycles of its reference, whose E is
   at least two frames away, so the bound holds.
 * A port whose ADC clock stops and resumes without a frame error sends no
   gap, and its partition's count resumes late. That count is then the

@@ -21,7 +21,9 @@ from collections import deque
 from fractions import Fraction
 
 PARTS = 4
-NEAR = Fraction(16, 100)
+
+# Pairs up to 3 core cycles apart, of 12.5 in a frame, set the near flag
+NEAR = Fraction(6, 25)
 
 
 def position(markers, frames, p):

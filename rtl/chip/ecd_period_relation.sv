@@ -60,13 +60,13 @@ module ecd_period_relation (
   // Note each partition's samples of channel 0 as they leave for it
   // Bit k of the history is the start k + 1 cycles ago. Two cycles after
   // each start the other partition's starts up to 2 cycles either side of it
-  // (close) or 3 to 7 cycles before it (before) are known.
+  // (close) or 5 to 7 cycles before it (before) are known.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       frame_start[p] = smp_valid[p] && (smp_channel[p] == 3'd0);
       start_settled[p] = start_history[p][1];
       start_close[p] = frame_start[p] || (|start_history[p][3:0]);
-      start_before[p] = |start_history[p][8:4];
+      start_before[p] = |start_history[p][8:6];
     end
   end
 
@@ -83,19 +83,22 @@ module ecd_period_relation (
   // Mark a pair near when their frame starts lie within 2 cycles
   // The flag is judged 2 cycles after each start of either partition: set
   // where the other started within 2 cycles of it, cleared where the other
-  // started 3 to 7 cycles before it, and kept otherwise. It therefore never
-  // drops between the two starts of a near pair, and a partition that stops
+  // started 5 to 7 cycles before it, and kept otherwise. The crossing moves
+  // a start by up to a cycle, so a pair whose markers stay in place spans at
+  // most three adjacent spacings, such as 2 and 3 in turn, and never clears
+  // a flag that it has set. A frame error moves a marker, so it clears the
+  // flags of its partition as it does the relations. A partition that stops
   // keeps the flags of its pairs, so its remembered relations are judged as
-  // they will be used. A far pair is only cleared once its later start has
-  // settled, up to 7 cycles after a decision, but the near command serves a
-  // pair up to 5 cycles apart as well.
+  // they will be used. The near command serves a pair up to 5 cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       near <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int j = i + 1; j < 4; j++) begin
-          if ((start_settled[i] && start_close[j]) || (start_settled[j] && start_close[i])) begin
+          if (frame_error_event[i] || frame_error_event[j]) begin
+            near[i][j] <= 1'b0;
+          end else if ((start_settled[i] && start_close[j]) || (start_settled[j] && start_close[i])) begin
             near[i][j] <= 1'b1;
           end else if ((start_settled[i] && start_before[j]) || (start_settled[j] && start_before[i])) begin
             near[i][j] <= 1'b0;
