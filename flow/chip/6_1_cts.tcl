@@ -53,8 +53,9 @@ while 1 {
   }
   set net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
 }
+# Count one load for the macro: a buffer beside it takes both clock pins below
 set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-if {$loads + 2 > $chip_clock_fanout} {
+if {$loads + 1 > $chip_clock_fanout} {
   error "weight SRAM: [get_full_name $net] already drives $loads pins"
 }
 puts [format "weight SRAM: read registers from %.3f ns, macro clock %.3f ns on [get_full_name $leaf_net], moved to [get_full_name $net] at %.3f ns" \
