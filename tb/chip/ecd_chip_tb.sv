@@ -548,13 +548,13 @@ module ecd_chip_tb;
       channel = 0;
     end else if (sample.marker) begin
       if (expect_slot[p] != 0) begin
-        frame_error(p);
+        frame_error(p, clock_edge);
         waiting_marker[p] = 1;
         return;
       end
       channel = 0;
     end else if (expect_slot[p] == 0) begin
-      frame_error(p);
+      frame_error(p, clock_edge);
       waiting_marker[p] = 1;
       return;
     end else begin
@@ -605,13 +605,13 @@ module ecd_chip_tb;
       channel = 0;
     end else if (sample.marker) begin
       if (expect_slot[p] != 0) begin
-        unfollowed_error(p);
+        unfollowed_error(p, clock_edge);
         waiting_marker[p] = 1;
         return;
       end
       channel = 0;
     end else if (expect_slot[p] == 0) begin
-      unfollowed_error(p);
+      unfollowed_error(p, clock_edge);
       waiting_marker[p] = 1;
       return;
     end else begin
@@ -676,18 +676,19 @@ module ecd_chip_tb;
     return control[4 + p];
   endfunction
 
-  function automatic void unfollowed_error(int p);
-    frame_error(p);
+  function automatic void unfollowed_error(int p, realtime clock_edge);
+    frame_error(p, clock_edge);
     $display("[%0t] frame error of port %0d, not followed, clears the relations of partition %0d", $time, p, p);
   endfunction
 
-  // A frame error moves the marker, so it clears the relations of the partition, and the
-  // partition is no reference until it has realigned
-  function automatic void frame_error(int p);
+  // A frame error moves the marker, so it clears the relations and near flags of the partition,
+  // and the partition is no reference until it has realigned
+  function automatic void frame_error(int p, realtime clock_edge);
     frame_errors_model[p]++;
     gap_pending[p] = 1;
     clear_partition_relations(p);
     clear_reference_flag(p);
+    note_near_clear(p, clock_edge);
   endfunction
 
   function automatic real launch_delay(int p);
@@ -865,6 +866,7 @@ module ecd_chip_tb;
   realtime        near_folded = -1.0e9;
   realtime        near_view = -1.0;
   realtime        start_times [4][$];
+  realtime        near_clears [4][$];
   realtime        arrivals [4][$];
 
   // Which relation decides: the near one, the far one, r's own bits or a lost one
@@ -877,6 +879,7 @@ module ecd_chip_tb;
     near_folded = -1.0e9;
     for (int i = 0; i < 4; i++) begin
       start_times[i].delete();
+      near_clears[i].delete();
       for (int j = 0; j < 4; j++) begin
         relation[i][j] = '{default: 0};
         other_relation[i][j] = '{default: 0};
@@ -1080,7 +1083,7 @@ module ecd_chip_tb;
   endfunction
 
   // Judgment of a near flag 2 cycles after partition p's frame start at 'start': 1 to set it
-  // where q started within 2 cycles of it, 0 to clear it where q started 3 to 7 cycles before,
+  // where q started within 2 cycles of it, 0 to clear it where q started 5 to 7 cycles before,
   // and -1 to keep it
   function automatic int near_judgment(int p, int q, realtime start);
     real cycles;
@@ -1091,37 +1094,62 @@ module ecd_chip_tb;
       if (cycles > -2.5 && cycles < 2.5) begin
         return 1;
       end
-      if (cycles > 2.5 && cycles < 7.5) begin
+      if (cycles > 4.5 && cycles < 7.5) begin
         verdict = 0;
       end
     end
     return verdict;
   endfunction
 
-  // Near flag of pair i < j with the judgments of every frame start up to 'last_start' applied,
-  // in the order of the starts, on the flag folded from the older ones
+  // Near flag of pair i < j with the judgments of every frame start up to 'last_start' and the
+  // frame errors of both ports applied in time order, on the flag folded from the older ones
   function automatic bit near_at(int i, int j, realtime last_start);
     bit      flag;
     int      a;
     int      b;
+    int      c;
     int      verdict;
-    bit      from_i;
     realtime last;
+    realtime from;
+    realtime next;
+    realtime clears [$];
     flag = near_flag[i][j];
     last = last_start + 0.5 * period_ns;
+    from = near_folded + 0.5 * period_ns;
+    clears = {near_clears[i], near_clears[j]};
+    clears.sort();
     a = 0;
     b = 0;
-    while (a < start_times[i].size() && start_times[i][a] < near_folded + 0.5 * period_ns) begin
+    c = 0;
+    while (a < start_times[i].size() && start_times[i][a] < from) begin
       a++;
     end
-    while (b < start_times[j].size() && start_times[j][b] < near_folded + 0.5 * period_ns) begin
+    while (b < start_times[j].size() && start_times[j][b] < from) begin
       b++;
     end
-    while (a < start_times[i].size() && start_times[i][a] < last
-           || b < start_times[j].size() && start_times[j][b] < last) begin
-      from_i = a < start_times[i].size() && start_times[i][a] < last
-               && (b >= start_times[j].size() || start_times[i][a] <= start_times[j][b]);
-      if (from_i) begin
+    while (c < clears.size() && clears[c] < from) begin
+      c++;
+    end
+    forever begin
+      next = last;
+      if (a < start_times[i].size() && start_times[i][a] < next) begin
+        next = start_times[i][a];
+      end
+      if (b < start_times[j].size() && start_times[j][b] < next) begin
+        next = start_times[j][b];
+      end
+      if (c < clears.size() && clears[c] < next) begin
+        next = clears[c];
+      end
+      if (next >= last) begin
+        break;
+      end
+      if (c < clears.size() && clears[c] == next) begin
+        flag = 0;
+        c++;
+        continue;
+      end
+      if (a < start_times[i].size() && start_times[i][a] == next) begin
         verdict = near_judgment(i, j, start_times[i][a]);
         a++;
       end else begin
@@ -1164,7 +1192,17 @@ module ecd_chip_tb;
       while (start_times[q].size() > 0 && start_times[q][0] < horizon - 8.5 * period_ns) begin
         void'(start_times[q].pop_front());
       end
+      while (near_clears[q].size() > 0 && near_clears[q][0] < horizon) begin
+        void'(near_clears[q].pop_front());
+      end
     end
+  endfunction
+
+  // Time the near flag clear of a frame error on the sample launched at clock_edge. The flags
+  // clear 2 cycles after the first core edge past its capture, while a frame start is judged 5
+  // cycles after its own edge, so the clear is placed between the starts 3 and 2 cycles ahead.
+  function automatic void note_near_clear(int p, realtime clock_edge);
+    near_clears[p].push_back(core_edge_after(clock_edge + fifo_write_ns) - 2.5 * period_ns);
   endfunction
 
   function automatic void withdraw_arrivals(int p, realtime from);
@@ -5508,8 +5546,9 @@ module ecd_chip_tb;
   //
   // The return is timed by return_frame, the frame of partition 3 at the first start of port 0.
   // At frame 63 the near relation takes frame 0 or 1 at once. At a frame far from 0, as in
-  // near_wait, partition 0 waits for frame 0 or 1 while the pair's starts still alternate 2 and
-  // 3 cycles apart, and it must come back to its former offset all the same.
+  // near_wait, partition 0 waits for frame 0 or 1 while the pair's starts alternate 2 and 3
+  // cycles apart. The flag is cleared only where the other start came 5 to 7 cycles before, so
+  // it stays near and partition 0 comes back to its former offset all the same.
 
   // Frame edge of port q that follows the frame edge clock_edge of port p within a frame
   function automatic realtime edge_after(int p, int q, realtime clock_edge);
@@ -5638,9 +5677,8 @@ module ecd_chip_tb;
     #(300.0);
 
     // Start it 2 cycles before partition 3 starts return_frame or the frame after it. Only the
-    // starts of one parity lie 2 cycles apart, so either frame is taken. The flag is set at the
-    // first start, and with return_frame 63 the near relation takes frame 0 or 1 at once rather
-    // than waiting on a flag that clears at the next start.
+    // starts of one parity lie 2 cycles apart, so either frame is taken. With return_frame 63
+    // the near relation takes frame 0 or 1 at once.
     next_frame = (return_frame + 1) % 64;
     first_start = frame_edge(0) + 80.0;
     for (int n = 0; n < 2 * 64; n++) begin
