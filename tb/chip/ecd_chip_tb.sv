@@ -5535,20 +5535,18 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // The near flag that a partition keeps while it is down, from its last frame start. With
-  // M = 64 and the frames of ports 1 to 3 at 32, 64 and 16 ns from port 0, partition 3 aligns
-  // on partition 2 a frame behind partition 0, and their starts lie 2 and 3 cycles apart in
-  // turn. Port 0 is disabled so that its last frame start is one of 2 cycles and the sample of
-  // channel 0 after it is the first that the port no longer takes. The flag is then near and
-  // partition 0 returns to its former offset from partition 3. A flag that reads far leaves
-  // the pair unrelated, so partition 0 forgets its relations and returns a frame off. A bench
-  // that counted one more frame start than the port sends would expect the far flag.
+  // Returns of one partition of a near pair. With M = 64 and the frames of ports 1 to 3 at 32,
+  // 64 and 16 ns from port 0, partition 3 aligns on partition 2 a frame behind partition 0, and
+  // their starts lie 2 and 3 cycles apart in turn. Ports 1 and 2 are then disabled, so the pair
+  // holds the near relation alone. The near flag of such a pair is never cleared, so whichever
+  // partition of the pair is disabled after either spacing keeps the relation while it is down
+  // and must return to its former offset, whether it takes frame 0 or 1 at its first start or
+  // waits for it. A flag that reads far leaves the pair unrelated, so the partition forgets its
+  // relations and returns a frame off.
   //
-  // The return is timed by return_frame, the frame of partition 3 at the first start of port 0.
-  // At frame 63 the near relation takes frame 0 or 1 at once. At a frame far from 0, as in
-  // near_wait, partition 0 waits for frame 0 or 1 while the pair's starts alternate 2 and 3
-  // cycles apart. The flag is cleared only where the other start came 5 to 7 cycles before, so
-  // it stays near and partition 0 comes back to its former offset all the same.
+  // A port is disabled so that the register takes the write on the last core edge before its
+  // next frame edge, the latest point at which it still drops that sample. A bench that counted
+  // one more frame start than the port sends would judge the flag from a start that never came.
 
   // Frame edge of port q that follows the frame edge clock_edge of port p within a frame
   function automatic realtime edge_after(int p, int q, realtime clock_edge);
@@ -5571,23 +5569,19 @@ module ecd_chip_tb;
     return int'((longint'(frame_start_number[q]) + frames) % longint'(model[q].period));
   endfunction
 
-  task automatic test_near_stop(bit with_tables, int return_frame = 63);
+  // Frame edge of port 0 that pairs with the frame edge of port p at clock_edge, the one that
+  // leads partition 3's start by 2 or 3 cycles
+  function automatic realtime pair_edge(int p, realtime clock_edge);
+    return (p == 0) ? clock_edge : edge_after(3, 0, clock_edge) - 80.0;
+  endfunction
+
+  // Form the near pair 0 and 3 a frame apart, then leave it running alone
+  task automatic form_near_pair(bit with_tables);
     logic [3:0] writes [5];
     bit   [3:0] ran;
     real        carrier;
-    real        paired;
-    real        offset;
     realtime    written;
-    realtime    last_start;
-    realtime    register_edge;
-    realtime    issue;
-    realtime    first_start;
-    int         spacing;
-    int         frame;
-    int         next_frame;
-    bit         kept;
     string      label;
-    watchdog_ns = $realtime + (with_tables ? 1.2e6 : 0.5e6);
     default_setup(64);
     for (int q = 0; q < 4; q++) begin
       setup[q].default_end = 1;
@@ -5612,7 +5606,7 @@ module ecd_chip_tb;
     control_value[12] = 1'b1;
     control_write(control_value);
 
-    // Form the near pair 0 and 3 a frame apart, then leave it running alone
+    // Write the port enables one at a time
     writes = '{4'h2, 4'h6, 4'h7, 4'hD, 4'h9};
     ran = '0;
     foreach (writes[n]) begin
@@ -5627,98 +5621,132 @@ module ecd_chip_tb;
       end
       report_progress(label);
     end
-    paired = frame_offset(0, 3);
-    $display("[%0t] partition 0 at %0.1f ns from partition 3, starts %0d and %0d cycles apart", $time, paired,
+
+    // Check the pair
+    $display("[%0t] partition 0 at %0.1f ns from partition 3, starts %0d and %0d cycles apart", $time, frame_offset(0, 3),
              start_spacing(0, 3, frame_edge(0)), start_spacing(0, 3, frame_edge(0) + 80.0));
     if (!(relation[0][3].count_known && relation[0][3].difference == -1 && !relation[0][3].lag_known)) begin
       fail($sformatf("partitions 0 and 3 do not hold the near relation alone (known %0d, difference %0d, far known %0d)",
                      relation[0][3].count_known, relation[0][3].difference, relation[0][3].lag_known));
     end
+  endtask
 
-    // Pick a frame start of port 0 at least 3 us ahead that follows one of 2 cycles
-    last_start = frame_edge(0) + 80.0 * $ceil(3000.0 / 80.0);
-    if (start_spacing(0, 3, last_start) != 2) begin
+  // Disable port p after a frame start whose pair lies last_spacing cycles apart, and enable it
+  // again so that its first start lies first_spacing cycles from the pair's other start, where
+  // the other partition starts return_frame or the frame after it. Only the starts of one
+  // parity have a given spacing, so either frame is taken. Partition 0 takes frame 0 or 1 at
+  // once where partition 3 starts frame 63 or 0, and partition 3 where partition 0 starts
+  // frame 1 or 2. At other frames it waits for them.
+  task automatic return_near(int p, int last_spacing, int return_frame, int first_spacing, string label);
+    int         other;
+    real        carrier;
+    real        paired;
+    real        offset;
+    realtime    written;
+    realtime    last_start;
+    realtime    register_edge;
+    realtime    issue;
+    realtime    first_start;
+    int         spacing;
+    int         frame;
+    int         next_frame;
+    bit         kept;
+    other = 3 - p;
+    carrier = 80.0 * 64.0;
+    paired = frame_offset(0, 3);
+
+    // Pick a frame start of port p at least 3 us ahead with the given spacing
+    last_start = frame_edge(p) + 80.0 * $ceil(3000.0 / 80.0);
+    if (start_spacing(0, 3, pair_edge(p, last_start)) != last_spacing) begin
       last_start += 80.0;
     end
+    spacing = start_spacing(0, 3, pair_edge(p, last_start));
+    if (spacing != last_spacing) begin
+      fail($sformatf("%s: no frame start of port %0d found %0d cycles from partition %0d's", label, p,
+                     last_spacing, other));
+    end
 
-    // Issue the disable so that the register takes it on the last core edge before the
-    // following frame start, the latest point at which the port still drops that sample.
-    // control_write_at issues half an SPI period before its target.
-    spacing = start_spacing(0, 3, last_start);
+    // Disable the port. control_write_at issues half an SPI period before its target.
     register_edge = core_edge_after(last_start + 80.0 - period_ns);
     if (register_edge >= last_start + 80.0) begin
       register_edge -= period_ns;
     end
-    check_mode[0] = MODE_IGNORE;
-    feed_active[0] = 0;
-    clear_partition_expectations(0);
-    control_value[0] = 1'b0;
+    check_mode[p] = MODE_IGNORE;
+    feed_active[p] = 0;
+    clear_partition_expectations(p);
+    control_value[p] = 1'b0;
     control_write_at(register_edge - 4.0 * period_ns - 1.0 + u_spi.period_ns / 2.0, control_value);
-    set_markers(0, 0);
+    set_markers(p, 0);
     issue = control_history[$].at;
-    $display("[%0t] port 0 disabled, issued %0.1f ns before the frame start at %0.1f ns, last start %0d cycles from partition 3's",
-             $time, last_start + 80.0 - issue, last_start + 80.0, spacing);
+    $display("[%0t] %s: port %0d disabled, issued %0.1f ns before the frame start at %0.1f ns, last pair %0d cycles apart",
+             $time, label, p, last_start + 80.0 - issue, last_start + 80.0, spacing);
     if (issue >= register_edge - 4.0 * period_ns || issue < register_edge - 5.0 * period_ns) begin
-      fail($sformatf("disable of port 0 issued at %0.1f ns, off its cycle", issue));
+      fail($sformatf("%s: disable of port %0d issued at %0.1f ns, off its cycle", label, p, issue));
     end
 
     // Read the flag that the bench keeps for the pair
     #(2000.0);
     kept = pair_near(0, 3);
-    $display("[%0t] near flag of partitions 0 and 3 kept as %s, pair %srelated", $time, kept ? "near" : "far",
-             relation_kind(0, 3) == RELATION_OWN ? "un" : "");
+    $display("[%0t] %s: near flag of partitions 0 and 3 kept as %s, pair %srelated", $time, label,
+             kept ? "near" : "far", relation_kind(0, 3) == RELATION_OWN ? "un" : "");
+    if (!kept) begin
+      fail($sformatf("%s: near flag of partitions 0 and 3 kept as far while their markers stayed in place", label));
+    end
 
-    // Enable port 0 again
-    label = "write 6 (0x9)";
-    sums_unknown[0] = 1;
-    control_value[0] = 1'b1;
+    // Enable the port again
+    sums_unknown[p] = 1;
+    control_value[p] = 1'b1;
     control_write(control_value);
     core_cycles(2);
     #(300.0);
 
-    // Start it 2 cycles before partition 3 starts return_frame or the frame after it. Only the
-    // starts of one parity lie 2 cycles apart, so either frame is taken. With return_frame 63
-    // the near relation takes frame 0 or 1 at once.
+    // Find its first start
     next_frame = (return_frame + 1) % 64;
-    first_start = frame_edge(0) + 80.0;
+    first_start = frame_edge(p) + 80.0;
     for (int n = 0; n < 2 * 64; n++) begin
-      frame = frame_at(3, edge_after(0, 3, first_start));
-      if (start_spacing(0, 3, first_start) == 2 && (frame == return_frame || frame == next_frame)) begin
+      frame = (p == 0) ? frame_at(3, edge_after(0, 3, first_start)) : frame_at(0, pair_edge(3, first_start));
+      if (start_spacing(0, 3, pair_edge(p, first_start)) == first_spacing
+          && (frame == return_frame || frame == next_frame)) begin
         break;
       end
       first_start += 80.0;
     end
     if (!(frame == return_frame || frame == next_frame)) begin
-      fail($sformatf("no frame start of port 0 found 2 cycles before partition 3 starts frame %0d or %0d",
-                     return_frame, next_frame));
+      fail($sformatf("%s: no frame start of port %0d found %0d cycles from partition %0d's at its frame %0d or %0d",
+                     label, p, first_spacing, other, return_frame, next_frame));
     end
+
+    // Start the port there
     #(first_start - 40.0 - $realtime);
-    set_logging(0, 1);
-    expect_slot[0] = 0;
-    waiting_marker[0] = 1;
-    gap_pending[0] = 1;
-    check_mode[0] = MODE_EXACT;
-    feed_active[0] = 1;
-    align_signal(0);
-    set_markers(0, 1);
-    $display("[%0t] first frame start of port 0 at %0.1f ns, where partition 3 starts frame %0d", $time,
-             first_start, frame);
+    set_logging(p, 1);
+    expect_slot[p] = 0;
+    waiting_marker[p] = 1;
+    gap_pending[p] = 1;
+    check_mode[p] = MODE_EXACT;
+    feed_active[p] = 1;
+    align_signal(p);
+    set_markers(p, 1);
+    $display("[%0t] %s: first frame start of port %0d at %0.1f ns, %0d cycles from partition %0d's in its frame %0d",
+             $time, label, p, first_start, first_spacing, other, frame);
     written = $realtime;
+
+    // Check the offset at the first words, then the values
     await_words(written, label, 3.0 * carrier);
     offset = frame_offset(0, 3);
-    $display("[%0t] %s, partition 0 at %0.1f ns from partition 3, %0.1f ns before", $time, label, offset, paired);
-
-    // Check the return against the kept flag
-    if (kept && (offset - paired > 2.5 * period_ns || paired - offset > 2.5 * period_ns)) begin
-      fail($sformatf("%s moved partition 0 by %0.1f ns against partition 3 with the near flag kept",
-                     label, offset - paired));
-    end
-    if (!kept && (offset - paired < 80.0 - 2.5 * period_ns && paired - offset < 80.0 - 2.5 * period_ns)) begin
-      fail($sformatf("%s returned partition 0 %0.1f ns from its former offset to partition 3 with the far flag kept, not a frame",
-                     label, offset - paired));
+    $display("[%0t] %s: partition 0 at %0.1f ns from partition 3, %0.1f ns before", $time, label, offset, paired);
+    if (offset - paired > 2.5 * period_ns || paired - offset > 2.5 * period_ns) begin
+      fail($sformatf("%s moved partition %0d by %0.1f ns against partition %0d", label, p,
+                     (p == 0) ? offset - paired : paired - offset, other));
     end
     await_valid(written, label, 4.0 * carrier);
     report_progress(label);
+  endtask
+
+  // One return on a pair of its own
+  task automatic test_near_case(bit with_tables, int p, int last_spacing, int return_frame, int first_spacing);
+    watchdog_ns = $realtime + (with_tables ? 1.2e6 : 0.5e6);
+    form_near_pair(with_tables);
+    return_near(p, last_spacing, return_frame, first_spacing, "write 6 (0x9)");
     stop_all();
     check_axis_count();
   endtask
@@ -5785,8 +5813,17 @@ module ecd_chip_tb;
     test_near_return(1'b0);
     end_scenario();
 
+    // Return partitions of one near pair in turn
+    watchdog_ns = $realtime + 0.5e6;
     begin_scenario("near_stop");
-    test_near_stop(1'b0);
+    form_near_pair(1'b0);
+    return_near(0, 2, 63, 2, "near_stop return");
+    end_scenario();
+
+    begin_scenario("near_wait");
+    return_near(0, 2, 20, 2, "near_wait return");
+    stop_all();
+    check_axis_count();
     end_scenario();
     scenario = "";
   endtask
@@ -5880,8 +5917,8 @@ module ecd_chip_tb;
       "tie_near": test_tie();
       "enable_order": test_enable_order(1'b1);
       "near_return": test_near_return(1'b1);
-      "near_stop": test_near_stop(1'b1);
-      "near_wait": test_near_stop(1'b1, 20);
+      "near_stop": test_near_case(1'b1, 0, 2, 63, 2);
+      "near_wait": test_near_case(1'b1, 0, 2, 20, 2);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
