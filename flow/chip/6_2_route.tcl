@@ -32,11 +32,13 @@ if {$overflow > 0} {
 }
 
 # Repair what the global routes took from setup and from the hold margin
+# The repair rebuilds no logic: cones rebuilt here were legalized away from
+# their routes, and one product path lost 0.5 ns on the rerouted wires.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 if {$setup < $chip_route_setup_margin || $hold < $chip_hold_margin} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $chip_route_setup_margin -skip_buffering
+  repair_timing -setup -setup_margin $chip_route_setup_margin -skip_buffering -skip_remap
   repair_timing -hold -hold_margin $chip_hold_margin
   chip_protect_partitions
   global_connect
@@ -46,6 +48,7 @@ if {$setup < $chip_route_setup_margin || $hold < $chip_hold_margin} {
   chip_report_slack "repaired" $chip_scenes
 }
 if {[worst_slack -max] < $chip_route_least_setup || [worst_slack -min] < 0.0} {
+  chip_write_path_reports $reports $chip_scenes
   error "route: timing is too far from met on the global routes to route in detail"
 }
 

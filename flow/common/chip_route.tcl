@@ -48,8 +48,11 @@ set chip_dont_use {
 # so hold is repaired to 0.14 ns on the tree's and the global routes'
 # estimates. Hold cells added there are placed with the rest, while 1,200
 # added by the ECO on the routed layout crowded the SRAM's pin band and cost
-# setup on the rerouted nets (run chip-r12-1).
-set chip_setup_margin 0.0
+# setup on the rerouted nets (run chip-r12-1). Setup is repaired to 0.3 ns
+# behind the tree, because the global routes took up to 0.27 ns from the
+# transform's product paths, more than the repair there won back without
+# buffering (run chip-r123-1).
+set chip_setup_margin 0.3
 set chip_hold_margin 0.12
 
 # The global routes are repaired to more setup than the ECO's margin below,
