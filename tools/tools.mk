@@ -10,6 +10,10 @@ EQCHECK ?= eqcheck
 # Run a layout script, given as the last word
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# Options of the chip's repair on the global routes that only laypnr has:
+# rebuild no cones of logic
+CHIP_ROUTE_REPAIR_OPTIONS = -skip_remap
+
 # Run synthesis: TOP NETLIST FILELIST SDC [BLACKBOX ...]
 SYNTH_RUN = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 
