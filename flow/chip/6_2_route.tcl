@@ -32,13 +32,14 @@ if {$overflow > 0} {
 }
 
 # Repair what the global routes took from setup and from the hold margin
-# The repair rebuilds no logic: cones rebuilt here were legalized away from
-# their routes, and one product path lost 0.5 ns on the rerouted wires.
+# The repair rebuilds no logic (the tools' options): cones rebuilt here were
+# legalized away from their routes, and a product path lost 0.5 ns on the
+# rerouted wires.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 if {$setup < $chip_route_setup_margin || $hold < $chip_hold_margin} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $chip_route_setup_margin -skip_buffering -skip_remap
+  repair_timing -setup -setup_margin $chip_route_setup_margin -skip_buffering {*}$::env(CHIP_ROUTE_REPAIR_OPTIONS)
   repair_timing -hold -hold_margin $chip_hold_margin
   chip_protect_partitions
   global_connect
