@@ -14,6 +14,10 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 # rebuild no cones of logic
 CHIP_ROUTE_REPAIR_OPTIONS = -skip_remap
 
+# Options of the chip's repair on the routed wires that only laypnr has:
+# change a few cells at a time, each timed
+CHIP_ECO_REPAIR_OPTIONS = -few_cells
+
 # Run synthesis: TOP NETLIST FILELIST SDC [BLACKBOX ...]
 SYNTH_RUN = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 
