@@ -52,10 +52,14 @@ for {set round 1} {$round <= $chip_eco_rounds} {incr round} {
   chip_trim_hold_cells $chip_eco_setup_margin $chip_eco_hold_margin
 
   # Repair setup, then hold at the ends that miss its margin only
+  # The setup repair changes a few cells at a time (the tools' options):
+  # sizing every cell together took each move back on the transform's
+  # products and still unrouted some 1,000 nets, which cost 0.054 ns (run
+  # chip-r123-1).
   # Hold repair otherwise pads every end that meets hold narrowly, and on
   # the reset paths from rst_n it put back 1.5 ns at the fast corner that
   # the trim had taken out, and 3.8 ns at the slow one.
-  repair_timing -setup -setup_margin $chip_eco_setup_margin
+  repair_timing -setup -setup_margin $chip_eco_setup_margin {*}$::env(CHIP_ECO_REPAIR_OPTIONS)
   repair_timing -hold -hold_margin $chip_eco_hold_margin -hold_missed_only
   detailed_placement
   check_placement
