@@ -647,3 +647,48 @@ one write were not tried.
        plan states these and shows that at most two window ends then share
        a frame.
      - ``make relation-search``
+
+Eighth review
+-------------
+
+The near flag's new rule (cleared only where the other partition started 5
+to 7 cycles before, and by a frame error) was reviewed by one reviewer with
+no part in it, from the requirements and the changed plan, with models of
+the rules and one module-level simulation of the ADC port and the pair
+relation. Holding up were that a set flag is never cleared while the
+markers stay in place, at every spacing from 0 to 12.5 cycles, that pairs
+up to 2.5 cycles apart are set within two frames, and that the near command
+serves pairs up to 5 cycles apart. The chip testbench was not run in the
+review, nor clock stops, overflows or BIST during a flag change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X4
+     - The clocks of ports 1 to 3 3.28, 6.56 and 9.84 ns after port 0's,
+       M = 64, the writes 0x2, 0x6, 0x7, 0xD and 0x9: partition 0 lies one
+       frame and 3.1 cycles before partition 3, their starts 3 and 4 cycles
+       apart. The pair is never near and the far relation cannot be taken,
+       so port 0 disabled and enabled again brings partition 0 back a frame
+       off.
+     - high
+     - None yet: a far relation that carries a count difference of -2 to
+       +1 would cover it. The specification's Pair relation limits state
+       the case.
+     - a model of the rules (run near-flag-1); not in the chip testbench
+   * - X5
+     - An early marker at channel 1 on a near pair: the frame error can
+       reach the relation a cycle after the port's last start under the
+       former marker, which sets the flag again, and drifting clocks can
+       later clear it at 5 cycles, where a pair that holds only the near
+       relation is then unrelated.
+     - medium
+     - None yet: a frame error would keep its port's starts out of the
+       flags until the port's next gap. The limits state the case.
+     - a module-level simulation (run near-flag-1)

@@ -597,10 +597,6 @@ PASS``, and the chip gives ``SIGNOFF OPEN`` on one target alone.
 
 Note also these limits of the release and its views:
 
-* A partition of a near pair whose samples of channel 0 lie 2 and 3 cycles
-  apart in turn, enabled again where it waits for its reference's frame 0
-  or 1, can come back a frame from its former frame start (specification,
-  Pair relation). The latency bound still holds.
 * The chip's timing models leave out path exceptions given with
   ``-through`` or ``-to``, among them the two-cycle setup of ``out_data``
   and the bounds on the ADC scan inputs, so the chip's model can be tighter

@@ -579,8 +579,25 @@ The rules have these limits:
 * A relation is within one frame, or one frame and 3 core cycles for a near
   pair, so the latency bound's rule of E values at least two frames apart
   modulo M covers every pair that has one.
+* A pair more than one frame apart holds no relation unless it is near,
+  since the far relation is taken only where the other count is in frame 0
+  or M-1. A partition that is disabled while its only running partner is
+  such a pair therefore forgets its relations, and on its return takes the
+  nearest frame start, a frame from its former one. Chains of related
+  alignments reach such a pair where the markers step about 5 cycles from
+  port to port (the clocks of ports 1 to 3 3.28, 6.56 and 9.84 ns after
+  port 0's, with the writes of the near_wait scenario): partition 0 then
+  lies one frame and 3 cycles before partition 3, and a model of these
+  rules brought it back a frame off after every disable and enable of port
+  0. The chip testbench does not run this case.
+* A frame error reaches the top up to a cycle after the last sample of
+  channel 0 under the port's former marker, so that sample can set the
+  pair's flag again after the error cleared it. Where the new spacing is 3
+  or 4 cycles the near command serves the pair, but clocks that drift
+  against each other can later show 5 cycles and clear the flag, and a
+  pair that holds only the near relation is then unrelated.
 * Ports enabled and disabled in any order, with no frame error, keep every
-  two running partitions within 2 1/6 frames and a few core cycles of each
+  two running partitions within 1 3/4 frames and a few core cycles of each
   other, through chains of nearest frame starts at ties. Ports enabled one
   at a time after chip reset stay within one and a half frames and three
   core cycles. Three window ends with E values two frames apart can only
@@ -607,8 +624,9 @@ The rules have these limits:
 figures. It visits every order of single port enables, disables and frame
 errors under these rules, with either outcome of every nearest frame start
 within a step of a half-frame tie, until no new state is left. Without
-frame errors the markers lie in steps of a twelfth of a frame (one core
-cycle), and with one frame error, which moves its marker to any step, in
+frame errors the markers lie in steps of a twelfth of a frame (about one
+core cycle, so a pair 2 steps apart is near and one 3 steps apart is far),
+and with one frame error, which moves its marker to any step, in
 quarter frames. Relations are taken at once after each change,
 as the spacing above gives them time to be. The search fails where the
 reference is always the lowest-numbered eligible partition and no relation
@@ -1087,7 +1105,10 @@ antenna diodes and hold buffers took 13.3% of the logic in a routed top of
 release 1.2 (run chip-r12-1), and 12.5% in the next layout on the rows so
 cut. The share moved between 12.5% and 17.5% with the flow's repair
 settings while they were being set, because hold cells on the ADC inputs
-and at the weight SRAM come and go with the clock tree. The strips' rows
+and at the weight SRAM come and go with the clock tree. Since the tree
+repairs setup to 0.3 ns it is 16.1% (run chip-r123-1). The spine and the
+strips hold rows for 15.8% at most, which the rows now take, and the
+routed top then stays within a point of 64%. The strips' rows
 keep 6 um from the partitions' north and south edges, which hold no ports,
 so each strip holds 13 rows, and the spine and the strips at the core's full
 width give 777,590 um2 of rows.
@@ -1488,9 +1509,12 @@ and 16 ns from port 0, so that the samples of channel 0 of partitions 0 and
 3 lie 2 and 3 cycles apart in turn. It disables port 0 just after a start 2
 cycles apart, so that the kept flag is near, and enables it again 2 cycles
 before partition 3 starts frame 63 or 0. Partition 0 must come back to its
-former offset from partition 3. The near_wait test (``+test=near_wait``,
-``make sim-near-wait``, not part of the sign-off bench) returns at frame 20
-or 21 instead and fails, as the Pair relation limits describe.
+former offset from partition 3. The near_wait scenario (also
+``+test=near_wait`` and ``make sim-near-wait``) disables port 0 again on
+the same pair and enables it where partition 3 is in frame 20 or 21, so
+that partition 0 waits for frame 0 or 1 while the pair's starts keep
+alternating. It must keep its relations and come back to its former
+offset.
 ``make sim-latency`` runs every latency case, the four tie cases included.
 Release 1.1 showed that the tie cases fail on the RTL of release 1.0.1 (run
 eco-defect-1). The planes run (``+test=planes``) ends every partition's

@@ -141,7 +141,7 @@ OWN_RELEASE_CHECKS = check-idle-power check-mutants sim-scan-timed check-antenna
   report-ir-worst check-clock-slew check-flow-prediction sim-latency eq-chip eq-part sim-scan-part sim-scan-chip \
   sim-bist-part sim-bist-chip check-flat-timing check-flat-timing-signoff check-part-floorplan \
   check-chip-floorplan check-slack sim-xcheck sim-idle sim-sample-spacing sim-reset-registers check-tm2-spacing \
-  check-current-density report-ir report-weight-sram check-chip-views=chip-views sim-near-wait=near-wait
+  check-current-density report-ir report-weight-sram check-chip-views=chip-views
 OWN_RELEASE_JOBS ?= 3
 OWN_RELEASE_OUT ?= $(OWN_CHECKS)/release
 OWN_RELEASE_SETTINGS = CHECK_CHIP_DB=$(CHIP_BUILD)/6_final.odb CHECK_SLACK_ROUTED=ecd_chip=$(CHIP_BUILD)/6_final

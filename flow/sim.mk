@@ -161,11 +161,11 @@ sim-sample-spacing:
 	done; \
 	[ $$status -eq 0 ] && echo "PASS: every run keeps two samples of one channel at least 8 cycles apart at every partition"
 
-# Run the chip testbench's near_wait test
-# A partition of a near pair that waits for its reference's frame 0 or 1 on
-# its return can read the pair as unrelated, forget its relations and come
-# back a frame from its former offset. The test fails on the present rules
-# and stands as a listed miss.
+# Run the chip testbench's near_wait test alone
+# A partition of a near pair whose starts alternate 2 and 3 cycles apart
+# waits for its reference's frame 0 or 1 on its return, and must keep its
+# relations and come back to its former offset. The reference run of the
+# sign-off bench holds the same scenario.
 NEAR_WAIT_OUT = $(CHIP_RTL_BUILD)/near_wait
 
 .PHONY: sim-near-wait

@@ -648,3 +648,53 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`bench-near-1`
+   * - near-flag-1
+     - chip
+     - simulation: near_wait fails on the former RTL and passes on the new
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`near-flag-1`
+   * - part-signoff-11
+     - partition
+     - full sign-off, SIGNOFF PASS
+     - +0.415 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 427,470
+     - :doc:`part-signoff-11`
+   * - chip-r123-1
+     - chip
+     - GDS
+     - +0.152 (flow)
+     - 0
+     - +0.108 (flow)
+     - 0
+     - 0
+     - 494,560
+     - :doc:`chip-r123-1`
+   * - chip-bench-3
+     - chip
+     - lock, design, bench and coverage on the bench of 69444da, passed; mutants not ended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`chip-signoff-10`
+   * - chip-signoff-10
+     - chip
+     - timing groups on the layout of 32d78ab; goals miss setup
+     - +0.201 (sign-off)
+     - 0
+     - +0.107 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`chip-signoff-10`

@@ -17,55 +17,59 @@ and memory BIST.
 
 ## Status
 
-Release 1.2.2 is commit c725747. It repairs the pair relation of the
-period reference, which walked the partitions a frame at a time when ports
-were disabled and enabled in turn, and lays out the chip again from
-synthesis; the partition is unchanged from release 1.2.1. The figures below
-come from one `make signoff SIGNOFF_FLAGS=--record THREADS=4
-SIGNOFF_JOBS=12` run on a clean checkout of commit f257f69 with `build/`
-empty, unless the row names another run. That commit holds the design,
-benches, constraints and flow of release 1.2.2 and changes only documents.
-The run built both levels from synthesis, with layouts equal to those of
-the release's earlier runs, gave `SIGNOFF PASS` for the partition (run
-part-signoff-10) and `SIGNOFF OPEN` for the chip (run chip-signoff-9),
-passed every own check of the release list, and exited 0 after 167
-minutes. The commits after f257f69 add the kit's stricter antenna deck as
-an own check (run antenna-1, on that run's GDS), the chip testbench's
-corrected frame starts at a port stop with the near_stop scenario and the
-failing near_wait test (run bench-near-1, whose bench passed the chip's
-bench, mutants and coverage checks in run chip-bench-2 with the figures
-below), and records. Runs are recorded
-in [runs/](runs/README.rst), and the releases in
-[doc/release_notes.rst](doc/release_notes.rst). Release 1.2.1 stays
-buildable from its commit: check out ffcedd2 and run `make signoff` there.
+Release 1.2.3 is in progress on main. It mends the pair relation's near
+flag, which read near and far at alternate starts for a pair whose samples
+of channel 0 lie 2 and 3 cycles apart, so that a partition of such a pair
+that was disabled and enabled again forgot its relations and came back a
+frame off (run near-flag-1). The chip testbench's near_wait scenario, now
+part of the sign-off bench's reference run, fails on the former RTL and
+passes on the new one. The partition is unchanged, and its layout, rebuilt
+from the committed files, gave `SIGNOFF PASS` again with the figures of
+release 1.2.2 (run part-signoff-11).
 
-The partition gave `SIGNOFF PASS` with 29 checks passed. The chip passed
-29 checks, and its goals check is open on the die area alone. The die is
-7.80 mm2 against under 7 mm2: the north side must hold 27 pads, and the
-kit's seal-ring and pad rules then give a die of at least 2,792.6 um
-square (the specification's Die and floorplan section derives it). The
-design is therefore not signed off as a whole. The chip testbench's
-near_wait test fails, and `signoff/pending` lists it. The sign-off command
-does not judge the chip's own abstract and timing models, since no level
-places the chip, so `make check-chip-views` stands in (a row of
+The chip was laid out again from synthesis at commit 32d78ab (run
+chip-r123-1). Its flow reads +0.152 ns of setup and +0.108 ns of hold,
+flat timing across both levels +0.113 and +0.110 ns, and 63.8% of its rows.
+The sign-off bench passed 20 of 20 runs and coverage passed on the RTL
+(run chip-bench-3; its mutant check had not ended at this commit). The
+sign-off command's timing groups on the new layout passed slack, clocks,
+electrical, constraints and exceptions, with +0.201 ns of setup and
++0.107 ns of hold, and missed the chip's goal of release 1.0.1's +0.236 ns
+of setup (run chip-signoff-10). Gatesim, the decks, power and IR drop and
+the release list of own checks were not run on it, so the new chip layout
+is not signed off. The last signed-off chip layout is that of commit f257f69
+(release 1.2.2's design), whose `make signoff SIGNOFF_FLAGS=--record
+THREADS=4 SIGNOFF_JOBS=12` run on a clean checkout gave `SIGNOFF OPEN` for
+the chip (run chip-signoff-9), open on the die area alone. The chip
+figures in the table below are from that run unless the row names another.
+Runs are recorded in [runs/](runs/README.rst), and the releases in
+[doc/release_notes.rst](doc/release_notes.rst). Release 1.2.2 stays
+buildable from its commit: check out c725747 and run `make signoff` there.
+
+The die is 7.80 mm2 against under 7 mm2: the north side must hold 27
+pads, and the kit's seal-ring and pad rules then give a die of at least
+2,792.6 um square (the specification's Die and floorplan section derives
+it). The design is therefore not signed off as a whole. The sign-off
+command does not judge the chip's own abstract and timing models, since no
+level places the chip, so `make check-chip-views` stands in (a row of
 `signoff/pending` whose reason starts with `tool:`; sign-off 1.6d's help
 still says so).
 
 | Target | Limit | Partition | Chip | State |
 | --- | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 29 passed, the goals open on the die area | chip open on the die area |
-| Setup slack, slow corner, 5% OCV | >= 0 (chip margin 0.1 ns); the chip at least release 1.0.1's +0.236 ns | +0.415 ns | +0.363 ns | closed (sign-off goal `setup_slack_ns`) |
-| Hold slack, every corner | >= 0; the chip at least release 1.0.1's +0.083 ns | +0.098 ns | +0.108 ns | closed (sign-off goal `hold_slack_ns`) |
-| Flat timing across both levels, every mode and corner | setup >= 0.1 ns at the slow corner, hold >= 0; release 1.0.1's +0.236 and +0.083 ns | | +0.284 ns (slow) and +0.098 ns (fast) on the sign-off command's extraction; +0.285 ns and +0.112 ns on the flow's | closed (`make check-flat-timing-signoff`, `make check-flat-timing`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed (part-signoff-11) | SIGNOFF OPEN, 29 passed, the goals open on the die area (release 1.2.2's layout); the new layout not run in full | chip open |
+| Setup slack, slow corner, 5% OCV | >= 0 (chip margin 0.1 ns); the chip at least release 1.0.1's +0.236 ns | +0.415 ns | +0.363 ns; the new layout +0.201 ns in sign-off's timing groups, +0.152 ns on the flow's timer (runs chip-signoff-10, chip-r123-1) | open on the new layout: the goal of +0.236 ns missed (`signoff/pending`) |
+| Hold slack, every corner | >= 0; the chip at least release 1.0.1's +0.083 ns | +0.098 ns | +0.108 ns; the new layout +0.107 ns (run chip-signoff-10) | closed (sign-off goal `hold_slack_ns`) |
+| Flat timing across both levels, every mode and corner | setup >= 0.1 ns at the slow corner, hold >= 0; release 1.0.1's +0.236 and +0.083 ns | | release 1.2.2: +0.284 ns (slow) and +0.098 ns (fast) on the sign-off command's extraction; +0.285 ns and +0.112 ns on the flow's. New layout: +0.113 ns and +0.110 ns on the flow's extraction (run chip-r123-1) | closed on the specification's margin; the new layout misses release 1.0.1's setup |
 | Flow's final slack against sign-off's | worst setup and hold at most 10 ps above sign-off's | | worst setup 53 ps below (+0.310 against +0.363 ns), worst hold 3 ps above (+0.111 against +0.108 ns) | closed (`make check-flow-prediction`) |
 | Clock slew at every pin of the tree, every mode and corner | clock pins of registers, macros and partitions under 150 ps | | clock pins at most 102.4 ps (slow), 64.6 ps (typical), 41.7 ps (fast); tree cell inputs up to 286.7 ps at the slow corner at the first buffer of `adc1_clk` | closed (`make check-clock-slew`) |
 | Response path to `spi_miso` | within the 80 ns lead less the 16 ns output budget and the 25.6 ns in which the response can change | | 7.25 ns from the clock pin, +20.25 ns of slack on the flow's extraction; sign-off's slack check passes it | closed (sign-off `slack`) |
 | Capacitance at SRAM read-data pins | 64 fF, the kit's Liberty | no pin over | no pin over | closed (sign-off `electrical`) |
 | Result rate at full rate | 100% | 100% | | closed |
 | Axis rate, all ports at full rate | 100% | | 100% | closed in simulation |
-| Partition enabled again, back at its former frame start | every order of port enables | | enable_order, near_return and near_stop pass; near_wait 76.8 ns off (run bench-near-1) | open (`make sim-near-wait`, row `near-wait` of `signoff/pending`) |
+| Partition enabled again, back at its former frame start | every order of port enables | | enable_order, near_return, near_stop and near_wait pass in the sign-off bench (run chip-bench-3); near_wait failed on the former RTL (run near-flag-1) | closed in simulation; a pair more than one frame apart that is not near holds no relation (known weaknesses) |
 | Latency, last sample to framer | <= 33 cycles | | 27 cycles in the workload and the enable and reset cases, 29 in the tie_walk case | closed in simulation (`make sim-latency`); see the pair relation's limits below |
-| Utilization, routed cells over rows | 62% / 64% | 62.9% (427,469 of 679,614 um2) | 63.7% (484,428 of 760,832 um2) | closed (`make check-part-floorplan`, `make check-chip-floorplan`, within 1 point) |
+| Utilization, routed cells over rows | 62% / 64% | 62.9% (427,469 of 679,614 um2) | 63.7% (484,428 of 760,832 um2); new layout 63.8% (494,560 of 775,268 um2) | closed (`make check-part-floorplan`, `make check-chip-floorplan`, within 1 point) |
 | Channels between partitions | <= 30 um | | 30.00 um | closed |
 | Die area | < 7 mm2 | 0.913 mm2 (goal at most 0.93) | 7.80 mm2 | chip open (pad-limited) |
 | Static IR drop at peak, per level, typical corner | 0.6% / 1.0% | 0.118% VDD, 0.045% VSS | 0.334% VDD, 0.316% VSS (4.01 mV) | closed (sign-off) |
@@ -108,7 +112,7 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   that changed them once a period put two partitions 141 ns apart (run
   repairs-2). Repeated frame errors can move partitions apart without a
   bound, and three window ends can then share a frame (up to 31 cycles,
-  within the bound). Without either, running partitions stay within 2 1/6
+  within the bound). Without either, running partitions stay within 1 3/4
   frames, which keeps at most two window ends in one frame; that figure
   comes from `make relation-search`, a search of the rules, not of the RTL,
   and with one frame error the search finished only in quarter frames.
@@ -117,22 +121,29 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   half-frame tie; an ADC clock that stops without a frame error is not seen
   and can be read for 8 cycles; and the spacing of window ends needs every
   running partition at one M.
-- A partition of a near pair whose samples of channel 0 lie 2 and 3 cycles
-  apart in turn, enabled again where it waits for its reference's frame 0
-  or 1, finds the pair unrelated at a start 3 cycles apart, forgets its
-  relations and can come back a frame from its former offset. The chip
-  testbench's near_wait test fails on it (76.8 ns, `make sim-near-wait`, a
-  row of `signoff/pending`), and the relation search does not model it
-  (run bench-near-1).
-- The chip bench's model of forgetting differs from the top's where no
-  output shows it: after near_stop's return the top forgets partition 0's
-  relations and the bench does not, the top forgets twice in the reference
-  run and three times in the frame run where the bench does not, and where
-  one write enables port 1 and disables port 0 the bench forgets 48 cycles
-  after the top (run bench-near-1). No bench run tells the related-first
+- A pair of running partitions more than one frame apart holds no relation
+  unless its near flag is set, since the far relation is taken only within
+  one frame. A partition disabled while such a pair is its only running
+  partner comes back at the nearest frame start, a frame off. A review
+  of the new near flag worked this through a model of the rules with the
+  clocks of ports 1 to 3 3.28, 6.56 and 9.84 ns after port 0's (partition
+  0 one frame and 3 cycles before partition 3); the chip testbench does not
+  run it (run near-flag-1).
+- A frame error can reach the top a cycle after the last sample of channel
+  0 under the port's former marker, which can set the pair's near flag
+  again after the error cleared it; with drifting clocks the flag can later
+  clear at a spacing of 5 cycles, and a pair that holds only the near
+  relation is then unrelated (a module-level simulation in the same review,
+  run near-flag-1).
+- The chip bench's model of forgetting differed from the top's where no
+  output shows it, with the former near flag: the top forgot twice in the
+  reference run and three times in the frame run where the bench did not,
+  and where one write enables port 1 and disables port 0 the bench forgot
+  48 cycles after the top (run bench-near-1). That probe was not repeated
+  on the new near flag. No bench run tells the related-first
   rule from the elder of all eligible partitions, and the random part of
   the enable_order scenario holds running pairs to one and a half frames,
-  tighter than the specification's 2 1/6 (run repairs-2).
+  tighter than the specification's 1 3/4 (run repairs-2).
 - The weight set is taken within one period of the write only while the
   same partitions run. Where the write also changes which ports run, the
   new set came 1.1 to 2.2 periods later in a scratch run.
@@ -158,14 +169,15 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   the LEF's resistance, so its own figures read its wires slightly
   optimistically. Its hold margin of 0.14 ns covers the 30 ps that this
   takes at the SRAM inputs (run part-route-2).
-- The flow's setup reads up to 53 ps below sign-off's on the chip, so the
-  timing ECO repairs more than sign-off needs. Hold agrees within 3 ps. The
-  ECO removes and reroutes some 900 nets in a round that keeps no move, so
-  the global routes are repaired to 0.35 ns of setup before detailed
-  routing (run chip-r122-1).
+- The new chip layout reads +0.152 ns of setup on the flow's timer and
+  +0.113 ns flat, below release 1.0.1's +0.236 ns that the chip's sign-off
+  goal holds. Repair behind the tree to 0.45 ns, repair on the global routes
+  without pin swaps, and a sizing of drive-1 gates on the routed
+  transform paths each came out worse (run chip-r123-1). The ECO on the
+  routed wires changes a few cells at a time and keeps no move there.
 - The top's utilization moves with the repair share. The rows hold 64%
   within 1 point only while the share stays within about 2% of the logic;
-  this release reads 63.7%.
+  the new layout reads 63.8% on rows cut for a share of 15.8%.
 - The ADC and SPI clock pads stand beside the partitions, where no row lies,
   so the first buffer of each of those clocks takes about 1 mm of wire
   from the pad, and its input reads up to 286.7 ps at the slow corner. The
