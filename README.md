@@ -13,7 +13,7 @@ and placed four times, and the chip top `ecd_chip` with the pad ring, the
 clock-crossing FIFOs, the axis transform, the output framer, the SPI registers
 and memory BIST.
 
-![The routed chip of release 1.2.2: pad ring, four partitions in two columns, the spine between them](doc/images/ecd_chip_route.png)
+![The routed chip of commit 32d78ab: pad ring, four partitions in two columns, the spine between them](doc/images/ecd_chip_route.png)
 
 ## Status
 
