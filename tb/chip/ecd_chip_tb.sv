@@ -5745,8 +5745,8 @@ module ecd_chip_tb;
   // One return on a pair of its own
   task automatic test_near_case(bit with_tables, int p, int last_spacing, int return_frame, int first_spacing);
     watchdog_ns = $realtime + (with_tables ? 1.2e6 : 0.5e6);
-    form_near_pair(with_tables);
-    return_near(p, last_spacing, return_frame, first_spacing, "write 6 (0x9)");
+    fork form_near_pair(with_tables); join
+    fork return_near(p, last_spacing, return_frame, first_spacing, "write 6 (0x9)"); join
     stop_all();
     check_axis_count();
   endtask
@@ -5783,45 +5783,46 @@ module ecd_chip_tb;
     end
   endtask
 
+  // Each scenario runs in a fork of its own, as the tests do
   task automatic test_reference_run();
     begin_scenario("reference");
-    test_reference();
+    fork test_reference(); join
     end_scenario();
 
     // Return port 3 to 30 ns after port 0
     shift_frames(3, 5);
     begin_scenario("tie");
-    test_tie();
+    fork test_tie(); join
     end_scenario();
 
     // Run port 2 on the clock edges and launch delay of port 0
     shift_frames(2, 6);
     u_adc2.launch_ns = u_adc0.launch_ns;
     begin_scenario("tie_near");
-    test_tie();
+    fork test_tie(); join
     end_scenario();
 
     begin_scenario("choice");
-    test_choice();
+    fork test_choice(); join
     end_scenario();
 
     begin_scenario("enable_order");
-    test_enable_order(1'b0);
+    fork test_enable_order(1'b0); join
     end_scenario();
 
     begin_scenario("near_return");
-    test_near_return(1'b0);
+    fork test_near_return(1'b0); join
     end_scenario();
 
     // Return partitions of one near pair in turn
     watchdog_ns = $realtime + 0.5e6;
     begin_scenario("near_stop");
-    form_near_pair(1'b0);
-    return_near(0, 2, 63, 2, "near_stop return");
+    fork form_near_pair(1'b0); join
+    fork return_near(0, 2, 63, 2, "near_stop return"); join
     end_scenario();
 
     begin_scenario("near_wait");
-    return_near(0, 2, 20, 2, "near_wait return");
+    fork return_near(0, 2, 20, 2, "near_wait return"); join
     stop_all();
     check_axis_count();
     end_scenario();
@@ -5876,49 +5877,53 @@ module ecd_chip_tb;
       check_packets();
     join_none
     $display("[%0t] test %s, core clock %0.3f ns, seed %0d", $time, test_name, period_ns, seed);
+
+    // Run each test in a fork of its own. The simulator copies every task
+    // into its caller, and a bench held in one routine took two hours to
+    // compile, where separate routines take minutes.
     case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "spi": test_spi();
-      "resets": test_resets();
-      "sweep": test_sweep();
-      "bist": test_bist();
+      "workload": fork test_workload(); join
+      "idle": fork test_idle(); join
+      "spi": fork test_spi(); join
+      "resets": fork test_resets(); join
+      "sweep": fork test_sweep(); join
+      "bist": fork test_bist(); join
       "frame": begin
-        test_frame();
-        run_early_markers();
-        run_realign_missing();
-        run_realign_overflow();
+        fork test_frame(); join
+        fork run_early_markers(); join
+        fork run_realign_missing(); join
+        fork run_realign_overflow(); join
       end
-      "pwm": test_pwm();
+      "pwm": fork test_pwm(); join
       "weights": begin
-        test_weights();
-        run_weight_sets();
+        fork test_weights(); join
+        fork run_weight_sets(); join
       end
-      "bist_busy": test_bist_busy();
+      "bist_busy": fork test_bist_busy(); join
       "weight_sets": begin
         default_setup(16);
         bring_up(16, -1, 1, 0, 1'b1);
         load_weights(1);
-        run_weight_sets();
+        fork run_weight_sets(); join
       end
       "early_markers", "realign_missing", "realign_overflow": begin
         default_setup(16);
         bring_up(16, -1, 1, 0, 1'b1);
         case (test_name)
-          "early_markers": run_early_markers();
-          "realign_missing": run_realign_missing();
-          default: run_realign_overflow();
+          "early_markers": fork run_early_markers(); join
+          "realign_missing": fork run_realign_missing(); join
+          default: fork run_realign_overflow(); join
         endcase
       end
-      "period": test_period();
-      "reference": test_reference_run();
-      "planes": test_planes();
-      "tie": test_tie();
-      "tie_near": test_tie();
-      "enable_order": test_enable_order(1'b1);
-      "near_return": test_near_return(1'b1);
-      "near_stop": test_near_case(1'b1, 0, 2, 63, 2);
-      "near_wait": test_near_case(1'b1, 0, 2, 20, 2);
+      "period": fork test_period(); join
+      "reference": fork test_reference_run(); join
+      "planes": fork test_planes(); join
+      "tie": fork test_tie(); join
+      "tie_near": fork test_tie(); join
+      "enable_order": fork test_enable_order(1'b1); join
+      "near_return": fork test_near_return(1'b1); join
+      "near_stop": fork test_near_case(1'b1, 0, 2, 63, 2); join
+      "near_wait": fork test_near_case(1'b1, 0, 2, 20, 2); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
