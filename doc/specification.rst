@@ -483,26 +483,32 @@ after which the near relation serves a pair up to 5 cycles apart. A
 partition that stops keeps the flags of its pairs, so its remembered
 relations are judged as they will be used. A near pair's frame edges
 coincide, so its relation is taken in the middle of a frame, and a far
-pair's at a frame start, where the other count is never at a frame edge.
+pair's at the frame starts of both partitions, where the other count is
+never at a frame edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Relation of pair i < j
      - Taken when
-     - From j's boundary bits
-   * - far: whether j starts its frames after i
+     - From the other count's boundary bits
+   * - far: the offset, j's frame in progress at i's frame start less i's
+       frame
      - i's count steps from frame M-1 into frame 0
-     - ``period_last``: j lags; ``period_zero``: j leads
+     - j's ``period_last``: -1; ``period_zero``: 0; frame 1: +1
+   * - far, as above
+     - j's count steps from frame M-1 into frame 0
+     - i's ``period_last``: 0; ``period_zero``: -1; frame 1: -2
    * - near: j's count minus i's
      - i's ``period_late`` rises in frame 0
-     - ``period_last``: -1; ``period_zero``: 0; frame 1: +1
+     - j's ``period_last``: -1; ``period_zero``: 0; frame 1: +1
 
 Both are taken only while both partitions are eligible as a reference, so an
 alignment in progress and a count stopped by a frame error or an overflow are
 never read. A count whose ADC stops without a frame error can still be read in
 the 8 cycles before it drops out. A take that finds j in another frame leaves
-the relation as it was. The top follows frame 1 of every count itself, from
+the relation as it was, and where both counts step into frame 0 in one
+cycle, the far take at i's step stands. The top follows frame 1 of every count itself, from
 the cycle its boundary ``period_zero`` falls until its ``period_late`` falls
 next. A pair is *related* when the relation that its near flag selects (the
 near one for a near pair, the far one otherwise) is known.
@@ -537,12 +543,14 @@ table gives exactly these outcomes. The frame taken is:
 
    * - Pair p, r
      - Frame that p takes at its frame start
-   * - far, r leads p
-     - r's frame in progress
-   * - far, r lags p
-     - r's frame in progress plus one
+   * - far
+     - r's frame in progress less the offset from p to r
    * - near
      - r's coincident frame plus (p's count minus r's)
+
+The offset from p to r is the pair's offset where p < r, and -1 less it
+where p > r, so that it is always r's frame in progress at p's frame start
+less p's frame.
 
 A near reference's coincident frame is its frame in progress while it shows
 channels 0 to 3, and the next one while it shows channels 4 to 7. Where the
@@ -563,11 +571,11 @@ only while no count with samples runs. Every other waiting partition waits,
 and aligns to the first one once it is eligible, so after a start of every
 port at once the relations are kept too.
 
-Relations are taken once a carrier period, at frame 0 of the
-lower-numbered partition, so they are complete only a carrier period after
-an alignment. After each change of the port enables (``CONTROL`` bits 3:0),
-wait until every running plane gives valid axis words again before the
-next change, which takes longer than that. Quicker changes can leave a pair
+Relations are taken once a carrier period, at frame 0 of the partitions of
+each pair, so they are complete only a carrier period after an alignment.
+After each change of the port enables (``CONTROL`` bits 3:0), wait until
+every running plane gives valid axis words again before the next change,
+which takes longer than that. Quicker changes can leave a pair
 unrelated, and partitions can then move further apart than the limits below.
 
 The rules have these limits:
@@ -576,26 +584,9 @@ The rules have these limits:
   after a frame error of its port, or after it has forgotten its relations)
   takes the nearest frame start of the elder. Within about one core cycle of
   a half-frame tie that decision can go either way.
-* A relation is within one frame, or one frame and 3 core cycles for a near
-  pair, so the latency bound's rule of E values at least two frames apart
-  modulo M covers every pair that has one.
-* A pair more than one frame apart holds no relation unless it is near,
-  since the far relation is taken only where the other count is in frame 0
-  or M-1. A partition that is disabled while its only running partner is
-  such a pair therefore forgets its relations, and on its return takes the
-  nearest frame start, a frame from its former one. Chains of related
-  alignments reach such a pair where the markers step about 5 cycles from
-  port to port (the clocks of ports 1 to 3 3.28, 6.56 and 9.84 ns after
-  port 0's, with the writes of the near_wait scenario): partition 0 then
-  lies one frame and 3 cycles before partition 3, and a model of these
-  rules brought it back a frame off after every disable and enable of port
-  0. The chip testbench does not run this case.
-* A frame error reaches the top up to a cycle after the last sample of
-  channel 0 under the port's former marker, so that sample can set the
-  pair's flag again after the error cleared it. Where the new spacing is 3
-  or 4 cycles the near command serves the pair, but clocks that drift
-  against each other can later show 5 cycles and clear the flag, and a
-  pair that holds only the near relation is then unrelated.
+* A far relation holds a pair up to two frames apart, and a near one a pair
+  up to one frame and 3 core cycles apart. Only frame errors take
+  partitions further apart than that, and such a pair holds no relation.
 * Ports enabled and disabled in any order, with no frame error, keep every
   two running partitions within 1 3/4 frames and a few core cycles of each
   other, through chains of nearest frame starts at ties. Ports enabled one
@@ -610,9 +601,11 @@ The rules have these limits:
   ends apart, but a finer search did not finish. Further frame errors can
   move the partitions apart without limit, whether or not ports lie half a
   frame apart. Three window ends can then share a frame, which gives up to
-  31 cycles. A fourth cannot join them, since the partition that aligned
-  last lies within one frame and 3 core cycles of its reference, whose E is
-  at least two frames away, so the bound holds.
+  31 cycles. The partition that aligned last lies within two frames of its
+  reference, so a fourth cannot join them where the E values lie at least
+  three frames apart modulo M, as the defaults do, and the bound holds.
+  With E values only two frames apart, several frame errors can bring four
+  window ends into one frame, and the bound is then not guaranteed.
 * A port whose ADC clock stops and resumes without a frame error sends no
   gap, and its partition's count resumes late. That count is then the
   reference of others until its port is disabled or reset.

@@ -32,8 +32,8 @@ module ecd_period_relation (
   logic [3:0]                  zero_middle;
   logic [3:0]                  lone;
   logic [3:0][3:0]             near;
-  logic [3:0][3:0]             lag;
-  logic [3:0][3:0]             lag_known;
+  logic [3:0][3:0][1:0]        offset;
+  logic [3:0][3:0]             offset_known;
   logic [3:0][3:0]             ahead;
   logic [3:0][3:0]             behind;
   logic [3:0][3:0]             count_known;
@@ -139,18 +139,22 @@ module ecd_period_relation (
   assign zero_middle = period_eligible & period_zero & period_late & ~late_seen;
 
   // Remember how the counts of each pair stand
-  // Far pairs take whether the higher-numbered partition starts its frames
-  // later, at the other's start of frame 0, where neither is near a frame
-  // edge of the other. Near pairs take the count difference in the middle of
-  // that frame for the same reason. A take that finds the other count in no
-  // frame near frame 0 leaves the relation as it was. A frame error moves a
-  // port's marker, so it clears the relations of that partition, and so does
-  // a partition that is down while no eligible partition is related to it,
-  // since it can then only take a nearest frame start.
+  // Far pairs take the offset, j's frame in progress at i's frame start less
+  // i's frame (-2 to +1), at either partition's start of frame 0, where the
+  // other count is never near a frame edge. The take at i's start reads j in
+  // frame M-1, 0 or 1 (-1, 0, +1), and the one at j's start reads i there
+  // (0, -1, -2), so a pair up to two frames apart has one. Where both start
+  // in one cycle, i's take stands. Near pairs take the count difference in
+  // the middle of i's frame 0, since their frame edges coincide. A take that
+  // finds the other count in no frame near frame 0 leaves the relation as it
+  // was. A frame error moves a port's marker, so it clears the relations of
+  // that partition, and so does a partition that is down while no eligible
+  // partition is related to it, since it can then only take a nearest frame
+  // start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lag <= '0;
-      lag_known <= '0;
+      offset <= '0;
+      offset_known <= '0;
       ahead <= '0;
       behind <= '0;
       count_known <= '0;
@@ -158,12 +162,16 @@ module ecd_period_relation (
       for (int i = 0; i < 4; i++) begin
         for (int j = i + 1; j < 4; j++) begin
           if (frame_error_event[i] || frame_error_event[j] || forget[i] || forget[j]) begin
-            lag_known[i][j] <= 1'b0;
+            offset_known[i][j] <= 1'b0;
             count_known[i][j] <= 1'b0;
           end else begin
-            if (zero_step[i] && period_eligible[j] && (period_zero[j] || period_last[j])) begin
-              lag[i][j] <= period_last[j];
-              lag_known[i][j] <= 1'b1;
+            if (zero_step[j] && period_eligible[i] && (period_zero[i] || period_last[i] || frame_one[i])) begin
+              offset[i][j] <= period_last[i] ? 2'b00 : (period_zero[i] ? 2'b11 : 2'b10);
+              offset_known[i][j] <= 1'b1;
+            end
+            if (zero_step[i] && period_eligible[j] && (period_zero[j] || period_last[j] || frame_one[j])) begin
+              offset[i][j] <= period_last[j] ? 2'b11 : (period_zero[j] ? 2'b00 : 2'b01);
+              offset_known[i][j] <= 1'b1;
             end
             if (zero_middle[i] && period_eligible[j] && (period_zero[j] || period_last[j] || frame_one[j])) begin
               ahead[i][j] <= frame_one[j];
@@ -272,35 +280,37 @@ module ecd_period_relation (
   // reference's frame that starts with the partition's is the one in
   // progress when it is early in it and the next one when it is late. The
   // partition takes that frame plus the count difference. A far pair takes
-  // the reference's frame in progress when the reference leads, and the next
-  // one when it lags.
+  // the reference's frame in progress less the offset, which is the
+  // reference's frame at the partition's start. Seen from the
+  // higher-numbered partition the offset is -1 less the pair's, its bitwise
+  // inverse.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int r = 0; r < 4; r++) begin
-        logic pair_near;
-        logic pair_lag;
-        logic pair_lag_known;
-        logic pair_ahead;
-        logic pair_behind;
-        logic pair_count_known;
+        logic       pair_near;
+        logic [1:0] pair_offset;
+        logic       pair_offset_known;
+        logic       pair_ahead;
+        logic       pair_behind;
+        logic       pair_count_known;
 
         if (p < r) begin
           pair_near = near[p][r];
-          pair_lag = lag[p][r];
-          pair_lag_known = lag_known[p][r];
+          pair_offset = offset[p][r];
+          pair_offset_known = offset_known[p][r];
           pair_ahead = ahead[p][r];
           pair_behind = behind[p][r];
           pair_count_known = count_known[p][r];
         end else begin
           pair_near = near[r][p];
-          pair_lag = !lag[r][p];
-          pair_lag_known = lag_known[r][p];
+          pair_offset = ~offset[r][p];
+          pair_offset_known = offset_known[r][p];
           pair_ahead = behind[r][p];
           pair_behind = ahead[r][p];
           pair_count_known = count_known[r][p];
         end
 
-        known[p][r] = pair_near ? pair_count_known : pair_lag_known;
+        known[p][r] = pair_near ? pair_count_known : pair_offset_known;
         if (pair_near && pair_ahead) begin
           take_zero_at[p][r] = 6'b011000;
           take_one_at[p][r] = 6'b100000;
@@ -310,12 +320,18 @@ module ecd_period_relation (
         end else if (pair_near) begin
           take_zero_at[p][r] = 6'b000110;
           take_one_at[p][r] = 6'b011000;
-        end else if (pair_lag) begin
+        end else if (pair_offset == 2'b10) begin
+          take_zero_at[p][r] = 6'b000000;
+          take_one_at[p][r] = 6'b000011;
+        end else if (pair_offset == 2'b11) begin
           take_zero_at[p][r] = 6'b000011;
           take_one_at[p][r] = 6'b001100;
-        end else begin
+        end else if (pair_offset == 2'b00) begin
           take_zero_at[p][r] = 6'b001100;
           take_one_at[p][r] = 6'b110000;
+        end else begin
+          take_zero_at[p][r] = 6'b110000;
+          take_one_at[p][r] = 6'b000000;
         end
       end
     end

@@ -17,7 +17,7 @@ module ecd_relation_gate_watch (
   input logic [3:0]      period_last,
   input logic [3:0]      period_late,
   input logic [3:0]      period_eligible,
-  input logic [243:0]    gated_state,
+  input logic [259:0]    gated_state,
   input logic [15:0]     gated_ref
 );
 
@@ -25,7 +25,7 @@ module ecd_relation_gate_watch (
   logic [3:0] ref_zero_next;
   logic [3:0] ref_last_next;
   logic [3:0] ref_late_next;
-  logic [243:0] running_state;
+  logic [259:0] running_state;
   longint       closed_cycles = 0;
   longint       window_edges = 0;
   int           faults = 0;
@@ -52,7 +52,7 @@ module ecd_relation_gate_watch (
 
   assign running_state = {u_running.eligible_seen, u_running.elder, u_running.start_history, u_running.near,
                           u_running.zero_seen, u_running.last_seen,
-                          u_running.late_seen, u_running.one, u_running.lag, u_running.lag_known,
+                          u_running.late_seen, u_running.one, u_running.offset, u_running.offset_known,
                           u_running.ahead, u_running.behind, u_running.count_known, u_running.chosen,
                           u_running.chosen_found, u_running.chosen_lone, u_running.chosen_known,
                           u_running.chosen_zero_at, u_running.chosen_one_at};
@@ -90,7 +90,7 @@ module ecd_relation_gate_watch (
   // stops, as in BIST or a partition reset with every port disabled. They are
   // compared only after a gated edge has loaded them again. Everything else,
   // and the reference bits sent, must match in every cycle.
-  localparam logic [243:0] FOLLOW_BITS = {72'd0, 16'hFFFF, 156'd0};
+  localparam logic [259:0] FOLLOW_BITS = {72'd0, 16'hFFFF, 172'd0};
 
   logic [3:0] gated_valid_next;
   logic [3:0] gated_zero_next;
@@ -162,7 +162,7 @@ bind ecd_core ecd_relation_gate_watch u_relation_gate_watch (
   .gated_state       ({u_period_relation.eligible_seen, u_period_relation.elder, u_period_relation.start_history,
                        u_period_relation.near, u_period_relation.zero_seen,
                        u_period_relation.last_seen, u_period_relation.late_seen, u_period_relation.one,
-                       u_period_relation.lag, u_period_relation.lag_known, u_period_relation.ahead,
+                       u_period_relation.offset, u_period_relation.offset_known, u_period_relation.ahead,
                        u_period_relation.behind, u_period_relation.count_known, u_period_relation.chosen,
                        u_period_relation.chosen_found, u_period_relation.chosen_lone,
                        u_period_relation.chosen_known, u_period_relation.chosen_zero_at,

@@ -192,7 +192,7 @@ check idle_part_p95 fail "gated clock edges .* first (clock edge at ecd_part_tb\
 copy_tree m0
 replace "$out/m0/rtl/chip/ecd_period_relation.sv" "      chosen <= '0;
       chosen_found <= '0;" "      chosen_found <= '0;"
-check reset_m0 fail "u_period_relation\\.u_reset_relation .* = 0{168}x{16}0{60}$" reset "$out/m0"
+check reset_m0 fail "u_period_relation\\.u_reset_relation .* = 0{184}x{16}0{60}$" reset "$out/m0"
 
 # Chip 7: the transform's clock gate held on
 copy_tree m7
