@@ -264,15 +264,20 @@ proc solve {low high area_of} {
 
 # Size the rows
 # Rows fill the spine's width first, then widen in the two strips about the
-# spine's middle until they reach 64%, up to the core's width.
+# spine's middle until they reach 64%, up to the core's width. Where the full
+# strips fall short, they serve up to 65%, the floorplan check's tolerance.
 set band_max [expr {$spine_high - $spine_low - 2 * $halo}]
 set core_width [expr {$core_x1 - $core_x0}]
+set utilization_most 0.65
 if {[rows_area $band_max $band_max] >= $need} {
   set band [solve 0.0 $band_max {apply {{band} {rows_area $band $band}}}]
   set strip $band
 } elseif {[rows_area $band_max $core_width] >= $need} {
   set band $band_max
   set strip [solve $band_max $core_width {apply {{strip} {rows_area $::band_max $strip}}}]
+} elseif {[rows_area $band_max $core_width] >= $routed_area / $utilization_most} {
+  set band $band_max
+  set strip $core_width
 } else {
   error [format "floorplan: the spine and the full strips give only %.0f um2 of rows, %.1f%% for %.0f um2 of cells" \
     [rows_area $band_max $core_width] [expr {100 * $routed_area / [rows_area $band_max $core_width]}] $routed_area]
