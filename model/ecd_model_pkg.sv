@@ -105,11 +105,15 @@ package ecd_model_pkg;
     return -1;
   endfunction
 
-  // Far relation of a pair i < j, taken at a counted start of frame 0 of i from j's frame of the
-  // same age. Only frame 0 or M-1 of j gives one, and j lags i in M-1.
-  function automatic bit relation_take(int frame, int period, output bit lag);
-    lag = frame == period - 1;
-    return frame == 0 || frame == period - 1;
+  // Far relation of a pair i < j, the offset of -2 to +1 frames: j's frame in progress at i's
+  // frame start less i's frame. It is taken at a counted start of frame 0 of either partition,
+  // from the other's frame of the same age, which must be M-1, 0 or 1. At i's start that frame
+  // is the offset, and at j's start the offset is -1 less it.
+  function automatic bit offset_take(int frame, int period, bit at_higher, output int offset);
+    int other;
+    other = (frame == period - 1) ? -1 : frame;
+    offset = at_higher ? -1 - other : other;
+    return other >= -1 && other <= 1;
   endfunction
 
   // Near relation of a pair i < j, taken in the middle of frame 0 of i: the count of j less that
@@ -119,8 +123,10 @@ package ecd_model_pkg;
     return frame == period - 1 || frame == 0 || frame == 1;
   endfunction
 
-  function automatic bit reference_lags(bit lag, bit reference_lower);
-    return reference_lower ? !lag : lag;
+  // Offset from partition p to its reference r, r's frame in progress at p's frame start less
+  // p's frame, from the offset of the pair
+  function automatic int reference_offset(int offset, bit reference_lower);
+    return reference_lower ? -1 - offset : offset;
   endfunction
 
   // Reference of partition p: the elder of the eligible others related to p, or of all eligible
@@ -174,12 +180,16 @@ package ecd_model_pkg;
     return wanted;
   endfunction
 
-  // First frame that keeps a far pair's relation, or -1 to wait
-  function automatic int lag_start(bit reference_lag, bit zero, bit last, bit one);
-    if (reference_lag) begin
-      return last ? 0 : zero ? 1 : -1;
+  // First frame that keeps a far pair's relation, or -1 to wait: the reference's frame in
+  // progress less the offset to it. Only frames M-1, 0 and 1 of the reference are seen, so in
+  // any other frame the count waits, even where the difference is 0 modulo M.
+  function automatic int offset_start(int offset, bit zero, bit last, bit one);
+    int wanted;
+    if (!(zero || last || one)) begin
+      return -1;
     end
-    return zero ? 0 : one ? 1 : -1;
+    wanted = (last ? -1 : one ? 1 : 0) - offset;
+    return (wanted == 0 || wanted == 1) ? wanted : -1;
   endfunction
 
   // Window end that a write of M loads, (p + 1) * floor(M / 4) - 1

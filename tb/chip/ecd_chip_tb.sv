@@ -361,6 +361,7 @@ module ecd_chip_tb;
   int            other_start_number [4];
 
   // Value that each outcome takes for a relation lost at a tie, as 8 * reference + value, or -1.
+  // The values are coded as in assumed_pair.
   // The top holds one value, so every later decision of the same outcome must take it too.
   int            assumed_relation [4] = '{-1, -1, -1, -1};
   int            other_assumed_relation [4];
@@ -847,16 +848,19 @@ module ecd_chip_tb;
     return 1;
   endfunction
 
-  // Relations of each pair i < j that the top keeps: whether j starts its frames later than i
-  // (far), and the count of j less that of i (near). A lost relation was taken after a half-frame
-  // tie that the bench followed both ways, so it holds one value that the bench does not know.
+  // Relations of each pair i < j that the top keeps: the offset, j's frame in progress at i's
+  // frame start less i's frame, -2 to +1 (far), and the count of j less that of i (near). A lost
+  // relation was taken after a half-frame tie that the bench followed both ways, so it holds one
+  // value that the bench does not know. A lost far relation lists the values it can hold, bit
+  // offset + 2 for each offset and bit 4 where it can still be unknown.
   typedef struct {
-    bit lag_known;
-    bit lag;
-    bit lag_lost;
-    bit count_known;
-    int difference;
-    bit count_lost;
+    bit       offset_known;
+    int       offset;
+    bit       offset_lost;
+    bit [4:0] offset_values;
+    bit       count_known;
+    int       difference;
+    bit       count_lost;
   } pair_relation_t;
 
   pair_relation_t relation [4][4];
@@ -898,8 +902,20 @@ module ecd_chip_tb;
     end
   endfunction
 
-  function automatic void lose_relations(int i, int j);
-    relation[i][j].lag_lost = 1;
+  // Far offsets that a relation can hold, coded as in pair_relation_t
+  function automatic bit [4:0] far_values(pair_relation_t pair);
+    if (pair.offset_lost) begin
+      return pair.offset_values;
+    end
+    if (pair.offset_known) begin
+      return 5'b00001 << (pair.offset + 2);
+    end
+    return 5'b10000;
+  endfunction
+
+  function automatic void lose_relations(int i, int j, bit [4:0] values);
+    relation[i][j].offset_lost = 1;
+    relation[i][j].offset_values = values;
     relation[i][j].count_lost = 1;
   endfunction
 
@@ -908,7 +924,7 @@ module ecd_chip_tb;
     for (int q = 0; q < 4; q++) begin
       if (q != p) begin
         pair = relation[(p < q) ? p : q][(p < q) ? q : p];
-        if (pair.lag_known || pair.lag_lost || pair.count_known || pair.count_lost) begin
+        if (pair.offset_known || pair.offset_lost || pair.count_known || pair.count_lost) begin
           return 1;
         end
       end
@@ -1013,50 +1029,94 @@ module ecd_chip_tb;
     end
   endtask
 
-  // Take the relations of partition i to the higher-numbered ones, the far one at a counted start
-  // of frame 0 and the near one in its middle, where both are eligible as a reference. Each
-  // outcome of a forked partition keeps relations of its own, and a pair of forked partitions
-  // loses the relation.
-  task automatic take_relations(int i, realtime clock_edge, bit middle);
-    for (int j = i + 1; j < 4; j++) begin
-      if (forked[i] && forked[j]) begin
-        if (middle) begin
-          relation[i][j].count_lost = 1;
-        end else begin
-          relation[i][j].lag_lost = 1;
+  // Take the relations of partition p, the far one with every other partition at a counted
+  // start of frame 0 and the near one with the higher-numbered ones in its middle, where both
+  // are eligible as a reference. Each outcome of a forked partition keeps relations of its own.
+  // A pair of forked partitions loses the relation, and its far one can then hold what either
+  // outcome of the other partition takes or keeps.
+  task automatic take_relations(int p, realtime clock_edge, bit middle);
+    int       i;
+    int       j;
+    int       offset;
+    bit [4:0] values;
+    for (int q = middle ? p + 1 : 0; q < 4; q++) begin
+      if (q == p) begin
+        continue;
+      end
+      i = (p < q) ? p : q;
+      j = (p < q) ? q : p;
+      if (forked[p] && forked[q] && middle) begin
+        relation[i][j].count_lost = 1;
+      end else if (forked[p] && forked[q]) begin
+        values = '0;
+        repeat (2) begin
+          values |= far_take(p, q, clock_edge, offset) ? 5'b00001 << (offset + 2) : far_values(relation[i][j]);
+          swap_hypothesis(q);
         end
-      end else if (forked[j]) begin
-        take_relation(i, j, clock_edge, middle);
-        swap_hypothesis(j);
-        take_relation(i, j, clock_edge, middle);
-        swap_hypothesis(j);
+        relation[i][j].offset_lost = 1;
+        relation[i][j].offset_values = values;
+      end else if (forked[q]) begin
+        take_relation(p, q, clock_edge, middle);
+        swap_hypothesis(q);
+        take_relation(p, q, clock_edge, middle);
+        swap_hypothesis(q);
       end else begin
-        take_relation(i, j, clock_edge, middle);
+        take_relation(p, q, clock_edge, middle);
       end
     end
   endtask
 
-  // A take that finds j in another frame leaves the relation as it was
-  function automatic void take_relation(int i, int j, realtime clock_edge, bit middle);
+  // A take that finds the other count in another frame leaves the relation as it was
+  function automatic void take_relation(int p, int q, realtime clock_edge, bit middle);
+    int          i;
+    int          j;
     int          frame;
     int          channel;
-    bit          lag;
+    int          offset;
     int          difference;
     logic [31:0] control;
-    control = eligibility_control(clock_edge);
-    if (!reference_eligible(i, clock_edge, control) || !reference_eligible(j, clock_edge, control)
-        || !partition_seen(j, clock_edge, 0, frame, channel)) begin
+    i = (p < q) ? p : q;
+    j = (p < q) ? q : p;
+    if (!middle) begin
+      if (far_take(p, q, clock_edge, offset)) begin
+        relation[i][j].offset_known = 1;
+        relation[i][j].offset = offset;
+        relation[i][j].offset_lost = 0;
+      end
       return;
     end
-    if (middle && count_take(frame, model[j].period, difference)) begin
+    control = eligibility_control(clock_edge);
+    if (!reference_eligible(p, clock_edge, control) || !reference_eligible(q, clock_edge, control)
+        || !partition_seen(q, clock_edge, 0, frame, channel)) begin
+      return;
+    end
+    if (count_take(frame, model[q].period, difference)) begin
       relation[i][j].count_known = 1;
       relation[i][j].difference = difference;
       relation[i][j].count_lost = 0;
-    end else if (!middle && relation_take(frame, model[j].period, lag)) begin
-      relation[i][j].lag_known = 1;
-      relation[i][j].lag = lag;
-      relation[i][j].lag_lost = 0;
     end
+  endfunction
+
+  // Far offset that p's counted start of frame 0 at clock_edge takes from q's frame of the same
+  // age. Where the lower-numbered q starts frame 0 in the same core cycle, its own take stands,
+  // so p takes nothing. The bench tells that cycle from the arrivals at the partition ports.
+  function automatic bit far_take(int p, int q, realtime clock_edge, output int offset);
+    int          frame;
+    int          channel;
+    int          earlier;
+    int          earlier_channel;
+    logic [31:0] control;
+    offset = 0;
+    control = eligibility_control(clock_edge);
+    if (!reference_eligible(p, clock_edge, control) || !reference_eligible(q, clock_edge, control)
+        || !partition_seen(q, clock_edge, 0, frame, channel)) begin
+      return 0;
+    end
+    if (p > q && frame == 0 && channel == 0 && partition_seen(q, clock_edge, -1, earlier, earlier_channel)
+        && earlier == model[q].period - 1) begin
+      return 0;
+    end
+    return offset_take(frame, model[q].period, p > q, offset);
   endfunction
 
   // Exchange the relations of partition p with those of its second outcome
@@ -1222,7 +1282,7 @@ module ecd_chip_tb;
     if (pair_near(p, r)) begin
       return pair.count_lost ? RELATION_LOST : pair.count_known ? RELATION_NEAR : RELATION_OWN;
     end
-    return pair.lag_lost ? RELATION_LOST : pair.lag_known ? RELATION_FAR : RELATION_OWN;
+    return pair.offset_lost ? RELATION_LOST : pair.offset_known ? RELATION_FAR : RELATION_OWN;
   endfunction
 
   // First frame that p takes on reference r for a given relation of the pair, from r's frame and
@@ -1238,28 +1298,36 @@ module ecd_chip_tb;
       return count_start(coincident_frame(zero, last, one, channel >= 4),
                          (p < r) ? -pair.difference : pair.difference);
     end
-    if (!pair_near(p, r) && pair.lag_known) begin
-      return lag_start(reference_lags(pair.lag, p > r), zero, last, one);
+    if (!pair_near(p, r) && pair.offset_known) begin
+      return offset_start(reference_offset(pair.offset, p > r), zero, last, one);
     end
     return table_start(1'b1, r, frame, channel);
   endfunction
 
-  // Values that a lost relation can hold, coded as 8 * reference + value: the far lag 0 or 1,
-  // the near difference -1 to 1 as 0 to 2, or 3 for an unknown relation
+  // Values that a lost relation can hold, coded as 8 * reference + value: the far offset -2 to
+  // +1 as 0 to 3, the near difference -1 to 1 as 0 to 2, or 4 for an unknown relation
   function automatic pair_relation_t assumed_pair(int p, int r, int value);
     pair_relation_t pair;
     pair = '{default: 0};
-    if (value == 3) begin
+    if (value == 4) begin
       return pair;
     end
     if (pair_near(p, r)) begin
       pair.count_known = 1;
       pair.difference = value - 1;
     end else begin
-      pair.lag_known = 1;
-      pair.lag = value[0];
+      pair.offset_known = 1;
+      pair.offset = value - 2;
     end
     return pair;
+  endfunction
+
+  // Whether a lost relation of p and r can hold a value of that coding
+  function automatic bit lost_value(int p, int r, int value);
+    if (pair_near(p, r)) begin
+      return value != 3;
+    end
+    return far_values(relation[(p < r) ? p : r][(p < r) ? r : p])[value];
   endfunction
 
   // Partition that starts alone where no other is eligible: the lowest-numbered one that waits
@@ -1320,7 +1388,6 @@ module ecd_chip_tb;
     int shifted_channel;
     int kind;
     int start;
-    int values;
     starts = '{0, 0};
     outcomes = 1;
     assumed = '{-1, -1};
@@ -1353,9 +1420,8 @@ module ecd_chip_tb;
     // A relation lost at a half-frame tie holds one of its values, or none where the take
     // that the tie decided found the other count in another frame
     if (kind == RELATION_LOST) begin
-      values = pair_near(p, reference) ? 3 : 2;
-      for (int value = 0; value < 4; value++) begin
-        if (value < values || value == 3) begin
+      for (int value = 0; value < 5; value++) begin
+        if (lost_value(p, reference, value)) begin
           start = relation_start(p, reference, frame, channel, assumed_pair(p, reference, value));
           if (assumed[0] < 0) begin
             starts[0] = start;
@@ -1429,11 +1495,12 @@ module ecd_chip_tb;
     period_starts(p, decision_clock[p], starts, outcomes, assumed);
 
     // A counted partition at a half-frame tie keeps one of the two relations, which the bench
-    // follows as lost from here on
+    // follows as lost from here on. Its count is no longer followed, so the far ones can take
+    // any value.
     if (outcomes > 1 && !feed_active[p]) begin
       for (int q = 0; q < 4; q++) begin
         if (q != p) begin
-          lose_relations((q < p) ? q : p, (q < p) ? p : q);
+          lose_relations((q < p) ? q : p, (q < p) ? p : q, 5'b11111);
         end
       end
       counted[p] = 0;
@@ -1598,7 +1665,7 @@ module ecd_chip_tb;
         i = (p < q) ? p : q;
         j = (p < q) ? q : p;
         if (forked[q]) begin
-          lose_relations(i, j);
+          lose_relations(i, j, far_values(relation[i][j]) | far_values(other_relation[i][j]));
         end
         other_relation[i][j] = relation[i][j];
       end
@@ -2817,7 +2884,7 @@ module ecd_chip_tb;
     first = (channel >= 4) ? frame + 1 : frame;
     case (relation_kind(p, r))
       RELATION_NEAR: first += (p < r) ? -pair.difference : pair.difference;
-      RELATION_FAR: first = reference_lags(pair.lag, p > r) ? frame + 1 : frame;
+      RELATION_FAR: first = frame - reference_offset(pair.offset, p > r);
       default: ;
     endcase
     return (first + model[r].period) % model[r].period;
@@ -5403,11 +5470,12 @@ module ecd_chip_tb;
   // ---------------------------------------------------------------------
   // A near pair's relation kept while one of the pair is down. With M = 64 and the frames of
   // ports 0 to 3 at 0, 30, 60 and 10 ns, partition 3 aligns on partition 2 a frame behind
-  // partition 0, 1 or 2 cycles after it, so the pair holds the near relation alone. Partition
-  // 0 stays down while partition 1 forgets its relations and aligns on partition 3. Enabled
-  // again, partition 0 must keep the near flag through its first start, take partition 3 by
-  // the near relation and return to its former offset from it. A flag that reads far there
-  // leaves it unrelated, so it forgets and takes the nearest frame start, a frame off.
+  // partition 0, 1 or 2 cycles after it, so the pair is near. Partition 0 stays down while
+  // partition 1 forgets its relations and aligns on partition 3. Enabled again, partition 0
+  // must keep the near flag through its first start, take partition 3 by the near relation
+  // and return to its former offset from it. The pair also holds the far relation, an offset
+  // of -2 taken at partition 3's starts, which gives the same frame start, so a flag that
+  // reads far there goes unseen.
 
   // Write CONTROL bits 3:0 once, whichever ports it changes, and start the value checks of the
   // ports that it enables. A port enabled again after it ran leaves sums in its partition that
@@ -5538,11 +5606,11 @@ module ecd_chip_tb;
   // Returns of one partition of a near pair. With M = 64 and the frames of ports 1 to 3 at 32,
   // 64 and 16 ns from port 0, partition 3 aligns on partition 2 a frame behind partition 0, and
   // their starts lie 2 and 3 cycles apart in turn. Ports 1 and 2 are then disabled, so the pair
-  // holds the near relation alone. The near flag of such a pair is never cleared, so whichever
-  // partition of the pair is disabled after either spacing keeps the relation while it is down
-  // and must return to its former offset, whether it takes frame 0 or 1 at its first start or
-  // waits for it. A flag that reads far leaves the pair unrelated, so the partition forgets its
-  // relations and returns a frame off.
+  // runs alone, with the near relation and the far one (-2). The near flag of such a pair is
+  // never cleared, so whichever partition of the pair is disabled after either spacing keeps
+  // the relation while it is down and must return to its former offset, whether it takes frame
+  // 0 or 1 at its first start or waits for it. The far relation of the pair gives the same
+  // frame starts, so a flag that reads far goes unseen here.
   //
   // A port is disabled so that the register takes the write on the last core edge before its
   // next frame edge, the latest point at which it still drops that sample. A bench that counted
@@ -5623,11 +5691,14 @@ module ecd_chip_tb;
     end
 
     // Check the pair
-    $display("[%0t] partition 0 at %0.1f ns from partition 3, starts %0d and %0d cycles apart", $time, frame_offset(0, 3),
-             start_spacing(0, 3, frame_edge(0)), start_spacing(0, 3, frame_edge(0) + 80.0));
-    if (!(relation[0][3].count_known && relation[0][3].difference == -1 && !relation[0][3].lag_known)) begin
-      fail($sformatf("partitions 0 and 3 do not hold the near relation alone (known %0d, difference %0d, far known %0d)",
-                     relation[0][3].count_known, relation[0][3].difference, relation[0][3].lag_known));
+    $display("[%0t] partition 0 at %0.1f ns from partition 3, starts %0d and %0d cycles apart, far known %0d, offset %0d",
+             $time, frame_offset(0, 3), start_spacing(0, 3, frame_edge(0)), start_spacing(0, 3, frame_edge(0) + 80.0),
+             relation[0][3].offset_known, relation[0][3].offset);
+    if (!(relation[0][3].count_known && relation[0][3].difference == -1
+          && (!relation[0][3].offset_known || relation[0][3].offset == -2))) begin
+      fail($sformatf("partitions 0 and 3 do not hold the near relation one frame apart (known %0d, difference %0d, far known %0d, offset %0d)",
+                     relation[0][3].count_known, relation[0][3].difference, relation[0][3].offset_known,
+                     relation[0][3].offset));
     end
   endtask
 
