@@ -5643,12 +5643,16 @@ module ecd_chip_tb;
     return (p == 0) ? clock_edge : edge_after(3, 0, clock_edge) - 80.0;
   endfunction
 
-  // Form the near pair 0 and 3 a frame apart, then leave it running alone
-  task automatic form_near_pair(bit with_tables);
+  // Place ports 1 to 3 at the given offsets from port 0, then enable ports 1, 2 and 0 in turn,
+  // swap port 1 for port 3 and leave partitions 0 and 3 running alone. After each write the
+  // bench waits for valid words and then rests until 2 carrier periods after the write, or
+  // after the words where rest_after_valid is set.
+  task automatic enable_in_turn(bit with_tables, real offset1, real offset2, real offset3, bit rest_after_valid);
     logic [3:0] writes [5];
     bit   [3:0] ran;
     real        carrier;
     realtime    written;
+    realtime    rested;
     string      label;
     default_setup(64);
     for (int q = 0; q < 4; q++) begin
@@ -5659,9 +5663,9 @@ module ecd_chip_tb;
     // Place the ports and reset the chip
     set_adc_period(10.0);
     #(20.0);
-    place_port(1, 32.0);
-    place_port(2, 64.0);
-    place_port(3, 16.0);
+    place_port(1, offset1);
+    place_port(2, offset2);
+    place_port(3, offset3);
     $display("[%0t] frames of ports 1 to 3 at%s ns from port 0", $time, frame_positions());
     if (with_tables) begin
       bring_up(64, 0, 2, 0, 1'b1);
@@ -5684,11 +5688,17 @@ module ecd_chip_tb;
       written = $realtime;
       await_words(written, label, 3.0 * carrier);
       await_valid(written, label, 4.0 * carrier);
-      if ($realtime < written + 2.0 * carrier) begin
-        #(written + 2.0 * carrier - $realtime);
+      rested = (rest_after_valid ? $realtime : written) + 2.0 * carrier;
+      if ($realtime < rested) begin
+        #(rested - $realtime);
       end
       report_progress(label);
     end
+  endtask
+
+  // Form the near pair 0 and 3 a frame apart, then leave it running alone
+  task automatic form_near_pair(bit with_tables);
+    enable_in_turn(with_tables, 32.0, 64.0, 16.0, 1'b0);
 
     // Check the pair
     $display("[%0t] partition 0 at %0.1f ns from partition 3, starts %0d and %0d cycles apart, far known %0d, offset %0d",
