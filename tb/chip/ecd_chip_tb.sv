@@ -5833,6 +5833,72 @@ module ecd_chip_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Return of one partition of a far pair. With M = 64 and the clocks of ports 1 to 3 3.28, 6.56
+  // and 9.84 ns after port 0's, the frames of the ports step 33.28 ns from port to port, and
+  // partition 3 aligns on partition 2 one frame and 19.84 ns (3.1 cycles) behind partition 0.
+  // Their starts lie 3 and 4 cycles apart, so the pair is never near, and at partition 0's
+  // start of frame 0 partition 3 is in frame 62. The far relation is then taken only at
+  // partition 3's starts, from partition 0's frame 1, as an offset of -2. Port 0 is disabled
+  // and enabled again, and partition 0 must return to its former offset. Without the relation
+  // it forgets and takes the nearest frame start, a frame off.
+
+  // Form the far pair 0 and 3, then leave it running alone
+  task automatic form_far_pair(bit with_tables);
+    enable_in_turn(with_tables, 33.28, 66.56, 99.84, 1'b1);
+
+    // Check the pair
+    $display("[%0t] partition 0 at %0.1f ns from partition 3, starts %0d and %0d cycles apart, near flag %0d, far known %0d, offset %0d",
+             $time, frame_offset(0, 3), start_spacing(0, 3, frame_edge(0)), start_spacing(0, 3, frame_edge(0) + 80.0),
+             pair_near(0, 3), relation[0][3].offset_known, relation[0][3].offset);
+    if (pair_near(0, 3) || !relation[0][3].offset_known || relation[0][3].offset != -2) begin
+      fail($sformatf("partitions 0 and 3 are not a far pair at an offset of -2 (near %0d, far known %0d, offset %0d)",
+                     pair_near(0, 3), relation[0][3].offset_known, relation[0][3].offset));
+    end
+  endtask
+
+  // Disable port 0 at a random point of a carrier period and enable it again 1 to 2 periods later
+  task automatic return_far(string label);
+    real     carrier;
+    real     paired;
+    real     offset;
+    real     rest;
+    realtime written;
+    carrier = 80.0 * 64.0;
+    paired = frame_offset(0, 3);
+
+    // Disable the port
+    #($itor($urandom_range(51199)) / 10.0);
+    write_ports(4'h8, 4'hF);
+    rest = carrier * (1.0 + $itor($urandom_range(1000)) / 1000.0);
+    $display("[%0t] %s: port 0 disabled, partition 0 at %0.1f ns from partition 3, enabled again in %0.1f ns",
+             $time, label, paired, rest);
+    #(rest);
+    $display("[%0t] %s: partition 0 %s", $time, label,
+             relation_kind(0, 3) == RELATION_FAR ? "kept its far relation to partition 3" : "holds no far relation to partition 3");
+
+    // Enable it again and compare the offset at the first words
+    write_ports(4'h9, 4'hF);
+    written = $realtime;
+    await_words(written, label, 3.0 * carrier);
+    offset = frame_offset(0, 3);
+    $display("[%0t] %s: partition 0 at %0.1f ns from partition 3, %0.1f ns before", $time, label, offset, paired);
+    if (offset - paired > 2.5 * period_ns || paired - offset > 2.5 * period_ns) begin
+      fail($sformatf("%s moved partition 0 by %0.1f ns against partition 3, from %0.1f to %0.1f ns", label,
+                     offset - paired, paired, offset));
+    end
+    await_valid(written, label, 4.0 * carrier);
+    report_progress(label);
+  endtask
+
+  task automatic test_far_return(bit with_tables);
+    watchdog_ns = $realtime + (with_tables ? 1.2e6 : 0.5e6);
+    fork form_far_pair(with_tables); join
+    fork return_far("far_return return"); join
+    stop_all();
+    check_axis_count();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Reference run with both tie scenarios
 
   // Move the frames of port p later by whole ADC periods, with its markers and log off
@@ -5906,6 +5972,10 @@ module ecd_chip_tb;
     fork return_near(0, 2, 20, 2, "near_wait return"); join
     stop_all();
     check_axis_count();
+    end_scenario();
+
+    begin_scenario("far_return");
+    fork test_far_return(1'b0); join
     end_scenario();
     scenario = "";
   endtask
@@ -6005,6 +6075,7 @@ module ecd_chip_tb;
       "near_return": fork test_near_return(1'b1); join
       "near_stop": fork test_near_case(1'b1, 0, 2, 63, 2); join
       "near_wait": fork test_near_case(1'b1, 0, 2, 20, 2); join
+      "far_return": fork test_far_return(1'b1); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
