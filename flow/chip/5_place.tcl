@@ -37,6 +37,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Repair the slews of the buffers that setup repair added
+# Setup repair adds its buffers without a slew check. One sg13g2_buf_1 on
+# the scan enable drove flops 1.4 mm away, at 2.61 ns against their 2.507 ns
+# on the sign-off extraction (run chip-signoff-11). The margin covers the
+# few percent by which that extraction reads long nets slower.
+estimate_parasitics -placement
+repair_design -slew_margin 10
+detailed_placement
 check_placement -verbose
 
 # Report
