@@ -678,10 +678,12 @@ review, nor clock stops, overflows or BIST during a flag change.
        so port 0 disabled and enabled again brings partition 0 back a frame
        off.
      - high
-     - None yet: a far relation that carries a count difference of -2 to
-       +1 would cover it. The specification's Pair relation limits state
-       the case.
-     - a model of the rules (run near-flag-1); not in the chip testbench
+     - The far relation holds the offset, the other count's frame at a
+       partition's frame start less its own (-2 to +1), taken at the step
+       into frame 0 of either partition of the pair, so a pair up to two
+       frames apart has one.
+     - the chip testbench's far_return scenario in the reference run, which
+       failed on the former RTL with a move of 76.8 ns (run far-relation-1)
    * - X5
      - An early marker at channel 1 on a near pair: the frame error can
        reach the relation a cycle after the port's last start under the
@@ -689,6 +691,7 @@ review, nor clock stops, overflows or BIST during a flag change.
        later clear it at 5 cycles, where a pair that holds only the near
        relation is then unrelated.
      - medium
-     - None yet: a frame error would keep its port's starts out of the
-       flags until the port's next gap. The limits state the case.
-     - a module-level simulation (run near-flag-1)
+     - The far relation is now taken at both frame starts of every pair
+       within two frames, so such a pair holds it beside the near relation,
+       and a flag that clears later leaves the pair related.
+     - reasoning on the rule only; no testbench scenario runs the case

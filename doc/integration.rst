@@ -591,9 +591,10 @@ PASS``, and the chip gives ``SIGNOFF OPEN`` on one target alone.
      - holds after any order of port enables and disables, where each
        change of ``CONTROL`` bits 3:0 waits until every running plane gives
        valid axis words again: 29 cycles at worst in the tie cases. Quicker
-       changes and repeated frame errors can bring three window ends into
-       one frame, which gives up to 31 cycles, within the bound
-       (specification, Pair relation).
+       changes and frame errors can bring three window ends into one
+       frame, which gives up to 31 cycles, within the bound. With E values
+       only two frames apart, several frame errors can bring a fourth, and
+       the bound is then not guaranteed (specification, Pair relation).
 
 Note also these limits of the release and its views:
 

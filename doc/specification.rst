@@ -585,23 +585,25 @@ The rules have these limits:
   takes the nearest frame start of the elder. Within about one core cycle of
   a half-frame tie that decision can go either way.
 * A far relation holds a pair up to two frames apart, and a near one a pair
-  up to one frame and 3 core cycles apart. Only frame errors take
-  partitions further apart than that, and such a pair holds no relation.
+  up to one frame and 3 core cycles apart. A pair further apart holds no
+  relation. Without frame errors only chains of nearest frame starts at
+  half-frame ties take two partitions that far apart (the search below
+  reaches 2 1/3 frames), and a partition whose only running partner lies
+  that far away then returns to a nearest frame start.
 * Ports enabled and disabled in any order, with no frame error, keep every
-  two running partitions within 1 3/4 frames and a few core cycles of each
-  other, through chains of nearest frame starts at ties. Ports enabled one
-  at a time after chip reset stay within one and a half frames and three
-  core cycles. Three window ends with E values two frames apart can only
+  two running partitions within 2 1/3 frames of each other, through chains
+  of nearest frame starts at ties that the far relation keeps up to two
+  frames apart. Three window ends with E values two frames apart can only
   meet in one frame when two partitions lie more than three frames apart,
   so at most two window ends share a frame. That queues at most one plane,
   and the bound's spare cycles cover it.
 * A frame error moves its port's marker, and its partition aligns without a
-  relation. After one frame error the search below gives two and a half
-  frames with markers in quarter frames, which still keeps three window
-  ends apart, but a finer search did not finish. Further frame errors can
-  move the partitions apart without limit, whether or not ports lie half a
-  frame apart. Three window ends can then share a frame, which gives up to
-  31 cycles. The partition that aligned last lies within two frames of its
+  relation. After one frame error the search below gives 3 1/4 frames with
+  markers in quarter frames (a finer search was not run), so one frame
+  error can bring three window ends into one frame, and further frame
+  errors can move the partitions apart without limit, whether or not ports
+  lie half a frame apart. Three window ends in one frame give up to 31
+  cycles. The partition that aligned last lies within two frames of its
   reference, so a fourth cannot join them where the E values lie at least
   three frames apart modulo M, as the defaults do, and the bound holds.
   With E values only two frames apart, several frame errors can bring four
@@ -960,11 +962,11 @@ queue for the weight memory. A write of M sets E to
 quarter period apart (the reset values M = 64 and E = 16p + 15 follow the
 same rule), and a later write of E overrides it. The spacing survives a
 reset, a restart and a sample gap of any partition, because the partition
-realigns its frame count to the period reference (see `Period reference`_
-and the limits in `Pair relation`_).
+realigns its frame count to the period reference (see `Period reference`_).
 The bound holds when every running partition has the same M and the E
-values stay at least two frames apart modulo M, since an aligned count can
-be one frame off its reference's. A partition that waits for alignment sends
+values stay at least two frames apart modulo M, since running partitions
+without frame errors lie less than three frames apart (see the limits in
+`Pair relation`_). A partition that waits for alignment sends
 no results, for up to one carrier period, and the bound applies to its
 results from the first window end after alignment.
 

@@ -18,8 +18,8 @@ check-mutants:
 .PHONY: relation-search
 relation-search:
 	mkdir -p $(PROOF_OUT)
-	python3 scripts/relation_search.py --steps 12 --tie 1/12 --depth 400 --bound 7/4
-	python3 scripts/relation_search.py --steps 4 --depth 400 --frame-errors 1 --bound 5/2
+	python3 scripts/relation_search.py --steps 12 --tie 1/12 --depth 400 --bound 7/3
+	python3 scripts/relation_search.py --steps 4 --depth 400 --frame-errors 1 --bound 13/4
 	python3 scripts/relation_search.py --steps 4 --depth 40 --rules former --bound 3/2 \
 	  > $(PROOF_OUT)/relation_search_former.log; \
 	  status=$$?; tail -n 1 $(PROOF_OUT)/relation_search_former.log; \

@@ -6,8 +6,8 @@
 Positions are counted in frames. Port p's frame marker lies at m(p), a whole
 number of steps of 1/STEPS frame, and its partition's frame 0 starts at
 x(p) = m(p) + f(p) for a whole f(p). A relation holds x(j) - x(i) for a pair
-that ran together, within one frame, or within one frame and NEAR of it for a
-near pair, whose markers lie within NEAR of each other. Relations are taken
+that ran together, within two frames, or within one frame and NEAR of it for
+a near pair, whose markers lie within NEAR of each other. Relations are taken
 at once after each move, as they are when the port enables change no faster
 than the specification asks. A nearest frame start within TIE of half a
 frame from its base can go either way, and the search takes both. A frame
@@ -45,11 +45,11 @@ def forget(relations, p):
 
 
 def related(difference):
-    """Whether a pair this far apart takes a relation: far within one frame, near one frame and a little more."""
+    """Whether a pair this far apart takes a relation: far within two frames, near one frame and a little more."""
     whole = round(difference)
     if abs(difference - whole) <= NEAR:
         return abs(whole) <= 1
-    return abs(difference) < 1
+    return abs(difference) < 2
 
 
 def take(running, frames, relations, markers):
