@@ -4,27 +4,27 @@ Release notes
 Release 1.2.3 (in progress)
 ---------------------------
 
-Release 1.2.3 mends the near flag of the pair relation, which read near
-and far at alternate starts for a pair whose samples of channel 0 lie 2
-and 3 cycles apart, so that a partition of such a pair came back a frame
-off after a port disable and enable (run near-flag-1). The flag is cleared
-only where the other partition started 5 to 7 cycles before, and a frame
-error clears it. The chip testbench's near_wait scenario runs in the
-sign-off bench's reference run, and its model follows the rule. The
-partition is unchanged and signed off again (part-signoff-11). The chip
-was laid out again from synthesis at 32d78ab, with setup repaired to 0.3
-ns behind the tree, rows for a repair share of 15.8% and repairs on the
-global routes and the routed wires that rebuild no logic and change a few
-cells at a time (run chip-r123-1). Its sign-off is not complete: the bench
-and coverage passed and the timing groups gave +0.201 ns of setup and
-+0.107 ns of hold, below the goal of +0.236 ns of setup (chip-signoff-10).
+Release 1.2.3 mends the pair relation so that a partition whose port is
+disabled and enabled again returns to its former frame start against every
+partition that stayed up. The near flag, which read near and far at
+alternate starts for a pair whose samples of channel 0 lie 2 and 3 cycles
+apart, is cleared only where the other partition started 5 to 7 cycles
+before, and a frame error clears it (run near-flag-1). The far relation
+holds the offset of the two counts, -2 to +1 frames, taken at either
+partition's start of frame 0, so that a pair up to two frames apart that
+is never near keeps a relation too (run far-relation-1). The chip
+testbench's near_wait and far_return scenarios run in the sign-off bench's
+reference run, and each test, and each scenario of that run, runs in a fork
+of its own, which took the bench's build from two hours to minutes (run
+ci-bench-build-1). The partition is unchanged and signed off again
+(part-signoff-11). The chip was laid out again from synthesis at 79d17b6,
+with rows up to 65% of the estimate and a slew repair after setup repair at
+placement (run chip-r123-2), and signed off in run chip-signoff-12.
 
-Open items: the die area (pad-limited); the chip's setup goal on the new
-layout; the chip's full sign-off run and own checks on the new layout; a
-pair more than one frame apart that is not near, which holds no relation;
-a frame error's stale start, which can set a near flag again; changes of
-the port enables faster than the specified wait and repeated frame
-errors; CI's time against its 30-minute aim.
+Open items: the die area (pad-limited); changes of the port enables faster
+than the specified wait, and frame errors, which can move partitions
+further apart than the relations hold; E values only two frames apart
+after several frame errors; CI's time against its 30-minute aim.
 
 Release 1.2.2
 -------------

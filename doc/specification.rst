@@ -1102,8 +1102,11 @@ cut. The share moved between 12.5% and 17.5% with the flow's repair
 settings while they were being set, because hold cells on the ADC inputs
 and at the weight SRAM come and go with the clock tree. Since the tree
 repairs setup to 0.3 ns it is 16.1% (run chip-r123-1). The spine and the
-strips hold rows for 15.8% at most, which the rows now take, and the
-routed top then stays within a point of 64%. The strips' rows
+strips hold rows for 15.8% at most, which the rows now take. Where the
+estimate needs more rows at 64% than the full strips give, the floorplan
+takes the full strips up to 65%, the floorplan check's tolerance. The
+far relation's offset took the estimate to 64.3% of them, and the routed
+top stands at 64.2% (run chip-r123-2). The strips' rows
 keep 6 um from the partitions' north and south edges, which hold no ports,
 so each strip holds 13 rows, and the spine and the strips at the core's full
 width give 777,590 um2 of rows.

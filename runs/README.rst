@@ -698,3 +698,63 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - n/a
      - :doc:`chip-signoff-10`
+   * - ci-bench-build-1
+     - chip
+     - function checks on the bench built in forks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`ci-bench-build-1`
+   * - far-relation-1
+     - chip
+     - RTL bench runs and the relation search
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`far-relation-1`
+   * - chip-r123-2 (attempt 2)
+     - chip
+     - GDS; sign-off electrical failed
+     - +0.306
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 502,594
+     - :doc:`chip-r123-2`
+   * - chip-signoff-11
+     - chip
+     - full sign-off, FAIL: electrical, goals, record
+     - +0.362 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - n/a
+     - 502,590
+     - :doc:`chip-signoff-11`
+   * - chip-r123-2 (attempt 3)
+     - chip
+     - GDS
+     - +0.293
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 497,592
+     - :doc:`chip-r123-2`
+   * - chip-signoff-12
+     - chip
+     - full sign-off with record, SIGNOFF OPEN on the die area
+     - +0.349 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - n/a
+     - n/a
+     - 497,590
+     - :doc:`chip-signoff-12`

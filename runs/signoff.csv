@@ -5,20 +5,20 @@ ecd_chip,bench_busy_end_ns,906879
 ecd_chip,bench_busy_start_ns,845071
 ecd_chip,bench_idle_end_ns,89547.2
 ecd_chip,bench_idle_start_ns,6347.2
-ecd_chip,cell_area_um2,484428
-ecd_chip,core_area_um2,4.29958e+06
+ecd_chip,cell_area_um2,497592
+ecd_chip,core_area_um2,4.61493e+06
 ecd_chip,die_area_um2,7.79861e+06
 ecd_chip,excepted_endpoints,1940
 ecd_chip,exceptions,19
-ecd_chip,hold_slack_ns,0.107889
+ecd_chip,hold_slack_ns,0.102847
 ecd_chip,max_delays_ns,173.2
 ecd_chip,multicycles,3
 ecd_chip,period_ns,6.4
-ecd_chip,power_mw,125.152
-ecd_chip,setup_slack_ns,0.363402
-ecd_chip,synth_cells,21971
-ecd_chip,timed_endpoints,36970
-ecd_chip,wire_length_um,1.73361e+06
+ecd_chip,power_mw,125.356
+ecd_chip,setup_slack_ns,0.348585
+ecd_chip,synth_cells,22092
+ecd_chip,timed_endpoints,37057
+ecd_chip,wire_length_um,1.79381e+06
 ecd_chip-eco,bench_axis_rate_m24_pct,100
 ecd_chip-eco,bench_axis_rate_pct,100
 ecd_chip-eco,bench_busy_end_ns,906679

@@ -13,36 +13,33 @@ and placed four times, and the chip top `ecd_chip` with the pad ring, the
 clock-crossing FIFOs, the axis transform, the output framer, the SPI registers
 and memory BIST.
 
-![The routed chip of commit 32d78ab: pad ring, four partitions in two columns, the spine between them](doc/images/ecd_chip_route.png)
+![The routed chip of commit 79d17b6: pad ring, four partitions in two columns, the spine between them](doc/images/ecd_chip_route.png)
 
 ## Status
 
-Release 1.2.3 is in progress on main. It mends the pair relation's near
-flag, which read near and far at alternate starts for a pair whose samples
-of channel 0 lie 2 and 3 cycles apart, so that a partition of such a pair
-that was disabled and enabled again forgot its relations and came back a
-frame off (run near-flag-1). The chip testbench's near_wait scenario, now
-part of the sign-off bench's reference run, fails on the former RTL and
-passes on the new one. The partition is unchanged, and its layout, rebuilt
-from the committed files, gave `SIGNOFF PASS` again with the figures of
+Release 1.2.3 is in progress on main. It mends the pair relation twice,
+so that a partition whose port is disabled and enabled again returns to its
+former frame start against every partition that stayed up. The near flag
+no longer reads near and far at alternate starts of a pair 2 and 3 cycles
+apart (run near-flag-1). The far relation holds the offset of the two
+counts, from -2 to +1 frames, taken at either partition's start of frame
+0, so a pair up to two frames apart that is never near keeps a relation
+too (run far-relation-1). The chip testbench's near_wait and far_return
+scenarios run in the sign-off bench's reference run; each failed on the
+former RTL and passes now. The partition is unchanged, and its layout,
+rebuilt from the committed files, gave `SIGNOFF PASS` with the figures of
 release 1.2.2 (run part-signoff-11).
 
-The chip was laid out again from synthesis at commit 32d78ab (run
-chip-r123-1). Its flow reads +0.152 ns of setup and +0.108 ns of hold,
-flat timing across both levels +0.113 and +0.110 ns, and 63.8% of its rows.
-The sign-off bench passed 20 of 20 runs and coverage passed on the RTL
-(run chip-bench-3; its mutant check had not ended at this commit). The
-sign-off command's timing groups on the new layout passed slack, clocks,
-electrical, constraints and exceptions, with +0.201 ns of setup and
-+0.107 ns of hold, and missed the chip's goal of release 1.0.1's +0.236 ns
-of setup (run chip-signoff-10). Gatesim, the decks, power and IR drop and
-the release list of own checks were not run on it, so the new chip layout
-is not signed off. The last signed-off chip layout is that of commit f257f69
-(release 1.2.2's design), whose `make signoff SIGNOFF_FLAGS=--record
-THREADS=4 SIGNOFF_JOBS=12` run on a clean checkout gave `SIGNOFF OPEN` for
-the chip (run chip-signoff-9), open on the die area alone. The chip
-figures in the table below are from that run unless the row names another.
-Runs are recorded in [runs/](runs/README.rst), and the releases in
+The chip was laid out again from synthesis at commit 79d17b6 (run
+chip-r123-2): +0.293 ns of setup and +0.105 ns of hold on the flow's
+timer, flat timing across both levels +0.255 and +0.107 ns, and 64.2% of
+its rows. Its full sign-off run with `--record` (run chip-signoff-12)
+gave `SIGNOFF OPEN`, 29 checks passed and the goals open only on the die
+area, with +0.349 ns of setup and +0.103 ns of hold. The own checks of the
+release list were run on the same layout, not through `make signoff`, and
+not on a clean checkout (the run record lists them). The figures in the table below are from
+that run and from the own checks on the same layout unless the row names
+another. Runs are recorded in [runs/](runs/README.rst), and the releases in
 [doc/release_notes.rst](doc/release_notes.rst). Release 1.2.2 stays
 buildable from its commit: check out c725747 and run `make signoff` there.
 
@@ -57,19 +54,19 @@ still says so).
 
 | Target | Limit | Partition | Chip | State |
 | --- | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed (part-signoff-11) | SIGNOFF OPEN, 29 passed, the goals open on the die area (release 1.2.2's layout); the new layout not run in full | chip open |
-| Setup slack, slow corner, 5% OCV | >= 0 (chip margin 0.1 ns); the chip at least release 1.0.1's +0.236 ns | +0.415 ns | +0.363 ns; the new layout +0.201 ns in sign-off's timing groups, +0.152 ns on the flow's timer (runs chip-signoff-10, chip-r123-1) | open on the new layout: the goal of +0.236 ns missed (`signoff/pending`) |
-| Hold slack, every corner | >= 0; the chip at least release 1.0.1's +0.083 ns | +0.098 ns | +0.108 ns; the new layout +0.107 ns (run chip-signoff-10) | closed (sign-off goal `hold_slack_ns`) |
-| Flat timing across both levels, every mode and corner | setup >= 0.1 ns at the slow corner, hold >= 0; release 1.0.1's +0.236 and +0.083 ns | | release 1.2.2: +0.284 ns (slow) and +0.098 ns (fast) on the sign-off command's extraction; +0.285 ns and +0.112 ns on the flow's. New layout: +0.113 ns and +0.110 ns on the flow's extraction (run chip-r123-1) | closed on the specification's margin; the new layout misses release 1.0.1's setup |
-| Flow's final slack against sign-off's | worst setup and hold at most 10 ps above sign-off's | | worst setup 53 ps below (+0.310 against +0.363 ns), worst hold 3 ps above (+0.111 against +0.108 ns) | closed (`make check-flow-prediction`) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed (part-signoff-11) | SIGNOFF OPEN, 29 passed, the goals open on the die area (run chip-signoff-12) | chip open (die area) |
+| Setup slack, slow corner, 5% OCV | >= 0 (chip margin 0.1 ns); the chip at least release 1.0.1's +0.236 ns | +0.415 ns | +0.349 ns (run chip-signoff-12) | closed (sign-off goal `setup_slack_ns`) |
+| Hold slack, every corner | >= 0; the chip at least release 1.0.1's +0.083 ns | +0.098 ns | +0.103 ns (run chip-signoff-12) | closed (sign-off goal `hold_slack_ns`) |
+| Flat timing across both levels, every mode and corner | setup >= 0.1 ns at the slow corner, hold >= 0; release 1.0.1's +0.236 and +0.083 ns | | +0.255 ns (slow) and +0.107 ns (fast) on the flow's extraction, +0.348 ns and +0.098 ns on the sign-off command's (`make check-flat-timing`, `make check-flat-timing-signoff`, on the layout of run chip-signoff-12) | closed |
+| Flow's final slack against sign-off's | worst setup and hold at most 10 ps above sign-off's | | worst setup 56 ps below (+0.293 against +0.349 ns), worst hold 2 ps above (+0.105 against +0.103 ns) | closed (`make check-flow-prediction`) |
 | Clock slew at every pin of the tree, every mode and corner | clock pins of registers, macros and partitions under 150 ps | | clock pins at most 102.4 ps (slow), 64.6 ps (typical), 41.7 ps (fast); tree cell inputs up to 286.7 ps at the slow corner at the first buffer of `adc1_clk` | closed (`make check-clock-slew`) |
 | Response path to `spi_miso` | within the 80 ns lead less the 16 ns output budget and the 25.6 ns in which the response can change | | 7.25 ns from the clock pin, +20.25 ns of slack on the flow's extraction; sign-off's slack check passes it | closed (sign-off `slack`) |
 | Capacitance at SRAM read-data pins | 64 fF, the kit's Liberty | no pin over | no pin over | closed (sign-off `electrical`) |
 | Result rate at full rate | 100% | 100% | | closed |
 | Axis rate, all ports at full rate | 100% | | 100% | closed in simulation |
-| Partition enabled again, back at its former frame start | every order of port enables | | enable_order, near_return, near_stop and near_wait pass in the sign-off bench (run chip-bench-3); near_wait failed on the former RTL (run near-flag-1) | closed in simulation; a pair more than one frame apart that is not near holds no relation (known weaknesses) |
+| Partition enabled again, back at its former frame start | every order of port enables | | enable_order, near_return, near_stop, near_wait and far_return pass in the sign-off bench (run chip-signoff-12); near_wait and far_return failed on the former RTL (runs near-flag-1, far-relation-1) | closed in simulation; pairs more than two frames apart, reached only through half-frame ties or frame errors, hold no relation (known weaknesses) |
 | Latency, last sample to framer | <= 33 cycles | | 27 cycles in the workload and the enable and reset cases, 29 in the tie_walk case | closed in simulation (`make sim-latency`); see the pair relation's limits below |
-| Utilization, routed cells over rows | 62% / 64% | 62.9% (427,469 of 679,614 um2) | 63.7% (484,428 of 760,832 um2); new layout 63.8% (494,560 of 775,268 um2) | closed (`make check-part-floorplan`, `make check-chip-floorplan`, within 1 point) |
+| Utilization, routed cells over rows | 62% / 64% | 62.9% (427,469 of 679,614 um2) | 64.2% (497,592 of 775,268 um2, run chip-r123-2) | closed (`make check-part-floorplan`, `make check-chip-floorplan`, within 1 point) |
 | Channels between partitions | <= 30 um | | 30.00 um | closed |
 | Die area | < 7 mm2 | 0.913 mm2 (goal at most 0.93) | 7.80 mm2 | chip open (pad-limited) |
 | Static IR drop at peak, per level, typical corner | 0.6% / 1.0% | 0.118% VDD, 0.045% VSS | 0.334% VDD, 0.316% VSS (4.01 mV) | closed (sign-off) |
@@ -84,14 +81,14 @@ still says so).
 | Scan shift with the layout's delays | every chain | 2 chains at the slow and fast corners, no timing check violated | 8 chains at the slow and fast corners, no timing check violated | closed (`make sim-scan-timed`) |
 | BIST on the final netlist | every SRAM | 3 SRAMs pass, broken ones found | 13 SRAMs pass, broken ones found | closed (`make sim-bist-chip`) |
 | Equivalence of each level's final netlist | with the RTL | EQUIVALENT | EQUIVALENT | closed (`make eq-part`, `make eq-chip`) |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 26 of 30, 17 of 20; every survivor answered by a test or a proof | closed (`make check-mutants`) |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 26 of 30, 17 of 20 (run chip-signoff-12); control mutant 110 is new in this draw and answered by no test yet | closed on the bars; survivor 110 open |
 | Antennas, the kit's deck with a diode counted only where it joins | no item | no item in 31 rules | no item in 31 rules, partitions merged | closed (`make check-antenna-strict`, run antenna-1) |
-| Line and branch coverage | 90% | 96.6%, 94.6% | 95.9%, 94.0% | closed |
+| Line and branch coverage | 90% | 96.6%, 94.6% | 95.9%, 93.9% (run chip-signoff-12) | closed |
 | Hand-off constraints read alone | same slack as the project's, no unconstrained endpoint | every mode and corner within 1 ps | every mode and corner within 1 ps | closed (`make check-handoff-sdc`) |
-| Cells | about 26,000 / 18,000 | 23,138 synthesized, 26,445 placed | 21,971 synthesized, 26,754 placed | top above plan (transform) |
+| Cells | about 26,000 / 18,000 | 23,138 synthesized, 26,445 placed | 22,195 synthesized (run chip-r123-2); release 1.2.2 21,971 synthesized, 26,754 placed | top above plan (transform) |
 | Canceller taps | 2 to 10 | 2 built; every count passes its test, residual at most 0.150 | | closed (`make sim-taps`) |
 | Chip views (abstract, timing models) | true of the netlist, die and corners | judged by the chip's sign-off | pins, directions, size, corners and output arcs hold | closed by an own check (`make check-chip-views`); the sign-off command does not judge them (`tool:` row in `signoff/pending`) |
-| CI wall time on a clean clone | aim 30 minutes | | 122 minutes for the landing of bdd5aa0, as the landing's report gives | open on the aim: the chip's sign-off bench takes over an hour to build alone |
+| CI wall time on a clean clone | aim 30 minutes | | the landing of c0aba2d ran past its 180 minutes in the chip's function checks; with the bench built in forks those took 23 minutes on 6 jobs (run ci-bench-build-1) | open: the landing's time with the change is not yet measured |
 
 The release keeps the pair relations in agreement, so that ports disabled
 and enabled in any order return to their former frame starts, with the
@@ -110,31 +107,28 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   running plane gives valid axis words again) can leave pairs unrelated,
   and partitions can then move apart without a bound; a scratch testbench
   that changed them once a period put two partitions 141 ns apart (run
-  repairs-2). Repeated frame errors can move partitions apart without a
-  bound, and three window ends can then share a frame (up to 31 cycles,
-  within the bound). Without either, running partitions stay within 1 3/4
-  frames, which keeps at most two window ends in one frame; that figure
-  comes from `make relation-search`, a search of the rules, not of the RTL,
-  and with one frame error the search finished only in quarter frames.
+  repairs-2). Frame errors can move partitions apart, one of them up to
+  3 1/4 frames and more without a bound, and three window ends can then
+  share a frame (up to 31 cycles, within the bound); with E values only two
+  frames apart a fourth can join them. Without either, running partitions
+  stay within 2 1/3 frames, which keeps at most two window ends in one
+  frame; those figures come from `make relation-search`, a search of the
+  rules, not of the RTL, and with one frame error the search ran only in
+  quarter frames (run far-relation-1).
 - The pair relation's other limits stand: a partition that aligns without
   a related reference can go either way within about a core cycle of a
-  half-frame tie; an ADC clock that stops without a frame error is not seen
-  and can be read for 8 cycles; and the spacing of window ends needs every
-  running partition at one M.
-- A pair of running partitions more than one frame apart holds no relation
-  unless its near flag is set, since the far relation is taken only within
-  one frame. A partition disabled while such a pair is its only running
-  partner comes back at the nearest frame start, a frame off. A review
-  of the new near flag worked this through a model of the rules with the
-  clocks of ports 1 to 3 3.28, 6.56 and 9.84 ns after port 0's (partition
-  0 one frame and 3 cycles before partition 3); the chip testbench does not
-  run it (run near-flag-1).
-- A frame error can reach the top a cycle after the last sample of channel
-  0 under the port's former marker, which can set the pair's near flag
-  again after the error cleared it; with drifting clocks the flag can later
-  clear at a spacing of 5 cycles, and a pair that holds only the near
-  relation is then unrelated (a module-level simulation in the same review,
-  run near-flag-1).
+  half-frame tie; a pair more than two frames apart, which only chains of
+  such decisions reach without frame errors, holds no relation; an ADC
+  clock that stops without a frame error is not seen and can be read for 8
+  cycles; and the spacing of window ends needs every running partition at
+  one M.
+- The far relation's offset (run far-relation-1) was not reviewed by a
+  reviewer with no part in it. The review fault of a frame error's stale
+  start setting a near flag again is answered by reasoning on the new rule
+  and runs in no bench scenario. The near_stop and near_wait scenarios
+  now hold the far relation beside the near one, which restores the same
+  frame start, so they no longer tell a top that reads the near flag
+  wrongly. No bench run reached a lost far relation.
 - The chip bench's model of forgetting differed from the top's where no
   output shows it, with the former near flag: the top forgot twice in the
   reference run and three times in the frame run where the bench did not,
@@ -169,15 +163,10 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   the LEF's resistance, so its own figures read its wires slightly
   optimistically. Its hold margin of 0.14 ns covers the 30 ps that this
   takes at the SRAM inputs (run part-route-2).
-- The new chip layout reads +0.152 ns of setup on the flow's timer and
-  +0.113 ns flat, below release 1.0.1's +0.236 ns that the chip's sign-off
-  goal holds. Repair behind the tree to 0.45 ns, repair on the global routes
-  without pin swaps, and a sizing of drive-1 gates on the routed
-  transform paths each came out worse (run chip-r123-1). The ECO on the
-  routed wires changes a few cells at a time and keeps no move there.
-- The top's utilization moves with the repair share. The rows hold 64%
-  within 1 point only while the share stays within about 2% of the logic;
-  the new layout reads 63.8% on rows cut for a share of 15.8%.
+- The top's utilization moves with the repair share and the RTL. The
+  spine and the full strips give 775,268 um2 of rows, which the floorplan
+  takes up to 65% of the estimate; the layout of run chip-r123-2 reads
+  64.2%, and any growth of the top's logic must come with a new floorplan.
 - The ADC and SPI clock pads stand beside the partitions, where no row lies,
   so the first buffer of each of those clocks takes about 1 mm of wire
   from the pad, and its input reads up to 286.7 ps at the slow corner. The
@@ -192,6 +181,9 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   bits go stale when a BIST or a partition reset moves those bits. They
   reload before any partition can qualify as a reference, and the watch in
   the chip bench compares them only after a gated edge.
+- The chip's control mutant 110 (the demodulator's `break_delay[0]` stuck
+  at 1) survived the draw of run chip-signoff-12, which the new RTL
+  changed, and no own test or proof answers it yet.
 - Of the surviving mutants, chip 30 and 93 (94 in release 1.2.1) and the partition's 29 are
   answered by proofs that no output can see them (run mutants-1).
 - The sign-off command does not judge the chip's own abstract and timing
@@ -213,9 +205,11 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   ([doc/integration.rst](doc/integration.rst) says what it leaves out). The
   open timer crashed on the chip's hand-off with three corners loaded, so
   the chip's hand-off constraints are written at the slow corner.
-- CI took 122 minutes for the landing of bdd5aa0, against an aim of 30,
-  most of them in the chip's bench, which builds in over an hour. CI was
-  not run on the commits after it before they landed.
+- The landing of c0aba2d did not finish within CI's 180 minutes, because
+  the chip's bench took two hours to build and its mutant bench four. Each
+  test now runs in a fork of its own, and the chip's function checks took
+  23 minutes (run ci-bench-build-1), but CI itself was not run on this
+  change before it landed, and its aim is 30 minutes.
 
 ## Documents
 
@@ -225,7 +219,7 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
 | [doc/interface.rst](doc/interface.rst) | pins, partition ports, registers, outcomes of colliding requests |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | the hand-off views and constraints, the partition's abstract, pins and budgets, the pads, scan and BIST |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0, 1.0.1, 1.1, 1.1.1, 1.2, 1.2.1 and 1.2.2: commits, runs, signed-off levels, changes and open items |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 to 1.2.2, and 1.2.3 in progress: commits, runs, signed-off levels, changes and open items |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, with versions |
 
