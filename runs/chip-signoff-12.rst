@@ -57,11 +57,17 @@ proof answers it yet.
 
 The own checks of the release list ran on the same layout in three lists
 beside and after this run, not through ``make signoff``. Every one that
-ended passed: the idle power (6.67% at the typical corner), the survivor
-cases, the timed scan shift, the strict antenna deck on the partition, the
-hand-off constraints, the proofs, clock slew, equivalence of both levels,
-scan and BIST on both netlists, flat timing on the flow's extraction
-(+0.255 ns of setup at the slow corner, +0.107 ns of hold at the fast
-one), both floorplans, the idle, reset and sample spacing simulations, the
-TopMetal2 spacing and the chip views. Checks not ended when this record
-was written are listed in the README.
+ended passed: the idle power (6.67% at the typical corner, 6.69% at the
+slow one), the survivor cases, the timed scan shift, the strict antenna
+deck on the partition, the hand-off constraints, the proofs, clock slew,
+equivalence of both levels, scan (chains of 2,123 to 2,125) and BIST on
+both netlists, flat timing (+0.255 ns of setup at the slow corner and
++0.107 ns of hold at the fast one on the flow's extraction, +0.348 and
++0.098 ns on the sign-off command's), the flow's prediction of sign-off's
+slack, both floorplans, the idle, reset and sample spacing simulations,
+the TopMetal2 spacing, the chip views, the current density (40.2% of the
+DC limit at worst), and the drop over both levels (0.566% on VDD at 1.25
+times peak) with every supply pad's share. Three had not ended when this
+record was written: the latency simulation (its first case gave 29 cycles
+against 33), the canceller tap counts, and the strict antenna deck on the
+chip's GDS.

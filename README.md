@@ -37,9 +37,11 @@ its rows. Its full sign-off run with `--record` (run chip-signoff-12)
 gave `SIGNOFF OPEN`, 29 checks passed and the goals open only on the die
 area, with +0.349 ns of setup and +0.103 ns of hold. The own checks of the
 release list were run on the same layout, not through `make signoff`, and
-not on a clean checkout (the run record lists them). The figures in the table below are from
-that run and from the own checks on the same layout unless the row names
-another. Runs are recorded in [runs/](runs/README.rst), and the releases in
+not on a clean checkout (the run record lists them). Rows that name run chip-signoff-12 or chip-r123-2 give the new layout's
+figures. The other chip figures are those of release 1.2.2's layout (run
+chip-signoff-9); the own checks that make them passed again on the new
+layout, as the record of run chip-signoff-12 lists, but their figures were
+not copied here. Runs are recorded in [runs/](runs/README.rst), and the releases in
 [doc/release_notes.rst](doc/release_notes.rst). Release 1.2.2 stays
 buildable from its commit: check out c725747 and run `make signoff` there.
 
