@@ -67,7 +67,7 @@ both netlists, flat timing (+0.255 ns of setup at the slow corner and
 slack, both floorplans, the idle, reset and sample spacing simulations,
 the TopMetal2 spacing, the chip views, the current density (40.2% of the
 DC limit at worst), and the drop over both levels (0.566% on VDD at 1.25
-times peak) with every supply pad's share. Three had not ended when this
-record was written: the latency simulation (its first case gave 29 cycles
-against 33), the canceller tap counts, and the strict antenna deck on the
-chip's GDS.
+times peak) with every supply pad's share, and the strict antenna deck on
+the chip's GDS (no item in 31 rules). Two had not ended when this record
+was written: the latency simulation (its first case gave 29 cycles against
+33) and the canceller tap counts.
