@@ -44,7 +44,7 @@ sim-cases:
 
 # Run the canceller test at tap counts other than the built one
 sim-taps:
-	SIM_BUILD=$(SIM_BUILD) bash scripts/canceller_taps_sim.sh
+	SIM_BUILD=$(SIM_BUILD) SIM_KIT_RUN='$(SIM_KIT_RUN)' bash scripts/canceller_taps_sim.sh
 
 # Shift the same patterns with the routed delays of the slow and the fast
 # corner, which run side by side on half the threads each

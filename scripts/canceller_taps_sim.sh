@@ -4,31 +4,27 @@
 set -u -o pipefail
 
 taps_list=${TAPS:-"2 3 4 5 6 7 8 9 10"}
-threads=${THREADS:-4}
 build=${SIM_BUILD:-build/sim}/taps
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+[ -n "${SIM_KIT_RUN:-}" ] || { echo "canceller taps: FAIL, SIM_KIT_RUN is not set, so nothing was simulated"; exit 1; }
 
 # Read the design and bench files from the partition's description
 files=$(python3 -c "import json; d = json.load(open('designs/ecd_part.json')); print(' '.join(d['files'][1:] + d['bench']['files']))") || {
   echo "canceller taps: FAIL, cannot read designs/ecd_part.json"
   exit 1
 }
-
-# Share the threads between counts that run side by side
-count=$(echo $taps_list | wc -w)
-if [ "$count" -eq 0 ]; then
+if [ -z "$(echo $taps_list)" ]; then
   echo "canceller taps: FAIL, no tap count given"
   exit 1
 fi
-parallel=$(( count < threads ? count : threads ))
-build_jobs=$(( threads / parallel ))
 
 run_count() {
   local taps=$1
   local folder=$build/$taps
   rm -rf "$folder"
   mkdir -p "$folder"
-  echo "taps $taps: building in $folder"
+  echo "taps $taps: running in $folder"
 
   # Copy the package with the tap count changed, since the bench never overrides it
   sed -E "s/(localparam int CANCEL_TAPS = )[0-9]+;/\1$taps;/" rtl/common/ecd_pkg.sv > "$folder/ecd_pkg.sv"
@@ -37,39 +33,31 @@ run_count() {
     return
   fi
 
-  # Build the partition bench with that package
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-      --top-module ecd_part_tb -Mdir "$folder/obj" -j "$build_jobs" \
-      "$kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-      "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/models/kit_cells.sv \
-      "$folder/ecd_pkg.sv" $files > "$folder/build.log" 2>&1; then
-    echo "taps $taps: FAIL, the bench did not build (see $folder/build.log)" | tee "$folder/result"
-    return
-  fi
-
-  # Run the canceller test and read the tap count back from the design
-  "$folder/obj/Vecd_part_tb" +test=canceller +period_ns=6.4 > "$folder/canceller.log" 2>&1
+  # Run the canceller test with that package and read the tap count back from the design
+  $SIM_KIT_RUN --top ecd_part_tb --timescale 1ns/1ps \
+    "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    "$kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v" tb/models/kit_cells.sv \
+    "$folder/ecd_pkg.sv" $files +test=canceller +period_ns=6.4 > "$folder/canceller.log" 2>&1
   local status=$?
   local verdict
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$folder/canceller.log" | tail -n 1)
   local worst
   worst=$(sed -n -E 's/.*residual .* \(([0-9.]+)\)$/\1/p' "$folder/canceller.log" | sort -g | tail -n 1)
-  if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -z "$worst" ] \
+  local shifts
+  shifts=$(grep -c "canceller adapting at step shift" "$folder/canceller.log")
+  if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -z "$worst" ] || [ "$shifts" -ne 16 ] \
       || ! grep -q "CANCEL_TAPS $taps\b" "$folder/canceller.log"; then
-    echo "taps $taps: FAIL (${verdict:-no verdict}, worst residual ${worst:-none}; see $folder/canceller.log)" | tee "$folder/result"
+    echo "taps $taps: FAIL (${verdict:-no verdict}, worst residual ${worst:-none}, $shifts step shifts; see $folder/canceller.log)" \
+      | tee "$folder/result"
   else
-    echo "taps $taps: PASS, worst residual $worst" | tee "$folder/result"
+    echo "taps $taps: PASS, worst residual $worst, coefficients right at all 16 step shifts" | tee "$folder/result"
   fi
 }
 
-echo "canceller taps: $taps_list, $parallel at a time with $build_jobs build jobs each"
+echo "canceller taps: $taps_list"
 for taps in $taps_list; do
-  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
-    wait -n
-  done
-  run_count "$taps" &
+  run_count "$taps"
 done
-wait
 
 # Collect the results, so a count that left none fails
 failed=0

@@ -1585,6 +1585,23 @@ module ecd_part_tb;
         fail($sformatf("canceller residual %0.3f of the ripple on channel %0d", ratio, c));
       end
     end
+
+    // Step through every step shift, the coefficients read back after each.
+    // The largest shifts round the update to zero or one, which is where a
+    // short intermediate in the rounding shows.
+    for (int mu = 0; mu < 16; mu++) begin
+      write_reg(12'h003, mu);
+      cfg_sync();
+      $display("[%0d] canceller adapting at step shift %0d", cycle, mu);
+      run_traffic(TRAFFIC_FULL, 160);
+      quiet();
+      for (int c = 0; c < 8; c++) begin
+        for (int k = 0; k < taps; k++) begin
+          read_reg(12'h040 + 16 * c + k);
+        end
+      end
+      cfg_sync();
+    end
   endtask
 
   task automatic test_periods();

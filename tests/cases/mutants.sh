@@ -105,6 +105,14 @@ PYTHON
   echo "$name: $instance takes its own ecd_part_mutant"
 }
 
+# Set the tree's canceller tap count
+set_taps() {
+  local name=$1 taps=$2
+  sed -i -E "s/(localparam int CANCEL_TAPS = )[0-9]+;/\1$taps;/" "$out/$name/rtl/common/ecd_pkg.sv"
+  grep -q "CANCEL_TAPS = $taps;" "$out/$name/rtl/common/ecd_pkg.sv" \
+    || { echo "FAIL: $name does not take $taps taps"; failed=$((failed + 1)); }
+}
+
 # Run one check on a copied tree, which must end as given with the pattern in its log
 # A bench check names its test in the last argument.
 check() {
@@ -178,6 +186,20 @@ check reset_good pass "^PASS: every partition boundary register" reset "$out/goo
 check idle_chip_good pass "^PASS: every chip run" idle-chip "$out/good"
 check idle_part_good pass "^PASS: every part run" idle-part "$out/good"
 check proofs_good pass "^8 passed, 0 failed" proofs "$out/good"
+
+# Unchanged tree at ten taps
+copy_tree good10
+set_taps good10 10
+check part_bench_good10 pass "^\\[[0-9]+\\] P_ID 0xecd1000a, CANCEL_TAPS 10$" part-bench "$out/good10" canceller
+
+# Canceller at ten taps: the rounding of the update step four bits short
+# At ten taps the step's rounding needs 20 bits, and 12 bits wrap from a
+# step shift of 7 on, so the coefficients drift where the model's stay put.
+copy_tree round10
+set_taps round10 10
+replace "$out/round10/rtl/part/ecd_canceller.sv" "localparam int ROUND_BITS = 16 + STEP_EXTRA;" \
+  "localparam int ROUND_BITS = 16 - STEP_EXTRA;"
+check part_bench_round10 fail "^BENCH FAIL model mismatch: read of 0x0[4-9a-f][0-9a-f] " part-bench "$out/round10" canceller
 
 # Partition 95: the temperature table's bus read grant held at 1
 copy_tree p95
