@@ -19,12 +19,15 @@ of its own, which took the bench's build from two hours to minutes (run
 ci-bench-build-1). The partition is unchanged and signed off again
 (part-signoff-11). The chip was laid out again from synthesis at 79d17b6,
 with rows up to 65% of the estimate and a slew repair after setup repair at
-placement (run chip-r123-2), and signed off in run chip-signoff-12.
+placement (run chip-r123-2), and signed off in run chip-signoff-12. The
+partition testbench's canceller test adapts at every step shift and reads
+the coefficients back, and CI runs it at every tap count (run
+canceller-rounding-1).
 
 Open items: the die area (pad-limited); changes of the port enables faster
 than the specified wait, and frame errors, which can move partitions
 further apart than the relations hold; E values only two frames apart
-after several frame errors; CI's time against its 30-minute aim.
+after several frame errors.
 
 Release 1.2.2
 -------------

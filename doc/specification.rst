@@ -1528,7 +1528,11 @@ its former frame start. The weights run switches the weight set with port
 weight memory and a partition for as long as ``STATUS`` bit 16 is set. ``make
 sim-sample-spacing`` binds a watch into every partition that fails where
 two samples of one channel arrive less than 8 cycles apart. In the partition
-testbench the periods run writes M and E in every cycle around a window end
+testbench the canceller run goes on after its residual check to adapt at
+every step shift from 0 to 15, reading every coefficient back after each,
+because the largest shifts round the step through the widest intermediate.
+``make sim-taps`` runs it at every tap count from 2 to 10. The periods run
+writes M and E in every cycle around a window end
 and checks the next window of every channel, the gaps_lock run starts the
 phase loop from 66 start phases at gain 10 and 32 at gain 12, among them
 start phases a quarter turn off lock, and the state_writes run writes the

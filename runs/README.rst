@@ -758,3 +758,13 @@ timer or the sign-off command read it (marked). Area is standard-cell area.
      - n/a
      - 497,590
      - :doc:`chip-signoff-12`
+   * - canceller-rounding-1
+     - partition
+     - simulation: the canceller test at every step shift, on a short rounding and on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`canceller-rounding-1`

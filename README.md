@@ -88,9 +88,9 @@ still says so).
 | Line and branch coverage | 90% | 96.6%, 94.6% | 95.9%, 93.9% (run chip-signoff-12) | closed |
 | Hand-off constraints read alone | same slack as the project's, no unconstrained endpoint | every mode and corner within 1 ps | every mode and corner within 1 ps | closed (`make check-handoff-sdc`) |
 | Cells | about 26,000 / 18,000 | 23,138 synthesized, 26,445 placed | 22,195 synthesized (run chip-r123-2); release 1.2.2 21,971 synthesized, 26,754 placed | top above plan (transform) |
-| Canceller taps | 2 to 10 | 2 built; every count passes its test, residual at most 0.150 | | closed (`make sim-taps`) |
+| Canceller taps | 2 to 10 | 2 built; every count passes its test, with residuals of 0.259 at two taps and 0.142 to 0.160 from three, and every coefficient right after adapting at each step shift from 0 to 15 (run canceller-rounding-1) | | closed (`make sim-taps`, in CI) |
 | Chip views (abstract, timing models) | true of the netlist, die and corners | judged by the chip's sign-off | pins, directions, size, corners and output arcs hold | closed by an own check (`make check-chip-views`); the sign-off command does not judge them (`tool:` row in `signoff/pending`) |
-| CI wall time on a clean clone | aim 30 minutes | | the landing of c0aba2d ran past its 180 minutes in the chip's function checks; with the bench built in forks those took 23 minutes on 6 jobs (run ci-bench-build-1) | open: the landing's time with the change is not yet measured |
+| CI wall time on a clean clone | aim 30 minutes | | 1,641 s at the landing of 60afae7; the canceller steps added since take about 10 s in a lane that was not the longest | closed |
 
 The release keeps the pair relations in agreement, so that ports disabled
 and enabled in any order return to their former frame starts, with the
@@ -207,11 +207,6 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   ([doc/integration.rst](doc/integration.rst) says what it leaves out). The
   open timer crashed on the chip's hand-off with three corners loaded, so
   the chip's hand-off constraints are written at the slow corner.
-- The landing of c0aba2d did not finish within CI's 180 minutes, because
-  the chip's bench took two hours to build and its mutant bench four. Each
-  test now runs in a fork of its own, and the chip's function checks took
-  23 minutes (run ci-bench-build-1), but CI itself was not run on this
-  change before it landed, and its aim is 30 minutes.
 
 ## Documents
 
@@ -236,7 +231,7 @@ Verilator, the sign-off command `signoff`, and the four tools listed in
 | `make flow` | both levels from RTL to GDS |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, and each mode's SDC that reads alone, of the partition and of the chip in `build/handoff`, with a manifest of each file's database and commit |
 | `make signoff` | both levels to GDS, then a full sign-off run of each level and every own check (`make own-checks-release`, three side by side), each to a verdict line, with their reports in `build/handoff/reports` |
-| `bash .ci/run` | the test command: benches, mutants and coverage, the flow through detailed routing, early sign-off, the floorplan, flat timing and idle power checks, equivalence, the idle and reset simulations, the netlist simulations, latency and the mutant proofs, in three lanes side by side |
+| `bash .ci/run` | the test command: benches, mutants and coverage, the flow through detailed routing, early sign-off, the floorplan, flat timing and idle power checks, equivalence, the idle and reset simulations, the netlist simulations, latency, the canceller test at every tap count and the mutant proofs, in three lanes side by side |
 
 Make `build/` a link to a folder with room for a few gigabytes before the
 first run. Only `SIGNOFF PASS` from `signoff` counts as signed off.
