@@ -70,3 +70,16 @@ coefficient right at all 16 shifts and the residuals of the adapting part
 as the specification's table gives them (0.259 at two taps, 0.142 to 0.160
 from three). The canceller run grows from about
 21,000 to about 30,000 cycles at ten taps.
+
+``.ci/run`` on a clean clone of 6ebf2ca, with an empty HOME, passed all 25
+steps in 1,001 s, the two new steps among them:
+
+.. code-block:: text
+
+   pass: canceller_taps (3 s)
+   pass: canceller_taps_mutant (4 s)
+   pass: part_function (840 s)
+
+In the partition's function checks of that tree (`signoff run` with lock,
+design, bench, mutants and coverage), bench, coverage and mutants passed,
+with the same survivors as before (29 and control 95).

@@ -90,7 +90,7 @@ still says so).
 | Cells | about 26,000 / 18,000 | 23,138 synthesized, 26,445 placed | 22,195 synthesized (run chip-r123-2); release 1.2.2 21,971 synthesized, 26,754 placed | top above plan (transform) |
 | Canceller taps | 2 to 10 | 2 built; every count passes its test, with residuals of 0.259 at two taps and 0.142 to 0.160 from three, and every coefficient right after adapting at each step shift from 0 to 15 (run canceller-rounding-1) | | closed (`make sim-taps`, in CI) |
 | Chip views (abstract, timing models) | true of the netlist, die and corners | judged by the chip's sign-off | pins, directions, size, corners and output arcs hold | closed by an own check (`make check-chip-views`); the sign-off command does not judge them (`tool:` row in `signoff/pending`) |
-| CI wall time on a clean clone | aim 30 minutes | | 1,641 s at the landing of 60afae7; the canceller steps added since take about 10 s in a lane that was not the longest | closed |
+| CI wall time on a clean clone | aim 30 minutes | | 1,001 s, 25 steps passed, on a clean clone of 6ebf2ca with an empty HOME; 1,641 s at the landing of 60afae7 | closed |
 
 The release keeps the pair relations in agreement, so that ports disabled
 and enabled in any order return to their former frame starts, with the
