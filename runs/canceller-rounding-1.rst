@@ -82,4 +82,4 @@ steps in 1,001 s, the two new steps among them:
 
 In the partition's function checks of that tree (`signoff run` with lock,
 design, bench, mutants and coverage), bench, coverage and mutants passed,
-with the same survivors as before (29 and control 95).
+with the survivors of run part-signoff-10 (29 and control 95).
