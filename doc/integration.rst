@@ -611,7 +611,9 @@ Note also these limits of the release and its views:
   and the configuration toggles at idle.
 * Seven of the chip's 50 mutants and two of the partition's 50 survive.
   Each is answered by a test or by a proof that no output sees it
-  (``make check-mutants``).
+  (``make check-mutants``), except the chip's control mutant 110 (the
+  demodulator's ``break_delay[0]`` stuck at 1), which no test or proof
+  answers yet.
 * The sign-off command does not judge the chip's own abstract and timing
   models; ``make check-chip-views`` holds them to the netlist, die and
   corners only.

@@ -95,8 +95,7 @@ still says so).
 The release keeps the pair relations in agreement, so that ports disabled
 and enabled in any order return to their former frame starts, with the
 chip testbench's enable_order and near_return scenarios failing on the
-former RTL and passing now (run repairs-2). One case of a near pair still
-returns a frame off, and its test fails (known weaknesses below). The top is built from synthesis
+former RTL and passing now (run repairs-2). The top is built from synthesis
 with scan, clock tree, routing, a timing ECO on the extracted routes and
 GDS, and the chip's extraction takes the technology LEF's via resistance,
 so that the flow's final slack predicts sign-off's. The grid joins every
@@ -139,7 +138,7 @@ one of the ten core supply pads to its own ring (run ir-grid-1).
   on the new near flag. No bench run tells the related-first
   rule from the elder of all eligible partitions, and the random part of
   the enable_order scenario holds running pairs to one and a half frames,
-  tighter than the specification's 1 3/4 (run repairs-2).
+  tighter than the specification's 2 1/3 (run repairs-2).
 - The weight set is taken within one period of the write only while the
   same partitions run. Where the write also changes which ports run, the
   new set came 1.1 to 2.2 periods later in a scratch run.
